@@ -6,8 +6,8 @@ Design
 
 Albiorix-SQM is one IHP SG13G2 die with a pad ring. Its top level ``sqm_chip``
 contains a hardened partition ``sqm_engine`` that is placed twice. What is seen
-at the pins and registers is given in the interface specification
-(``interface.rst``), and this plan derives the sizes and margins that meet it.
+at the pins and registers is given in the interface specification,
+and this plan derives the sizes and margins that meet it.
 
 ============== ================================== ===============================================
 Level          Instances                          Contents
