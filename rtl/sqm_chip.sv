@@ -23,4 +23,759 @@ module sqm_chip (
   output logic [3:0] scan_out
 );
 
+  // PAD SIDE
+  logic        core_l1_clk;
+  logic [3:0]  core_l1_data;
+  logic        core_l2_clk;
+  logic [3:0]  core_l2_data;
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        core_epoch;
+  logic        core_spi_sclk;
+  logic        core_spi_cs_n;
+  logic        core_spi_mosi;
+  logic        core_spi_miso;
+  logic        core_alarm;
+  logic        core_test_mode;
+  logic        core_scan_en;
+  logic [3:0]  core_scan_in;
+  logic [3:0]  core_scan_out;
+
+  // CLOCKS AND RESETS
+  logic        l1_clock;
+  logic        l2_clock;
+  logic        spi_clock;
+  logic        spi_clock_fall;
+  logic        rst_core_n;
+  logic        rst_engine_n;
+  logic        rst_l1_n;
+  logic        rst_l2_n;
+  logic        rst_spi_n;
+  logic        spi_frame_rst_n;
+
+  // BANDS
+  logic        l1_write_enable;
+  logic [7:0]  l1_write_address;
+  logic [31:0] l1_write_data;
+  logic [28:0] l1_word_pointer;
+  logic [31:0] l1_stamp;
+  logic        l1_stamp_toggle;
+  logic        l1_ready;
+  logic        l2_write_enable;
+  logic [7:0]  l2_write_address;
+  logic [31:0] l2_write_data;
+  logic [28:0] l2_word_pointer;
+  logic [31:0] l2_stamp;
+  logic        l2_stamp_toggle;
+  logic        l2_ready;
+  logic [28:0] l1_words;
+  logic        l1_frozen;
+  logic        l1_stamp_event;
+  logic [31:0] l1_stamp_copy;
+  logic [28:0] l2_words;
+  logic        l2_frozen;
+  logic        l2_stamp_event;
+  logic [31:0] l2_stamp_copy;
+
+  // BUFFER READS
+  logic        l1_buffer_enable;
+  logic [7:0]  l1_buffer_address;
+  logic [31:0] l1_buffer_data;
+  logic        l2_buffer_enable;
+  logic [7:0]  l2_buffer_address;
+  logic [31:0] l2_buffer_data;
+  logic [1:0]  read_turn;
+  logic [1:0]  l1_read_enable;
+  logic [7:0]  l1_read_address [2];
+  logic [1:0]  l2_read_enable;
+  logic [7:0]  l2_read_address [2];
+  logic [31:0] l1_read_data;
+  logic [31:0] l2_read_data;
+
+  // OFFSET AND SCHEDULE
+  logic        epoch_rise;
+  logic        offset_valid;
+  logic [31:0] offset;
+  logic        offset_pending;
+  logic        apply_armed;
+  logic [31:0] pending_offset;
+  logic        offset_changed;
+  logic        offset_apply;
+  logic        measure_done;
+  logic [1:0]  sched_ready;
+  logic        slot_start;
+  logic [2:0]  slot_index;
+  logic [1:0]  block_l1_word;
+  logic [10:0] block_l2_base;
+  logic        block_fresh;
+  logic        block_swap;
+  logic        block_fold;
+  logic [1:0]  snapshot_done;
+  logic        swap_start;
+  logic        snapshot_valid;
+  logic        running;
+  logic        dropped_event;
+  logic [31:0] dropped_count;
+  logic [22:0] block_number;
+  logic [22:0] swap_block_number;
+  logic [31:0] epoch_count;
+  logic [15:0] slot_cycles_max;
+  logic [15:0] slot_cycles_last;
+
+  // HOST
+  logic        spi_write_toggle;
+  logic        spi_read_toggle;
+  logic        spi_late_toggle;
+  logic [15:0] spi_address;
+  logic [63:0] spi_write_data;
+  logic        answer_toggle;
+  logic [63:0] answer_data;
+  logic        register_write;
+  logic [4:0]  register_address;
+  logic [63:0] register_read_data;
+  logic        read_late_event;
+  logic        engine_in_reset;
+  logic [1:0]  bridge_request;
+  logic        bridge_write;
+  logic [8:0]  bridge_address;
+  logic [63:0] bridge_write_data;
+  logic [1:0]  bridge_ack;
+  logic [1:0]  host_request;
+  logic [1:0]  host_write;
+  logic [8:0]  host_address [2];
+  logic [1:0]  host_ack;
+  logic [63:0] host_read_data [2];
+  logic [23:0] noncoherent [2];
+
+  // REGISTERS
+  logic        core_reset;
+  logic        l1_reset;
+  logic        l2_reset;
+  logic        measure_request;
+  logic        offset_write;
+  logic [5:0]  coherent;
+  logic [7:0]  symmetry_threshold;
+  logic [7:0]  width_minimum;
+  logic [7:0]  width_maximum;
+  logic [3:0]  peak_spacing;
+  logic [11:0] alarm_enable;
+
+  // MONITOR
+  logic [1:0]  monitor_request;
+  logic [7:0]  monitor_address;
+  logic [1:0]  monitor_ack;
+  logic [34:0] peak_word;
+  logic        results_valid;
+  logic        alarm_raised;
+  logic [11:0] symmetry_fails;
+  logic [11:0] width_fails;
+
+  // SIGNAL PADS
+  sqm_pad_in u_pad_l1_clk (
+    .pad  (l1_clk),
+    .core (core_l1_clk)
+  );
+
+  sqm_pad_in u_pad_l1_data0 (
+    .pad  (l1_data[0]),
+    .core (core_l1_data[0])
+  );
+
+  sqm_pad_in u_pad_l1_data1 (
+    .pad  (l1_data[1]),
+    .core (core_l1_data[1])
+  );
+
+  sqm_pad_in u_pad_l1_data2 (
+    .pad  (l1_data[2]),
+    .core (core_l1_data[2])
+  );
+
+  sqm_pad_in u_pad_l1_data3 (
+    .pad  (l1_data[3]),
+    .core (core_l1_data[3])
+  );
+
+  sqm_pad_in u_pad_l2_clk (
+    .pad  (l2_clk),
+    .core (core_l2_clk)
+  );
+
+  sqm_pad_in u_pad_l2_data0 (
+    .pad  (l2_data[0]),
+    .core (core_l2_data[0])
+  );
+
+  sqm_pad_in u_pad_l2_data1 (
+    .pad  (l2_data[1]),
+    .core (core_l2_data[1])
+  );
+
+  sqm_pad_in u_pad_l2_data2 (
+    .pad  (l2_data[2]),
+    .core (core_l2_data[2])
+  );
+
+  sqm_pad_in u_pad_l2_data3 (
+    .pad  (l2_data[3]),
+    .core (core_l2_data[3])
+  );
+
+  sqm_pad_in u_pad_clk_core (
+    .pad  (clk_core),
+    .core (core_clk)
+  );
+
+  sqm_pad_in u_pad_rst_n (
+    .pad  (rst_n),
+    .core (core_rst_n)
+  );
+
+  sqm_pad_in u_pad_epoch (
+    .pad  (epoch),
+    .core (core_epoch)
+  );
+
+  sqm_pad_in u_pad_spi_sclk (
+    .pad  (spi_sclk),
+    .core (core_spi_sclk)
+  );
+
+  sqm_pad_in u_pad_spi_cs_n (
+    .pad  (spi_cs_n),
+    .core (core_spi_cs_n)
+  );
+
+  sqm_pad_in u_pad_spi_mosi (
+    .pad  (spi_mosi),
+    .core (core_spi_mosi)
+  );
+
+  sqm_pad_out #(
+    .DRIVE_MA (16)
+  ) u_pad_spi_miso (
+    .core (core_spi_miso),
+    .pad  (spi_miso)
+  );
+
+  sqm_pad_out #(
+    .DRIVE_MA (16)
+  ) u_pad_alarm (
+    .core (core_alarm),
+    .pad  (alarm)
+  );
+
+  sqm_pad_in u_pad_test_mode (
+    .pad  (test_mode),
+    .core (core_test_mode)
+  );
+
+  sqm_pad_in u_pad_scan_en (
+    .pad  (scan_en),
+    .core (core_scan_en)
+  );
+
+  sqm_pad_in u_pad_scan_in0 (
+    .pad  (scan_in[0]),
+    .core (core_scan_in[0])
+  );
+
+  sqm_pad_in u_pad_scan_in1 (
+    .pad  (scan_in[1]),
+    .core (core_scan_in[1])
+  );
+
+  sqm_pad_in u_pad_scan_in2 (
+    .pad  (scan_in[2]),
+    .core (core_scan_in[2])
+  );
+
+  sqm_pad_in u_pad_scan_in3 (
+    .pad  (scan_in[3]),
+    .core (core_scan_in[3])
+  );
+
+  sqm_pad_out #(
+    .DRIVE_MA (4)
+  ) u_pad_scan_out0 (
+    .core (core_scan_out[0]),
+    .pad  (scan_out[0])
+  );
+
+  sqm_pad_out #(
+    .DRIVE_MA (4)
+  ) u_pad_scan_out1 (
+    .core (core_scan_out[1]),
+    .pad  (scan_out[1])
+  );
+
+  sqm_pad_out #(
+    .DRIVE_MA (4)
+  ) u_pad_scan_out2 (
+    .core (core_scan_out[2]),
+    .pad  (scan_out[2])
+  );
+
+  sqm_pad_out #(
+    .DRIVE_MA (4)
+  ) u_pad_scan_out3 (
+    .core (core_scan_out[3]),
+    .pad  (scan_out[3])
+  );
+
+  // SUPPLY PADS
+  // Named by side and net, so that the floorplan places them by name. Their
+  // pins are joined by the pad ring.
+  /* verilator lint_off PINMISSING */
+  (* keep *) sg13g2_IOPadVdd u_pad_west_vdd ();
+
+  (* keep *) sg13g2_IOPadVss u_pad_west_vss ();
+
+  (* keep *) sg13g2_IOPadIOVdd u_pad_west_iovdd ();
+
+  (* keep *) sg13g2_IOPadIOVss u_pad_west_iovss ();
+
+  (* keep *) sg13g2_IOPadVdd u_pad_south_vdd0 ();
+
+  (* keep *) sg13g2_IOPadVdd u_pad_south_vdd1 ();
+
+  (* keep *) sg13g2_IOPadVss u_pad_south_vss0 ();
+
+  (* keep *) sg13g2_IOPadVss u_pad_south_vss1 ();
+
+  (* keep *) sg13g2_IOPadIOVdd u_pad_south_iovdd ();
+
+  (* keep *) sg13g2_IOPadIOVss u_pad_south_iovss ();
+
+  (* keep *) sg13g2_IOPadVdd u_pad_east_vdd ();
+
+  (* keep *) sg13g2_IOPadVss u_pad_east_vss ();
+
+  (* keep *) sg13g2_IOPadIOVdd u_pad_east_iovdd ();
+
+  (* keep *) sg13g2_IOPadIOVss u_pad_east_iovss ();
+
+  (* keep *) sg13g2_IOPadVdd u_pad_north_vdd0 ();
+
+  (* keep *) sg13g2_IOPadVdd u_pad_north_vdd1 ();
+
+  (* keep *) sg13g2_IOPadVdd u_pad_north_vdd2 ();
+
+  (* keep *) sg13g2_IOPadVdd u_pad_north_vdd3 ();
+
+  (* keep *) sg13g2_IOPadVss u_pad_north_vss0 ();
+
+  (* keep *) sg13g2_IOPadVss u_pad_north_vss1 ();
+
+  (* keep *) sg13g2_IOPadVss u_pad_north_vss2 ();
+
+  (* keep *) sg13g2_IOPadVss u_pad_north_vss3 ();
+
+  (* keep *) sg13g2_IOPadIOVdd u_pad_north_iovdd ();
+
+  (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss ();
+  /* verilator lint_on PINMISSING */
+
+
+  // CLOCKS AND RESETS
+  sqm_reset_control u_reset_control (
+    .clk_core           (core_clk),
+    .l1_clk             (core_l1_clk),
+    .l2_clk             (core_l2_clk),
+    .spi_sclk           (core_spi_sclk),
+    .rst_n              (core_rst_n),
+    .test_mode          (core_test_mode),
+    .spi_cs_n           (core_spi_cs_n),
+    .core_reset_request (core_reset),
+    .l1_reset_request   (l1_reset),
+    .l2_reset_request   (l2_reset),
+    .l1_clock           (l1_clock),
+    .l2_clock           (l2_clock),
+    .spi_clock          (spi_clock),
+    .spi_clock_fall     (spi_clock_fall),
+    .rst_core_n         (rst_core_n),
+    .rst_engine_n       (rst_engine_n),
+    .rst_l1_n           (rst_l1_n),
+    .rst_l2_n           (rst_l2_n),
+    .rst_spi_n          (rst_spi_n),
+    .spi_frame_rst_n    (spi_frame_rst_n)
+  );
+
+  // L1 FRONT END AND BUFFER
+  sqm_front_end u_l1_front_end (
+    .clk           (l1_clock),
+    .rst_n         (rst_l1_n),
+    .scan_en       (core_scan_en),
+    .sample        (core_l1_data),
+    .epoch         (core_epoch),
+    .write_enable  (l1_write_enable),
+    .write_address (l1_write_address),
+    .write_data    (l1_write_data),
+    .word_pointer  (l1_word_pointer),
+    .stamp         (l1_stamp),
+    .stamp_toggle  (l1_stamp_toggle),
+    .ready         (l1_ready)
+  );
+
+  sqm_sram_2p_256x32 u_l1_buffer (
+    .write_clk     (l1_clock),
+    .write_enable  (l1_write_enable),
+    .write_address (l1_write_address),
+    .write_data    (l1_write_data),
+    .read_clk      (core_clk),
+    .read_enable   (l1_buffer_enable),
+    .read_address  (l1_buffer_address),
+    .read_data     (l1_buffer_data)
+  );
+
+  sqm_band_status u_l1_status (
+    .clk           (core_clk),
+    .rst_n         (rst_core_n),
+    .scan_en       (core_scan_en),
+    .reset_request (l1_reset),
+    .word_pointer  (l1_word_pointer),
+    .ready         (l1_ready),
+    .stamp         (l1_stamp),
+    .stamp_toggle  (l1_stamp_toggle),
+    .words         (l1_words),
+    .frozen        (l1_frozen),
+    .stamp_event   (l1_stamp_event),
+    .stamp_copy    (l1_stamp_copy)
+  );
+
+  // L2 FRONT END AND BUFFER
+  sqm_front_end u_l2_front_end (
+    .clk           (l2_clock),
+    .rst_n         (rst_l2_n),
+    .scan_en       (core_scan_en),
+    .sample        (core_l2_data),
+    .epoch         (core_epoch),
+    .write_enable  (l2_write_enable),
+    .write_address (l2_write_address),
+    .write_data    (l2_write_data),
+    .word_pointer  (l2_word_pointer),
+    .stamp         (l2_stamp),
+    .stamp_toggle  (l2_stamp_toggle),
+    .ready         (l2_ready)
+  );
+
+  sqm_sram_2p_256x32 u_l2_buffer (
+    .write_clk     (l2_clock),
+    .write_enable  (l2_write_enable),
+    .write_address (l2_write_address),
+    .write_data    (l2_write_data),
+    .read_clk      (core_clk),
+    .read_enable   (l2_buffer_enable),
+    .read_address  (l2_buffer_address),
+    .read_data     (l2_buffer_data)
+  );
+
+  sqm_band_status u_l2_status (
+    .clk           (core_clk),
+    .rst_n         (rst_core_n),
+    .scan_en       (core_scan_en),
+    .reset_request (l2_reset),
+    .word_pointer  (l2_word_pointer),
+    .ready         (l2_ready),
+    .stamp         (l2_stamp),
+    .stamp_toggle  (l2_stamp_toggle),
+    .words         (l2_words),
+    .frozen        (l2_frozen),
+    .stamp_event   (l2_stamp_event),
+    .stamp_copy    (l2_stamp_copy)
+  );
+
+  // BAND OFFSET
+  sqm_offset u_offset (
+    .clk               (core_clk),
+    .rst_n             (rst_engine_n),
+    .scan_en           (core_scan_en),
+    .epoch             (core_epoch),
+    .l1_frozen         (l1_frozen),
+    .l2_frozen         (l2_frozen),
+    .l1_stamp_event    (l1_stamp_event),
+    .l2_stamp_event    (l2_stamp_event),
+    .l1_stamp          (l1_stamp_copy),
+    .l2_stamp          (l2_stamp_copy),
+    .measure_request   (measure_request),
+    .measure_done      (measure_done),
+    .offset_write      (offset_write),
+    .offset_write_data (bridge_write_data[31:0]),
+    .epoch_rise        (epoch_rise),
+    .offset_apply      (offset_apply),
+    .offset_valid      (offset_valid),
+    .offset            (offset),
+    .offset_pending    (offset_pending),
+    .apply_armed       (apply_armed),
+    .pending_offset    (pending_offset),
+    .offset_changed    (offset_changed)
+  );
+
+  // SCHEDULER
+  sqm_scheduler u_scheduler (
+    .clk               (core_clk),
+    .rst_n             (rst_engine_n),
+    .scan_en           (core_scan_en),
+    .l1_words          (l1_words),
+    .l2_words          (l2_words),
+    .epoch_rise        (epoch_rise),
+    .offset_valid      (offset_valid),
+    .offset            (offset),
+    .apply_armed       (apply_armed),
+    .pending_offset    (pending_offset),
+    .offset_changed    (offset_changed),
+    .offset_apply      (offset_apply),
+    .coherent          (coherent),
+    .sched_ready       (sched_ready),
+    .slot_start        (slot_start),
+    .slot_index        (slot_index),
+    .block_l1_word     (block_l1_word),
+    .block_l2_base     (block_l2_base),
+    .block_fresh       (block_fresh),
+    .block_swap        (block_swap),
+    .block_fold        (block_fold),
+    .swap_start        (swap_start),
+    .snapshot_valid    (snapshot_valid),
+    .running           (running),
+    .dropped_event     (dropped_event),
+    .dropped_count     (dropped_count),
+    .block_number      (block_number),
+    .swap_block_number (swap_block_number),
+    .epoch_count       (epoch_count),
+    .slot_cycles_max   (slot_cycles_max),
+    .slot_cycles_last  (slot_cycles_last)
+  );
+
+  // BUFFER READ ARBITER
+  sqm_read_arbiter u_read_arbiter (
+    .clk               (core_clk),
+    .rst_n             (rst_engine_n),
+    .read_turn         (read_turn),
+    .l1_read_enable    (l1_read_enable),
+    .l1_read_address   (l1_read_address),
+    .l2_read_enable    (l2_read_enable),
+    .l2_read_address   (l2_read_address),
+    .l1_read_data      (l1_read_data),
+    .l2_read_data      (l2_read_data),
+    .l1_buffer_enable  (l1_buffer_enable),
+    .l1_buffer_address (l1_buffer_address),
+    .l1_buffer_data    (l1_buffer_data),
+    .l2_buffer_enable  (l2_buffer_enable),
+    .l2_buffer_address (l2_buffer_address),
+    .l2_buffer_data    (l2_buffer_data)
+  );
+
+  // ENGINES
+  // Engine e carries scan chains 2e and 2e+1. The layout flow stitches the
+  // top's own flops in front of them.
+  sqm_engine u_engine0 (
+    .clk_core        (core_clk),
+    .rst_n           (rst_engine_n),
+    .sched_ready     (sched_ready[0]),
+    .slot_start      (slot_start),
+    .slot_index      (slot_index),
+    .block_l1_word   (block_l1_word),
+    .block_l2_base   (block_l2_base),
+    .block_fresh     (block_fresh),
+    .block_swap      (block_swap),
+    .block_fold      (block_fold),
+    .snapshot_done   (snapshot_done[0]),
+    .read_turn       (read_turn[0]),
+    .l1_read_enable  (l1_read_enable[0]),
+    .l1_read_address (l1_read_address[0]),
+    .l2_read_enable  (l2_read_enable[0]),
+    .l2_read_address (l2_read_address[0]),
+    .l1_read_data    (l1_read_data),
+    .l2_read_data    (l2_read_data),
+    .host_request    (host_request[0]),
+    .host_write      (host_write[0]),
+    .host_address    (host_address[0]),
+    .host_write_data (bridge_write_data),
+    .host_ack        (host_ack[0]),
+    .host_read_data  (host_read_data[0]),
+    .scan_en         (core_scan_en),
+    .scan_in         (core_scan_in[1:0]),
+    .scan_out        (core_scan_out[1:0])
+  );
+
+  sqm_engine u_engine1 (
+    .clk_core        (core_clk),
+    .rst_n           (rst_engine_n),
+    .sched_ready     (sched_ready[1]),
+    .slot_start      (slot_start),
+    .slot_index      (slot_index),
+    .block_l1_word   (block_l1_word),
+    .block_l2_base   (block_l2_base),
+    .block_fresh     (block_fresh),
+    .block_swap      (block_swap),
+    .block_fold      (block_fold),
+    .snapshot_done   (snapshot_done[1]),
+    .read_turn       (read_turn[1]),
+    .l1_read_enable  (l1_read_enable[1]),
+    .l1_read_address (l1_read_address[1]),
+    .l2_read_enable  (l2_read_enable[1]),
+    .l2_read_address (l2_read_address[1]),
+    .l1_read_data    (l1_read_data),
+    .l2_read_data    (l2_read_data),
+    .host_request    (host_request[1]),
+    .host_write      (host_write[1]),
+    .host_address    (host_address[1]),
+    .host_write_data (bridge_write_data),
+    .host_ack        (host_ack[1]),
+    .host_read_data  (host_read_data[1]),
+    .scan_en         (core_scan_en),
+    .scan_in         (core_scan_in[3:2]),
+    .scan_out        (core_scan_out[3:2])
+  );
+
+  // HOST PORTS
+  assign engine_in_reset = ~rst_engine_n;
+
+  sqm_host_port u_host_port0 (
+    .clk             (core_clk),
+    .rst_n           (rst_engine_n),
+    .bridge_request  (bridge_request[0]),
+    .bridge_write    (bridge_write),
+    .bridge_address  (bridge_address),
+    .bridge_ack      (bridge_ack[0]),
+    .monitor_request (monitor_request[0]),
+    .monitor_address (monitor_address),
+    .monitor_ack     (monitor_ack[0]),
+    .host_request    (host_request[0]),
+    .host_write      (host_write[0]),
+    .host_address    (host_address[0]),
+    .host_ack        (host_ack[0])
+  );
+
+  sqm_host_port u_host_port1 (
+    .clk             (core_clk),
+    .rst_n           (rst_engine_n),
+    .bridge_request  (bridge_request[1]),
+    .bridge_write    (bridge_write),
+    .bridge_address  (bridge_address),
+    .bridge_ack      (bridge_ack[1]),
+    .monitor_request (monitor_request[1]),
+    .monitor_address (monitor_address),
+    .monitor_ack     (monitor_ack[1]),
+    .host_request    (host_request[1]),
+    .host_write      (host_write[1]),
+    .host_address    (host_address[1]),
+    .host_ack        (host_ack[1])
+  );
+
+  assign noncoherent[0] = host_read_data[0][63:40];
+  assign noncoherent[1] = host_read_data[1][63:40];
+
+  // PEAK-SHAPE MONITOR
+  sqm_peak_monitor u_peak_monitor (
+    .clk                (core_clk),
+    .rst_n              (rst_engine_n),
+    .scan_en            (core_scan_en),
+    .restart            (~offset_valid),
+    .swap_start         (swap_start),
+    .snapshot_valid     (snapshot_valid),
+    .snapshot_done      (snapshot_done),
+    .symmetry_threshold (symmetry_threshold),
+    .width_minimum      (width_minimum),
+    .width_maximum      (width_maximum),
+    .peak_spacing       (peak_spacing),
+    .alarm_enable       (alarm_enable),
+    .monitor_request    (monitor_request),
+    .monitor_address    (monitor_address),
+    .monitor_ack        (monitor_ack),
+    .noncoherent        (noncoherent),
+    .read_index         (register_address[3:0]),
+    .peak_word          (peak_word),
+    .results_valid      (results_valid),
+    .alarm              (core_alarm),
+    .alarm_raised       (alarm_raised),
+    .symmetry_fails     (symmetry_fails),
+    .width_fails        (width_fails)
+  );
+
+  // SPI SLAVE
+  sqm_spi_slave u_spi_slave (
+    .spi_clock       (spi_clock),
+    .spi_clock_fall  (spi_clock_fall),
+    .rst_spi_n       (rst_spi_n),
+    .frame_rst_n     (spi_frame_rst_n),
+    .scan_en         (core_scan_en),
+    .mosi            (core_spi_mosi),
+    .miso            (core_spi_miso),
+    .write_toggle    (spi_write_toggle),
+    .read_toggle     (spi_read_toggle),
+    .late_toggle     (spi_late_toggle),
+    .command_address (spi_address),
+    .write_data      (spi_write_data),
+    .answer_toggle   (answer_toggle),
+    .answer_data     (answer_data)
+  );
+
+  // HOST BRIDGE AND REGISTERS
+  sqm_host_bridge u_host_bridge (
+    .clk                 (core_clk),
+    .rst_n               (rst_core_n),
+    .scan_en             (core_scan_en),
+    .spi_write_toggle    (spi_write_toggle),
+    .spi_read_toggle     (spi_read_toggle),
+    .spi_late_toggle     (spi_late_toggle),
+    .spi_address         (spi_address),
+    .spi_write_data      (spi_write_data),
+    .answer_toggle       (answer_toggle),
+    .answer_data         (answer_data),
+    .register_write      (register_write),
+    .register_address    (register_address),
+    .register_read_data  (register_read_data),
+    .read_late_event     (read_late_event),
+    .engine_in_reset     (engine_in_reset),
+    .engine_request      (bridge_request),
+    .engine_write        (bridge_write),
+    .engine_address      (bridge_address),
+    .write_data          (bridge_write_data),
+    .engine_ack          (bridge_ack),
+    .engine_read_data    (host_read_data)
+  );
+
+  sqm_register_file u_register_file (
+    .clk                 (core_clk),
+    .rst_n               (rst_core_n),
+    .scan_en             (core_scan_en),
+    .register_write      (register_write),
+    .register_address    (register_address),
+    .register_write_data (bridge_write_data),
+    .register_read_data  (register_read_data),
+    .core_reset          (core_reset),
+    .l1_reset            (l1_reset),
+    .l2_reset            (l2_reset),
+    .measure_request     (measure_request),
+    .measure_done        (measure_done),
+    .offset_write        (offset_write),
+    .coherent            (coherent),
+    .symmetry_threshold  (symmetry_threshold),
+    .width_minimum       (width_minimum),
+    .width_maximum       (width_maximum),
+    .peak_spacing        (peak_spacing),
+    .alarm_enable        (alarm_enable),
+    .dropped_event       (dropped_event),
+    .read_late_event     (read_late_event),
+    .alarm_raised_event  (alarm_raised),
+    .offset_valid        (offset_valid),
+    .results_valid       (results_valid),
+    .offset_pending      (offset_pending),
+    .running             (running),
+    .offset              (offset),
+    .symmetry_fails      (symmetry_fails),
+    .width_fails         (width_fails),
+    .alarm               (core_alarm),
+    .dropped_count       (dropped_count),
+    .slot_cycles_max     (slot_cycles_max),
+    .slot_cycles_last    (slot_cycles_last),
+    .block_number        (block_number),
+    .swap_block_number   (swap_block_number),
+    .l1_stamp            (l1_stamp_copy),
+    .l2_stamp            (l2_stamp_copy),
+    .epoch_count         (epoch_count),
+    .peak_word           (peak_word)
+  );
+
 endmodule

@@ -20,6 +20,12 @@ module sqm_reset_sync (
     end
   end
 
-  assign rst_sync_n = test_mode ? test_rst_n : second_q;
+  // Test bypass on a kit mux cell, so that synthesis leaves no gate race on the reset
+  sg13g2_mux2_2 u_bypass (
+    .A0 (second_q),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

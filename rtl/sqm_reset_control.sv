@@ -1,0 +1,143 @@
+// Clock selection and reset generation for the core, band and SPI domains.
+module sqm_reset_control (
+  input  logic clk_core,
+  input  logic l1_clk,
+  input  logic l2_clk,
+  input  logic spi_sclk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic spi_cs_n,
+
+  // SOFT RESETS
+  input  logic core_reset_request,
+  input  logic l1_reset_request,
+  input  logic l2_reset_request,
+
+  // CLOCKS
+  output logic l1_clock,
+  output logic l2_clock,
+  output logic spi_clock,
+  output logic spi_clock_fall,      // inverted SPI clock for the MISO register
+
+  // RESETS
+  output logic rst_core_n,          // pin reset only
+  output logic rst_engine_n,        // pin reset and CONTROL.core_reset
+  output logic rst_l1_n,
+  output logic rst_l2_n,
+  output logic rst_spi_n,
+  output logic spi_frame_rst_n
+);
+
+  logic spi_sclk_inverted;
+  logic core_reset_source_n;
+  logic l1_reset_source_n;
+  logic l2_reset_source_n;
+  logic spi_cs_high;
+  logic spi_enable_q;
+
+  // CLOCK SELECT
+  sqm_clock_mux u_clock_mux_l1 (
+    .clk_func  (l1_clk),
+    .clk_test  (clk_core),
+    .test_mode (test_mode),
+    .clk_out   (l1_clock)
+  );
+
+  sqm_clock_mux u_clock_mux_l2 (
+    .clk_func  (l2_clk),
+    .clk_test  (clk_core),
+    .test_mode (test_mode),
+    .clk_out   (l2_clock)
+  );
+
+  sqm_clock_mux u_clock_mux_spi (
+    .clk_func  (spi_sclk),
+    .clk_test  (clk_core),
+    .test_mode (test_mode),
+    .clk_out   (spi_clock)
+  );
+
+  assign spi_sclk_inverted = ~spi_sclk;
+
+  // The MISO register launches on the falling SPI edge. Its clock is inverted
+  // ahead of the mux, so that in test mode it runs on the rising clk_core edge
+  // like every other scan flop.
+  sqm_clock_mux u_clock_mux_spi_fall (
+    .clk_func  (spi_sclk_inverted),
+    .clk_test  (clk_core),
+    .test_mode (test_mode),
+    .clk_out   (spi_clock_fall)
+  );
+
+  // SOFT RESET GATING
+  // In test mode the CONTROL bits sit in scan chains, so they are gated off
+  // here to keep a shifted pattern from resetting the synchronizers.
+  assign core_reset_source_n = rst_n & ~(core_reset_request & ~test_mode);
+  assign l1_reset_source_n = rst_n & ~(l1_reset_request & ~test_mode);
+  assign l2_reset_source_n = rst_n & ~(l2_reset_request & ~test_mode);
+
+  // RESET SYNCHRONIZERS
+  sqm_reset_sync u_reset_sync_core (
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_sync_n (rst_core_n)
+  );
+
+  sqm_reset_sync u_reset_sync_engine (
+    .clk        (clk_core),
+    .rst_n      (core_reset_source_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_sync_n (rst_engine_n)
+  );
+
+  sqm_reset_sync u_reset_sync_l1 (
+    .clk        (l1_clock),
+    .rst_n      (l1_reset_source_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_sync_n (rst_l1_n)
+  );
+
+  sqm_reset_sync u_reset_sync_l2 (
+    .clk        (l2_clock),
+    .rst_n      (l2_reset_source_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_sync_n (rst_l2_n)
+  );
+
+  sqm_reset_sync u_reset_sync_spi (
+    .clk        (spi_clock),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_sync_n (rst_spi_n)
+  );
+
+  // SPI FRAME RESET
+  // The frame logic is held in reset while spi_cs_n is high, and after rst_n
+  // until the core has seen spi_cs_n high once. A frame cut by rst_n is
+  // therefore dropped whole, and the release needs no spi_sclk edge.
+  sqm_sync u_sync_spi_cs (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .async_in (spi_cs_n),
+    .sync_out (spi_cs_high)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      spi_enable_q <= 1'b0;
+    end else if (spi_cs_high) begin
+      spi_enable_q <= 1'b1;
+    end
+  end
+
+  // Written as AND and OR rather than a select, so that no gate on this reset
+  // can glitch while only spi_cs_n or the enable moves.
+  assign spi_frame_rst_n = rst_n & (test_mode | (spi_enable_q & ~spi_cs_n));
+
+endmodule
