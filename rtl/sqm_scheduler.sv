@@ -126,7 +126,7 @@ module sqm_scheduler
   assign commit = decide & ~drop_q & l1_ready_q & l2_ready_q;
 
   assign l1_missing = l1_words - {next_block_q, 6'd0} - 29'd64;
-  assign l1_overrun = l1_words - {next_block_q, 6'd0} - 29'd192;
+  assign l1_overrun = l1_words - {next_block_q, 6'd0} - 29'd156;
   assign l2_last_sample = {next_block_q, 9'd0} + offset_next + L2_LEAD;
   assign l2_missing = l2_words - l2_last_word_q - 29'd1;
 
