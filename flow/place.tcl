@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/$level/setup.tcl
+source $flow_dir/scan_cells.tcl
+
+read_kit
+read_db $build_dir/floorplan.odb
+read_constraints
+cut_scan_crossings
+set_routing_layers -signal $signal_layers
+
+# FIRST PLACEMENT
+# Only for the order of the scan chains.
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+cut_scan_crossings
+
+# Every tied macro pin gets its own tie cell, because one tie cell for all
+# the tied pins along an SRAM edge is a long net through the pin channels.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+if {[catch {check_placement -verbose -report_file_name $report_dir/check_placement.rpt} result]} {
+  fail "placement is not legal: $result"
+}
+
+# CHECKS AND REPORTS
+estimate_parasitics -placement
+check_endpoints
+check_macros
+check_supplies
+report_stage place
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_limits.rpt
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+write_verilog $build_dir/place.v
+if {[info exists write_views] && $write_views} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
+  write_timing_model -library_name ${top}_slow $build_dir/${top}_slow.lib
+}

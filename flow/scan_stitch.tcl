@@ -1,0 +1,203 @@
+# SCAN CHAINS BY LOCATION
+# Each chain in scan_chains runs from its source (a port, or the output pin
+# of an input pad) through its share of the scan flops to the first sink,
+# then through any later pairs (a block's scan output to the next sink).
+set block [ord::get_db_block]
+
+# A tie cell left without a load goes with its net.
+proc drop_if_idle {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  } elseif {[llength $iterms] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# The old driver of a scan output (a tie, or a port buffer behind one) goes
+# once it drives nothing else.
+proc drop_driver {iterm} {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      return
+    }
+  }
+  set inputs {}
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+      lappend inputs [$other getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    drop_if_idle $net
+  }
+}
+
+# Drives a sink from a net: a pin is moved onto it, a port gets a buffer.
+proc drive_sink {sink net name} {
+  lassign $sink kind object
+  set old [$object getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$kind eq "pin"} {
+    $object disconnect
+    $object connect $net
+  } else {
+    if {$old eq "NULL"} {
+      set old [odb::dbNet_create [ord::get_db_block] [$object getName]]
+      $object connect $old
+    }
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        drop_driver $iterm
+      }
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $old
+  }
+  drop_if_idle $old
+}
+
+proc buffer_drives {net bterm} {
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] eq [$bterm getNet]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc q_net {inst} {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    $q connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+  }
+  return [$q getNet]
+}
+
+# FLOPS
+set scan_masters [dict values $scan_twin]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set axis [expr {$scan_split_axis eq "x" ? 1 : 2}]
+set flops [lsort -integer -index $axis $flops]
+set count [llength $scan_chains]
+set per_chain [expr {int(ceil(double([llength $flops]) / $count))}]
+set groups {}
+for {set k 0} {$k < $count} {incr k} {
+  lappend groups [lrange $flops [expr {$k * $per_chain}] [expr {($k + 1) * $per_chain - 1}]]
+}
+
+# ORDER AND CONNECT
+set lengths {}
+foreach spec $scan_chains group $groups {
+  set source [stitch_terminal [lindex $spec 0]]
+  set sink [stitch_terminal [lindex $spec 1]]
+  lassign [terminal_point $source] px py
+
+  # Nearest neighbour from the source.
+  set order {}
+  set left $group
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach flop $left {
+      set distance [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set flop [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order [lindex $flop 0]
+    lassign [lrange $flop 1 2] px py
+  }
+
+  # A synchronizer's first stage never ends a chain segment, so the nearest
+  # flop before it that may end one is moved to the end.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $order $index] getName]
+    set allowed 1
+    foreach pattern $scan_never_last {
+      if {[string match $pattern $name]} {
+        set allowed 0
+      }
+    }
+    if {$allowed} {
+      break
+    }
+  }
+  if {$index < 0} {
+    fail "no flop may end the chain from [lindex $spec 0]"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+  set net [terminal_net $source]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $net
+    set net [q_net $inst]
+  }
+  drive_sink $sink $net "scan_out_buffer_[llength $lengths]"
+  foreach {from to} [lrange $spec 2 end] {
+    drive_sink [stitch_terminal $to] [terminal_net [stitch_terminal $from]] "scan_out_buffer_[llength $lengths]"
+  }
+  lappend lengths [llength $order]
+}
+
+# CHAIN WALK
+# Each chain is traced from its source through the scan data pins, and must
+# reach its sink after exactly its own flops.
+foreach spec $scan_chains length $lengths {
+  set net [terminal_net [stitch_terminal [lindex $spec 0]]]
+  set walked 0
+  while 1 {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD" && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] != 1} {
+      break
+    }
+    incr walked
+    set net [[[lindex $next 0] findITerm Q] getNet]
+  }
+  set sink [stitch_terminal [lindex $spec 1]]
+  set reached [expr {[lindex $sink 0] eq "pin" ? [[lindex $sink 1] getNet] eq $net : [buffer_drives $net [lindex $sink 1]]}]
+  if {$walked != $length || !$reached} {
+    fail "chain from [lindex $spec 0] walks $walked of $length flops and [expr {$reached ? {} : {does not }}]reach [lindex $spec 1]"
+  }
+}
+
+set open 0
+foreach flop $flops {
+  if {[[[lindex $flop 0] findITerm SCD] getNet] eq "NULL"} {
+    incr open
+  }
+}
+if {$open > 0} {
+  fail "$open scan flops are left out of the chains"
+}
+puts "Scan: [llength $lengths] chains of [join $lengths {, }] flops"

@@ -1,0 +1,42 @@
+set top sqm_chip
+
+# LAYERS
+set signal_layers Metal2-TopMetal1
+set pin_layer Metal4
+
+# CORE SIZE
+set target_utilization 0.52
+# Clock tree and timing repair add cell area after synthesis, which the
+# 52% must cover.
+set repair_growth 1.15
+
+# PAD RING
+set seal_space 70.0          ;# die edge to the bond pads, for the seal ring
+set bond_space 70.0          ;# outside the pad cells, for the bond pads
+set core_space 50.0          ;# pads to core, for the core ring
+set west_pads  {west_iovss l2_data3 l2_data2 l2_clk l2_data1 l2_data0 west_vss west_vdd l1_data0 l1_data1 l1_clk l1_data2 l1_data3 west_iovdd}
+set south_pads {south_iovdd south_vdd0 south_vss0 south_iovss epoch rst_n clk_core south_vdd1 south_vss1 spi_sclk spi_cs_n spi_mosi spi_miso alarm}
+set east_pads  {east_iovss scan_in0 scan_out0 scan_in1 scan_out1 east_vdd east_vss test_mode scan_en scan_in2 scan_out2 scan_in3 scan_out3 east_iovdd}
+set north_pads {north_vdd0 north_vss0 north_iovdd north_vdd1 north_vss1 north_vdd2 north_vss2 north_iovss north_vdd3 north_vss3 - - - -}
+
+# FLOORPLAN
+set keepout_side 300.0
+set buffer_halo 10.0
+set west_strip 60.0          ;# buffer pin edges to the engines, front ends and read registers
+set spine 40.0               ;# between the engines' port edges
+set east_channel 20.0        ;# engines to the top logic column
+set place_density 0.60
+set grid_fed_by_pads 1
+
+# SCAN
+set scan_enable_source u_pad_scan_en.u_cell/p2c
+set scan_split_axis y
+# Each chain runs from its input pad through a quarter of the top's flops
+# into an engine chain, whose output already drives the output pad.
+set scan_chains {
+  {u_pad_scan_in0.u_cell/p2c u_engine0/scan_in[0]}
+  {u_pad_scan_in1.u_cell/p2c u_engine0/scan_in[1]}
+  {u_pad_scan_in2.u_cell/p2c u_engine1/scan_in[0]}
+  {u_pad_scan_in3.u_cell/p2c u_engine1/scan_in[1]}
+}
+set scan_never_last {*stage_q?0?* *first_q*}
