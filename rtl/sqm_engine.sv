@@ -39,4 +39,296 @@ module sqm_engine
   output logic [1:0]  scan_out
 );
 
+  localparam int L2_SAMPLES = BLOCK_SAMPLES + LAGS - 1;
+
+  logic                         state_cleared;
+  logic                         state_ready;
+  logic signed [9:0]            steered_delay;
+  logic                         state_writeback_start;
+  logic                         state_load_start;
+  logic [2:0]                   state_write_slot;
+  logic [2:0]                   state_read_slot;
+  logic [9:0]                   step;
+  logic                         l2_request_start;
+  logic [7:0]                   l2_start_word;
+  logic [2:0]                   l2_start_position;
+  logic                         l2_select_start;
+  logic                         l1_request_start;
+  logic [7:0]                   l1_start_word;
+  logic                         l1_select_start;
+  logic                         drain_start;
+  logic [2:0]                   drain_slot;
+  logic                         drain_fresh;
+  logic                         drain_swap;
+  logic                         drain_fold;
+
+  logic [2:0]                   l1_phase_top;
+  logic [2:0]                   l2_phase_top;
+  logic                         l1_advance;
+  logic                         l2_advance;
+  logic [5:0]                   l1_wiped;
+  logic [5:0]                   l2_wiped;
+  logic                         l1_wiped_valid;
+  logic                         l2_wiped_valid;
+  logic                         l1_word_start;
+  logic                         l2_word_start;
+  logic                         accumulate;
+  logic                         transfer;
+  logic                         shift;
+  logic [2*LANE_BITS-1:0]       shadow_end;
+
+  logic                         host_state_request;
+  logic                         host_state_grant;
+  logic                         host_snapshot_request;
+  logic                         host_snapshot_grant;
+  logic [63:0]                  state_read_data;
+
+  logic                         accum_enable;
+  logic                         accum_write;
+  logic [7:0]                   accum_address;
+  logic [63:0]                  accum_write_data;
+  logic [63:0]                  accum_read_data;
+  logic                         snapshot_enable;
+  logic                         snapshot_write;
+  logic [7:0]                   snapshot_address;
+  logic [63:0]                  snapshot_write_data;
+  logic [63:0]                  snapshot_read_data;
+  logic                         state_enable;
+  logic                         state_write;
+  logic [5:0]                   state_address;
+  logic [63:0]                  state_write_data;
+  logic [63:0]                  state_memory_data;
+
+  // SEQUENCER
+  sqm_engine_control u_control (
+    .clk_core              (clk_core),
+    .rst_n                 (rst_n),
+    .sched_ready           (sched_ready),
+    .slot_start            (slot_start),
+    .slot_index            (slot_index),
+    .block_l1_word         (block_l1_word),
+    .block_l2_base         (block_l2_base),
+    .block_fresh           (block_fresh),
+    .block_swap            (block_swap),
+    .block_fold            (block_fold),
+    .read_turn             (read_turn),
+    .state_cleared         (state_cleared),
+    .state_ready           (state_ready),
+    .steered_delay         (steered_delay),
+    .state_writeback_start (state_writeback_start),
+    .state_load_start      (state_load_start),
+    .state_write_slot      (state_write_slot),
+    .state_read_slot       (state_read_slot),
+    .step                  (step),
+    .l2_request_start      (l2_request_start),
+    .l2_start_word         (l2_start_word),
+    .l2_start_position     (l2_start_position),
+    .l2_select_start       (l2_select_start),
+    .l1_request_start      (l1_request_start),
+    .l1_start_word         (l1_start_word),
+    .l1_select_start       (l1_select_start),
+    .drain_start           (drain_start),
+    .drain_slot            (drain_slot),
+    .drain_fresh           (drain_fresh),
+    .drain_swap            (drain_swap),
+    .drain_fold            (drain_fold)
+  );
+
+  // SATELLITE STATE
+  sqm_engine_state u_words (
+    .clk_core          (clk_core),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .writeback_start   (state_writeback_start),
+    .load_start        (state_load_start),
+    .write_slot        (state_write_slot),
+    .read_slot         (state_read_slot),
+    .ready             (state_ready),
+    .cleared           (state_cleared),
+    .l1_advance        (l1_advance),
+    .l2_advance        (l2_advance),
+    .step              (step),
+    .l1_phase_top      (l1_phase_top),
+    .l2_phase_top      (l2_phase_top),
+    .steered_delay     (steered_delay),
+    .host_request      (host_state_request),
+    .host_write        (host_write),
+    .host_address      (host_address[5:0]),
+    .host_write_data   (host_write_data),
+    .host_grant        (host_state_grant),
+    .read_data         (state_read_data),
+    .memory_enable     (state_enable),
+    .memory_write      (state_write),
+    .memory_address    (state_address),
+    .memory_write_data (state_write_data),
+    .memory_read_data  (state_memory_data)
+  );
+
+  // BANDS
+  sqm_engine_band #(
+    .SAMPLES (BLOCK_SAMPLES)
+  ) u_l1 (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .request_start  (l1_request_start),
+    .start_word     (l1_start_word),
+    .start_position (3'd0),
+    .select_start   (l1_select_start),
+    .read_turn      (read_turn),
+    .read_enable    (l1_read_enable),
+    .read_address   (l1_read_address),
+    .read_data      (l1_read_data),
+    .phase          (l1_phase_top),
+    .advance        (l1_advance),
+    .wiped          (l1_wiped),
+    .wiped_valid    (l1_wiped_valid),
+    .word_start     (l1_word_start)
+  );
+
+  sqm_engine_band #(
+    .SAMPLES (L2_SAMPLES)
+  ) u_l2 (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .request_start  (l2_request_start),
+    .start_word     (l2_start_word),
+    .start_position (l2_start_position),
+    .select_start   (l2_select_start),
+    .read_turn      (read_turn),
+    .read_enable    (l2_read_enable),
+    .read_address   (l2_read_address),
+    .read_data      (l2_read_data),
+    .phase          (l2_phase_top),
+    .advance        (l2_advance),
+    .wiped          (l2_wiped),
+    .wiped_valid    (l2_wiped_valid),
+    .word_start     (l2_word_start)
+  );
+
+  // LANES
+  sqm_engine_lanes u_lanes (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .l1_wiped       (l1_wiped),
+    .l1_wiped_valid (l1_wiped_valid),
+    .l2_wiped       (l2_wiped),
+    .l2_wiped_valid (l2_wiped_valid),
+    .transfer       (transfer),
+    .shift          (shift),
+    .accumulate     (accumulate),
+    .shadow_end     (shadow_end)
+  );
+
+  // DRAIN
+  sqm_engine_drain u_drain (
+    .clk_core            (clk_core),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .start               (drain_start),
+    .slot                (drain_slot),
+    .fresh               (drain_fresh),
+    .swap                (drain_swap),
+    .fold                (drain_fold),
+    .snapshot_done       (snapshot_done),
+    .shadow_end          (shadow_end),
+    .transfer            (transfer),
+    .shift               (shift),
+    .accum_enable        (accum_enable),
+    .accum_write         (accum_write),
+    .accum_address       (accum_address),
+    .accum_write_data    (accum_write_data),
+    .accum_read_data     (accum_read_data),
+    .host_request        (host_snapshot_request),
+    .host_address        (host_address[7:0]),
+    .host_grant          (host_snapshot_grant),
+    .snapshot_enable     (snapshot_enable),
+    .snapshot_write      (snapshot_write),
+    .snapshot_address    (snapshot_address),
+    .snapshot_write_data (snapshot_write_data)
+  );
+
+  // HOST PORT
+  sqm_engine_host u_host (
+    .clk_core             (clk_core),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .cleared              (state_cleared),
+    .host_request         (host_request),
+    .host_write           (host_write),
+    .host_snapshot        (host_address[8]),
+    .host_word            (host_address[5:0]),
+    .host_ack             (host_ack),
+    .host_read_data       (host_read_data),
+    .state_request        (host_state_request),
+    .state_grant          (host_state_grant),
+    .state_read_data      (state_read_data),
+    .snapshot_request     (host_snapshot_request),
+    .snapshot_grant       (host_snapshot_grant),
+    .snapshot_memory_data (snapshot_read_data)
+  );
+
+  // MEMORIES
+  sqm_sram_256x64 u_accum (
+    .clk        (clk_core),
+    .enable     (accum_enable),
+    .write      (accum_write),
+    .address    (accum_address),
+    .write_data (accum_write_data),
+    .read_data  (accum_read_data)
+  );
+
+  sqm_sram_256x64 u_snapshot (
+    .clk        (clk_core),
+    .enable     (snapshot_enable),
+    .write      (snapshot_write),
+    .address    (snapshot_address),
+    .write_data (snapshot_write_data),
+    .read_data  (snapshot_read_data)
+  );
+
+  sqm_sram_64x64 u_state (
+    .clk        (clk_core),
+    .enable     (state_enable),
+    .write      (state_write),
+    .address    (state_address),
+    .write_data (state_write_data),
+    .read_data  (state_memory_data)
+  );
+
+  // SCAN
+  // Chains are stitched in the layout.
+  assign scan_out = '0;
+
+  // READ TO ACCUMULATE
+  // A word's first sample reaches the lanes six or seven cycles after its
+  // read turn (counting both), the seventh when it waits in the window. L2
+  // samples are checked at the head of the delay line, lane 0's operand.
+  localparam int SELECT_TO_LANES = 2;
+
+  logic l1_issue;
+  logic l2_issue;
+
+  assign l1_issue = l1_read_enable & read_turn;
+  assign l2_issue = l2_read_enable & read_turn;
+
+  a_l1_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n)
+    $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1)
+    |-> (accumulate && $past(l1_word_start, SELECT_TO_LANES))
+     || ($past(accumulate) && $past(l1_word_start, SELECT_TO_LANES + 1)));
+
+  a_l1_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n)
+    accumulate && $past(l1_word_start, SELECT_TO_LANES)
+    |-> $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1) || $past(l1_issue, READ_TO_ACCUMULATE_MAX - 2));
+
+  a_l2_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n)
+    $past(l2_issue, READ_TO_ACCUMULATE_MAX - 1)
+    |-> $past(l2_word_start, SELECT_TO_LANES) || $past(l2_word_start, SELECT_TO_LANES + 1));
+
+  a_l2_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n)
+    $past(l2_word_start, SELECT_TO_LANES)
+    |-> $past(l2_issue, READ_TO_ACCUMULATE_MAX - 1) || $past(l2_issue, READ_TO_ACCUMULATE_MAX - 2));
+
 endmodule

@@ -1,0 +1,86 @@
+// Host port of the engine: state reads and writes, snapshot reads.
+module sqm_engine_host (
+  input  logic        clk_core,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        cleared,               // the state memory clear after reset is done
+
+  // HOST
+  input  logic        host_request,
+  input  logic        host_write,
+  input  logic        host_snapshot,         // host_address[8]
+  input  logic [5:0]  host_word,             // state word
+  output logic        host_ack,
+  output logic [63:0] host_read_data,
+
+  // STATE PORT
+  output logic        state_request,
+  input  logic        state_grant,
+  input  logic [63:0] state_read_data,       // registered at the state memory
+
+  // SNAPSHOT PORT
+  output logic        snapshot_request,
+  input  logic        snapshot_grant,
+  input  logic [63:0] snapshot_memory_data
+);
+
+  logic       busy;
+  logic       open_request;
+  logic       to_snapshot;
+  logic       writable;
+  logic       ignored;
+  logic       go;
+  logic [1:0] pending;
+  logic       from_snapshot;
+  logic       snapshot_data_clk;
+  logic [63:0] snapshot_read_data;
+
+  // DECODE
+  // Writes to engine words, to addresses 24 to 63 and to the snapshot are
+  // acknowledged without a memory access. No request is taken before the
+  // state memory is cleared, even one that does not use it.
+  assign open_request = host_request & ~busy & cleared;
+  assign to_snapshot = host_snapshot;
+  assign writable = host_word < 6'd24 && !host_word[1];
+  assign ignored = host_write & (to_snapshot | ~writable);
+  assign state_request = open_request & ~to_snapshot & ~ignored;
+  assign snapshot_request = open_request & to_snapshot & ~host_write;
+  assign go = (state_request & state_grant) | (snapshot_request & snapshot_grant) | (open_request & ignored);
+
+  // ACKNOWLEDGE
+  // The ack comes three cycles after the access is set up, once the read
+  // word has been registered.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      pending <= '0;
+      host_ack <= 1'b0;
+      from_snapshot <= 1'b0;
+    end else begin
+      busy <= (busy & ~host_ack) | go;
+      pending <= {pending[0], go};
+      host_ack <= pending[1];
+      if (go) begin
+        from_snapshot <= to_snapshot;
+      end
+    end
+  end
+
+  sqm_clock_gate u_snapshot_data_gate (
+    .clk       (clk_core),
+    .enable    (pending[1] & from_snapshot),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_data_clk)
+  );
+
+  always_ff @(posedge snapshot_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_read_data <= '0;
+    end else begin
+      snapshot_read_data <= snapshot_memory_data;
+    end
+  end
+
+  assign host_read_data = from_snapshot ? snapshot_read_data : state_read_data;
+
+endmodule
