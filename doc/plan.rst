@@ -255,18 +255,23 @@ A lane holds two 16-bit sums, two 16-bit shadow registers and a 6-bit stage of
 the L2 delay line. The first estimate is 13,000 cells, 3,300 flops and
 0.35 mm2 of cell area for one engine at LAGS = 32.
 
-``LAGS`` is set from the first synthesis of the engine. We take the largest
-value from 24 to 40 at which the engine routes with no global-route overflow
-in its slot of the floorplan (1,059 x 768 um). The figures below are pending
-and are filled in from that run.
+``LAGS`` is set from the first synthesis of the engine, to the value from 24
+to 40 that brings the chip (top plus two engines) nearest to the planned
+32,000 cells. A lane costs about 430 synthesized cells, three times the first
+estimate, because every lane multiplies and accumulates both I and Q in one
+cycle and carries its own clock gating and shadow copy. So the chip lands above
+32,000 at any allowed lane count, and the smallest, 24, is nearest. Figures
+are from run r01 of the run records, slow corner, cells
+including buffers and ties.
 
-===== ============ ======= ================ ================ ==================
-LAGS  Engine cells Flops   Cell area (mm2)  Engine density   Synthesis run
-===== ============ ======= ================ ================ ==================
-24    pending      pending pending          pending          pending
-32    pending      pending pending          pending          pending
-40    pending      pending pending          pending          pending
-===== ============ ======= ================ ================ ==================
+===== ============ ======= ================== ============== ==================
+LAGS  Engine cells Flops   Engine area (mm2,  Chip cells     Synthesis run
+                           SRAMs included)    (top + 2 x)
+===== ============ ======= ================== ============== ==================
+24    15,368       2,763   0.495              37,594         r01
+32    18,806       3,329   0.551              44,470         r01
+40    22,948       3,895   0.609              52,754         r01
+===== ============ ======= ================== ============== ==================
 
 Read-to-accumulate pipeline
 ---------------------------

@@ -2,7 +2,7 @@
 package sqm_pkg;
 
   // LANES
-  localparam int LAGS = 32;                    // lag lanes per engine, 24 to 40
+  localparam int LAGS = 24;                    // lag lanes per engine, 24 to 40
   localparam int SLOTS = 6;                    // satellites per engine
   localparam int SATS = 2 * SLOTS;
 

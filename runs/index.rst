@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the slow corner with 5%
+OCV and 210 ps setup uncertainty unless a record says otherwise.
+
+==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
+Run  Level      Stage       WNS (ns)   TNS (ns)  Hold (ns) Overflow DRC        Area      Record
+==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
+r01  engine     synthesis   -1.19      --        --        --       --         0.495 mm2 first synthesis, LAGS = 24
+r01  chip       synthesis   -0.86      --        --        --       --         1.079 mm2 first synthesis (engine black box)
+r02  engine     global rt.  -0.085     --        --        0        --         55.1% u.  first placement, LAGS = 32
+r02  chip       placement   -34.6      --        --        --       --         35.3% u.  first placement, an input-delay fault
+==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
