@@ -7,8 +7,11 @@ BUILD := build
 # KIT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-KIT_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+# The technology and cell LEFs are the flow platform's, which sign-off reads
+# too. The kit's own technology LEF has via rules that the platform's lacks.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT_TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
+KIT_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef \
             $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
             $(KIT)/sg13g2_io/lef/sg13g2_io.lef
 KIT_SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -1,0 +1,45 @@
+# CLOCK
+# With test_mode high the clock muxes put clk_core on every register, so it is the only clock of this mode.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# Test mode selects clk_core at every clock mux, takes every reset from rst_n alone and gates off the soft resets
+# and spi_cs_n.
+set_case_analysis 1 [get_ports test_mode]
+# Shift holds scan_en high, so the scan flops take their chain inputs and the clock gates stay open.
+set_case_analysis 1 [get_ports scan_en]
+# The clock muxes leave the band and SPI clock pins unused, and the tester holds them low.
+set_case_analysis 0 [get_ports {l1_clk l2_clk spi_sclk}]
+
+# BOARD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# TESTER
+# The tester changes inputs between 1 and 10 ns after the rising edge of clk_core and strobes outputs 10 ns ahead
+# of the next one.
+set tester_inputs [get_ports {l1_data* l2_data* spi_cs_n spi_mosi scan_in*}]
+set_input_delay -clock clk_core -max 10.0 $tester_inputs
+set_input_delay -clock clk_core -min 1.0 $tester_inputs
+set_output_delay -clock clk_core -max 10.0 [all_outputs]
+set_output_delay -clock clk_core -min 0.0 [all_outputs]
+
+# ASYNCHRONOUS INPUTS
+# In test mode rst_n drives every register's reset through the bypass muxes. The bound keeps the whole reset tree
+# inside half a shift period.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# epoch still enters through its synchronizers, now clocked by clk_core, and keeps the bound it has in operation.
+set_max_delay -ignore_clock_latency 6.982 -from [get_ports epoch]
+set_false_path -hold -from [get_ports epoch]

@@ -1,0 +1,54 @@
+include = "signoff/sqm_engine.limits.toml"
+design = "designs/sqm_engine.json"
+
+[files]
+synth = "build/sqm_engine/synth.v"
+def = "build/sqm_engine/final.def"
+gds = "build/sqm_engine/final.gds"
+
+# The chip's bench, in which the engine is tested, needs the pads and the sample buffers too.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sqm_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sqm_engine_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chain wiring are put in after placement, and the scan outputs are tied low in the RTL"
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 50
