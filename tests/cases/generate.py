@@ -1,0 +1,1247 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+import sqm_model as m  # noqa: E402
+
+# BENCH TIMING, AS tb/sqm_tb.sv DRIVES IT
+TICK_PS = 48875
+CORE_PS = 6982
+SPI_HALF_PS = 50000
+SPI_GAP_PS = 100000
+RESET_RELEASE_PS = 300000
+BAND_START_PS = 2000000
+CYCLES_PER_TICK = TICK_PS / CORE_PS
+
+# CHIP TIMING ASSUMED BY THE SCHEDULE
+SLOT_MIN = m.BLOCK_SAMPLES
+SLOT_MAX = m.SIZES["SLOT_CYCLES_MAX"]
+BLOCK_BUSY_TICKS = 6 * SLOT_MAX / CYCLES_PER_TICK
+MONITOR_TICKS = 300
+WRITE_ARRIVAL_PS = 100000
+MARGIN_TICKS = 24
+DROP_WORDS = 156              # a block is dropped once L1 has completed word 64k + DROP_WORDS
+
+# FILE LAYOUT, AS tb/sqm_tb.sv READS IT
+CANDIDATES = 8
+HEADER_WORDS = 16
+PERIOD = 8192
+
+OP = {name: code for code, name in enumerate([
+    "END", "WAIT_TICK", "WAIT_NS", "EPOCH", "WRITE", "CHECK", "WRITE_CUT", "COMMAND", "PIN_RESET",
+    "RESET_IN_WRITE", "CORE_PAUSE", "BAND_STOP", "BANDS_OFF", "ALARM_PIN", "STAMPS", "SLOT_FIGURE",
+    "RESET_IN_READ", "DITHER_SEEN", "READ_CUT"])}
+
+REGISTER_NAMES = {m.ID: "ID", m.CONTROL: "CONTROL", m.STATUS: "STATUS", m.OFFSET: "OFFSET",
+                  m.COHERENT: "COHERENT", m.MONITOR: "MONITOR", m.ALARM: "ALARM", m.EVENTS: "EVENTS",
+                  m.DROPPED: "DROPPED", m.SLOT_CYCLES: "SLOT_CYCLES", m.BLOCK: "BLOCK",
+                  m.L1_STAMP: "L1_STAMP", m.L2_STAMP: "L2_STAMP", m.EPOCHS: "EPOCHS"}
+ALL = (1 << 64) - 1
+LAST_SWAP = 0xFFFFFFFF << 32
+
+
+def register_name(address):
+    if address in REGISTER_NAMES:
+        return REGISTER_NAMES[address]
+    if m.PEAK <= address < m.PEAK + m.SATELLITES:
+        return f"PEAK[{address - m.PEAK}]"
+    if m.STATE <= address < m.STATE + 512:
+        return f"STATE e{(address - m.STATE) // 256} a{(address - m.STATE) % 256}"
+    if m.SNAPSHOT <= address < m.SNAPSHOT + 512:
+        return f"SNAPSHOT e{(address - m.SNAPSHOT) // 256} a{(address - m.SNAPSHOT) % 256}"
+    return f"0x{address:04x}"
+
+
+class ScheduleError(Exception):
+    pass
+
+
+# SIGNALS
+@dataclass
+class Component:
+    tau: int                   # L2 lags L1 by this many samples
+    f1: int = 0                # carrier step per sample, in the NCO's units
+    f2: int = 0
+    amplitude1: float = 1.0
+    amplitude2: float = 1.0
+    phase1: float = 0.0
+    phase2: float = 0.0
+    chip_samples: int = 2
+
+
+def synthesize(seed, components, noise=1.0):
+    """Two-bit L1 and L2 streams, indexed by sample tick and repeating every PERIOD samples."""
+    rng = np.random.default_rng(seed)
+    t = np.arange(PERIOD)
+    l1 = noise * (rng.standard_normal(PERIOD) + 1j * rng.standard_normal(PERIOD)) / np.sqrt(2)
+    l2 = noise * (rng.standard_normal(PERIOD) + 1j * rng.standard_normal(PERIOD)) / np.sqrt(2)
+    for component in components:
+        for step in (component.f1, component.f2):
+            assert (step * PERIOD) % (1 << m.PHASE_BITS) == 0, "carrier must repeat with the stream"
+        chips = rng.choice([-1.0, 1.0], size=PERIOD // component.chip_samples)
+        code = np.repeat(chips, component.chip_samples)
+        code = 0.5 * code + 0.25 * np.roll(code, 1) + 0.25 * np.roll(code, -1)
+        turn = 2 * np.pi / (1 << m.PHASE_BITS)
+        l1 += component.amplitude1 * code * np.exp(1j * (turn * component.f1 * t + component.phase1))
+        l2 += component.amplitude2 * np.roll(code, component.tau) * np.exp(1j * (turn * component.f2 * t + component.phase2))
+    return quantize(l1), quantize(l2)
+
+
+def quantize(samples):
+    def bits(values):
+        threshold = np.sqrt(np.mean(values ** 2))
+        return (np.abs(values) > threshold).astype(np.int64), (values < 0).astype(np.int64)
+
+    magnitude_i, sign_i = bits(samples.real)
+    magnitude_q, sign_q = bits(samples.imag)
+    return magnitude_i | sign_i << 1 | magnitude_q << 2 | sign_q << 3
+
+
+# BAND SAMPLE TIMES
+class Band:
+    """Ticks of a band's captured samples since its last restart, with clock stops."""
+
+    def __init__(self, first):
+        self.first = first
+        self.stops = []
+
+    def ticks(self, first, count):
+        t = self.first + np.arange(first, first + count, dtype=np.int64)
+        for stop, resume in self.stops:
+            t = np.where(t >= stop, t + (resume - stop), t)
+        return t
+
+    def tick(self, n):
+        return int(self.ticks(n, 1)[0])
+
+    def count(self, t):
+        """Samples captured at ticks up to t."""
+        if t < self.first:
+            return 0
+        total = int(np.floor(t)) - self.first + 1
+        for stop, resume in self.stops:
+            if t >= resume:
+                total -= resume - stop
+            elif t >= stop:
+                total -= int(np.floor(t)) - stop + 1
+        return total
+
+
+# RUN DESCRIPTION
+@dataclass
+class Event:
+    tick: float
+    kind: str
+    data: tuple = ()
+    order: int = 0
+
+
+@dataclass
+class Entry:
+    group: int
+    address: int
+    domain: int = 0
+    mask: int = ALL
+    values: list = field(default_factory=list)
+
+
+class Run:
+    def __init__(self, name, title, stream, l2_start=0, l2_phase_ps=0, first_frame_ns=1000):
+        self.name = name
+        self.title = title
+        self.stream = stream
+        self.l1_stream, self.l2_stream = stream_samples(stream)
+        self.l2_start = l2_start
+        self.l2_phase_ps = l2_phase_ps
+        self.ops = []
+        self.events = []
+        self.groups = []
+        self.first_frame_ns = first_frame_ns
+        self.now = RESET_RELEASE_PS + (first_frame_ns * 1000 if first_frame_ns else CORE_PS)
+        self.domains = 1
+        self.control = 0
+        self.l1_origin = 0
+
+    # time
+    @staticmethod
+    def tick_ps(tick):
+        return BAND_START_PS + round(tick * TICK_PS)
+
+    @staticmethod
+    def ps_tick(ps):
+        return (ps - BAND_START_PS) / TICK_PS
+
+    def event(self, tick, kind, *data):
+        self.events.append(Event(tick, kind, data, len(self.events)))
+
+    def op(self, words, comment):
+        self.ops.append((words, comment))
+
+    def wait_tick(self, tick):
+        target = self.tick_ps(tick)
+        if target < self.now:
+            raise ScheduleError(f"{self.name}: tick {tick} lies {(self.now - target) / 1e6:.2f} us in the past")
+        self.now = target
+        self.op([OP["WAIT_TICK"] << 56 | tick], f"wait for tick {tick}")
+
+    def wait_ns(self, ns):
+        self.now += ns * 1000
+        self.op([OP["WAIT_NS"] << 56 | ns], f"wait {ns} ns")
+
+    def frame_ps(self, bits):
+        return SPI_HALF_PS + bits * 2 * SPI_HALF_PS + SPI_GAP_PS
+
+    # host operations
+    def epoch(self, tick, offset_ps=TICK_PS // 2):
+        self.wait_tick(tick)
+        self.op([OP["EPOCH"] << 56 | offset_ps], f"epoch {offset_ps} ps after tick {tick}")
+        self.event(tick + offset_ps / TICK_PS, "epoch")
+        self.now += offset_ps
+
+    def write(self, address, words, comment=None):
+        start = self.now
+        if address == m.CONTROL:
+            released = self.control & ~words[0] & 0x6
+            self.control = words[0] & 0x7
+            self.domains += bool(released)
+            if released & 2:
+                arrival = start + SPI_HALF_PS + (24 + 63) * 2 * SPI_HALF_PS + WRITE_ARRIVAL_PS
+                self.l1_origin = int(np.floor(self.ps_tick(arrival))) + 1
+        self.op([OP["WRITE"] << 56 | len(words) << 16 | address] + list(words),
+                comment or f"write {register_name(address)}" + (f" and {len(words) - 1} more" if len(words) > 1 else ""))
+        for index, value in enumerate(words):
+            last_bit = start + SPI_HALF_PS + (24 + 64 * (index + 1) - 1) * 2 * SPI_HALF_PS
+            self.event(self.ps_tick(last_bit + WRITE_ARRIVAL_PS), "write", address + index, value)
+        self.now = start + self.frame_ps(24 + 64 * len(words))
+
+    def write_state(self, satellite, host_words):
+        self.write(m.state_address(satellite, 0), [host_words.word0(), host_words.word1()],
+                   f"write state words 0 and 1 of satellite {satellite}")
+
+    def write_arriving_at(self, tick, address, value, comment):
+        """Start a one-word write so that its last bit reaches the core at the given tick."""
+        start = self.tick_ps(tick) - WRITE_ARRIVAL_PS - SPI_HALF_PS - (24 + 63) * 2 * SPI_HALF_PS
+        if start < self.now:
+            raise ScheduleError(f"{self.name}: write for tick {tick} would start in the past")
+        self.op([OP["WAIT_NS"] << 56 | (start - self.now) // 1000], "line up the next write")
+        self.now += (start - self.now) // 1000 * 1000
+        self.write(address, [value], comment)
+
+    def check(self, label, addresses, masks=None):
+        group = len(self.groups)
+        masks = masks or {}
+        entries = [Entry(group, address, mask=masks.get(address, ALL)) for address in addresses]
+        self.groups.append((label, entries))
+        self.op([OP["CHECK"] << 56 | group], f"check {label}")
+        start = self.now
+        for burst in bursts(addresses):
+            self.now += self.frame_ps(32 + 64 * len(burst))
+        self.event(self.ps_tick(start), "check", group, "begin")
+        self.event(self.ps_tick(self.now), "check", group, "end")
+
+    def write_cut(self, address, value, bits):
+        self.op([OP["WRITE_CUT"] << 56 | bits << 16 | address, value],
+                f"write {register_name(address)} cut after {bits} data bits")
+        self.now += self.frame_ps(24 + bits)
+
+    def read_cut(self, address, bits):
+        self.op([OP["READ_CUT"] << 56 | bits << 16 | address], f"read {register_name(address)} cut after {bits} data bits")
+        self.now += self.frame_ps(32 + bits)
+
+    def command(self, command, clocks):
+        self.op([OP["COMMAND"] << 56 | clocks << 16 | command], f"command 0x{command:02x} for {clocks} clocks")
+        self.now += self.frame_ps(clocks)
+
+    def pin_reset(self, ns=200):
+        self.op([OP["PIN_RESET"] << 56 | ns], f"rst_n low for {ns} ns")
+        self.event(self.ps_tick(self.now), "pin_reset", self.ps_tick(self.now + ns * 1000))
+        self.now += ns * 1000
+        self.restarted(self.now)
+        self.now += CORE_PS
+
+    def reset_in_write(self, address, value, bit, cycles=0, ns=200):
+        """A write frame during which rst_n falls some core cycles after the rising edge of the given bit."""
+        self.op([OP["RESET_IN_WRITE"] << 56 | cycles << 40 | ns << 24 | bit << 16 | address, value],
+                f"write {register_name(address)} cut by rst_n {cycles} core cycles after bit {bit}")
+        low = self.now + SPI_HALF_PS + bit * 2 * SPI_HALF_PS + cycles * CORE_PS
+        self.event(self.ps_tick(low), "pin_reset", self.ps_tick(low + ns * 1000))
+        self.now += max(self.frame_ps(24 + 64), low + ns * 1000 - self.now + SPI_GAP_PS)
+        self.restarted(low + ns * 1000)
+
+    def reset_in_read(self, address, cycles, ns=200):
+        """A read frame during which rst_n falls the given core cycles after the last address bit."""
+        self.op([OP["RESET_IN_READ"] << 56 | ns << 24 | cycles << 16 | address],
+                f"read {register_name(address)} cut by rst_n {cycles} core cycles after the address")
+        low = self.now + SPI_HALF_PS + 23 * 2 * SPI_HALF_PS + cycles * CORE_PS
+        self.event(self.ps_tick(low), "pin_reset", self.ps_tick(low + ns * 1000))
+        self.now += max(self.frame_ps(32), low + ns * 1000 - self.now + SPI_GAP_PS)
+        self.restarted(low + ns * 1000)
+
+    def restarted(self, release_ps):
+        self.domains += 1
+        self.l1_origin = int(np.floor(self.ps_tick(release_ps))) + 1
+
+    def core_pause(self, ns):
+        self.op([OP["CORE_PAUSE"] << 56 | ns], f"clk_core stopped for {ns} ns")
+        self.event(self.ps_tick(self.now), "core_pause", self.ps_tick(self.now + ns * 1000))
+        self.now += ns * 1000
+
+    def band_stop(self, band, ticks):
+        self.op([OP["BAND_STOP"] << 56 | ticks << 8 | band], f"l{band}_clk stopped for {ticks} sample periods")
+        start = int(np.floor(self.ps_tick(self.now))) + 1
+        self.event(self.ps_tick(self.now), "band_stop", band, start, start + ticks)
+        self.now = self.tick_ps(start + ticks)
+
+    def bands_off(self):
+        self.op([OP["BANDS_OFF"] << 56], "stop both band clocks")
+        self.event(self.ps_tick(self.now), "bands_off")
+
+    def alarm_pin(self, value=None):
+        """The alarm pin against a value, or against bit 32 of the last ALARM read when none is given."""
+        if value is None:
+            self.op([OP["ALARM_PIN"] << 56 | 2], "alarm pin equals the ALARM register")
+        else:
+            self.op([OP["ALARM_PIN"] << 56 | value], f"alarm pin is {value}")
+            self.event(self.ps_tick(self.now), "alarm_pin", value)
+
+    def stamps(self, dither_allowed):
+        self.op([OP["STAMPS"] << 56 | dither_allowed], "epoch stamps against OFFSET")
+        self.now += self.frame_ps(32 + 64) + self.frame_ps(32 + 128)
+
+    def dither_seen(self, minimum):
+        self.op([OP["DITHER_SEEN"] << 56 | minimum], f"at least {minimum} epochs with stamps one sample off")
+
+    def slot_figure(self):
+        self.op([OP["SLOT_FIGURE"] << 56], "SLOT_CYCLES figure")
+        self.now += self.frame_ps(32 + 64)
+
+    # common sequences
+    def setup(self, satellites, coherent=1):
+        if coherent != 1:
+            self.write(m.COHERENT, [coherent])
+        for satellite, words in enumerate(satellites):
+            if words is not None:
+                self.write_state(satellite, words)
+
+    def check_results(self, label, snapshot=()):
+        """Peaks, alarm and status after a monitor pass, and snapshot words (satellite, lanes)."""
+        self.check(f"{label} status", [m.STATUS, m.OFFSET], {m.STATUS: 0x7})
+        self.check(f"{label} peaks", [m.PEAK + s for s in range(m.SATELLITES)] + [m.ALARM])
+        for satellite, lanes in snapshot:
+            self.check(f"{label} snapshot of satellite {satellite}",
+                       [m.snapshot_address(satellite, lane) for lane in lanes])
+
+
+def bursts(addresses, longest=32):
+    runs = []
+    for address in addresses:
+        if runs and address == runs[-1][-1] + 1 and len(runs[-1]) < longest:
+            runs[-1].append(address)
+        else:
+            runs.append([address])
+    return runs
+
+
+# MODEL TIMELINE OF ONE FRAMING
+@dataclass
+class BlockRecord:
+    k: int
+    start: float
+    fresh: bool
+    swap: bool
+    offset: int
+    coherent: int
+    monitor: m.MonitorSettings
+    done: bool = False
+
+
+class Timeline:
+    """The chip's schedule and registers for one assumed band framing per start."""
+
+    def __init__(self, run, framing):
+        self.run = run
+        self.framing = framing
+        self.domain = 0
+        self.band_domains = (0, 0)
+        self.l1 = Band(framing[0])
+        self.l2 = Band(run.l2_start + framing[0])
+        self.chip = m.Chip(self.l1_samples, self.l2_samples, offset=0)
+        self.reset_registers()
+        self.values = {}
+
+    def l1_samples(self, first, count):
+        assert first >= 0, "L1 sample before the band started"
+        return self.run.l1_stream[self.l1.ticks(first, count) % PERIOD]
+
+    def l2_samples(self, first, count):
+        assert first >= 0, "L2 window reaches before the band started"
+        return self.run.l2_stream[self.l2.ticks(first, count) % PERIOD]
+
+    def reset_registers(self):
+        self.coherent = 1
+        self.monitor = m.MonitorSettings()
+        self.control = 0
+        self.events = 0
+        self.dropped = 0
+        self.epochs = 0
+        self.last_block = 0
+        self.last_swap = 0
+        self.start_scheduler()
+        self.alarm = 0
+        self.results_tick = None
+        self.any_block = False
+        self.any_epoch = False
+
+    def start_scheduler(self):
+        """A start: A invalid, blocks stopped, results invalid until the second swap block."""
+        self.offset = None
+        self.alarm = 0
+        self.pending_offset = None
+        self.measure_epoch = None
+        self.next_k = None
+        self.fresh_pending = False
+        self.epoch_seen = False
+        self.epoch_index = 0
+        self.blocks = []
+        self.core_paused = []
+        self.chip.restart()
+
+    # schedule
+    def in_reset(self):
+        return bool(self.control & 0x7)
+
+    def block_ready(self, k, offset):
+        l1_ready = self.l1.tick(m.BLOCK_SAMPLES * k + m.BLOCK_SAMPLES - 1)
+        needed = m.BLOCK_SAMPLES * k + m.BLOCK_SAMPLES - 1 + offset + m.DELAY_LIMIT + m.HALF_LAGS
+        l2_ready = self.l2.tick(needed // 8 * 8 + 7)
+        return max(l1_ready, l2_ready) + 1
+
+    def offset_for_next(self):
+        if self.pending_offset is not None and self.epoch_seen and self.epoch_index >= self.pending_offset[1]:
+            return self.pending_offset[0]
+        return self.offset
+
+    def engines_free(self):
+        if not self.blocks:
+            return -1e9
+        free = self.blocks[-1].start + BLOCK_BUSY_TICKS
+        for pause_start, pause_end in self.core_paused:
+            if pause_start < free and pause_end > self.blocks[-1].start:
+                free += pause_end - max(pause_start, self.blocks[-1].start)
+        return free
+
+    def core_running_at(self, t):
+        for pause_start, pause_end in self.core_paused:
+            if pause_start <= t < pause_end:
+                return pause_end
+        return t
+
+    def next_start(self, horizon):
+        """Start tick of the next block, with the drops decided before the horizon."""
+        if self.offset is None or self.in_reset() or self.next_k is None:
+            return None
+        while True:
+            offset = self.offset_for_next()
+            ready = self.core_running_at(self.block_ready(self.next_k, offset))
+            if ready >= horizon:
+                return max(ready, self.engines_free())
+            outcomes = []
+            for when in (ready, max(ready, self.engines_free())):
+                words = self.l1.count(when) // 8
+                outcomes.append(words // 64 if words >= 64 * self.next_k + DROP_WORDS else None)
+            if outcomes[0] != outcomes[1]:
+                raise ScheduleError(f"{self.run.name}: drop of block {self.next_k} depends on engine timing")
+            if outcomes[0] is None:
+                return max(ready, self.engines_free())
+            self.dropped += outcomes[0] - self.next_k
+            self.events |= 1
+            self.next_k = outcomes[0]
+
+    def advance(self, t):
+        while True:
+            start = self.next_start(t)
+            if start is None or start >= t:
+                return start
+            self.start_block(start)
+
+    def start_block(self, start):
+        fresh = self.fresh_pending
+        swap = self.epoch_seen and not fresh
+        if swap and self.pending_offset is not None and self.epoch_index >= self.pending_offset[1]:
+            self.offset = self.pending_offset[0]
+            self.pending_offset = None
+        self.any_block = True
+        record = BlockRecord(self.next_k, start, fresh, swap, self.offset, self.coherent, self.monitor)
+        self.blocks.append(record)
+        self.last_block = self.next_k
+        if swap:
+            self.last_swap = self.next_k
+            self.epochs += 1
+        self.fresh_pending = False
+        self.epoch_seen = False
+        self.next_k += 1
+
+    def finish_blocks(self, t, everything=False):
+        for record in self.blocks:
+            if record.done or (not everything and record.start + BLOCK_BUSY_TICKS + 2 > t):
+                continue
+            self.chip.offset = record.offset
+            self.chip.coherent = min(32, max(1, record.coherent))
+            self.chip.monitor = record.monitor
+            alarm_before = self.alarm
+            self.chip.run_block(record.k, record.fresh, record.swap)
+            record.done = True
+            if record.swap and self.chip.snapshot_valid:
+                self.alarm = self.chip.alarm >> 32 & 1
+                self.results_tick = record.start + BLOCK_BUSY_TICKS + MONITOR_TICKS
+                if self.alarm and not alarm_before:
+                    self.events |= 4
+
+    def in_progress(self, t):
+        return [r for r in self.blocks if r.start <= t < r.start + BLOCK_BUSY_TICKS + 2]
+
+    # events
+    def simulate(self):
+        for event in sorted(self.run.events, key=lambda e: (e.tick, e.order)):
+            self.advance(event.tick)
+            getattr(self, "on_" + event.kind)(event)
+        return self.values
+
+    def on_epoch(self, event):
+        t = event.tick
+        if self.in_reset():
+            raise ScheduleError(f"{self.run.name}: epoch during a reset")
+        for record in self.blocks[-1:]:
+            if t - record.start < MARGIN_TICKS:
+                raise ScheduleError(f"{self.run.name}: epoch at {t:.1f} too close to block {record.k}")
+        upcoming = self.next_start(t + MARGIN_TICKS)
+        if upcoming is not None and upcoming - t < MARGIN_TICKS:
+            raise ScheduleError(f"{self.run.name}: epoch at {t:.1f} too close to block {self.next_k}")
+        self.any_epoch = True
+        latch = np.floor(t) + 1
+        measured = (self.l2.count(latch) - self.l1.count(latch)) & m.COUNT_MASK
+        measured = m.signed(measured, 32)
+        if self.offset is None:
+            firsts = {(self.l1.count(latch + extra) // 8) // 64 + 1 for extra in (0, 1, 2, 3, 5)}
+            if len(firsts) != 1:
+                raise ScheduleError(f"{self.run.name}: first block after the epoch at {t:.1f} is not certain")
+            self.offset = measured
+            self.next_k = firsts.pop()
+            self.fresh_pending = True
+            self.epoch_seen = False
+        else:
+            if self.measure_epoch is not None:
+                self.pending_offset = (measured, self.epoch_index + 2)
+                self.measure_epoch = None
+                self.control &= ~0x10
+            self.epoch_seen = True
+            self.epoch_index += 1
+
+    def on_write(self, event):
+        address, value = event.data
+        t = event.tick
+        if m.STATE <= address < m.STATE + 512:
+            self.state_write(t, address, value)
+        elif address == m.COHERENT:
+            self.coherent = value & 0x3F
+        elif address == m.MONITOR:
+            self.monitor = m.MonitorSettings(value & 0xFF, value >> 8 & 0xFF, value >> 16 & 0xFF,
+                                             value >> 24 & 0xF, value >> 32 & 0xFFF)
+        elif address == m.EVENTS:
+            self.events &= ~value & 0x7
+        elif address == m.OFFSET:
+            if self.offset is None and not self.in_reset():
+                self.offset = m.signed(value, 32)
+                self.next_k = (self.l1.count(t + 1) // 8) // 64 + 1
+                self.fresh_pending = True
+            elif self.offset is not None:
+                self.pending_offset = (m.signed(value, 32), self.epoch_index + 1)
+        elif address == m.CONTROL:
+            self.control_write(t, value)
+
+    def control_write(self, t, value):
+        before = self.control
+        self.control = value & 0x17 | (before & 0x10)
+        if value & 0x10:
+            self.measure_epoch = self.epoch_index
+            self.control |= 0x10
+        raised = self.control & ~before & 0x7
+        released = before & ~self.control & 0x7
+        if raised & 6 and self.in_progress(t):
+            self.require_reset_safe()
+        if raised:
+            self.finish_blocks(t, everything=not raised & 1)
+            if raised & 1:
+                self.chip.clear_state()
+            self.start_scheduler()
+        if released & 6:
+            self.domain += 1
+            first = int(np.floor(t)) + 1 + self.framing[self.domain]
+            l1_domain, l2_domain = self.band_domains
+            if released & 2:
+                self.l1 = Band(first)
+                l1_domain = self.domain
+            if released & 4:
+                self.l2 = Band(first)
+                l2_domain = self.domain
+            self.band_domains = (l1_domain, l2_domain)
+        self.core_reset_end = t if released & 1 else getattr(self, "core_reset_end", None)
+
+    def require_reset_safe(self):
+        """A band reset may stop an engine inside a block, and whether that block's state write-back
+        happens is the implementation's choice. Carriers of whole cycles per block and no delay rate
+        make the write-back leave the state as it was."""
+        for satellite in range(m.SATELLITES):
+            words = m.host_fields(*self.chip.words(satellite)[:2])
+            if words.rate or (words.f1 * m.BLOCK_SAMPLES) & m.PHASE_MASK or (words.f2 * m.BLOCK_SAMPLES) & m.PHASE_MASK:
+                raise ScheduleError(f"{self.run.name}: satellite {satellite} would depend on the reset's timing")
+
+    def state_write(self, t, address, value):
+        engine, word_address = divmod(address - m.STATE, 256)
+        if self.control & 1 or word_address >= 4 * m.SLOTS or word_address % 4 >= 2:
+            return
+        slot, word = divmod(word_address, 4)
+        satellite = engine * m.SLOTS + slot
+        current = self.in_progress(t)
+        if not current:
+            upcoming = self.next_start(t + MARGIN_TICKS)
+            if upcoming is not None and upcoming - t < MARGIN_TICKS:
+                raise ScheduleError(f"{self.run.name}: state write at {t:.1f} too close to a block start")
+            if self.blocks and slot == 0 and t < self.blocks[-1].start + 6 * SLOT_MAX / CYCLES_PER_TICK + 2:
+                raise ScheduleError(f"{self.run.name}: slot 0 write at {t:.1f} near its read-ahead")
+            k = self.next_k if self.next_k is not None else 0
+            self.chip.schedule_write(k, satellite, word, value, after_read_ahead=False)
+            return
+        record = current[-1]
+        if slot == 0:
+            window = (record.start + 5 * SLOT_MIN / CYCLES_PER_TICK, record.start + 6 * SLOT_MAX / CYCLES_PER_TICK)
+            before, after = record.k + 1, record.k + 2
+        else:
+            window = (record.start + (slot - 1) * SLOT_MIN / CYCLES_PER_TICK,
+                      record.start + slot * SLOT_MAX / CYCLES_PER_TICK)
+            before, after = record.k, record.k + 1
+        if window[0] - 2 < t < window[1] + 2:
+            raise ScheduleError(f"{self.run.name}: state write at {t:.1f} inside the read-ahead window {window}")
+        self.chip.schedule_write(before if t <= window[0] else after, satellite, word, value, after_read_ahead=False)
+
+    def on_pin_reset(self, event):
+        low, high = event.tick, event.data[0]
+        self.finish_blocks(low, everything=True)
+        self.chip = m.Chip(self.l1_samples, self.l2_samples, offset=0)
+        self.chip.snapshot = [[None] * 256 for _ in range(2)]
+        self.reset_registers()
+        self.alarm = 0
+        self.domain += 1
+        first = int(np.floor(high)) + 1 + self.framing[self.domain]
+        self.l1 = Band(first)
+        self.l2 = Band(first)
+        self.band_domains = (self.domain, self.domain)
+
+    def on_alarm_pin(self, event):
+        self.finish_blocks(event.tick)
+        if self.alarm != event.data[0]:
+            raise ScheduleError(f"{self.run.name}: the model has the alarm at {self.alarm} at tick {event.tick:.0f}")
+
+    def on_core_pause(self, event):
+        self.core_paused.append((event.tick, event.data[0]))
+
+    def on_band_stop(self, event):
+        band, stop, resume = event.data
+        (self.l1 if band == 1 else self.l2).stops.append((stop, resume))
+
+    def on_bands_off(self, event):
+        upcoming = self.next_start(event.tick + MARGIN_TICKS)
+        if upcoming is not None and upcoming - event.tick < MARGIN_TICKS:
+            raise ScheduleError(f"{self.run.name}: band clocks stop too close to a block start")
+        for band in (self.l1, self.l2):
+            band.stops.append((int(np.floor(event.tick)) + 1, 10 ** 9))
+
+    def on_check(self, event):
+        group, phase = event.data
+        t = event.tick
+        self.finish_blocks(t)
+        label, entries = self.run.groups[group]
+        for entry in entries:
+            seen = self.register(entry.address, t, entry.mask)
+            key = (group, entry.address)
+            if phase == "begin":
+                self.values[key] = seen
+            elif self.values[key] != seen:
+                raise ScheduleError(f"{self.run.name}: {register_name(entry.address)} changes during check '{label}'")
+        self.values[("domains", group)] = self.band_domains
+
+    # registers
+    def register(self, address, t, mask):
+        busy = self.in_progress(t)
+        results_ready = self.results_tick is not None and self.results_tick < t and self.chip.snapshot_valid
+        pending_swap = [r for r in busy if r.swap]
+        if address in (m.ALARM, m.STATUS) or m.PEAK <= address < m.PEAK + m.SATELLITES \
+                or m.SNAPSHOT <= address < m.SNAPSHOT + 512:
+            if pending_swap or (self.results_tick is not None and self.results_tick >= t):
+                raise ScheduleError(f"{self.run.name}: {register_name(address)} read while a swap block runs")
+        if address == m.ID:
+            value = m.ID_VALUE
+        elif address == m.CONTROL:
+            value = self.control
+        elif address == m.STATUS:
+            pending = self.pending_offset is not None
+            value = (self.offset is not None) | results_ready << 1 | pending << 2
+        elif address == m.OFFSET:
+            value = self.offset & m.COUNT_MASK if self.offset is not None else 0
+            mask = mask if self.offset is not None else 0
+        elif address == m.COHERENT:
+            value = self.coherent
+        elif address == m.MONITOR:
+            value = self.monitor.word()
+        elif address == m.ALARM:
+            value = self.chip.alarm if results_ready else 0
+            mask = mask if results_ready else 1 << 32
+        elif address == m.EVENTS:
+            value = self.events
+        elif address == m.DROPPED:
+            value = self.dropped
+        elif address == m.BLOCK:
+            if busy and busy[-1].start > t - 2:
+                raise ScheduleError(f"{self.run.name}: BLOCK read as a block starts")
+            value = self.last_block | self.last_swap << 32
+        elif address == m.EPOCHS:
+            value = self.epochs
+        elif address == m.SLOT_CYCLES:
+            value, mask = 0, (ALL if not self.any_block else 0)
+        elif address in (m.L1_STAMP, m.L2_STAMP):
+            value, mask = 0, (ALL if not self.any_epoch else 0)
+        elif m.PEAK <= address < m.PEAK + m.SATELLITES:
+            if results_ready:
+                value = self.chip.peaks[address - m.PEAK].word()
+            else:
+                value, mask = 0, 1 << 34
+        elif m.STATE <= address < m.STATE + 512:
+            if busy:
+                raise ScheduleError(f"{self.run.name}: state read while a block runs")
+            engine, word_address = divmod(address - m.STATE, 256)
+            if self.control & 1:
+                value = 0
+            elif word_address >= 4 * m.SLOTS:
+                value = 0
+            else:
+                for write in sorted(self.chip.pending_writes):
+                    self.chip.host_write(write[1], write[2], write[3])
+                self.chip.pending_writes = []
+                value = self.chip.state[engine][word_address]
+        elif m.SNAPSHOT <= address < m.SNAPSHOT + 512:
+            engine, word_address = divmod(address - m.SNAPSHOT, 256)
+            value = 0 if self.control & 1 else self.chip.snapshot[engine][word_address]
+            if value is None:
+                raise ScheduleError(f"{self.run.name}: snapshot word read before any swap wrote it")
+        else:
+            value = 0
+        return value & mask, mask
+
+
+# EXPECTED VALUES OVER ALL FRAMINGS
+FRAMING_FREE = {m.ID, m.CONTROL, m.STATUS, m.COHERENT, m.MONITOR, m.EVENTS, m.DROPPED, m.EPOCHS}
+
+def evaluate(run):
+    """Expected values for every candidate framing of the band starts that a check depends on.
+
+    A band's first counted sample after a start lies a few clock edges after the reset's release,
+    as the synchronizers decide. Each start is simulated with every framing from 0 to CANDIDATES - 1
+    edges while the others stay at a nominal framing, and an expected word is tied to the one start
+    that moves it. The bench keeps only the framings that match what it reads.
+    """
+    nominal = 3
+    reference = Timeline(run, [nominal] * run.domains)
+    reference_values = reference.simulate()
+    reference.chip.check_continuity()
+    sensitive = [group for group, (_, entries) in enumerate(run.groups)
+                 if any(entry.address not in FRAMING_FREE for entry in entries)]
+    relevant = sorted({d for group in sensitive for d in reference_values[("domains", group)]})
+    tables = {}
+    for domain in relevant:
+        for candidate in range(CANDIDATES):
+            framing = [nominal] * run.domains
+            framing[domain] = candidate
+            timeline = Timeline(run, framing)
+            tables[(domain, candidate)] = timeline.simulate()
+            timeline.chip.check_continuity()
+    for group, (label, entries) in enumerate(run.groups):
+        for entry in entries:
+            key = (group, entry.address)
+            moving = [d for d in relevant if len({tables[(d, c)][key] for c in range(CANDIDATES)}) > 1]
+            if len(moving) > 1 and entry.address == m.OFFSET:
+                entry.domain, entry.mask, entry.values = 0, 0, [0] * CANDIDATES
+                continue
+            if len(moving) > 1:
+                raise ScheduleError(f"{run.name}: {register_name(entry.address)} depends on two band starts")
+            entry.domain = moving[0] if moving else 0
+            observed = ([tables[(entry.domain, c)][key] for c in range(CANDIDATES)] if moving
+                        else [reference_values[key]] * CANDIDATES)
+            masks = {mask for _, mask in observed}
+            if len(masks) != 1:
+                raise ScheduleError(f"{run.name}: mask of {register_name(entry.address)} depends on the framing")
+            entry.mask = masks.pop()
+            entry.values = [value for value, _ in observed]
+    for other in (0, CANDIDATES - 1):
+        for domain in relevant:
+            framing = [other] * run.domains
+            framing[domain] = nominal
+            values = Timeline(run, framing).simulate()
+            for group, (label, entries) in enumerate(run.groups):
+                for entry in entries:
+                    if entry.mask and entry.domain == domain and values[(group, entry.address)][0] != entry.values[nominal]:
+                        raise ScheduleError(f"{run.name}: {register_name(entry.address)} depends on another band start")
+    return reference
+
+
+def write_case(run, path):
+    evaluate(run)
+    op_words = [word for words, _ in run.ops for word in words] + [OP["END"] << 56]
+    entries = [entry for _, group in run.groups for entry in group]
+    lines = ["// Generated by tests/cases/generate.py from the reference model; do not edit.",
+             f"// {run.name}: {run.title}",
+             "// header"]
+    simulated_ns = run.now // 1000
+    header = [CANDIDATES, len(op_words), len(entries), run.l2_start, run.l2_phase_ps, run.stream.number,
+              simulated_ns * 3 // 2 + 200000, run.first_frame_ns]
+    header += [0] * (HEADER_WORDS - len(header))
+    lines += [f"{word:016x}" for word in header]
+    lines.append("// operations")
+    for words, comment in run.ops:
+        lines.append(" ".join(f"{word:016x}" for word in words) + f"  // {comment}")
+    lines.append(f"{OP['END'] << 56:016x}  // end")
+    lines.append("// expected reads: group, domain and address; mask; value for each band framing")
+    for group, (label, group_entries) in enumerate(run.groups):
+        lines.append(f"// group {group}: {label}")
+        for entry in group_entries:
+            fields = [entry.group << 32 | entry.domain << 16 | entry.address, entry.mask] + entry.values
+            lines.append(" ".join(f"{word:016x}" for word in fields) + f"  // {register_name(entry.address)}")
+    path.write_text("\n".join(lines) + "\n")
+    return simulated_ns, len(entries)
+
+
+# SCHEDULE HELPERS
+def block_start_phase(offset=0, framing=3):
+    needed = m.BLOCK_SAMPLES - 1 + offset + m.DELAY_LIMIT + m.HALF_LAGS
+    return needed // 8 * 8 + 7 - offset + framing + 1
+
+
+def nominal_start(run, k):
+    return run.l1_origin + m.BLOCK_SAMPLES * k + block_start_phase()
+
+
+EPOCH_PHASE = (block_start_phase() + m.BLOCK_SAMPLES // 2) % m.BLOCK_SAMPLES   # mid-way between block starts
+
+
+def next_epoch_tick(run, after_blocks=0):
+    phase = run.l1_origin + EPOCH_PHASE
+    j = int(np.ceil((run.ps_tick(run.now) - phase) / m.BLOCK_SAMPLES)) + after_blocks
+    return m.BLOCK_SAMPLES * j + phase
+
+
+def first_block(run, epoch_tick):
+    return (epoch_tick - run.l1_origin - EPOCH_PHASE) // m.BLOCK_SAMPLES + 1
+
+
+def epochs(run, gaps, first=None):
+    tick = next_epoch_tick(run) if first is None else first
+    ticks = []
+    for gap in [0] + list(gaps):
+        tick += m.BLOCK_SAMPLES * gap
+        run.epoch(tick)
+        ticks.append(tick)
+    return ticks
+
+
+def results_tick(epoch_tick):
+    """First tick at which the monitor pass of the swap block after this epoch is done."""
+    return epoch_tick + 256 + m.BLOCK_SAMPLES + MONITOR_TICKS + MARGIN_TICKS
+
+
+def aided(rng, delay, f1=0, f2=0, rate=0, fraction=0x80, count=1):
+    return m.HostWords(f1=f1 & m.PHASE_MASK, f2=f2 & m.PHASE_MASK, rate=rate,
+                       seed_p1=int(rng.integers(0, 1 << 16)), seed_p2=int(rng.integers(0, 1 << 16)),
+                       seed_delay=m.HostWords.seed_for_delay(delay, fraction), count=count)
+
+
+def around(offset, width=4):
+    """Lanes either side of a peak that lies offset lanes from the centre."""
+    centre = m.HALF_LAGS + offset
+    return range(max(0, centre - width), min(m.LAGS, centre + width + 1))
+
+
+def aid_all(rng, stream, offsets=None):
+    offsets = offsets or CENTRED
+    return [aided(rng, stream.tau + offset, stream.f1, stream.f2) for offset in offsets]
+
+
+CENTRED = [0, 1, -1, 2, -2, 3, 0, -1, 1, -3, 2, 0]
+ALARM_WATCH = 0x40
+
+
+def alarm_watch(run, on):
+    run.op([OP["ALARM_PIN"] << 56 | ALARM_WATCH | on], "alarm pin held low" if on else "alarm pin free")
+
+
+# STREAMS
+STEP_PERIODIC = 1 << 11       # carrier that repeats with the 8192-sample streams
+STEP_WHOLE = 1 << 15          # carrier of whole cycles per block
+
+
+@dataclass
+class Stream:
+    number: int
+    name: str
+    tau: int
+    f1: int
+    f2: int
+    satellites: list = None
+
+    def samples(self):
+        if self.name == "workload":
+            return synthesize(12, workload_components())
+        return synthesize(20 + self.number, [Component(self.tau, self.f1, self.f2, 1.0, 0.9, 0.3, 1.1, 4)])
+
+
+def workload_components():
+    rng = np.random.default_rng(11)
+    components = []
+    for _ in range(m.SATELLITES):
+        tau = int(rng.integers(0, 7))
+        m1 = int(rng.integers(-12, 13))
+        m2 = int(round(m1 * 60 / 77)) + int(rng.integers(-1, 2))
+        components.append(Component(tau, m1 * STEP_PERIODIC, m2 * STEP_PERIODIC, 0.42, 0.32,
+                                    float(rng.uniform(0, 6.3)), float(rng.uniform(0, 6.3))))
+    return components
+
+
+WORKLOAD = Stream(0, "workload", 0, 0, 0)
+STRONG = Stream(1, "strong", 5, 13 * STEP_PERIODIC, -10 * STEP_PERIODIC)
+WHOLE = Stream(2, "whole", 4, STEP_WHOLE, -STEP_WHOLE)
+STREAMS = (WORKLOAD, STRONG, WHOLE)
+_samples = {}
+
+
+def stream_samples(stream):
+    if stream.name not in _samples:
+        _samples[stream.name] = stream.samples()
+    return _samples[stream.name]
+
+
+def write_stream(stream, path):
+    l1, l2 = stream_samples(stream)
+    lines = ["// Generated by tests/cases/generate.py; do not edit.",
+             f"// {stream.name}: {PERIOD} samples a band, repeated; bits 31:0 carry eight L1 samples and "
+             "bits 63:32 the L2 samples of the same ticks, the first in the lowest bits"]
+    for l1_word, l2_word in zip(m.pack_words(l1), m.pack_words(l2)):
+        lines.append(f"{int(l2_word) << 32 | int(l1_word):016x}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+# RUNS
+def results(run, label, snapshot, gaps=(9, 9), setup=None, coherent=1):
+    """Optional state setup, then epochs; the results of the last are checked."""
+    alarm_watch(run, 1)
+    if setup is not None:
+        run.setup(setup, coherent)
+    ticks = epochs(run, gaps[:-1])
+    alarm_watch(run, 0)
+    ticks += epochs(run, [], first=ticks[-1] + m.BLOCK_SAMPLES * gaps[-1])
+    run.wait_tick(results_tick(ticks[-1]))
+    run.check_results(label, snapshot)
+    run.alarm_pin()
+    return ticks
+
+
+def run_workload():
+    rng = np.random.default_rng(11)
+    satellites = []
+    for s, component in enumerate(workload_components()):
+        error = int(rng.integers(-3, 4))
+        rate = {2: 900, 7: -1300}.get(s, 0)
+        fraction = {2: 0xF8, 7: 0x04}.get(s, 0x80)
+        satellites.append(aided(rng, component.tau + error, component.f1, component.f2, rate, fraction))
+    run = Run("workload", "twelve satellites at full rate over three epochs", WORKLOAD)
+    alarm_watch(run, 1)
+    run.setup(satellites, coherent=4)
+    ticks = epochs(run, [9])
+    run.wait_tick(results_tick(ticks[1]))
+    run.check("first epoch", [m.STATUS, m.PEAK], {m.STATUS: 0x3, m.PEAK: 1 << 34})
+    alarm_watch(run, 0)
+    ticks += epochs(run, [], first=ticks[1] + 10 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[2]))
+    run.check_results("second epoch", [(0, range(m.LAGS)), (11, range(m.LAGS))])
+    run.alarm_pin()
+    run.check("counters", [m.DROPPED, m.EVENTS, m.EPOCHS, m.BLOCK], {m.BLOCK: LAST_SWAP})
+    run.stamps(0)
+    run.slot_figure()
+    return run
+
+
+def run_peaks():
+    rng = np.random.default_rng(21)
+    offsets = [0, -m.HALF_LAGS, m.HALF_LAGS - 1, 1, 2, 3, 4, 5, 6, -3, -9, 9]
+    if len({(STRONG.tau + offset) % 8 for offset in offsets}) != 8:
+        raise ScheduleError("peaks: the steered delays miss a residue modulo 8")
+    satellites = aid_all(rng, STRONG, offsets)
+    satellites[5] = aided(rng, STRONG.tau + 3, STRONG.f1, STRONG.f2, rate=0x3000, fraction=0xC0)
+    run = Run("peaks", "programmed delay at every residue of the steered delay, the span's centre and ends, "
+              "and a carrier held over a nine-block coherent interval", STRONG)
+    results(run, "second epoch", [(0, around(0)), (1, range(0, 5)), (2, range(m.LAGS - 5, m.LAGS)), (5, around(3)),
+                                  (8, around(6))], setup=satellites, coherent=9)
+    run.wait_tick(next_epoch_tick(run))
+    run.bands_off()
+    run.wait_ns(30000)
+    for satellite in (0, 5, 6, 11):
+        run.check(f"state of satellite {satellite}", [m.state_address(satellite, w) for w in range(4)])
+    run.check("counters", [m.DROPPED, m.EPOCHS, m.BLOCK])
+    return run
+
+
+def run_late_l2():
+    rng = np.random.default_rng(31)
+    run = Run("late_l2", "l2_clk starts 2,300 samples after l1_clk", STRONG, l2_start=2300)
+    results(run, "second epoch", [(6, around(0))], setup=aid_all(rng, STRONG))
+    run.stamps(0)
+    run.check("counters", [m.DROPPED, m.EPOCHS])
+    return run
+
+
+def run_epoch_phase():
+    rng = np.random.default_rng(41)
+    run = Run("epoch_phase", "l2_clk 12.2 ns after l1_clk, epochs swept across the band clock edges", STRONG,
+              l2_phase_ps=12200)
+    alarm_watch(run, 1)
+    run.setup(aid_all(rng, STRONG))
+    ticks = epochs(run, [9])
+    for offset_ps in (3000, 30000, 8000):
+        ticks.append(ticks[-1] + 9 * m.BLOCK_SAMPLES)
+        run.epoch(ticks[-1], offset_ps)
+        if len(ticks) == 3:
+            alarm_watch(run, 0)
+        if len(ticks) >= 3:
+            run.wait_tick(results_tick(ticks[-1]))
+            run.check(f"peaks after epoch {len(ticks) - 1}", [m.OFFSET] + [m.PEAK + s for s in range(m.SATELLITES)])
+            run.stamps(1)
+    run.dither_seen(1)
+    return run
+
+
+def run_reseed():
+    rng = np.random.default_rng(51)
+    stream = STRONG
+    run = Run("reseed", "reseeds before the read-ahead, between read-ahead and write-back, and after the write-back",
+              stream)
+    alarm_watch(run, 1)
+    run.setup(aid_all(rng, stream))
+    first = epochs(run, [])[0]
+    kb = first_block(run, first) + 2
+    before = aided(rng, stream.tau + 2, stream.f1, stream.f2, count=2)
+    between = aided(rng, stream.tau - 3, stream.f1, stream.f2, count=2)
+    after = aided(rng, stream.tau + 1, stream.f1, stream.f2, count=2)
+    run.write_arriving_at(nominal_start(run, kb) + 300 / CYCLES_PER_TICK, m.state_address(3, 1),
+                          before.word1() | 0x3F << 50, "reseed satellite 3 before its read-ahead")
+    run.write_arriving_at(nominal_start(run, kb + 1) + 2000 / CYCLES_PER_TICK, m.state_address(9, 1),
+                          between.word1(), "reseed satellite 9 between its read-ahead and write-back")
+    run.write_arriving_at(nominal_start(run, kb + 2) + 3400 / CYCLES_PER_TICK, m.state_address(10, 1),
+                          after.word1(), "reseed satellite 10 after its write-back")
+    run.write(m.state_address(4, 2), [0x0123456789ABCDEF], "write engine-owned word 2 of satellite 4")
+    run.write(m.STATE + 4 * m.SLOTS, [0xFEDCBA9876543210], "write unused state address 24")
+    ticks = epochs(run, [], first=first + 9 * m.BLOCK_SAMPLES)
+    alarm_watch(run, 0)
+    ticks += epochs(run, [], first=ticks[0] + 9 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[1]))
+    run.check_results("second epoch", [(3, around(0, 2)), (9, around(-3, 3))])
+    run.wait_tick(next_epoch_tick(run))
+    run.bands_off()
+    run.wait_ns(30000)
+    for satellite in (3, 9, 10, 4, 0):
+        run.check(f"state of satellite {satellite}", [m.state_address(satellite, w) for w in range(4)])
+    run.check("unused state addresses", [m.STATE + 24, m.STATE + 63, m.STATE + 256 + 24])
+    run.check("counters", [m.DROPPED, m.EVENTS, m.BLOCK])
+    return run
+
+
+def run_spi():
+    rng = np.random.default_rng(61)
+    run = Run("spi", "frames back to back, cut short and cut by rst_n, burst reads, thresholds and the alarm pin",
+              STRONG, first_frame_ns=0)
+    alarm_watch(run, 1)
+    run.check("identity after reset", [m.ID, m.CONTROL, m.STATUS, m.COHERENT, m.MONITOR, m.EVENTS])
+    run.write(m.COHERENT, [5])
+    run.check("COHERENT written back to back", [m.COHERENT])
+    settings = m.MonitorSettings(threshold=40, width_min=20, width_max=200, width=3, enable=0x5A5)
+    run.write(m.MONITOR, [settings.word() | 0xF0 << 24 | 0xFFFF_F000 << 32])
+    run.check("MONITOR fields written back", [m.MONITOR])
+    run.write(m.ID, [0])
+    run.write(m.SLOT_CYCLES, [0xFFFF])
+    run.check("read-only and unlisted addresses", [m.ID, m.SLOT_CYCLES, 0x000E, 0x000F, 0x00FF, 0x0FFF, 0x3000])
+    run.write_cut(m.COHERENT, 7, 40)
+    run.check("write cut after 40 bits is dropped", [m.COHERENT])
+    run.write_cut(m.COHERENT, 7, 63)
+    run.check("write cut after 63 bits is dropped", [m.COHERENT])
+    run.read_cut(m.MONITOR, 20)
+    run.check("frame after a cut read", [m.MONITOR])
+    run.command(0x03, 88)
+    run.command(0x0A, 96)
+    run.check("unknown commands are ignored", [m.COHERENT, m.MONITOR])
+    run.check("register burst", list(range(m.ID, m.EPOCHS + 1)), {m.STATUS: 0x7})
+    run.reset_in_write(m.COHERENT, 9, bit=50)
+    run.check("write cut by rst_n is dropped", [m.COHERENT, m.MONITOR])
+    run.write(m.COHERENT, [9])
+    run.check("next complete frame is accepted", [m.COHERENT])
+    run.write(m.MONITOR, [m.MonitorSettings(threshold=0).word()])
+    run.setup(aid_all(rng, STRONG))
+    run.write_arriving_at(next_epoch_tick(run) + 240, m.OFFSET, 0, "write OFFSET while A is not valid")
+    run.check("offset written", [m.STATUS, m.OFFSET], {m.STATUS: 0x7})
+    ticks = epochs(run, [], first=next_epoch_tick(run, 1))
+    alarm_watch(run, 0)
+    ticks += epochs(run, [], first=ticks[0] + 9 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[1]))
+    run.check_results("alarm raised", [])
+    run.alarm_pin()
+    run.check("alarm event", [m.EVENTS])
+    run.write(m.EVENTS, [3])
+    run.check("EVENTS keeps bits written 0", [m.EVENTS])
+    run.write(m.EVENTS, [4])
+    run.check("EVENTS cleared by writing 1", [m.EVENTS])
+    run.write(m.MONITOR, [m.MonitorSettings(threshold=0, enable=0).word()])
+    ticks += epochs(run, [], first=ticks[1] + 9 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[2]))
+    run.check_results("alarm cleared", [])
+    run.alarm_pin()
+    run.check("events after the clear", [m.EVENTS])
+    return run
+
+
+def run_overrun():
+    rng = np.random.default_rng(71)
+    run = Run("overrun", "clk_core stopped until blocks are dropped, then l2_clk stopped and A measured again",
+              STRONG)
+    alarm_watch(run, 1)
+    run.setup(aid_all(rng, STRONG), coherent=3)
+    ticks = epochs(run, [9])
+    paused = first_block(run, ticks[1])
+    resume = run.l1_origin + m.BLOCK_SAMPLES * (paused + 4) + 64 + 3
+    run.wait_tick(int(nominal_start(run, paused)) + 257)
+    run.core_pause(round((resume - run.ps_tick(run.now)) * TICK_PS / 1000))
+    run.wait_tick(resume + m.BLOCK_SAMPLES)
+    run.check("blocks dropped", [m.EVENTS, m.DROPPED])
+    run.write(m.EVENTS, [1])
+    run.check("dropped event cleared", [m.EVENTS, m.DROPPED])
+    run.band_stop(2, m.BLOCK_SAMPLES)
+    run.write(m.CONTROL, [0x10])
+    run.check("measurement requested", [m.CONTROL, m.STATUS], {m.STATUS: 0x7})
+    run.wait_tick(int(run.ps_tick(run.now)) + m.BLOCK_SAMPLES)
+    run.check("no block dropped after the l2_clk stop", [m.DROPPED])
+    alarm_watch(run, 0)
+    ticks += epochs(run, [], first=ticks[1] + 12 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[2]))
+    run.check("measurement taken", [m.CONTROL, m.STATUS, m.OFFSET], {m.STATUS: 0x5})
+    ticks += epochs(run, [], first=ticks[2] + 9 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[3]))
+    run.check("new offset applied", [m.STATUS, m.OFFSET], {m.STATUS: 0x5})
+    ticks += epochs(run, [], first=ticks[3] + 9 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[4]))
+    run.check_results("epoch after the new offset", [(4, around(0))])
+    run.check("counters", [m.DROPPED, m.EPOCHS])
+    return run
+
+
+def run_reset_core():
+    rng = np.random.default_rng(81)
+    run = Run("reset_core", "core reset alone in mid-traffic", WHOLE)
+    satellites = aid_all(rng, WHOLE)
+    alarm_watch(run, 1)
+    run.setup(satellites, coherent=3)
+    first = epochs(run, [])[0]
+    run.wait_tick(first + 3 * m.BLOCK_SAMPLES)
+    run.check("traffic", [m.STATUS], {m.STATUS: 0x3})
+    run.write(m.CONTROL, [1])
+    run.write(m.state_address(0, 0), [0x5555_5555_5555_5555])
+    run.check("during the core reset", [m.CONTROL, m.STATUS, m.state_address(0, 0), m.state_address(0, 2),
+                                         m.snapshot_address(0, 0), m.PEAK], {m.STATUS: 0x7, m.PEAK: 1 << 34})
+    run.write(m.CONTROL, [0])
+    run.check("first access after the core reset", [m.state_address(0, w) for w in range(4)])
+    results(run, "after the core reset", [(1, around(0, 2)), (7, around(0, 2))], setup=satellites)
+    run.check("events", [m.EVENTS])
+    return run
+
+
+def run_reset_band(band):
+    rng = np.random.default_rng(90 + band)
+    run = Run(f"reset_l{band}", f"L{band} reset alone in mid-traffic, at each phase of an L{band} word", WHOLE)
+    alarm_watch(run, 1)
+    run.setup(aid_all(rng, WHOLE), coherent=3)
+    first = epochs(run, [])[0]
+    bit = 2 << (band - 1)
+    base = first + 2 * m.BLOCK_SAMPLES
+    for phase in range(8):
+        run.write_arriving_at(base + 1300 * bool(phase) + 400 * phase + phase * 9 / 8, m.CONTROL, bit,
+                              f"L{band} reset, phase {phase}")
+        if phase == 0:
+            run.check(f"during the L{band} reset", [m.CONTROL, m.STATUS], {m.STATUS: 0x7})
+        run.write(m.CONTROL, [0])
+        if phase == 0:
+            run.check(f"after the L{band} reset", [m.CONTROL, m.STATUS], {m.STATUS: 0x7})
+    results(run, f"after the L{band} resets", [(2, around(0, 2)), (8, around(0, 2))])
+    run.stamps(0)
+    return run
+
+
+def run_reset_pin():
+    rng = np.random.default_rng(101)
+    run = Run("reset_pin", "rst_n in each core cycle of a register read and write, and in mid-traffic", WHOLE,
+              first_frame_ns=0)
+    alarm_watch(run, 1)
+    run.write(m.COHERENT, [6])
+    for cycles in range(25):
+        run.reset_in_read(m.COHERENT, cycles)
+        run.check(f"first access after rst_n {cycles} cycles into a read", [m.ID])
+    run.check("register after the read sweep", [m.COHERENT])
+    for cycles in range(6):
+        run.write(m.COHERENT, [6])
+        run.reset_in_write(m.COHERENT, 7, bit=87, cycles=cycles)
+        run.check(f"first access after rst_n {cycles} cycles after a write", [m.COHERENT])
+    first = epochs(run, [])[0]
+    run.wait_tick(first + 3 * m.BLOCK_SAMPLES)
+    run.check("traffic", [m.STATUS], {m.STATUS: 0x3})
+    run.write(m.CONTROL, [7])
+    run.check("during the three soft resets", [m.CONTROL, m.STATUS, m.state_address(5, 1), m.snapshot_address(5, 0)],
+              {m.STATUS: 0x7})
+    run.pin_reset()
+    run.check("first access after rst_n with the soft resets held", [m.ID, m.CONTROL, m.STATUS], {m.STATUS: 0x7})
+    results(run, "after rst_n", [(0, around(0, 2)), (11, around(0, 2))], setup=aid_all(rng, WHOLE))
+    run.check("counters", [m.DROPPED, m.EPOCHS, m.EVENTS])
+    return run
+
+
+RUNS = {"workload": run_workload, "peaks": run_peaks, "late_l2": run_late_l2, "epoch_phase": run_epoch_phase,
+        "reseed": run_reseed, "spi": run_spi, "overrun": run_overrun, "reset_core": run_reset_core,
+        "reset_l1": lambda: run_reset_band(1), "reset_l2": lambda: run_reset_band(2), "reset_pin": run_reset_pin}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench's case files from the reference model.")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("--out", type=Path, default=HERE)
+    arguments = parser.parse_args()
+    for stream in STREAMS:
+        write_stream(stream, arguments.out / f"stream_{stream.name}.hex")
+    total = 0
+    for name in arguments.runs:
+        run = RUNS[name]()
+        simulated_ns, entries = write_case(run, arguments.out / f"{name}.hex")
+        total += simulated_ns
+        print(f"{name:12s} {simulated_ns / 1e6:6.3f} ms simulated, {entries:4d} checked words")
+    print(f"{'total':12s} {total / 1e6:6.3f} ms simulated")
+
+
+if __name__ == "__main__":
+    main()
