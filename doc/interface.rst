@@ -61,7 +61,7 @@ Epoch stamps and band offset
 ----------------------------
 
 ``epoch`` must stay high and low for at least 200 ns each, and its rising
-edges must be at least eight blocks (205 us) apart. The receiver sends it at
+edges must be at least eight blocks (200.2 us) apart. The receiver sends it at
 10 Hz, and shorter intervals serve tests. Its rising edge is
 synchronized separately into L1, L2 and the core. On the edge each band latches
 its sample count (the number of samples captured so far) as its epoch stamp,
@@ -322,7 +322,9 @@ reset, host writes to ``STATE`` are dropped and reads of ``STATE`` and
 ``SNAPSHOT`` return zero. During a band reset its samples are not captured.
 After ``rst_n`` the SPI frame logic ignores every bit until ``spi_cs_n`` has
 been high once, so a frame cut by the reset is dropped whole and the next
-complete frame is accepted. Its release needs no ``spi_sclk`` edge.
+complete frame is accepted. Its release needs no ``spi_sclk`` edge, but the
+core must first see ``spi_cs_n`` high, so ``spi_cs_n`` must stay high for at
+least 100 ns after ``rst_n`` rises. A frame that starts earlier may be lost.
 
 Test mode
 ---------

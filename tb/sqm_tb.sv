@@ -40,6 +40,7 @@ module sqm_tb;
   localparam realtime DATA_DELAY = 10ns;
   localparam realtime RESET_ASSERT = 10ns;
   localparam realtime RESET_RELEASE = 300ns;
+  localparam realtime SPI_RESET_RECOVERY = 100ns;   // first frame after rst_n rises
   localparam realtime BAND_START = 2000ns;
   localparam realtime EPOCH_HIGH = 1000ns;
   localparam realtime SPI_HALF = 50ns;
@@ -482,7 +483,7 @@ module sqm_tb;
           #(argument * 1ns);
           rst_n = 1'b1;
           $display("%t rst_n released", $realtime);
-          #(core_period);
+          #(SPI_RESET_RECOVERY);
         end
         OP_RESET_IN_WRITE: begin
           write_cut_by_reset(argument[15:0], case_words[pc], int'(argument[23:16]), int'(argument[55:40]),
@@ -596,7 +597,7 @@ module sqm_tb;
     #(RESET_RELEASE - RESET_ASSERT);
     rst_n = 1'b1;
     if (case_words[7] != 0) #(case_words[7] * 1ns);
-    else #(core_period);
+    else #(SPI_RESET_RECOVERY);
     play();
 
     if (alarm_watch_errors > 1) $display("alarm pin was high on %0d core edges while held low", alarm_watch_errors);
