@@ -1,0 +1,115 @@
+#!/bin/sh
+# Runs each project check on its small cases: the good ones must pass, and
+# each bad one must fail with its own message.
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cases=$root/tests/cases/checks
+work=${WORK:-$root/build/checks/cases}
+python=${PYTHON_EXE:-python3}
+mkdir -p "$work"
+cd "$root" || exit 1
+
+if [ -z "$SIMULATE_GATES" ] || [ -z "$SIMULATE_RTL" ]; then
+  echo "FAIL: SIMULATE_GATES and SIMULATE_RTL must give the simulator commands"
+  exit 1
+fi
+
+failures=0
+count=0
+
+# expect pass|fail MESSAGE NAME COMMAND...
+expect() {
+  outcome=$1
+  message=$2
+  name=$3
+  shift 3
+  count=$((count + 1))
+  "$@" > "$work/$name.log" 2>&1
+  status=$?
+  if [ "$outcome" = pass ] && [ $status -eq 0 ]; then
+    echo "ok    $name passes"
+  elif [ "$outcome" = fail ] && [ $status -ne 0 ] && grep -qF -- "$message" "$work/$name.log"; then
+    echo "ok    $name fails: $(grep -F -- "$message" "$work/$name.log" | head -1 | sed 's/^ *//')"
+  else
+    echo "WRONG $name (exit $status, wanted $outcome), see $work/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# FLOORPLAN
+"$python" "$cases/floorplan/make_defs.py" "$work/floorplan" || exit 1
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+lefs="$kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $kit/sg13g2_io/lef/sg13g2_io.lef $work/floorplan/sqm_engine.lef"
+engine() {
+  expect "$1" "$2" "floorplan_$3" "$python" checks/floorplan.py sqm_engine "$work/floorplan/$3.def" \
+    --lef $lefs --setup "$cases/floorplan/sqm_engine_setup.tcl"
+}
+chip() {
+  expect "$1" "$2" "floorplan_$3" "$python" checks/floorplan.py sqm_chip "$work/floorplan/$3.def" \
+    --engine-def "$work/floorplan/engine_good.def" --lef $lefs \
+    --setup "$cases/floorplan/${4:-sqm_chip_setup}.tcl" --engine-setup "$cases/floorplan/sqm_engine_setup.tcl"
+}
+engine pass "" engine_good
+engine fail "u_snapshot has its pins on the north edge" engine_sram_turned
+engine fail "host pins are not on the east edge" engine_pins
+engine fail "engine density 80.1% is over 70%" engine_dense
+chip pass "" chip_good
+chip fail "cells lie in the keep-out" chip_keepout_cell
+chip fail "no routing blockage covers the keep-out on Metal3" chip_keepout_unblocked
+chip fail "wiring below TopMetal2 crosses the keep-out" chip_keepout_wire
+chip fail "pad u_pad_alarm is on the east side" chip_pad_side
+chip fail "takes a north-east lead site" chip_lead_site
+chip fail "u_l1_buffer has its pins on the south edge" chip_buffer_turned
+chip fail "on a synchronizer's first stage" chip_scan_sync_last
+chip fail "chains differ by 8 flops" chip_scan_unbalanced
+chip fail "chip utilization 40.0% is off the 52% target" chip_sparse
+cp "$work/floorplan/chip_good.def" "$work/floorplan/chip_settings.def"
+chip fail "signal_layers Metal2-TopMetal2 leaves Metal1 to TopMetal1" chip_settings sqm_chip_setup_bad
+
+# TOPMETAL2 SPACING
+"$python" "$cases/make_gds.py" "$work/tm2" || exit 1
+expect pass "" tm2_clean "$python" checks/tm2_spacing.py "$work/tm2/tm2_clean.gds" --require-wide
+expect fail "no TopMetal2 line wider than 5 um" tm2_narrow "$python" checks/tm2_spacing.py "$work/tm2/tm2_narrow.gds" --require-wide
+expect fail "4.00 um apart" tm2_close "$python" checks/tm2_spacing.py "$work/tm2/tm2_close.gds"
+expect fail "4.00 um apart" tm2_notch "$python" checks/tm2_spacing.py "$work/tm2/tm2_notch.gds"
+
+# CURRENT DENSITY
+density() {
+  expect "$1" "$2" "current_density_$3" "$python" checks/current_density.py "$cases/current_density/ir_$3" \
+    "$cases/current_density/tiny.def"
+}
+density pass "" good
+density fail "VDD on Metal5: 3.409 mA/um" over
+density fail "lacks the columns" columns
+density fail "segments on Metal3 match no wire or via" stray
+
+# FLAT TIMING
+flat() {
+  FLAT_TOP=tiny_top FLAT_NETLISTS=$cases/flat_timing/tiny.v \
+  FLAT_LIBS=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  FLAT_SPEF="$2" FLAT_SDC=$cases/flat_timing/$3.sdc FLAT_REPORT=$work/flat_timing_$1.rpt \
+  sta -no_splash -exit checks/flat_timing.tcl
+}
+both_spef="$cases/flat_timing/tiny_top.spef u_block=$cases/flat_timing/tiny_block.spef"
+expect pass "" flat_timing_good flat good "$both_spef" slow_clock
+expect fail "FLAT TIMING FAIL: negative slack" flat_timing_setup flat setup "$both_spef" fast_clock
+expect fail "drivers have no parasitics" flat_timing_spef flat spef "$cases/flat_timing/tiny_top.spef" slow_clock
+expect fail "no path is timed" flat_timing_clock flat clock "$both_spef" no_clock
+
+# SCAN SHIFT
+shift_case() {
+  expect "$1" "$2" "scan_shift_$3" "$python" checks/scan_shift.py sqm_engine "$cases/scan_shift/engine.def" \
+    --netlists "$cases/scan_shift/engine_$3.v" --out "$work/scan_shift_$3" --simulator "$SIMULATE_GATES"
+}
+shift_case pass "" good
+shift_case fail "chain 1: stitched 3 flops, measured -1" lost
+shift_case fail "chain 1: stitched 3 flops, measured 2" short
+
+# X STATES
+expect fail "XSTATE FAIL" xstate_sram_alarm "$python" checks/xstate.py \
+  --rtl rtl/sqm_pkg.sv rtl/sqm_sram_256x64.sv "$cases/xstate/chip_sram_alarm.sv" \
+  --out "$work/xstate_sram_alarm" --simulator "$SIMULATE_RTL"
+
+echo "$((count - failures)) of $count cases as expected"
+[ $failures -eq 0 ]
