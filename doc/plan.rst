@@ -134,17 +134,21 @@ Slot budget
 A slot is busy for the L2 prefill, the streaming, the pipeline drain and the
 transfer to the shadow registers with the state write-back:
 
-=================================== ============ ============
-Item                                LAGS = 32    LAGS = 40
-=================================== ============ ============
-L2 prefill of the delay line        31           39
-streaming, one sample per cycle     512          512
-pipeline to the last accumulate     6            6
-lane transfer and state write-back  4            4
-busy cycles                         553          561
-specification's limit               597          597
-spare                               44           36
-=================================== ============ ============
+=================================== ============ ============ ============
+Item                                LAGS = 24    LAGS = 32    LAGS = 40
+=================================== ============ ============ ============
+L2 prefill of the delay line        23           31           39
+streaming, one sample per cycle     512          512          512
+pipeline to the last accumulate     6            6            6
+lane transfer and state write-back  4            4            4
+planned busy cycles                 545          553          561
+specification's limit               597          597          597
+=================================== ============ ============ ============
+
+The engine as built is busy a few cycles longer than this plan, because it
+reads the next slot's state words after the write-back. The testbench's
+workload run measures 558 cycles at LAGS = 24 (``SLOT_CYCLES``, the most
+over several blocks and epochs), 39 under the limit.
 
 The busy count is ``LAGS + 521``. Six slots at the limit take 6 x 597 = 3,582
 cycles against 3,584 per block, so the engines keep up while the core clock is
@@ -189,12 +193,10 @@ end, well inside the ring.
 
 A block that starts late uses up this margin. A late block is safe on L2 only
 while L1 has completed no word beyond ``64k + 156`` when it starts (LAGS up to
-40, one sample of offset error allowed). The drop threshold of the
-specification is word ``64k + 192``, which protects L1 only. A block that
-starts between the two gives overwritten L2 words to a satellite in slot 5
-whose steered delay is below about -100 samples, and to slots 3 and 4 closer to
--256. This is an open point against the specification. It can arise only when
-the core clock runs more than 558 ppm slow.
+40, one sample of offset error allowed), and the specification's drop
+threshold is that word, so a block that could reach overwritten L2 words is
+dropped. This can arise only when the core clock runs more than 558 ppm slow,
+or after a band clock stops.
 
 Word widths
 -----------
