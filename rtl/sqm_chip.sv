@@ -52,6 +52,7 @@ module sqm_chip (
   logic        rst_l2_n;
   logic        rst_spi_n;
   logic        spi_frame_rst_n;
+  logic        spi_frame_enable;
 
   // BANDS
   logic        l1_write_enable;
@@ -398,7 +399,8 @@ module sqm_chip (
     .rst_l1_n           (rst_l1_n),
     .rst_l2_n           (rst_l2_n),
     .rst_spi_n          (rst_spi_n),
-    .spi_frame_rst_n    (spi_frame_rst_n)
+    .spi_frame_rst_n    (spi_frame_rst_n),
+    .spi_frame_enable   (spi_frame_enable)
   );
 
   // L1 FRONT END AND BUFFER
@@ -699,6 +701,7 @@ module sqm_chip (
     .spi_clock_fall  (spi_clock_fall),
     .rst_spi_n       (rst_spi_n),
     .frame_rst_n     (spi_frame_rst_n),
+    .frame_enable    (spi_frame_enable),
     .scan_en         (core_scan_en),
     .mosi            (core_spi_mosi),
     .miso            (core_spi_miso),

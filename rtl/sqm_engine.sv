@@ -314,20 +314,32 @@ module sqm_engine
   assign l1_issue = l1_read_enable & read_turn;
   assign l2_issue = l2_read_enable & read_turn;
 
-  a_l1_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n)
+  // The checks start at the first reset. Until then the registers hold their
+  // power-up state, and rst_n can be high at the first clock edges.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_l1_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1)
     |-> (accumulate && $past(l1_word_start, SELECT_TO_LANES))
      || ($past(accumulate) && $past(l1_word_start, SELECT_TO_LANES + 1)));
 
-  a_l1_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_l1_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     accumulate && $past(l1_word_start, SELECT_TO_LANES)
     |-> $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1) || $past(l1_issue, READ_TO_ACCUMULATE_MAX - 2));
 
-  a_l2_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_l2_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     $past(l2_issue, READ_TO_ACCUMULATE_MAX - 1)
     |-> $past(l2_word_start, SELECT_TO_LANES) || $past(l2_word_start, SELECT_TO_LANES + 1));
 
-  a_l2_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_l2_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     $past(l2_word_start, SELECT_TO_LANES)
     |-> $past(l2_issue, READ_TO_ACCUMULATE_MAX - 1) || $past(l2_issue, READ_TO_ACCUMULATE_MAX - 2));
 

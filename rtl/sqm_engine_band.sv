@@ -169,10 +169,22 @@ module sqm_engine_band
   end
 
   // WINDOW CHECKS
-  a_word_present: assert property (@(posedge clk_core) disable iff (!rst_n)
+  // The checks start at the first reset. Until then the registers hold their
+  // power-up state, and rst_n can be high at the first clock edges.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_word_present: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     select_active |-> (ahead != 2'd0 || !word_start) && (ahead - 2'(word_start)) <= 2'd1);
 
-  a_request_taken: assert property (@(posedge clk_core) disable iff (!rst_n)
+  a_request_taken: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     request_next |-> !read_enable || read_turn);
 
 endmodule

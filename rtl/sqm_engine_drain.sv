@@ -299,7 +299,19 @@ module sqm_engine_drain
     end
   end
 
-  a_idle_at_start: assert property (@(posedge clk_core) disable iff (!rst_n)
+  // The checks start at the first reset. Until then the registers hold their
+  // power-up state, and rst_n can be high at the first clock edges.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_idle_at_start: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
     start |-> !active);
 
 endmodule

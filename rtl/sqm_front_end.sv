@@ -90,9 +90,11 @@ module sqm_front_end (
   // only taken on a real edge.
   assign epoch_rise = epoch_sync & ~epoch_delay_q & ready;
 
+  // The gate is open during reset. A reset that powers up low acts in
+  // simulation only at a clock edge, and a closed gate would give none.
   sqm_clock_gate u_clock_gate_stamp (
     .clk       (clk),
-    .enable    (epoch_rise),
+    .enable    (epoch_rise | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (stamp_clock)
   );

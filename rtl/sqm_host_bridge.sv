@@ -102,9 +102,11 @@ module sqm_host_bridge (
   assign read_command = (read_sync != read_seen_q);
   assign capture = (state_q == IDLE) & (write_command | read_command);
 
+  // The gates are open during reset. A reset that powers up low acts in
+  // simulation only at a clock edge, and a closed gate would give none.
   sqm_clock_gate u_clock_gate_command (
     .clk       (clk),
-    .enable    (capture),
+    .enable    (capture | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (command_clock)
   );
@@ -202,7 +204,7 @@ module sqm_host_bridge (
 
   sqm_clock_gate u_clock_gate_answer (
     .clk       (clk),
-    .enable    (answer_load),
+    .enable    (answer_load | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (answer_clock)
   );

@@ -120,9 +120,11 @@ module sqm_offset (
     end
   end
 
+  // The gates are open during reset. A reset that powers up low acts in
+  // simulation only at a clock edge, and a closed gate would give none.
   sqm_clock_gate u_clock_gate_offset (
     .clk       (clk),
-    .enable    (load_offset),
+    .enable    (load_offset | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (offset_clock)
   );
@@ -154,7 +156,7 @@ module sqm_offset (
 
   sqm_clock_gate u_clock_gate_pending (
     .clk       (clk),
-    .enable    (load_pending),
+    .enable    (load_pending | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (pending_clock)
   );

@@ -296,9 +296,11 @@ module sqm_peak_monitor
 
     assign store[s] = (state_q == STORE) & (satellite_q == 4'(s));
 
+    // The gates are open during reset. A reset that powers up low acts in
+    // simulation only at a clock edge, and a closed gate would give none.
     sqm_clock_gate u_clock_gate_result (
       .clk       (clk),
-      .enable    (store[s]),
+      .enable    (store[s] | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (result_clock)
     );
@@ -324,7 +326,7 @@ module sqm_peak_monitor
 
   sqm_clock_gate u_clock_gate_alarm (
     .clk       (clk),
-    .enable    (state_q == FINISH),
+    .enable    ((state_q == FINISH) | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (alarm_clock)
   );

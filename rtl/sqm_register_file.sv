@@ -136,9 +136,11 @@ module sqm_register_file
 
   assign coherent = coherent_q ^ COHERENT_RESET;
 
+  // The gate is open during reset. A reset that powers up low acts in
+  // simulation only at a clock edge, and a closed gate would give none.
   sqm_clock_gate u_clock_gate_monitor (
     .clk       (clk),
-    .enable    (write_monitor),
+    .enable    (write_monitor | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (monitor_clock)
   );

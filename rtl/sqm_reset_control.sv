@@ -25,13 +25,18 @@ module sqm_reset_control (
   output logic rst_l1_n,
   output logic rst_l2_n,
   output logic rst_spi_n,
-  output logic spi_frame_rst_n
+  output logic spi_frame_rst_n,
+  output logic spi_frame_enable     // spi_cs_n has been high since rst_n
 );
 
   logic spi_sclk_inverted;
   logic core_reset_source_n;
   logic l1_reset_source_n;
   logic l2_reset_source_n;
+  logic rst_l1_pin_n;
+  logic rst_l1_soft_n;
+  logic rst_l2_pin_n;
+  logic rst_l2_soft_n;
   logic spi_cs_high;
   logic spi_enable_q;
 
@@ -93,34 +98,62 @@ module sqm_reset_control (
     .rst_sync_n (rst_engine_n)
   );
 
+  // In simulation a clear that powers up low acts only at a clock edge, and
+  // the band clocks may be stopped while rst_n is low. A band synchronizer
+  // cleared through the soft reset gating then keeps its power-up state where
+  // the CONTROL bit powers up set. Each band therefore has one synchronizer
+  // cleared by rst_n alone and one for the soft reset, and leaves reset when
+  // both have released.
   sqm_reset_sync u_reset_sync_l1 (
+    .clk        (l1_clock),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_sync_n (rst_l1_pin_n)
+  );
+
+  sqm_reset_sync u_reset_sync_l1_soft (
     .clk        (l1_clock),
     .rst_n      (l1_reset_source_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
-    .rst_sync_n (rst_l1_n)
+    .rst_sync_n (rst_l1_soft_n)
   );
 
+  assign rst_l1_n = rst_l1_pin_n & rst_l1_soft_n;
+
   sqm_reset_sync u_reset_sync_l2 (
+    .clk        (l2_clock),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_sync_n (rst_l2_pin_n)
+  );
+
+  sqm_reset_sync u_reset_sync_l2_soft (
     .clk        (l2_clock),
     .rst_n      (l2_reset_source_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
-    .rst_sync_n (rst_l2_n)
+    .rst_sync_n (rst_l2_soft_n)
   );
 
-  sqm_reset_sync u_reset_sync_spi (
-    .clk        (spi_clock),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .test_rst_n (rst_n),
-    .rst_sync_n (rst_spi_n)
-  );
+  assign rst_l2_n = rst_l2_pin_n & rst_l2_soft_n;
+
+  // SPI COMMAND RESET
+  // The command registers take rst_n without a synchronizer. spi_sclk is
+  // stopped when rst_n rises, and until the core has seen spi_cs_n high no
+  // frame can change them. Behind a synchronizer whose output powers up low
+  // they would see no falling edge, and with spi_sclk stopped they would keep
+  // their power-up state in simulation.
+  assign rst_spi_n = rst_n;
 
   // SPI FRAME RESET
-  // The frame logic is held in reset while spi_cs_n is high, and after rst_n
-  // until the core has seen spi_cs_n high once. A frame cut by rst_n is
-  // therefore dropped whole, and the release needs no spi_sclk edge.
+  // The frame logic is held in reset while spi_cs_n is high, once the core
+  // has seen spi_cs_n high after rst_n. Before that it runs but issues
+  // nothing, so a frame cut by rst_n is dropped whole. The enable then rises
+  // with spi_cs_n high, which gives the frame reset a falling edge after every
+  // rst_n even where it powers up low, and the release needs no spi_sclk edge.
   sqm_sync u_sync_spi_cs (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
@@ -136,8 +169,10 @@ module sqm_reset_control (
     end
   end
 
+  assign spi_frame_enable = spi_enable_q;
+
   // Written as AND and OR rather than a select, so that no gate on this reset
   // can glitch while only spi_cs_n or the enable moves.
-  assign spi_frame_rst_n = rst_n & (test_mode | (spi_enable_q & ~spi_cs_n));
+  assign spi_frame_rst_n = rst_n & (test_mode | ~spi_enable_q | ~spi_cs_n);
 
 endmodule

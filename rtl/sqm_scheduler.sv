@@ -277,9 +277,11 @@ module sqm_scheduler
   assign block_fold = block_fold_q;
 
   // BLOCK AND EPOCH RECORDS
+  // The gates are open during reset. A reset that powers up low acts in
+  // simulation only at a clock edge, and a closed gate would give none.
   sqm_clock_gate u_clock_gate_block (
     .clk       (clk),
-    .enable    (commit),
+    .enable    (commit | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (block_clock)
   );
@@ -294,7 +296,7 @@ module sqm_scheduler
 
   sqm_clock_gate u_clock_gate_swap (
     .clk       (clk),
-    .enable    (swap_start),
+    .enable    (swap_start | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (swap_clock)
   );
@@ -312,7 +314,7 @@ module sqm_scheduler
   // DROPPED BLOCKS
   sqm_clock_gate u_clock_gate_dropped (
     .clk       (clk),
-    .enable    (drop),
+    .enable    (drop | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (dropped_clock)
   );
@@ -348,7 +350,7 @@ module sqm_scheduler
 
   sqm_clock_gate u_clock_gate_cycles (
     .clk       (clk),
-    .enable    (busy_end),
+    .enable    (busy_end | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (cycles_clock)
   );

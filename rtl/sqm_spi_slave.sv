@@ -4,6 +4,7 @@ module sqm_spi_slave (
   input  logic        spi_clock_fall,
   input  logic        rst_spi_n,        // pin reset, for the command registers
   input  logic        frame_rst_n,      // held while spi_cs_n is high
+  input  logic        frame_enable,     // spi_cs_n has been high since rst_n
   input  logic        scan_en,
   input  logic        mosi,
   output logic        miso,
@@ -66,9 +67,11 @@ module sqm_spi_slave (
   assign answer_ready = (answer_sync == read_toggle_q);
 
   // FRAME PHASES
-  assign header_end = (phase_q == HEADER) & (count_q == 6'd23);
-  assign word_end = (count_q == 6'd63) & (phase_q == DATA);
-  assign load_answer = ((phase_q == DUMMY) & (count_q == 6'd7)) | (word_end & read_frame_q);
+  // A frame that began before the core saw spi_cs_n high after rst_n runs
+  // from an unknown bit, so it issues no command and loads no answer.
+  assign header_end = frame_enable & (phase_q == HEADER) & (count_q == 6'd23);
+  assign word_end = frame_enable & (count_q == 6'd63) & (phase_q == DATA);
+  assign load_answer = frame_enable & (((phase_q == DUMMY) & (count_q == 6'd7)) | (word_end & read_frame_q));
   assign write_done = word_end & ~read_frame_q;
 
   always_ff @(posedge spi_clock or negedge frame_rst_n) begin
