@@ -82,8 +82,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks l1_clk]
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks clk_core] -to [get_clocks l2_clk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks l2_clk]
 # Host commands and read answers are held in their registers and qualified by toggles that cross through
-# synchronizers. The same bound covers spi_enable_q, which changes only while spi_cs_n holds the frame logic in
-# reset.
+# synchronizers. The same bound covers spi_enable_q, whose rise only asserts the frame reset while spi_cs_n is
+# high, so every later release comes from spi_cs_n.
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks clk_core] -to [get_clocks spi_sclk]

@@ -113,12 +113,14 @@ core (engines, scheduler, monitor results), of L1 and of L2. Each goes through
 the reset synchronizer of its own domain. The engine's ``rst_n`` port is the
 core reset, released synchronously by the top.
 
-The SPI frame logic is reset asynchronously by ``rst_n`` and by ``spi_cs_n``
-high, and its release needs no ``spi_sclk`` edge. A flag that ``rst_n`` clears
-and ``spi_cs_n`` high sets keeps the frame logic idle until ``spi_cs_n`` has
-been high once, so a frame cut by ``rst_n`` is dropped whole. The registers that
-carry a command to the core are reset by ``rst_n`` alone, so a write survives
-the rising ``spi_cs_n`` that ends it.
+The SPI frame logic is reset asynchronously by ``rst_n`` and, once armed, by
+``spi_cs_n`` high, and its release needs no ``spi_sclk`` edge. A core flag that
+``rst_n`` clears arms it when the core first sees ``spi_cs_n`` high. Until then
+the frame logic may shift but issues no command and loads no answer, so a frame
+cut by ``rst_n`` is dropped whole. The registers that carry a command to the
+core are reset by ``rst_n`` alone, so a write survives the rising ``spi_cs_n``
+that ends it. Because the core needs a few cycles to see ``spi_cs_n`` high, the
+host keeps it high for 100 ns after ``rst_n`` rises.
 
 After a core reset each engine writes zeros to all 64 words of ``u_state``
 before it acknowledges the host or raises ``sched_ready``. This takes 64 cycles

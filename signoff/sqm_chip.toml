@@ -83,7 +83,7 @@ scheme = "other"
 from = ["rst_n", "u_reset_control.spi_enable_q"]
 to = ["u_spi_slave.*"]
 modes = ["func"]
-reason = "rst_n only asserts the SPI frame reset, and spi_enable_q rises while spi_cs_n still holds it, so every release comes from spi_cs_n, which is timed against spi_sclk"
+reason = "rst_n releases the SPI frame logic and command registers while spi_sclk is stopped (the host keeps spi_cs_n high for 100 ns after rst_n rises), and spi_enable_q rising only asserts the frame reset, which spi_cs_n then releases, timed against spi_sclk"
 
 [[crossing]]
 scheme = "reset"
