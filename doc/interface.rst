@@ -106,8 +106,8 @@ the number of L1 words completed when ``A`` becomes valid. That block is the
 fresh block. The first block that starts after the core sees an epoch edge is
 the swap block. A block that would be both is a fresh block.
 
-A block is dropped when its data may already be overwritten. If, when block
-``k`` could start, L1 has completed word ``64k + 156`` or more, the scheduler
+A block is dropped when its data may already be overwritten. If L1 completes
+word ``64k + 156`` before block ``k`` has started, the scheduler
 moves ``k`` to ``floor(W1 / 64)``, adds the number of blocks passed over to
 ``DROPPED`` and sets ``EVENTS.dropped``. In normal operation the engines keep
 up with a core clock up to 558 ppm slow against the band clocks, and no block

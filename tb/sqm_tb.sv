@@ -110,6 +110,9 @@ module sqm_tb;
   bit [CANDIDATES-1:0] live [DOMAINS];
   bit          alarm_watch;
   int          alarm_watch_errors;
+  int          alarm_changes;
+  logic        alarm_last = 1'b0;
+  bit          released = 1'b0;           // rst_n has been low and high once
   logic [63:0] last_alarm;
   int          dithered_epochs;
   int          entry_base;
@@ -154,9 +157,12 @@ module sqm_tb;
   endfunction
 
   // CLOCKS
+  // A case can hold clk_core still until rst_n has been released, so that the
+  // reset alone must clear the power-up state.
   initial begin
     clk_core = 1'b0;
     wait (configured);
+    if (case_words[8] != 0) wait (released);
     forever begin
       #(core_period / 2);
       clk_core = core_stopped ? 1'b0 : !clk_core;
@@ -219,6 +225,17 @@ module sqm_tb;
       if (alarm_watch_errors == 1) fail($sformatf("alarm pin is %b while results are not valid", alarm));
     end
   end
+
+  // The alarm output has a two-cycle path in the func constraints, which holds
+  // only while every new level stays on the pin for two core cycles or more.
+  always @(posedge clk_core) begin
+    if (rst_n && released && alarm !== alarm_last) alarm_changes++;
+    alarm_last <= alarm;
+  end
+
+  a_alarm_holds: assert property (@(posedge clk_core) disable iff (!rst_n || !released)
+    $changed(alarm) |=> $stable(alarm))
+    else fail($sformatf("a_alarm_holds: alarm pin changed to %b one core cycle after its last change", alarm));
 
   // SPI MASTER
   task automatic spi_bit(input bit value, output logic seen);
@@ -506,8 +523,8 @@ module sqm_tb;
             l2_stop_from = from;
             l2_stop_until = from + int'(argument[55:8]);
           end
-          wait_tick(from + int'(argument[55:8]));
-          $display("%t l%0d_clk restarted", $realtime, argument[7:0]);
+          $display("%t l%0d_clk stopped from tick %0d to %0d", $realtime, argument[7:0], from,
+                   from + int'(argument[55:8]));
         end
         OP_BANDS_OFF: bands_off_from = tick + 1;
         OP_ALARM_PIN: begin
@@ -555,6 +572,7 @@ module sqm_tb;
     checks = 0;
     alarm_watch = 1'b0;
     alarm_watch_errors = 0;
+    alarm_changes = 0;
     dithered_epochs = 0;
     last_alarm = '0;
     foreach (live[domain]) live[domain] = '1;
@@ -596,11 +614,13 @@ module sqm_tb;
     rst_n = 1'b0;
     #(RESET_RELEASE - RESET_ASSERT);
     rst_n = 1'b1;
+    released = 1'b1;
     if (case_words[7] != 0) #(case_words[7] * 1ns);
     else #(SPI_RESET_RECOVERY);
     play();
 
     if (alarm_watch_errors > 1) $display("alarm pin was high on %0d core edges while held low", alarm_watch_errors);
+    $display("alarm pin changed %0d times", alarm_changes);
     $display("%0d checks, %0d failed", checks, failures);
     if (failures != 0 || checks == 0) $fatal(1, "BENCH FAIL %0d of %0d checks", failures, checks);
     $display("BENCH PASS");

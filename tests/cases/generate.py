@@ -19,6 +19,7 @@ SPI_GAP_PS = 100000
 RESET_RELEASE_PS = 300000
 BAND_START_PS = 2000000
 CYCLES_PER_TICK = TICK_PS / CORE_PS
+EPOCH_HIGH_TICKS = 1000000 / TICK_PS
 
 # CHIP TIMING ASSUMED BY THE SCHEDULE
 SLOT_MIN = m.BLOCK_SAMPLES
@@ -121,6 +122,16 @@ class Band:
     def tick(self, n):
         return int(self.ticks(n, 1)[0])
 
+    def sees_epoch(self, t):
+        """True when the clock runs through an epoch strobe rising at tick t, False when it is stopped
+        from before the rise until after the fall, and None when it stops part way."""
+        for stop, resume in self.stops:
+            if stop <= t - 1 and resume >= t + EPOCH_HIGH_TICKS + 3:
+                return False
+            if stop < t + EPOCH_HIGH_TICKS + 3 and resume > t - 2:
+                return None
+        return True
+
     def count(self, t):
         """Samples captured at ticks up to t."""
         if t < self.first:
@@ -164,6 +175,7 @@ class Run:
         self.events = []
         self.groups = []
         self.first_frame_ns = first_frame_ns
+        self.core_after_reset = False       # clk_core starts once rst_n has been released
         self.now = RESET_RELEASE_PS + (first_frame_ns * 1000 if first_frame_ns else CORE_PS)
         self.domains = 1
         self.control = 0
@@ -293,11 +305,14 @@ class Run:
         self.event(self.ps_tick(self.now), "core_pause", self.ps_tick(self.now + ns * 1000))
         self.now += ns * 1000
 
-    def band_stop(self, band, ticks):
+    def band_stop(self, band, ticks, wait=True):
+        """Stop a band clock from the next tick on; returns the tick at which it runs again."""
         self.op([OP["BAND_STOP"] << 56 | ticks << 8 | band], f"l{band}_clk stopped for {ticks} sample periods")
         start = int(np.floor(self.ps_tick(self.now))) + 1
         self.event(self.ps_tick(self.now), "band_stop", band, start, start + ticks)
-        self.now = self.tick_ps(start + ticks)
+        if wait:
+            self.wait_tick(start + ticks)
+        return start + ticks
 
     def bands_off(self):
         self.op([OP["BANDS_OFF"] << 56], "stop both band clocks")
@@ -397,7 +412,7 @@ class Timeline:
         self.alarm = 0
         self.results_tick = None
         self.any_block = False
-        self.any_epoch = False
+        self.stamps_cleared = [True, True]
 
     def start_scheduler(self):
         """A start: A invalid, blocks stopped, results invalid until the second swap block."""
@@ -472,6 +487,8 @@ class Timeline:
             self.start_block(start)
 
     def start_block(self, start):
+        self.chip.pending_writes = [(self.next_k, *write[1:]) if write[0] is None else write
+                                    for write in self.chip.pending_writes]
         fresh = self.fresh_pending
         swap = self.epoch_seen and not fresh
         if swap and self.pending_offset is not None and self.epoch_index >= self.pending_offset[1]:
@@ -524,10 +541,16 @@ class Timeline:
         upcoming = self.next_start(t + MARGIN_TICKS)
         if upcoming is not None and upcoming - t < MARGIN_TICKS:
             raise ScheduleError(f"{self.run.name}: epoch at {t:.1f} too close to block {self.next_k}")
-        self.any_epoch = True
+        seen = (self.l1.sees_epoch(t), self.l2.sees_epoch(t))
+        if None in seen:
+            raise ScheduleError(f"{self.run.name}: a band clock stops during the epoch at {t:.1f}")
+        self.stamps_cleared = [cleared and not band_seen for cleared, band_seen in zip(self.stamps_cleared, seen)]
+        stamped = all(seen)
         latch = np.floor(t) + 1
         measured = (self.l2.count(latch) - self.l1.count(latch)) & m.COUNT_MASK
         measured = m.signed(measured, 32)
+        if self.offset is None and not stamped:
+            return
         if self.offset is None:
             firsts = {(self.l1.count(latch + extra) // 8) // 64 + 1 for extra in (0, 1, 2, 3, 5)}
             if len(firsts) != 1:
@@ -537,7 +560,7 @@ class Timeline:
             self.fresh_pending = True
             self.epoch_seen = False
         else:
-            if self.measure_epoch is not None:
+            if self.measure_epoch is not None and stamped:
                 self.pending_offset = (measured, self.epoch_index + 2)
                 self.measure_epoch = None
                 self.control &= ~0x10
@@ -576,6 +599,9 @@ class Timeline:
         released = before & ~self.control & 0x7
         if raised & 6 and self.in_progress(t):
             self.require_reset_safe()
+        for band in (0, 1):
+            if raised & (2 << band):
+                self.stamps_cleared[band] = True
         if raised:
             self.finish_blocks(t, everything=not raised & 1)
             if raised & 1:
@@ -614,10 +640,13 @@ class Timeline:
             upcoming = self.next_start(t + MARGIN_TICKS)
             if upcoming is not None and upcoming - t < MARGIN_TICKS:
                 raise ScheduleError(f"{self.run.name}: state write at {t:.1f} too close to a block start")
-            if self.blocks and slot == 0 and t < self.blocks[-1].start + 6 * SLOT_MAX / CYCLES_PER_TICK + 2:
-                raise ScheduleError(f"{self.run.name}: slot 0 write at {t:.1f} near its read-ahead")
-            k = self.next_k if self.next_k is not None else 0
-            self.chip.schedule_write(k, satellite, word, value, after_read_ahead=False)
+            if self.blocks and slot == 0:
+                self.finish_blocks(t)
+                # Slot 0 of the next block that starts was read ahead in slot 5 of the last one.
+                self.chip.schedule_write(None, satellite, word, value, after_read_ahead=True)
+            else:
+                k = self.next_k if self.next_k is not None else 0
+                self.chip.schedule_write(k, satellite, word, value, after_read_ahead=False)
             return
         record = current[-1]
         if slot == 0:
@@ -682,10 +711,12 @@ class Timeline:
         busy = self.in_progress(t)
         results_ready = self.results_tick is not None and self.results_tick < t and self.chip.snapshot_valid
         pending_swap = [r for r in busy if r.swap]
-        if address in (m.ALARM, m.STATUS) or m.PEAK <= address < m.PEAK + m.SATELLITES \
-                or m.SNAPSHOT <= address < m.SNAPSHOT + 512:
-            if pending_swap or (self.results_tick is not None and self.results_tick >= t):
-                raise ScheduleError(f"{self.run.name}: {register_name(address)} read while a swap block runs")
+        monitor_busy = self.results_tick is not None and self.results_tick >= t
+        if m.SNAPSHOT <= address < m.SNAPSHOT + 512 and pending_swap:
+            raise ScheduleError(f"{self.run.name}: {register_name(address)} read while a swap block runs")
+        if (address in (m.ALARM, m.STATUS) or m.PEAK <= address < m.PEAK + m.SATELLITES) \
+                and (pending_swap or monitor_busy):
+            raise ScheduleError(f"{self.run.name}: {register_name(address)} read while a swap block runs")
         if address == m.ID:
             value = m.ID_VALUE
         elif address == m.CONTROL:
@@ -716,7 +747,7 @@ class Timeline:
         elif address == m.SLOT_CYCLES:
             value, mask = 0, (ALL if not self.any_block else 0)
         elif address in (m.L1_STAMP, m.L2_STAMP):
-            value, mask = 0, (ALL if not self.any_epoch else 0)
+            value, mask = 0, (ALL if self.stamps_cleared[address - m.L1_STAMP] else 0)
         elif m.PEAK <= address < m.PEAK + m.SATELLITES:
             if results_ready:
                 value = self.chip.peaks[address - m.PEAK].word()
@@ -731,7 +762,7 @@ class Timeline:
             elif word_address >= 4 * m.SLOTS:
                 value = 0
             else:
-                for write in sorted(self.chip.pending_writes):
+                for write in self.chip.pending_writes:
                     self.chip.host_write(write[1], write[2], write[3])
                 self.chip.pending_writes = []
                 value = self.chip.state[engine][word_address]
@@ -809,7 +840,7 @@ def write_case(run, path):
              "// header"]
     simulated_ns = run.now // 1000
     header = [CANDIDATES, len(op_words), len(entries), run.l2_start, run.l2_phase_ps, run.stream.number,
-              simulated_ns * 3 // 2 + 200000, run.first_frame_ns]
+              simulated_ns * 3 // 2 + 200000, run.first_frame_ns, run.core_after_reset]
     header += [0] * (HEADER_WORDS - len(header))
     lines += [f"{word:016x}" for word in header]
     lines.append("// operations")
@@ -843,6 +874,11 @@ def next_epoch_tick(run, after_blocks=0):
     phase = run.l1_origin + EPOCH_PHASE
     j = int(np.ceil((run.ps_tick(run.now) - phase) / m.BLOCK_SAMPLES)) + after_blocks
     return m.BLOCK_SAMPLES * j + phase
+
+
+def epoch_tick_after(run, tick):
+    phase = run.l1_origin + EPOCH_PHASE
+    return phase + m.BLOCK_SAMPLES * int(np.ceil((tick - phase) / m.BLOCK_SAMPLES))
 
 
 def first_block(run, epoch_tick):
@@ -945,12 +981,12 @@ def write_stream(stream, path):
 
 
 # RUNS
-def results(run, label, snapshot, gaps=(9, 9), setup=None, coherent=1):
+def results(run, label, snapshot, gaps=(9, 9), setup=None, coherent=1, first=None):
     """Optional state setup, then epochs; the results of the last are checked."""
     alarm_watch(run, 1)
     if setup is not None:
         run.setup(setup, coherent)
-    ticks = epochs(run, gaps[:-1])
+    ticks = epochs(run, gaps[:-1], first=first)
     alarm_watch(run, 0)
     ticks += epochs(run, [], first=ticks[-1] + m.BLOCK_SAMPLES * gaps[-1])
     run.wait_tick(results_tick(ticks[-1]))
@@ -975,7 +1011,11 @@ def run_workload():
     run.check("first epoch", [m.STATUS, m.PEAK], {m.STATUS: 0x3, m.PEAK: 1 << 34})
     alarm_watch(run, 0)
     ticks += epochs(run, [], first=ticks[1] + 10 * m.BLOCK_SAMPLES)
-    run.wait_tick(results_tick(ticks[2]))
+    swap = nominal_start(run, int(np.ceil((ticks[2] - nominal_start(run, 0)) / m.BLOCK_SAMPLES)))
+    run.wait_tick(int(swap + BLOCK_BUSY_TICKS) + 8)
+    run.check("snapshot during the monitor pass",
+              [m.snapshot_address(0, m.HALF_LAGS), m.snapshot_address(6, m.HALF_LAGS)])
+    run.wait_tick(max(results_tick(ticks[2]), int(run.ps_tick(run.now)) + 1))
     run.check_results("second epoch", [(0, range(m.LAGS)), (11, range(m.LAGS))])
     run.alarm_pin()
     run.check("counters", [m.DROPPED, m.EVENTS, m.EPOCHS, m.BLOCK], {m.BLOCK: LAST_SWAP})
@@ -1102,6 +1142,9 @@ def run_spi():
     run.check("offset written", [m.STATUS, m.OFFSET], {m.STATUS: 0x7})
     ticks = epochs(run, [], first=next_epoch_tick(run, 1))
     alarm_watch(run, 0)
+    run.wait_tick(ticks[0] + 4 * m.BLOCK_SAMPLES)
+    run.write(m.OFFSET, [2], "write OFFSET while A is valid")
+    run.check("offset write pending", [m.STATUS, m.OFFSET], {m.STATUS: 0x7})
     ticks += epochs(run, [], first=ticks[0] + 9 * m.BLOCK_SAMPLES)
     run.wait_tick(results_tick(ticks[1]))
     run.check_results("alarm raised", [])
@@ -1135,7 +1178,16 @@ def run_overrun():
     run.check("blocks dropped", [m.EVENTS, m.DROPPED])
     run.write(m.EVENTS, [1])
     run.check("dropped event cleared", [m.EVENTS, m.DROPPED])
-    run.band_stop(2, m.BLOCK_SAMPLES)
+    resume = run.band_stop(2, m.BLOCK_SAMPLES, wait=False)
+    last = (resume - m.BLOCK_SAMPLES - 1 - nominal_start(run, 0)) // m.BLOCK_SAMPLES
+    if nominal_start(run, last + 1) - (resume - m.BLOCK_SAMPLES) < 8:
+        raise ScheduleError("overrun: l2_clk stops as a block starts")
+    idle = nominal_start(run, last) + BLOCK_BUSY_TICKS + 2 + MARGIN_TICKS
+    for satellite, arrival in ((0, idle), (6, idle + 200)):
+        words = aided(rng, STRONG.tau + 2, STRONG.f1, STRONG.f2, count=2)
+        run.write_arriving_at(arrival, m.state_address(satellite, 1), words.word1(),
+                              f"reseed satellite {satellite} while blocks wait for l2_clk, after its read-ahead")
+    run.wait_tick(max(resume, int(run.ps_tick(run.now)) + 1))
     run.write(m.CONTROL, [0x10])
     run.check("measurement requested", [m.CONTROL, m.STATUS], {m.STATUS: 0x7})
     run.wait_tick(int(run.ps_tick(run.now)) + m.BLOCK_SAMPLES)
@@ -1151,6 +1203,11 @@ def run_overrun():
     run.wait_tick(results_tick(ticks[4]))
     run.check_results("epoch after the new offset", [(4, around(0))])
     run.check("counters", [m.DROPPED, m.EPOCHS])
+    run.wait_tick(next_epoch_tick(run))
+    run.bands_off()
+    run.wait_ns(30000)
+    for satellite in (0, 6, 1):
+        run.check(f"state of satellite {satellite}", [m.state_address(satellite, w) for w in range(4)])
     return run
 
 
@@ -1180,25 +1237,37 @@ def run_reset_band(band):
     alarm_watch(run, 1)
     run.setup(aid_all(rng, WHOLE), coherent=3)
     first = epochs(run, [])[0]
+    run.write_arriving_at(first + 600, m.OFFSET, 5, "write OFFSET while A is valid")
+    run.check("offset write pending before the reset", [m.STATUS], {m.STATUS: 0x7})
     bit = 2 << (band - 1)
     base = first + 2 * m.BLOCK_SAMPLES
     for phase in range(8):
         run.write_arriving_at(base + 1300 * bool(phase) + 400 * phase + phase * 9 / 8, m.CONTROL, bit,
                               f"L{band} reset, phase {phase}")
         if phase == 0:
-            run.check(f"during the L{band} reset", [m.CONTROL, m.STATUS], {m.STATUS: 0x7})
+            run.check(f"during the L{band} reset", [m.CONTROL, m.STATUS, m.L1_STAMP, m.L2_STAMP], {m.STATUS: 0x7})
         run.write(m.CONTROL, [0])
         if phase == 0:
-            run.check(f"after the L{band} reset", [m.CONTROL, m.STATUS], {m.STATUS: 0x7})
-    results(run, f"after the L{band} resets", [(2, around(0, 2)), (8, around(0, 2))])
+            run.check(f"after the L{band} reset", [m.CONTROL, m.STATUS, m.L1_STAMP, m.L2_STAMP], {m.STATUS: 0x7})
+    missed = next_epoch_tick(run)
+    run.wait_tick(missed - 8)
+    resume = run.band_stop(band, 64, wait=False)
+    run.epoch(missed)
+    run.wait_tick(resume)
+    if band == 1:
+        run.l1_origin += 64          # the blocks move with the L1 samples
+    run.check(f"epoch missed by l{band}_clk takes no offset", [m.CONTROL, m.STATUS], {m.STATUS: 0x7})
+    results(run, f"after the L{band} resets", [(2, around(0, 2)), (8, around(0, 2))],
+            first=epoch_tick_after(run, missed + 9 * m.BLOCK_SAMPLES))
     run.stamps(0)
     return run
 
 
 def run_reset_pin():
     rng = np.random.default_rng(101)
-    run = Run("reset_pin", "rst_n in each core cycle of a register read and write, and in mid-traffic", WHOLE,
-              first_frame_ns=0)
+    run = Run("reset_pin", "clk_core held through the first reset, then rst_n in each core cycle of a register "
+              "read and write, and in mid-traffic", WHOLE, first_frame_ns=0)
+    run.core_after_reset = True
     alarm_watch(run, 1)
     run.write(m.COHERENT, [6])
     for cycles in range(25):
