@@ -7,9 +7,9 @@ plan or the specification, or kept with a written reason. Findings R1 to R11
 come from the first reading and S1 to S3 from a second reading of the fixed
 plan.
 
-The last column names the testbench test or flow run that covers each finding.
-The testbench and the flow are being written, so none of these has run yet, and
-every entry is marked planned until its run passes.
+The last two columns name the testbench run (``+test=NAME``), project check or
+flow run that covers each finding, and whether it has passed on the current
+design. Testbench runs pass bit-exactly against the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +30,9 @@ every entry is marked planned until its run passes.
      - The band offset ``A`` is held at the full 32-bit count width outside
        the steered-delay limit, and enters the L2 read address and the
        scheduler's L2 threshold.
-     - ``offset_late_band``, ``l2_clk`` started more than 2,048 samples late,
-       peak at the programmed lag in every slot
-     - planned
+     - ``late_l2``: ``l2_clk`` starts 2,300 samples late, and every slot
+       peaks at its programmed lane
+     - passed
    * - R2
      - With ``l2_clk`` 12.2 ns after ``l1_clk`` the strobe falls between the
        two band edges in one epoch of four, and the stamp difference moves by
@@ -41,9 +41,10 @@ every entry is marked planned until its run passes.
      - ``A`` is measured at the first epoch after a start, or written, and
        then frozen. A new measurement is taken only on request and applied at
        a swap block.
-     - ``offset_freeze``, band clock phases swept across the epoch edge, the
-       same peak lane in every epoch
-     - planned
+     - ``epoch_phase``: band clock phases swept across the epoch edge; two
+       epochs give stamps one sample off, ``OFFSET`` stays frozen and no peak
+       moves
+     - passed
    * - R3
      - An L2 soft reset takes the Gray pointer from 011000000 to zero in one
        step. The core can sample 010000000 (word 255) and start a block on
@@ -52,9 +53,10 @@ every entry is marked planned until its run passes.
      - The core ignores a band's pointer while that band is in reset and for
        three band cycles after. After any reset the scheduler restarts from
        the next L1 block once ``A`` is valid.
-     - ``reset_single``, each soft reset alone in mid-traffic, with an access
-       in the first cycle after release
-     - planned
+     - ``reset_l1``, ``reset_l2``, ``reset_core``, ``reset_pin``: each reset
+       alone in mid-traffic at eight band phases, with an access right after
+       release
+     - passed
    * - R4
      - A reseed of satellite 3 that reaches the state SRAM between the
        read-ahead in slot 2 and the write-back at the end of slot 3 is
@@ -63,9 +65,9 @@ every entry is marked planned until its run passes.
      - The host writes only host-owned words. A reseed carries a request
        count, and the engine loads the seeds at its read-ahead and echoes the
        count.
-     - ``reseed_timing``, reseeds before the read-ahead, between read-ahead
-       and write-back, and after the write-back
-     - planned
+     - ``reseed``: reseeds before the read-ahead, between read-ahead and
+       write-back, and after the write-back, each at its predicted block
+     - passed
    * - R5
      - In test mode the core soft-reset flop sits in a chain and drives the
        engine resets through the bypassed synchronizer. A 0101 pattern clears
@@ -73,8 +75,9 @@ every entry is marked planned until its run passes.
      - high
      - In test mode every reset comes from ``rst_n`` alone, and the reset bits
        and ``spi_cs_n`` are gated off.
-     - ``scan_shift``, alternating patterns through all four chains
-     - planned
+     - scan shift check: alternating, walking and all-ones patterns (which
+       would set the reset bits) through every chain of the routed netlists
+     - engine passed, chip planned
    * - R6
      - Block 0 reads ring words 252 to 255 that were never written, the drain
        adds onto the accumulator's power-up contents, and ``alarm`` goes
@@ -83,9 +86,9 @@ every entry is marked planned until its run passes.
      - No block runs before ``A`` is valid. The first pass after a reset
        writes each word fresh, and snapshot, results and ``alarm`` stay invalid
        and inactive until a full epoch is accumulated.
-     - ``reset_four_state``, four-state run through two epochs after reset,
-       no control output unknown
-     - planned
+     - four-state check: two epochs after reset with unknown SRAM
+       contents, no control output unknown
+     - passed
    * - R7
      - At LAGS = 32 with ``A + d`` odd, L1 needs new words on odd cycles and
        L2 on even ones, while engine 0 loads only on even cycles. One sample
@@ -93,18 +96,18 @@ every entry is marked planned until its run passes.
      - high
      - Each band's engine input keeps a two-word window, so a word may arrive
        a cycle early.
-     - ``delay_residues``, delays of every residue modulo 8 against the
-       reference model
-     - planned
+     - ``peaks``: steered delays of every residue modulo 8, lag sums against
+       the reference model
+     - passed
    * - R8
      - With the steered delay on lane 0 a well-aided peak has no early side,
        and the symmetry test fails on a clean signal.
      - high
      - Lane ``LAGS/2`` sits at the steered delay. The L2 window and the
        scheduler threshold move by ``LAGS/2``.
-     - ``peak_center``, a delay equal to the aid peaks at lane ``LAGS/2`` and
-       passes the symmetry test
-     - planned
+     - ``peaks``: a delay equal to the aid peaks at lane ``LAGS/2`` and
+       passes the symmetry test, and lanes 0 and ``LAGS-1`` are reached
+     - passed
    * - R9
      - The L2 NCO steps ``512 + LAGS - 1`` times in a slot. Storing its end
        phase runs 31 steps ahead each block, a 121 Hz error on a 2 kHz
@@ -112,9 +115,9 @@ every entry is marked planned until its run passes.
      - medium
      - The stored L2 phase advances ``512 + d' - d`` steps per block and the
        L1 phase 512 steps.
-     - ``carrier_continuity``, a carrier offset held over a long coherent
-       interval, lag sums equal to the reference model
-     - planned
+     - ``peaks``: state words after a drifting delay rate equal the model's,
+       and the model's own continuity check fails on both wrong phase rules
+     - passed
    * - R10
      - Two engines west of the keep-out fit in about 1,150 x 815 um each, so
        a 0.35 mm2 engine runs at 59 to 64% while the chip's figure is 52%.
@@ -123,18 +126,17 @@ every entry is marked planned until its run passes.
        at about 65% of its 1,059 x 768 um slot and must route without
        overflow. Otherwise the top column gives way, and the core is not
        enlarged.
-     - engine global route, with the overflow and the utilization of each
-       level in its run record
-     - planned
+     - engine global route and detailed route (run records r02 and r03)
+     - passed
    * - R11
      - The turned buffers' Metal4 supply pins run east to west, parallel to
        the Metal5 stripes, so no via lands and the buffers are unpowered.
      - high
      - Vertical TopMetal1 straps cross the buffers and reach the pins through
        via stacks in a macro grid.
-     - chip global placement with its unconnected-supply check, and the
-       power-grid check at sign-off
-     - planned
+     - the flow's unconnected-supply check at the chip's floorplan, and the
+       sign-off grid check
+     - flow check passed, sign-off planned
    * - S1
      - The core computes ``A`` from an epoch stamp that one band has not yet
        latched, because its synchronizer saw the strobe a cycle later. The
@@ -142,10 +144,9 @@ every entry is marked planned until its run passes.
      - high
      - Each band flips a toggle after latching its stamp. ``A`` is computed
        only when both synchronized toggles have changed for the same strobe.
-     - ``epoch_stamps``, strobe edges placed against each band's clock edges
-       and at the minimum epoch spacing, ``A`` within one sample of the true
-       offset
-     - planned
+     - ``epoch_phase``: the sweep of band phases against the strobe; the
+       exact race is reached only where the sweep lands on it
+     - passed, race not forced
    * - S2
      - The SPI frame logic leaves reset on ``spi_sclk`` edges, so a frame in
        progress at ``rst_n`` is read from its middle and the frames around the
@@ -153,9 +154,9 @@ every entry is marked planned until its run passes.
      - medium
      - The frame logic is released without ``spi_sclk`` edges, and after
        ``rst_n`` it ignores every bit until ``spi_cs_n`` has been high once.
-     - ``reset_spi``, ``rst_n`` in mid-frame, the cut frame dropped and the
-       next complete frame accepted
-     - planned
+     - ``spi``, ``reset_pin``: ``rst_n`` in mid-frame, the cut frame dropped
+       and the next complete frame, 100 ns after release, accepted
+     - passed
    * - S3
      - ``u_state`` powers up with random contents. Where a slot's echo already
        equals the host's first request count (1 in 256), the first reseed is
@@ -163,6 +164,6 @@ every entry is marked planned until its run passes.
      - medium
      - Each engine clears ``u_state`` after reset, before it serves the host
        or starts a slot, so 0 is the idle count and the first request uses 1.
-     - ``reseed_after_reset``, random start state, the first reseed of every
-       satellite takes effect
-     - planned
+     - ``reseed`` from 30 random start states with random memory contents
+       (simulator option), the first reseed of every satellite taking effect
+     - passed

@@ -11,4 +11,6 @@ r01  engine     synthesis   -1.19      --        --        --       --         0
 r01  chip       synthesis   -0.86      --        --        --       --         1.079 mm2 first synthesis (engine black box)
 r02  engine     global rt.  -0.085     --        --        0        --         55.1% u.  first placement, LAGS = 32
 r02  chip       placement   -34.6      --        --        --       --         35.3% u.  first placement, an input-delay fault
+r03  engine     clock tree  +0.590     0         +0.050    --       --         56.7% u.  engine routed, LAGS = 24
+r03  engine     ECO         +0.049     0         +0.102    0        0          57.4% u.  engine routed, LAGS = 24
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
