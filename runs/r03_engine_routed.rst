@@ -18,8 +18,9 @@ ECO             +0.049   0        +0.102   0        0       18,841 57.4%
 
 Detailed routing lost about 0.5 ns of setup against the global route's
 estimate on a few lane paths, and the ECO stage's repair on the routed
-database recovered them with 87 more cells. Hold at the fast corner was
-repaired with a 0.1 ns margin, because the SRAM inputs need it.
+database recovered them with 87 more cells. Hold was repaired with a margin
+of 0.05 ns at the registers and 0.10 ns at the SRAM inputs, whose hold is
+large.
 
 The clock tree puts the SRAM clock pins early, as planned:
 
