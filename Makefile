@@ -17,7 +17,25 @@ KIT_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 KIT_SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
                  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-export KIT_TECH_LEF THREADS
+KIT_TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib) \
+                $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+KIT_FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib) \
+                 $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds) \
+           $(KIT)/sg13g2_io/gds/sg13g2_io.gds
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+# The SRAMs' bit-cell corners and taps hold no shapes in their GDS.
+EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+BONDPAD := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+ROUTE_THREADS ?= 8
+PYTHON_EXE ?= /opt/eda/bin/python
+CORNERS := slow typ fast
+export KIT_TECH_LEF THREADS ROUTE_THREADS EXTRACTION_RULES
 
 # DESIGN
 RTL := rtl/sqm_pkg.sv $(filter-out rtl/sqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -36,8 +54,26 @@ sqm_engine_NETLISTS := $(ENGINE)/synth.v
 sqm_chip_NETLISTS := $(CHIP)/synth.v
 sqm_engine_AREA_NETLISTS := $(ENGINE)/synth.v
 sqm_chip_AREA_NETLISTS := $(CHIP)/synth.v $(ENGINE)/synth.v
+# The chip reads the routed engine's views. ENGINE_VIEWS=$(ENGINE)/place_views
+# gives it those of the placed engine, for early floorplan and placement runs.
+ENGINE_VIEWS ?= $(ENGINE)
 sqm_engine_VIEWS :=
-sqm_chip_VIEWS := $(ENGINE)/sqm_engine.lef $(ENGINE)/sqm_engine_slow.lib
+sqm_chip_VIEWS := $(ENGINE_VIEWS)/sqm_engine.lef $(ENGINE_VIEWS)/sqm_engine_slow.lib
+sqm_chip_LATE_VIEWS := $(foreach corner,typ fast,$(ENGINE)/sqm_engine_$(corner).lib)
+sqm_engine_EXTRA_LEFS :=
+sqm_chip_EXTRA_LEFS := $(filter %.lef,$(BONDPAD))
+sqm_engine_GDS := $(KIT_GDS)
+sqm_chip_GDS := $(KIT_GDS) $(filter %.gds,$(BONDPAD)) $(ENGINE)/final.gds
+sqm_engine_BLOCKS := $(SRAMS)
+sqm_chip_BLOCKS := $(SRAMS) sqm_engine
+# The chip's TopMetal2 straps cross the engines, so the engine gets no fill
+# there.
+sqm_engine_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+sqm_chip_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+# The engine needs dense fill to reach the minimum density, the chip's wide
+# empty areas a sparse one to stay under the maximum.
+sqm_engine_SPARSE_FILL := 0
+sqm_chip_SPARSE_FILL := 1
 FLOW_COMMON := flow/common.tcl flow/scan_cells.tcl
 SIZE_INPUTS := $(ENGINE)/area.tcl $(CHIP)/area.tcl flow/sqm_chip/size.tcl flow/sqm_engine/setup.tcl flow/sqm_chip/setup.tcl
 
@@ -51,10 +87,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE all ci $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) image-$(level)) grt-sqm_engine clean-stamps
+.PHONY: FORCE all ci $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) image-$(level)) clean-stamps
 FORCE:
 
-all: place-sqm_engine grt-sqm_engine place-sqm_chip
+all: handoff
 
 # Engine through placement and global route, with the netlist and DEF that
 # the early sign-off run reads.
@@ -92,7 +128,7 @@ $(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.v $$($(1)_SDC) $(SIZE_INPUTS) $
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLISTS="$$($(1)_NETLISTS)" SDC=$$($(1)_SDC) \
 	ENGINE_AREA=$(ENGINE)/area.tcl CHIP_AREA=$(CHIP)/area.tcl \
-	KIT_LEFS="$(KIT_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
+	KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
 	$$(call layout,$(BUILD)/$(1)/floorplan,flow/floorplan.tcl) || { grep -h FLOW-STOP -A20 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
 $(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl FORCE
@@ -100,27 +136,125 @@ $(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $(FLOW_COMMON) flow/place.t
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$$($(1)_SDC) \
-	KIT_LEFS="$(KIT_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
+	KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
 	$$(call layout,$(BUILD)/$(1)/place,flow/place.tcl) || { grep -h FLOW-STOP -A20 $(BUILD)/$(1)/place.log; exit 1; }
 
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT_LEFS="$(KIT_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" \
 	$$(call picture,$(BUILD)/$(1)/image,flow/image.tcl)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# ENGINE VIEWS FOR THE CHIP
-$(ENGINE)/sqm_engine.lef $(ENGINE)/sqm_engine_slow.lib: $(ENGINE)/place.odb
+# EARLY ENGINE VIEWS
+$(ENGINE)/place_views/sqm_engine.lef $(ENGINE)/place_views/sqm_engine_slow.lib: $(ENGINE)/place.odb
 
-# GLOBAL ROUTE
-grt-sqm_engine: $(ENGINE)/grt.odb
+# FROM THE CLOCK TREE TO GDS
+KIT_slow_LIBS := $(KIT_SLOW_LIBS)
+KIT_typ_LIBS := $(KIT_TYP_LIBS)
+KIT_fast_LIBS := $(KIT_FAST_LIBS)
+level_lefs = $(KIT_LEFS) $($(1)_EXTRA_LEFS) $(filter %.lef,$($(1)_VIEWS))
+level_libs = $(KIT_$(2)_LIBS) $(filter %_$(2).lib,$($(1)_VIEWS) $($(1)_LATE_VIEWS))
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=$($(1)_SDC) KIT_LEFS="$(call level_lefs,$(1))" \
+            KIT_SLOW_LIBS="$(call level_libs,$(1),slow)" KIT_FAST_LIBS="$(call level_libs,$(1),fast)"
+stage_fail = { grep -h FLOW-STOP -A20 $(1).log; exit 1; }
 
-$(ENGINE)/grt.sha: $(ENGINE)/place.odb $(FLOW_COMMON) flow/grt.tcl flow/sqm_engine/setup.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION))
+define late_rules
+grt-$(1): $(BUILD)/$(1)/grt.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+eco-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+views-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+handoff-$(1): $(HANDOFF)/$(1)/$(1).gds
 
-$(ENGINE)/grt.odb: $(ENGINE)/grt.sha
-	LEVEL=sqm_engine BUILD_DIR=$(ENGINE) SDC=$(sqm_engine_SDC) KIT_LEFS="$(KIT_LEFS)" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" \
-	$(call layout,$(ENGINE)/grt,flow/grt.tcl) || { grep -h FLOW-STOP -A20 $(ENGINE)/grt.log; exit 1; }
+# Global route from the placement, to judge congestion early.
+$(BUILD)/$(1)/grt.sha: $(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/grt.tcl flow/$(1)/setup.tcl FORCE
+	$$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.sha
+	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/grt,flow/grt.tcl) || $(call stage_fail,$(BUILD)/$(1)/grt)
+
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/$(1)/setup.tcl \
+                       flow/$(1)/clock.tcl $$($(1)_LATE_VIEWS) FORCE
+	$$(call stamp,$(LAYOUT_VERSION) $(KIT_FAST_LIBS))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
+	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/cts,flow/cts.tcl) || $(call stage_fail,$(BUILD)/$(1)/cts)
+
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) FORCE
+	$$(call stamp,$(LAYOUT_VERSION) $(EXTRACTION_RULES))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
+	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/route,flow/route.tcl) || $(call stage_fail,$(BUILD)/$(1)/route)
+
+# ECO on the routed database, into the final one.
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
+	$$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
+	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/eco,flow/eco.tcl) || $(call stage_fail,$(BUILD)/$(1)/eco)
+
+# GDS with fill, from the final DEF, which the ECO stage writes with the
+# database. Rules name the database, because make does not see a file that
+# a recipe writes on the side change.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/stream.py $$($(1)_GDS) $$($(1)_SEAL)
+	STREAM_TOP=$(1) STREAM_DEF=$(BUILD)/$(1)/final.def STREAM_LEFS="$(KIT_TECH_LEF) $(call level_lefs,$(1))" \
+	STREAM_GDS="$$($(1)_GDS)" STREAM_MAP=$(KIT_LAYER_MAP) STREAM_ALLOW_EMPTY='$(EMPTY_CELLS)' \
+	STREAM_BLOCKS="$$($(1)_BLOCKS)" STREAM_FILL_LAYERS="$$($(1)_FILL_LAYERS)" STREAM_SEAL="$$($(1)_SEAL)" STREAM_SPARSE_FILL=$$($(1)_SPARSE_FILL) \
+	STREAM_OUT=$$@.new STREAM_REPORT=$(BUILD)/$(1)/reports/density.rpt \
+	$(PYTHON_EXE) flow/stream.py > $(BUILD)/$(1)/stream.log 2>&1 || { tail -20 $(BUILD)/$(1)/stream.log; exit 1; }
+	mv $$@.new $$@
+
+# Parasitics for each corner and the constraints as read after the tree.
+$(BUILD)/$(1)/extract.sha: $(BUILD)/$(1)/final.odb $$($(1)_SDC) $(FLOW_COMMON) flow/extract.tcl FORCE
+	$$(call stamp,$(LAYOUT_VERSION) $(EXTRACTION_RULES))
+
+$(BUILD)/$(1)/$(1)_slow.spef: $(BUILD)/$(1)/extract.sha
+	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/extract,flow/extract.tcl) || $(call stage_fail,$(BUILD)/$(1)/extract)
+
+# Timing views, one corner a session, since a session with several corners
+# gives every view the slow corner's clock-to-output. The slow session also
+# writes the LEF.
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_slow.lib
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_slow.spef flow/views.tcl
+	$(call stage_env,$(1)) CORNER=$$* KIT_CORNER_LIBS="$$(call level_libs,$(1),$$*)" \
+	$$(call layout,$(BUILD)/$(1)/views_$$*,flow/views.tcl) || $(call stage_fail,$(BUILD)/$(1)/views_$$*)
+
+# Hand-off set.
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_slow.spef \
+                          $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(BUILD)/$(1)/final.sdc $(HANDOFF)/$(1)/$(1).sdc
+	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/final.gds $$@
+endef
+HANDOFF := $(BUILD)/handoff
+sqm_engine_SEAL :=
+sqm_chip_SEAL := $(CHIP)/seal.gds
+$(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+
+# SEAL RING
+# The kit's generator draws it for the chip's die, which the final DEF gives.
+$(CHIP)/seal.gds: $(CHIP)/final.odb
+	size=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' $(CHIP)/final.def); \
+	set -- $$size; test -n "$$2" || { echo "no die area in $(CHIP)/final.def"; exit 1; }; \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$1 -rd height=$$2 -rd output=$@ > $(CHIP)/seal.log 2>&1 || { tail $(CHIP)/seal.log; exit 1; }
+
+# SIGN-OFF
+# Every level to GDS, engine first, then each level's sign-off run and the
+# project's own checks. PROJECT_CHECKS lists the make targets of those checks.
+PROJECT_CHECKS ?=
+.PHONY: signoff checks handoff $(foreach level,$(LEVELS),grt-$(level) cts-$(level) route-$(level) eco-$(level) gds-$(level) views-$(level) handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+checks: $(PROJECT_CHECKS)
+
+signoff: handoff
+	signoff run signoff/sqm_engine.toml
+	signoff run signoff/sqm_chip.toml
+	$(MAKE) checks
 
 clean-stamps:
 	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.sha)

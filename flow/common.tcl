@@ -14,6 +14,21 @@ proc read_kit {} {
   }
 }
 
+# Slow and fast corners, for the stages from the clock tree on, so that
+# setup and hold are repaired where each binds.
+proc read_kit_corners {} {
+  define_corners slow fast
+  foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(KIT_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(KIT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc read_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -182,6 +197,19 @@ proc stitch_terminal {name} {
   return [list pin $iterm]
 }
 
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Middle of a pin, or of its cell where the pin has no shape.
+proc iterm_point {iterm} {
+  if {[catch {$iterm getAvgXY} point] || [lindex $point 0] == 0} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [lrange $point 1 2]
+}
+
 proc terminal_point {terminal} {
   lassign $terminal kind object
   if {$kind eq "port"} {
@@ -227,6 +255,13 @@ proc read_constraints {} {
   set half_period [expr {0.5 * [get_property [get_clocks clk_core] period]}]
   unset_case_analysis [get_ports scan_en]
   set_input_delay $half_period -clock clk_core [get_ports scan_en]
+  # scan_en switches only in shift, where the core clock runs every
+  # register, so its paths into the other clocks' registers are false.
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ne "clk_core"} {
+      set_false_path -from [get_ports scan_en] -to $clock
+    }
+  }
 
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
@@ -254,6 +289,26 @@ proc cut_scan_crossings {} {
   }
 }
 
+# The SRAM inputs get the hold margin that the kit's macros were seen to
+# need, and the registers a smaller one, which saves hold buffers. The
+# difference goes on the SRAM clock pins as hold uncertainty.
+proc add_sram_hold_margin {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[string match *_CLK $name] && ![string match *BIST* $name]} {
+          lappend pins [iterm_name $iterm]
+        }
+      }
+    }
+  }
+  if {[llength $pins] > 0} {
+    set_clock_uncertainty -hold [expr {$::hold_margin_sram - $::hold_margin}] [get_pins $pins]
+  }
+}
+
 proc check_endpoints {} {
   set log $::report_dir/check_setup.log
   log_begin $log
@@ -264,6 +319,61 @@ proc check_endpoints {} {
   close $channel
   if {[regexp {Warning: There (is|are) [0-9]+ } $text]} {
     fail "timing setup is incomplete, see $log"
+  }
+}
+
+# ROUTING CHECKS
+# Overflow from the summary line of a global route log.
+proc route_overflow {log} {
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical overflow]} {
+    fail "no congestion summary in $log"
+  }
+  return $overflow
+}
+
+proc router_violations {report} {
+  if {![file exists $report]} {
+    fail "the router wrote no report $report"
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Parasitics of the routed wires for each corner. The kit's rules are
+# nominal, so the slow and fast corners scale every capacitance by the
+# spread of the kit's other rule sets.
+set corner_capacitance {slow 1.12 typ 1 fast 0.88}
+
+proc write_corner_spefs {stem} {
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) {*}$::extraction_options
+  write_spef $stem.spef
+  set channel [open $stem.spef]
+  set text [read $channel]
+  close $channel
+  file delete $stem.spef
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    fail "the extracted SPEF has no capacitance unit of 1 PF"
+  }
+  foreach {corner scale} $::corner_capacitance {
+    set channel [open ${stem}_$corner.spef w]
+    puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $channel
+  }
+}
+
+proc read_routed_parasitics {} {
+  set stem $::build_dir/routed
+  write_corner_spefs $stem
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+  foreach corner {slow typ fast} {
+    file delete ${stem}_$corner.spef
   }
 }
 
@@ -384,6 +494,10 @@ proc free_row_area {} {
   return $free
 }
 
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
 proc report_stage {stage} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -396,7 +510,7 @@ proc report_stage {stage} {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }
@@ -411,8 +525,13 @@ proc report_stage {stage} {
   puts $channel [format "standard cells   %12d" $cells]
   puts $channel [format "cell area        %12.0f um2" $cell_area]
   puts $channel [format "utilization      %12.1f %% of the free core" [expr {100.0 * $cell_area / $free}]]
-  puts $channel [format "worst slack      %12.3f ns (slow corner)" [sta::worst_slack -max]]
+  puts $channel [format "worst slack      %12.3f ns (setup)" [sta::worst_slack -max]]
   puts $channel [format "total neg. slack %12.3f ns" [sta::total_negative_slack -max]]
+  puts $channel [format "limit violations %12d (slew, load, fanout)" [limit_violations]]
+  if {[llength [sta::corners]] > 1} {
+    puts $channel [format "worst hold slack %12.3f ns" [sta::worst_slack -min]]
+    puts $channel [format "total neg. hold  %12.3f ns" [sta::total_negative_slack -min]]
+  }
   close $channel
   puts [exec cat $report]
 }

@@ -8,21 +8,14 @@ cut_scan_crossings
 set_routing_layers -signal $signal_layers
 
 # GLOBAL ROUTE
-# Lower layers keep room for pin access and the detailed router.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 file delete $report_dir/congestion.rpt
 log_begin $report_dir/global_route.log
 global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 log_end
-
-set channel [open $report_dir/global_route.log]
-set text [read $channel]
-close $channel
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical overflow]} {
-  fail "no congestion summary in the global route log"
-}
+set overflow [route_overflow $report_dir/global_route.log]
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 > $report_dir/grt_setup.rpt
@@ -32,7 +25,7 @@ puts $channel [format "route overflow   %12d tracks" $overflow]
 close $channel
 write_db $build_dir/grt.odb
 
-# The engine must route at its planned density without overflow.
+# Each level must route at its planned density without overflow.
 if {$overflow > 0} {
   fail "global route overflows by $overflow tracks, see $report_dir/congestion.rpt"
 }

@@ -19,6 +19,13 @@ cut_scan_crossings
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# PORT BUFFERS
+# A block's ports each get a buffer, so that the level above sees one cell
+# at each pin and not the logic behind it. The chip's ports have pads.
+if {$port_buffers} {
+  buffer_ports
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
@@ -41,7 +48,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 write_db $build_dir/place.odb
 write_def $build_dir/place.def
 write_verilog $build_dir/place.v
+# Early views let the chip's floorplan start before the engine is routed.
 if {[info exists write_views] && $write_views} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
-  write_timing_model -library_name ${top}_slow $build_dir/${top}_slow.lib
+  file mkdir $build_dir/place_views
+  write_abstract_lef -bloat_occupied_layers $build_dir/place_views/$top.lef
+  write_timing_model -library_name ${top}_slow $build_dir/place_views/${top}_slow.lib
 }

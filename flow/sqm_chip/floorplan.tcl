@@ -42,6 +42,16 @@ foreach row {IO_WEST IO_SOUTH IO_EAST IO_NORTH} {
   place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 connect_by_abutment
+
+# Bond pads stand outside the pad cells, in the space left for them.
+set pad_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    lappend pad_cells [$inst getName]
+  }
+}
+lassign [size::master_size bondpad_70x70] bond_width bond_depth
+place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width - $bond_width) / 2}] [expr {-$bond_depth}]] $pad_cells
 remove_io_rows
 place_io_terminals */pad
 check_pad_count
@@ -72,6 +82,14 @@ place_macro -macro_name u_engine1 -orientation MX -exact \
 if {[microns [[$engine0 getBBox] xMax]] > $core_x1 - $keepout_side - $east_channel} {
   fail "the engines reach into the top logic column"
 }
+
+# The spine carries the clock trunk and the wires between the junction and
+# the top logic column. Left open, it fills with top logic, whose local
+# wires then block the way through.
+set spine_y0 [microns [[$engine0 getBBox] yMax]]
+set spine_y1 [microns [[$engine1 getBBox] yMin]]
+create_blockage -max_density $spine_density \
+  -region [list $engine_x $spine_y0 [microns [[$engine0 getBBox] xMax]] $spine_y1]
 
 # HALOS AND KEEP-OUT
 # The keep-out in the north-east corner of the core holds no cells and no

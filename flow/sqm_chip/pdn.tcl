@@ -8,9 +8,25 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+# Bond pads of the supply pads go on their pad's supply net.
+add_global_connection -net VDD -inst_pattern {^IO_BOND_u_pad_[a-z]+_vdd[0-9]*$} -pin_pattern {^pad$}
+add_global_connection -net VSS -inst_pattern {^IO_BOND_u_pad_[a-z]+_vss[0-9]*$} -pin_pattern {^pad$}
+add_global_connection -net IOVDD -inst_pattern {^IO_BOND_u_pad_[a-z]+_iovdd$} -pin_pattern {^pad$}
+add_global_connection -net IOVSS -inst_pattern {^IO_BOND_u_pad_[a-z]+_iovss$} -pin_pattern {^pad$}
 # Pad supply pins that the ring's abutment has joined are moved onto the
 # named supply nets.
 global_connect -force
+# The abutment made a net with a terminal for each supply ring of the pad
+# cells. Once the pins sit on the supply nets these nets are empty, and
+# their terminals, placed on bond pads, would short them.
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match *_RING [$net getName]] && [llength [$net getITerms]] == 0} {
+    foreach bterm [$net getBTerms] {
+      odb::dbBTerm_destroy $bterm
+    }
+    odb::dbNet_destroy $net
+  }
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID

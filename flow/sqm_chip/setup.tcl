@@ -24,8 +24,10 @@ set keepout_side 300.0
 set buffer_halo 10.0
 set west_strip 60.0          ;# buffer pin edges to the engines, front ends and read registers
 set spine 40.0               ;# between the engines' port edges
+set spine_density 20         ;# cell density allowed in the spine, percent
 set east_channel 20.0        ;# engines to the top logic column
 set place_density 0.60
+set port_buffers 0           ;# the pads stand at the ports
 set grid_fed_by_pads 1
 
 # SCAN
@@ -40,3 +42,31 @@ set scan_chains {
   {u_pad_scan_in3.u_cell/p2c u_engine1/scan_in[1]}
 }
 set scan_never_last {*stage_q?0?* *first_q*}
+
+# CLOCK TREE AND REPAIR
+set clock_cluster_size 8     ;# the kit's fanout limit binds the tree too
+set clock_max_skew 0.15
+set clock_max_slew 0.18      ;# slow corner, for 150 ps at the typical one
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_lead 0.45     ;# buffer clock pins ahead of the register leaves
+set setup_margin 0.05
+set route_setup_margin 0.5
+set hold_margin 0.05
+set hold_margin_sram 0.10
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_rounds 3
+set clock_pin_slew 0.22      ;# slow corner, for 150 ps at the typical one
+
+# ROUTING
+# Lower layers keep room for pin access and the detailed router. Metal2
+# and Metal3 keep less than in the engine, because they carry the read
+# buses through the junction and along the spine, and the chip's cells are
+# sparse elsewhere.
+set layer_adjustments {Metal2 0.1 Metal3 0.25 Metal4-TopMetal1 0.05}
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+# A pad's net has no wire where its bond pad abuts the pad's pin, which
+# the extraction takes for an open.
+set extraction_options -allow_connection_faults

@@ -6,13 +6,18 @@ set pin_layer Metal4
 
 # FLOORPLAN
 set core_margin 4.0          ;# port edge to rows, room for the pins
-set halo_pin_edge 10.0       ;# SRAM pin edge to rows
+set rail_margin 0.42         ;# south edge to rows, one Metal3 track
+set halo_pin_edge 15.0       ;# SRAM pin edge to rows
 set halo_back_edge 5.0       ;# other SRAM edges to rows
 set drain_channel 120.0      ;# accumulator to snapshot, pin edges facing
 set back_gap 10.0            ;# snapshot to state, back to back
 set pin_spacing 2.0
+set east_reach 350.0         ;# side pins within this of the port edge
+set corner_relief 40.0       ;# sparse cells along the stack's east side
+set corner_density 50
 
 # PLACEMENT
+set port_buffers 1
 set place_density 0.68
 
 # SCAN
@@ -26,3 +31,26 @@ set scan_never_last {}
 
 # VIEWS
 set write_views 1
+
+# CLOCK TREE AND REPAIR
+set clock_cluster_size 8     ;# the kit's fanout limit binds the tree too
+set clock_max_skew 0.15
+set clock_max_slew 0.18      ;# slow corner, for 150 ps at the typical one
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_lead 0.45     ;# SRAM clock pins ahead of the register leaves
+set setup_margin 0.05
+set route_setup_margin 0.5
+set hold_margin 0.05
+set hold_margin_sram 0.10
+
+# ROUTING
+# Lower layers keep room for pin access and the detailed router.
+set layer_adjustments {Metal2 0.6 Metal3 0.4 Metal4-Metal5 0.15}
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set extraction_options {}
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_rounds 3
+set clock_pin_slew 0.22      ;# slow corner, for 150 ps at the typical one

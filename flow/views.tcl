@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/$level/setup.tcl
+
+# One corner a session, with the libraries of that corner alone.
+set corner $::env(CORNER)
+foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(KIT_CORNER_LIBS) {
+  read_liberty $lib
+}
+read_db $build_dir/final.odb
+read_spef $build_dir/${top}_$corner.spef
+
+# The view's arcs leave out any driver on the ports, which the SDC then
+# skips, because a driver on the clock port would be counted into every arc.
+set ::timing_view 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+write_timing_model -library_name ${top}_$corner $build_dir/${top}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef
+}
