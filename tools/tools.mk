@@ -14,3 +14,9 @@ layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(1).log $(2)
 # laypnr draws no pictures, so the open OpenROAD reads the DEF and saves the
 # image without a display.
 picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) -log $(1).log $(2) > /dev/null
+
+# SIMULATION
+# poppy compiles and runs at once, in four states, and exits 1 on an $error.
+# Netlists run with the cell models' timing blocks left out.
+SIMULATE_RTL := poppy sim --seed 1 --top
+SIMULATE_GATES := poppy sim -nospecify --seed 1 --top
