@@ -1,5 +1,10 @@
 include tools/tools.mk
 
+# ENVIRONMENT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 THREADS ?= 4
 LEVELS := sqm_engine sqm_chip
 BUILD := build
@@ -92,9 +97,6 @@ FORCE:
 
 all: handoff
 
-# Engine through placement and global route, with the netlist and DEF that
-# the early sign-off run reads.
-ci: grt-sqm_engine
 
 define level_rules
 synth-$(1): $(BUILD)/$(1)/synth.v
@@ -243,18 +245,38 @@ $(CHIP)/seal.gds: $(CHIP)/final.odb
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$1 -rd height=$$2 -rd output=$@ > $(CHIP)/seal.log 2>&1 || { tail $(CHIP)/seal.log; exit 1; }
 
+include tools/equivalence.mk
+include checks/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks, the engine through global routing
+# with its equivalence proof, the chip placed on the engine's placed views,
+# the early sign-off run of both levels and the floorplan and scan targets.
+# The chip's early run reads no engine views, which only a routed engine has
+# at all three corners, so paths into the engines wait for the full run.
+CI := $(BUILD)/ci
+ci: grt-sqm_engine equivalence-sqm_engine
+	signoff run signoff/sqm_chip.toml --only lock,design,bench,coverage,mutants --out $(CI)/chip_function -j $(THREADS)
+	signoff run signoff/sqm_engine.toml --only lock,design,mutants --out $(CI)/engine_function -j $(THREADS)
+	signoff run signoff/sqm_engine.toml --early $(ENGINE)/place.def --out $(CI)/engine_early -j $(THREADS)
+	$(MAKE) ENGINE_VIEWS=$(ENGINE)/place_views place-sqm_chip
+	signoff run signoff/sqm_chip.toml --early $(CHIP)/synth.v -D engine_build=$(CI)/no_engine_views --out $(CI)/chip_early -j $(THREADS)
+	$(MAKE) $(CHECKS)/floorplan_sqm_engine_place.log $(CHECKS)/floorplan_sqm_chip_place.log $(CHECKS)/cases.log $(CHECKS)/xstate.log
+
 # SIGN-OFF
 # Every level to GDS, engine first, then each level's sign-off run and the
 # project's own checks. PROJECT_CHECKS lists the make targets of those checks.
-PROJECT_CHECKS ?=
 .PHONY: signoff checks handoff $(foreach level,$(LEVELS),grt-$(level) cts-$(level) route-$(level) eco-$(level) gds-$(level) views-$(level) handoff-$(level))
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 checks: $(PROJECT_CHECKS)
 
+# Every part runs even when one fails, and the target fails if any did.
 signoff: handoff
-	signoff run signoff/sqm_engine.toml
-	signoff run signoff/sqm_chip.toml
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/sqm_engine.toml || status=1; \
+	signoff run signoff/sqm_chip.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean-stamps:
 	rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.sha)

@@ -66,6 +66,9 @@ set_false_path -setup -to [get_ports scan_out*]
 set_max_delay -ignore_clock_latency 6.982 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # epoch is synchronized separately into L1, L2 and the core, and its bound keeps the three captures together.
+# The strobe has no clock of its own. A zero input delay on clk_core gives its synchronizers' first stages an
+# arrival, so they are timed, and the maximum delay below is the bound that counts.
+set_input_delay -clock clk_core 0.0 [get_ports epoch]
 set_max_delay -ignore_clock_latency 6.982 -from [get_ports epoch]
 set_false_path -hold -from [get_ports epoch]
 

@@ -41,5 +41,8 @@ set_output_delay -clock clk_core -min 0.0 [all_outputs]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # epoch still enters through its synchronizers, now clocked by clk_core, and keeps the bound it has in operation.
+# The strobe has no clock of its own. A zero input delay on clk_core gives its synchronizers' first stages an
+# arrival, so they are timed, and the maximum delay below is the bound that counts.
+set_input_delay -clock clk_core 0.0 [get_ports epoch]
 set_max_delay -ignore_clock_latency 6.982 -from [get_ports epoch]
 set_false_path -hold -from [get_ports epoch]

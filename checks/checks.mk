@@ -1,0 +1,71 @@
+# PROJECT CHECKS
+# Included by the Makefile after the level rules. Each check writes its log
+# only when it passes, so a failed check runs again next time.
+CHECKS := $(BUILD)/checks
+check_log = > $@.new 2>&1 || { cat $@.new; exit 1; }; mv $@.new $@
+
+# FLOORPLAN AND SCAN TARGETS
+$(CHECKS)/floorplan_sqm_engine_%.log: $(ENGINE)/%.odb checks/floorplan.py checks/lefdef.py flow/sqm_engine/setup.tcl
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/floorplan.py sqm_engine $(ENGINE)/$*.def --lef $(KIT_TECH_LEF) $(call level_lefs,sqm_engine) $(check_log)
+
+# The chip is held with the engine's layout of the same stage.
+$(CHECKS)/floorplan_sqm_chip_%.log: $(CHIP)/%.odb $(ENGINE)/%.odb checks/floorplan.py checks/lefdef.py flow/sqm_chip/setup.tcl flow/sqm_engine/setup.tcl
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/floorplan.py sqm_chip $(CHIP)/$*.def --engine-def $(ENGINE)/$*.def --lef $(KIT_TECH_LEF) $(call level_lefs,sqm_chip) $(check_log)
+
+# TOPMETAL2 SPACING
+$(CHECKS)/tm2_spacing_sqm_engine.log: $(ENGINE)/final.gds checks/tm2_spacing.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/tm2_spacing.py $< --top sqm_engine $(check_log)
+
+$(CHECKS)/tm2_spacing_sqm_chip.log: $(CHIP)/final.gds checks/tm2_spacing.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/tm2_spacing.py $< --top sqm_chip --require-wide $(check_log)
+
+# CURRENT DENSITY
+# Reads the sign-off run's drop analysis, so it follows that run.
+$(CHECKS)/current_density_%.log: $(BUILD)/signoff/%/report.json checks/current_density.py checks/lefdef.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/current_density.py $(BUILD)/signoff/$*/ir $(BUILD)/$*/final.def --lef $(call level_lefs,$*) $(check_log)
+
+# FLAT TIMING ACROSS THE HIERARCHY
+define flat_timing_rule
+$(CHECKS)/flat_timing_$(1)_$(2).log: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds constraints/sqm_chip_$(1).sdc checks/flat_timing.tcl
+	@mkdir -p $(CHECKS)
+	FLAT_TOP=sqm_chip FLAT_NETLISTS="$(HANDOFF)/sqm_chip/sqm_chip.v $(HANDOFF)/sqm_engine/sqm_engine.v" FLAT_LIBS="$(KIT_$(2)_LIBS)" \
+	FLAT_SPEF="$(HANDOFF)/sqm_chip/sqm_chip_$(2).spef u_engine0=$(HANDOFF)/sqm_engine/sqm_engine_$(2).spef u_engine1=$(HANDOFF)/sqm_engine/sqm_engine_$(2).spef" \
+	FLAT_SDC=constraints/sqm_chip_$(1).sdc FLAT_REPORT=$(CHECKS)/flat_timing_$(1)_$(2).rpt \
+	sta -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl $$(check_log)
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_timing_rule,$(mode),$(corner)))))
+
+# SCAN SHIFT
+SCAN_SHIFT_INPUTS := checks/scan_shift.py checks/scan_shift_tb.sv checks/floorplan.py checks/lefdef.py checks/bench.py
+$(CHECKS)/scan_shift_sqm_engine.log: $(ENGINE)/final.odb $(SCAN_SHIFT_INPUTS)
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/scan_shift.py sqm_engine $(ENGINE)/final.def --netlists $(ENGINE)/final.v \
+	  --lef $(KIT_TECH_LEF) $(call level_lefs,sqm_engine) --out $(CHECKS)/scan_shift_sqm_engine --simulator "$(SIMULATE_GATES)" $(check_log)
+
+$(CHECKS)/scan_shift_sqm_chip.log: $(CHIP)/final.odb $(ENGINE)/final.odb $(SCAN_SHIFT_INPUTS)
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/scan_shift.py sqm_chip $(CHIP)/final.def --engine-def $(ENGINE)/final.def \
+	  --netlists $(CHIP)/final.v $(ENGINE)/final.v --lef $(KIT_TECH_LEF) $(call level_lefs,sqm_chip) \
+	  --out $(CHECKS)/scan_shift_sqm_chip --simulator "$(SIMULATE_GATES)" $(check_log)
+
+# FOUR-STATE START-UP
+$(CHECKS)/xstate.log: $(RTL) checks/xstate.py checks/xstate_tb.sv checks/bench.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/xstate.py --out $(CHECKS)/xstate --simulator "$(SIMULATE_RTL)" $(check_log)
+
+# BAD INPUTS
+# Every check above is run on small bad inputs of its own and must fail on each.
+$(CHECKS)/cases.log: $(wildcard checks/* tests/cases/checks/* tests/cases/checks/*/*)
+	@mkdir -p $(CHECKS)
+	SIMULATE_GATES="$(SIMULATE_GATES)" SIMULATE_RTL="$(SIMULATE_RTL)" PYTHON_EXE=$(PYTHON_EXE) WORK=$(CHECKS)/cases \
+	  tests/cases/checks/run.sh $(check_log)
+
+PROJECT_CHECKS := $(CHECKS)/cases.log $(CHECKS)/xstate.log \
+  $(foreach level,$(LEVELS),$(CHECKS)/floorplan_$(level)_final.log $(CHECKS)/tm2_spacing_$(level).log \
+    $(CHECKS)/current_density_$(level).log $(CHECKS)/scan_shift_$(level).log) \
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/flat_timing_$(mode)_$(corner).log))
