@@ -133,7 +133,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
 	$$(call layout,$(BUILD)/$(1)/floorplan,flow/floorplan.tcl) || { grep -h FLOW-STOP -A20 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
-$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl FORCE
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
@@ -141,9 +141,9 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
 	KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
 	$$(call layout,$(BUILD)/$(1)/place,flow/place.tcl) || { grep -h FLOW-STOP -A20 $(BUILD)/$(1)/place.log; exit 1; }
 
-$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.odb flow/image.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" \
-	$$(call picture,$(BUILD)/$(1)/image,flow/image.tcl)
+$(BUILD)/$(1)/place.png $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/image.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) IMAGE_STAGE=$$* KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" \
+	$$(call picture,$(BUILD)/$(1)/image_$$*,flow/image.tcl)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -170,27 +170,27 @@ views-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1
 handoff-$(1): $(HANDOFF)/$(1)/$(1).gds
 
 # Global route from the placement, to judge congestion early.
-$(BUILD)/$(1)/grt.sha: $(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/grt.tcl flow/$(1)/setup.tcl FORCE
+$(BUILD)/$(1)/grt.sha: $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(FLOW_COMMON) flow/grt.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.sha
 	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/grt,flow/grt.tcl) || $(call stage_fail,$(BUILD)/$(1)/grt)
 
-$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/$(1)/setup.tcl \
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/$(1)/setup.tcl \
                        flow/$(1)/clock.tcl $$($(1)_LATE_VIEWS) FORCE
 	$$(call stamp,$(LAYOUT_VERSION) $(KIT_FAST_LIBS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
 	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/cts,flow/cts.tcl) || $(call stage_fail,$(BUILD)/$(1)/cts)
 
-$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) FORCE
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb $$($(1)_SDC) $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) FORCE
 	$$(call stamp,$(LAYOUT_VERSION) $(EXTRACTION_RULES))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/route,flow/route.tcl) || $(call stage_fail,$(BUILD)/$(1)/route)
 
 # ECO on the routed database, into the final one.
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb $$($(1)_SDC) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
