@@ -31,6 +31,7 @@ module sqm_reset_control (
 
   logic spi_sclk_inverted;
   logic core_reset_source_n;
+  logic rst_engine_soft_n;
   logic l1_reset_source_n;
   logic l2_reset_source_n;
   logic rst_l1_pin_n;
@@ -90,13 +91,17 @@ module sqm_reset_control (
     .rst_sync_n (rst_core_n)
   );
 
+  // The engine reset leaves reset when both the pin's synchronizer and the
+  // soft reset's have released, for the same reason as the bands below.
   sqm_reset_sync u_reset_sync_engine (
     .clk        (clk_core),
     .rst_n      (core_reset_source_n),
     .test_mode  (test_mode),
     .test_rst_n (rst_n),
-    .rst_sync_n (rst_engine_n)
+    .rst_sync_n (rst_engine_soft_n)
   );
+
+  assign rst_engine_n = rst_core_n & rst_engine_soft_n;
 
   // In simulation a clear that powers up low acts only at a clock edge, and
   // the band clocks may be stopped while rst_n is low. A band synchronizer
