@@ -55,7 +55,8 @@
       "+test=reset_core",
       "+test=reset_l1",
       "+test=reset_l2",
-      "+test=reset_pin"
+      "+test=reset_pin",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

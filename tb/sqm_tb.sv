@@ -32,6 +32,7 @@ module sqm_tb;
   localparam int OP_RESET_IN_READ = 16;
   localparam int OP_DITHER_SEEN = 17;
   localparam int OP_READ_CUT = 18;
+  localparam int OP_WAIT_PS = 19;
 
   // TIMING
   localparam realtime BAND_HIGH = 24.437ns;
@@ -113,6 +114,7 @@ module sqm_tb;
   int          alarm_changes;
   logic        alarm_last = 1'b0;
   bit          released = 1'b0;           // rst_n has been low and high once
+  bit          alarm_sampled = 1'b0;      // clk_core has sampled the alarm pin since the release
   logic [63:0] last_alarm;
   int          dithered_epochs;
   int          entry_base;
@@ -228,12 +230,16 @@ module sqm_tb;
 
   // The alarm output has a two-cycle path in the func constraints, which holds
   // only while every new level stays on the pin for two core cycles or more.
+  // Where clk_core is held through the first reset, its first edge after the
+  // release has no earlier sample of the pin, so the check starts one edge later.
+  always @(negedge clk_core) if (released) alarm_sampled <= 1'b1;
+
   always @(posedge clk_core) begin
-    if (rst_n && released && alarm !== alarm_last) alarm_changes++;
+    if (rst_n && alarm_sampled && alarm !== alarm_last) alarm_changes++;
     alarm_last <= alarm;
   end
 
-  a_alarm_holds: assert property (@(posedge clk_core) disable iff (!rst_n || !released)
+  a_alarm_holds: assert property (@(posedge clk_core) disable iff (!rst_n || !alarm_sampled)
     $changed(alarm) |=> $stable(alarm))
     else fail($sformatf("a_alarm_holds: alarm pin changed to %b one core cycle after its last change", alarm));
 
@@ -454,6 +460,7 @@ module sqm_tb;
         OP_END: return;
         OP_WAIT_TICK: wait_tick(int'(argument));
         OP_WAIT_NS: #(argument * 1ns);
+        OP_WAIT_PS: #(argument * 1ps);
         OP_EPOCH: begin
           #(argument * 1ps);
           epoch = 1'b1;
@@ -588,7 +595,12 @@ module sqm_tb;
     case (case_words[5])
       0: $readmemh("tests/cases/stream_workload.hex", stream_words);
       1: $readmemh("tests/cases/stream_strong.hex", stream_words);
-      default: $readmemh("tests/cases/stream_whole.hex", stream_words);
+      2: $readmemh("tests/cases/stream_whole.hex", stream_words);
+      3: $readmemh("tests/cases/stream_clean.hex", stream_words);
+      default: begin
+        $display("BENCH FAIL unknown stream %0d in tests/cases/%s.hex", case_words[5], test_name);
+        $fatal(1, "BENCH FAIL");
+      end
     endcase
     l2_start = int'(case_words[3]);
     l2_phase = case_words[4] * 1ps;

@@ -30,6 +30,14 @@ WRITE_ARRIVAL_PS = 100000
 MARGIN_TICKS = 24
 DROP_WORDS = 156              # a block is dropped once L1 has completed word 64k + DROP_WORDS
 
+# Read requests aimed at one core cycle take these latencies, measured on the RTL. A change to them
+# moves the aim of such a read but none of its expected values.
+REQUEST_EDGE_PS = SPI_HALF_PS + 23 * 2 * SPI_HALF_PS   # rising spi_sclk of the last address bit
+REQUEST_CYCLES = 5            # first clk_core edge after it to the engine's host request
+COPY_FIRST_CYCLES = 543       # block start to the first snapshot copy of slot 0 in a swap block
+COPY_CYCLES = 47              # span of one slot's copies, which fall on every other cycle
+SWAP_SLOT_CYCLES = 551        # slot to slot in a swap block, on average
+
 # FILE LAYOUT, AS tb/sqm_tb.sv READS IT
 CANDIDATES = 8
 HEADER_WORDS = 16
@@ -38,7 +46,7 @@ PERIOD = 8192
 OP = {name: code for code, name in enumerate([
     "END", "WAIT_TICK", "WAIT_NS", "EPOCH", "WRITE", "CHECK", "WRITE_CUT", "COMMAND", "PIN_RESET",
     "RESET_IN_WRITE", "CORE_PAUSE", "BAND_STOP", "BANDS_OFF", "ALARM_PIN", "STAMPS", "SLOT_FIGURE",
-    "RESET_IN_READ", "DITHER_SEEN", "READ_CUT"])}
+    "RESET_IN_READ", "DITHER_SEEN", "READ_CUT", "WAIT_PS"])}
 
 REGISTER_NAMES = {m.ID: "ID", m.CONTROL: "CONTROL", m.STATUS: "STATUS", m.OFFSET: "OFFSET",
                   m.COHERENT: "COHERENT", m.MONITOR: "MONITOR", m.ALARM: "ALARM", m.EVENTS: "EVENTS",
@@ -207,6 +215,20 @@ class Run:
         self.now += ns * 1000
         self.op([OP["WAIT_NS"] << 56 | ns], f"wait {ns} ns")
 
+    def wait_ps(self, ps):
+        self.now += ps
+        self.op([OP["WAIT_PS"] << 56 | ps], f"wait {ps} ps")
+
+    @staticmethod
+    def core_edge_ps(cycle):
+        """Rising clk_core edge of a cycle, for runs whose core clock never stops."""
+        return CORE_PS // 2 + cycle * CORE_PS
+
+    @staticmethod
+    def core_cycle(ps):
+        """First rising clk_core edge at or after a time."""
+        return int(np.ceil((ps - CORE_PS // 2) / CORE_PS))
+
     def frame_ps(self, bits):
         return SPI_HALF_PS + bits * 2 * SPI_HALF_PS + SPI_GAP_PS
 
@@ -257,6 +279,15 @@ class Run:
             self.now += self.frame_ps(32 + 64 * len(burst))
         self.event(self.ps_tick(start), "check", group, "begin")
         self.event(self.ps_tick(self.now), "check", group, "end")
+
+    def check_requested_at(self, label, address, cycle):
+        """A one-word read whose request reaches the engines in the given core cycle."""
+        edge = self.core_edge_ps(cycle - REQUEST_CYCLES) - CORE_PS // 2
+        start = edge - REQUEST_EDGE_PS
+        if start < self.now:
+            raise ScheduleError(f"{self.name}: read for cycle {cycle} would start in the past")
+        self.wait_ps(start - self.now)
+        self.check(label, [address])
 
     def write_cut(self, address, value, bits):
         self.op([OP["WRITE_CUT"] << 56 | bits << 16 | address, value],
@@ -713,7 +744,12 @@ class Timeline:
         pending_swap = [r for r in busy if r.swap]
         monitor_busy = self.results_tick is not None and self.results_tick >= t
         if m.SNAPSHOT <= address < m.SNAPSHOT + 512 and pending_swap:
-            raise ScheduleError(f"{self.run.name}: {register_name(address)} read while a swap block runs")
+            # A swap copies each word in turn, so only a word that the copy leaves as it was has one value.
+            engine, word_address = divmod(address - m.SNAPSHOT, 256)
+            if any(not r.done for r in self.blocks if r.start < pending_swap[-1].start):
+                raise ScheduleError(f"{self.run.name}: {register_name(address)} read as a swap block starts")
+            if self.chip.snapshot[engine][word_address] != self.chip.accumulator[engine][word_address]:
+                raise ScheduleError(f"{self.run.name}: {register_name(address)} read while a swap block copies it")
         if (address in (m.ALARM, m.STATUS) or m.PEAK <= address < m.PEAK + m.SATELLITES) \
                 and (pending_swap or monitor_busy):
             raise ScheduleError(f"{self.run.name}: {register_name(address)} read while a swap block runs")
@@ -942,7 +978,21 @@ class Stream:
     def samples(self):
         if self.name == "workload":
             return synthesize(12, workload_components())
+        if self.name == "clean":
+            return clean_samples(20 + self.number, self.tau)
         return synthesize(20 + self.number, [Component(self.tau, self.f1, self.f2, 1.0, 0.9, 0.3, 1.1, 4)])
+
+
+def clean_samples(seed, tau):
+    """Noise-free samples of magnitude 3 with random signs, L2 equal to L1 delayed by tau.
+
+    At the steered delay and with equal carrier phases every sample pair adds 18 to its lane, so
+    a coherent interval of about thirty blocks drives the noncoherent sum into saturation.
+    """
+    rng = np.random.default_rng(seed)
+    signs = rng.integers(0, 2, size=(2, PERIOD))
+    l1 = 0b0101 | signs[0] << 1 | signs[1] << 3
+    return l1, np.roll(l1, tau)
 
 
 def workload_components():
@@ -960,7 +1010,8 @@ def workload_components():
 WORKLOAD = Stream(0, "workload", 0, 0, 0)
 STRONG = Stream(1, "strong", 5, 13 * STEP_PERIODIC, -10 * STEP_PERIODIC)
 WHOLE = Stream(2, "whole", 4, STEP_WHOLE, -STEP_WHOLE)
-STREAMS = (WORKLOAD, STRONG, WHOLE)
+CLEAN = Stream(3, "clean", 6, 0, 0)
+STREAMS = (WORKLOAD, STRONG, WHOLE, CLEAN)
 _samples = {}
 
 
@@ -1291,9 +1342,63 @@ def run_reset_pin():
     return run
 
 
+def run_saturation():
+    stream = CLEAN
+
+    def clean(offset, seed_p1=0, seed_p2=0, rate=0, fraction=0x80):
+        return m.HostWords(rate=rate, seed_p1=seed_p1, seed_p2=seed_p2,
+                           seed_delay=m.HostWords.seed_for_delay(stream.tau + offset, fraction), count=1)
+
+    satellites = [clean(0), clean(0, seed_p2=0x2000), clean(-2, rate=0x0625, fraction=0xF0),
+                  clean(3, rate=-0x0A63, fraction=0x10), clean(1, 0x6000, 0x6000), clean(-1, 0xE000, 0xE000),
+                  clean(2), clean(0, 0x4000, 0x4000), clean(-4, rate=0x3A45, fraction=0x20),
+                  clean(-3, 0x8000, 0xA000), clean(0, 0x2000, 0x2000), clean(5, rate=-0x01E5)]
+    run = Run("saturation", "lag sums into saturation over a thirty-block coherent interval, snapshot reads "
+              "inside the swap copy, delay rates across sample boundaries and a core reset in mid-slot", stream)
+    alarm_watch(run, 1)
+    run.write(m.COHERENT, [30])
+    first = epochs(run, [])[0]
+    run.write_arriving_at(nominal_start(run, first_block(run, first) + 2) + 2.5 * SLOT_MIN / CYCLES_PER_TICK,
+                          m.CONTROL, 1, "core reset in the middle of slot 2")
+    run.write(m.CONTROL, [0])
+    run.setup(satellites)
+    ticks = epochs(run, [9])
+    run.wait_tick(results_tick(ticks[1]))
+    run.check("first epoch, shorter than the coherent interval",
+              [m.snapshot_address(s, lane) for s in (0, 6) for lane in around(-2, 2)])
+    alarm_watch(run, 0)
+    ticks += epochs(run, [], first=ticks[1] + 32 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[2]))
+    run.check_results("saturated epoch", [(0, around(0, 2)), (1, around(0, 2)), (6, around(2, 2)), (7, around(0, 2))])
+    run.alarm_pin()
+
+    # Each epoch now spans two periods of the stream, so a swap finds every snapshot word of the
+    # zero-rate satellites as it writes it, and a read during the copy has one answer. The copies
+    # take every other cycle, and the two reads lie an odd number of cycles apart, so one of them
+    # meets a copy whichever parity the copies have.
+    ticks += epochs(run, [], first=ticks[2] + 32 * m.BLOCK_SAMPLES)
+    swap = int(np.ceil((ticks[3] - nominal_start(run, 0)) / m.BLOCK_SAMPLES))
+    start = run.core_cycle(run.tick_ps(nominal_start(run, swap)))
+    first_copy = start + COPY_FIRST_CYCLES + COPY_CYCLES // 2
+    later_copy = first_copy + 2 * (3 * SWAP_SLOT_CYCLES // 2) + 1
+    run.check_requested_at("snapshot read inside the copy of slot 0", m.snapshot_address(0, m.HALF_LAGS), first_copy)
+    run.check_requested_at("snapshot read inside the copy of slot 3",
+                           m.snapshot_address(0, m.HALF_LAGS - 1), later_copy)
+    run.wait_tick(max(results_tick(ticks[3]), int(run.ps_tick(run.now)) + 1))
+    run.check("peaks after the next epoch", [m.PEAK, m.PEAK + 1, m.PEAK + 6, m.ALARM])
+    run.wait_tick(next_epoch_tick(run))
+    run.bands_off()
+    run.wait_ns(30000)
+    for satellite in (2, 3, 8, 11):
+        run.check(f"state of satellite {satellite}", [m.state_address(satellite, w) for w in range(4)])
+    run.check("counters", [m.DROPPED, m.EPOCHS, m.EVENTS])
+    return run
+
+
 RUNS = {"workload": run_workload, "peaks": run_peaks, "late_l2": run_late_l2, "epoch_phase": run_epoch_phase,
         "reseed": run_reseed, "spi": run_spi, "overrun": run_overrun, "reset_core": run_reset_core,
-        "reset_l1": lambda: run_reset_band(1), "reset_l2": lambda: run_reset_band(2), "reset_pin": run_reset_pin}
+        "reset_l1": lambda: run_reset_band(1), "reset_l2": lambda: run_reset_band(2), "reset_pin": run_reset_pin,
+        "saturation": run_saturation}
 
 
 def main():
