@@ -54,8 +54,11 @@ TARGETS = {
         "macro_pin_edges": {"u_accum": "north", "u_snapshot": "south", "u_state": "north"},
         # The port edge is the north edge in the engine's own frame.
         "pins": [
-            ("read and schedule", ["l1_read_*", "l2_read_*", "read_turn", "rst_n", "sched_ready", "slot_start",
-                                   "slot_index*", "block_*", "snapshot_done"], "north", "west half"),
+            ("read and schedule", ["l1_read_enable", "l1_read_address*", "l2_read_enable", "l2_read_address*",
+                                   "read_turn", "rst_n", "sched_ready", "slot_start", "slot_index*", "block_*",
+                                   "snapshot_done"], "north", "west half"),
+            # Read data come from the read registers in the chip's west strip.
+            ("read data", ["l1_read_data*", "l2_read_data*"], "west", "near port edge"),
             ("clock", ["clk_core"], "north", "mid-edge"),
             ("host", ["host_*"], "east", "near port edge"),
             ("scan", ["scan_*"], "east", "near port edge"),

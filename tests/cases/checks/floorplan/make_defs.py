@@ -115,6 +115,7 @@ def engine(case, halo_pin, halo_back):
     design.pin("clk_core", "INPUT", ENGINE_WIDTH / 2, ENGINE_HEIGHT)
     for index, name in enumerate(["rst_n", "read_turn", "l1_read_enable", "slot_start", "sched_ready"]):
         design.pin(name, "INPUT", 40 + 10 * index, ENGINE_HEIGHT)
+    design.pin("l1_read_data[0]", "INPUT", 0, ENGINE_HEIGHT - 20)
     return design, bulk * BULK_AREA + 2 * ENGINE_FLOPS * 16.8 * 3.78, srams
 
 
