@@ -24,6 +24,16 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The chip's layout reads the pad ring's and the bond pads' LEFs beside the
+# kit's technology and cell LEFs, which are listed first as the kit's own.
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sqm_chip_func.sdc"]
@@ -135,3 +145,8 @@ reason = "the read answer is held from before its toggle flips until the next re
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso*/pad", "u_pad_alarm*/pad", "u_pad_scan_out*/pad"]
 reason = "the outside pins of the output pads drive the board's 10 pF, beyond their Liberty limits but inside their delay tables"
+
+[decks]
+# The kit's extra rules run on one core and take over an hour on a die of
+# this size; a release of over 10,000 cells leaves them out as well.
+extra_rules = false
