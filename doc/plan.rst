@@ -372,6 +372,15 @@ The core side is the square root, rounded up to 1,576 um. The final figure
 comes from the synthesis of the frozen design and is fixed at RTL freeze. The
 floorplan scripts derive it the same way and report it with each run.
 
+As built, the flow's core-size report for the frozen RTL (run r04) counts
+138,852 um2 of top cells, 257,888 um2 for each engine and 107,383 um2 of scan
+flop growth, and allows 15% for repair, so 876,313 um2 of cells need
+1,685,218 um2 of free core at 52%. With the buffers and the engine SRAMs in
+their halos (the flow keeps 15 um on the SRAM pin edges, not 10) and the
+keep-out, the core is 2,577,220 um2, a side of 1,632.96 um in steps of the
+30.24 um row and track grid, and the die is 2,373 um on a side. Each engine
+slot is 1,115.52 x 796.32 um.
+
 Each side of the die adds 110 um from the core to the pads for the core ring
 and the pad escapes, the 180 um pad cells and 70 um to the die edge for the
 seal ring, so the die is 1,576 + 2 x 360 = 2,296 um on a side.
@@ -577,4 +586,33 @@ wide, which gives 125 Metal4 tracks.
 Engine port budgets
 -------------------
 
-This section will give the budget of every engine port against the core clock.
+Every engine port is timed on ``clk_core`` from the mean clock arrival at the
+engine's registers. Each boundary path runs from a register on one side to a
+register on the other, so each side gets half the period: 3.491 ns in
+``func`` and 20 ns in ``shift``, as input and as output delay, with minimum
+delays of 0. Inputs are driven by sg13g2_buf_4, and each output carries
+50 fF, which is the top's first buffer and about 250 um of wire at
+0.17 fF/um. The estimates below are for the slow corner, with 6.77 ns usable
+after the 0.21 ns setup uncertainty.
+
+============================================ =============================== ================================ ===============
+Path                                         Top side (ns)                   Engine side (ns)                 Margin top /
+                                                                                                              engine (ns)
+============================================ =============================== ================================ ===============
+cycle 1: address register to ``B_ADDR``,     wire 0.3, mux 0.3, SRAM setup   clock to output 0.45, port       2.3 / 2.6
+500 um and the TDM mux                       0 or less, SRAM clock up to     buffer 0.2: 0.65
+                                             0.6 early: 1.2
+cycle 3: read register to engine input       clock to output 0.45, repeated  port buffer 0.2, window select   2.2 / 2.6
+register, 900 um                             wire 0.5, clock offset 0.3:     0.3, setup 0.15: 0.65
+                                             1.25
+schedule and host ports, up to 1.2 mm,       1.45 at most                    0.8 at most                      2.0 or more
+registered both sides
+``rst_n`` from the top's synchronizer        1.35                            reset tree over about 2,800      2.1 / 1.9
+                                                                             flops 1.2, recovery 0.2
+============================================ =============================== ================================ ===============
+
+With minimum delays of 0 the engine repairs hold on its own inputs, and the
+top owns the SRAM address hold on its side, up to 1.38 ns at the slow corner
+and 0.64 ns at the fast one, less the 0.3 to 0.6 ns by which the buffers'
+clock pins are early. These are estimates. The figures that count are the
+sign-off runs' slack at each level, and the flat timing across both.
