@@ -61,9 +61,11 @@ set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
 set_false_path -setup -to [get_ports scan_out*]
 
 # ASYNCHRONOUS INPUTS
-# rst_n asserts at once and is released through a synchronizer in each domain. The bound keeps the assertion
-# inside one core period.
-set_max_delay -ignore_clock_latency 6.982 -from [get_ports rst_n]
+# rst_n asserts at once and is released through a synchronizer in each domain, and since it also resets the SPI
+# command registers directly it spans the die. Its bound keeps every assertion and release within 20 ns of the pin,
+# a tenth of the 200 ns minimum pulse; the release is taken up by each domain's synchronizer or, for the SPI
+# registers, happens while spi_sclk is stopped.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # epoch is synchronized separately into L1, L2 and the core, and its bound keeps the three captures together.
 # The strobe has no clock of its own. A zero input delay on clk_core gives its synchronizers' first stages an
