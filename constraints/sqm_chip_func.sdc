@@ -81,6 +81,12 @@ set_max_delay -ignore_clock_latency 6.982 -from [get_clocks l1_clk] -to [get_clo
 set_false_path -hold -from [get_clocks l1_clk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks l2_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks l2_clk] -to [get_clocks clk_core]
+# The band domains meet only on scan links, which carry data in shift alone, where every register runs on clk_core.
+# In operation the links keep a bound of one band period, and their hold checks are cut.
+set_max_delay -ignore_clock_latency 48.875 -from [get_clocks l1_clk] -to [get_clocks l2_clk]
+set_false_path -hold -from [get_clocks l1_clk] -to [get_clocks l2_clk]
+set_max_delay -ignore_clock_latency 48.875 -from [get_clocks l2_clk] -to [get_clocks l1_clk]
+set_false_path -hold -from [get_clocks l2_clk] -to [get_clocks l1_clk]
 # Band soft resets leave the core through the band reset synchronizers.
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks clk_core] -to [get_clocks l1_clk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks l1_clk]

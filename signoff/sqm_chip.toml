@@ -59,9 +59,9 @@ lib = { slow = "$engine_build/sqm_engine_slow.lib", typical = "$engine_build/sqm
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_engine0/scan_in*", "u_engine1/scan_in*"]
 stage = "layout"
-reason = "scan flops and chain wiring are put in after placement, and the scan outputs are tied low in the RTL"
+reason = "scan flops and chain wiring are put in after placement, the scan outputs are tied low in the RTL, and the engines' scan inputs are rewired to the end of the top's chain segments"
 
 [[timing.port]]
 name = "alarm"
@@ -141,6 +141,13 @@ reason = "command address and write data are held until the next toggle, and the
 scheme = "qualified"
 from = ["u_host_bridge.answer_q"]
 reason = "the read answer is held from before its toggle flips until the next read, and the SPI side loads it only when the synchronized toggle shows it ready"
+
+[[crossing]]
+scheme = "other"
+from = ["u_l1_front_end.pack_q", "u_l2_front_end.pack_q"]
+to = ["u_engine0.scan_in", "u_engine1.scan_in"]
+modes = ["func"]
+reason = "scan links from the last top flop of a chain segment into an engine's chain: in operation scan_en holds every scan flop on its functional input, and in shift every register runs on clk_core"
 
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso*/pad", "u_pad_alarm*/pad", "u_pad_scan_out*/pad"]
