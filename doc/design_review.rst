@@ -77,7 +77,7 @@ design. Testbench runs pass bit-exactly against the reference model.
        and ``spi_cs_n`` are gated off.
      - scan shift check: alternating, walking and all-ones patterns (which
        would set the reset bits) through every chain of the routed netlists
-     - engine passed, chip planned
+     - passed, both levels (run r04)
    * - R6
      - Block 0 reads ring words 252 to 255 that were never written, the drain
        adds onto the accumulator's power-up contents, and ``alarm`` goes
@@ -136,7 +136,7 @@ design. Testbench runs pass bit-exactly against the reference model.
        via stacks in a macro grid.
      - the flow's unconnected-supply check at the chip's floorplan, and the
        sign-off grid check
-     - flow check passed, sign-off planned
+     - passed (run r04)
    * - S1
      - The core computes ``A`` from an epoch stamp that one band has not yet
        latched, because its synchronizer saw the strobe a cycle later. The

@@ -13,4 +13,6 @@ r02  engine     global rt.  -0.085     --        --        0        --         5
 r02  chip       placement   -34.6      --        --        --       --         35.3% u.  first placement, an input-delay fault
 r03  engine     clock tree  +0.590     0         +0.050    --       --         56.7% u.  engine routed, LAGS = 24
 r03  engine     ECO         +0.049     0         +0.102    0        0          57.4% u.  engine routed, LAGS = 24
+r04  engine     sign-off    +0.287     0         +0.083    0        1 (TM2.c)  64.6% u.  whole sign-off run, OPEN
+r04  chip       sign-off    +0.043     --        -1.740    0        not run    2373 um   all checks but drc; shift hold
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================

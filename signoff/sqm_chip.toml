@@ -59,9 +59,9 @@ lib = { slow = "$engine_build/sqm_engine_slow.lib", typical = "$engine_build/sqm
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine0/scan_in*", "u_engine1/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chain wiring are put in after placement, the scan outputs are tied low in the RTL, and the engines' scan inputs are rewired to the end of the top's chain segments"
+reason = "scan flops and chain wiring are put in after placement, and the scan outputs are tied low in the RTL"
 
 [[timing.port]]
 name = "alarm"
@@ -144,7 +144,7 @@ reason = "the read answer is held from before its toggle flips until the next re
 
 [[crossing]]
 scheme = "other"
-from = ["u_l1_front_end.pack_q", "u_l2_front_end.pack_q"]
+from = ["u_l1_front_end.*", "u_l2_front_end.*"]
 to = ["u_engine0.scan_in", "u_engine1.scan_in"]
 modes = ["func"]
 reason = "scan links from the last top flop of a chain segment into an engine's chain: in operation scan_en holds every scan flop on its functional input, and in shift every register runs on clk_core"
