@@ -53,8 +53,40 @@ foreach inst [[ord::get_db_block] getInsts] {
 lassign [size::master_size bondpad_70x70] bond_width bond_depth
 place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width - $bond_width) / 2}] [expr {-$bond_depth}]] $pad_cells
 remove_io_rows
-place_io_terminals */pad
 check_pad_count
+
+# Each signal port gets one block pin, on TopMetal1 over its pad cell's pad
+# pin, which abuts the bond pad, in place of those that the pad placement
+# made on the pad and the bond pad. Signals stay below TopMetal2, and a port
+# with one pin is what the router's checker reads.
+set block [ord::get_db_block]
+set port_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm pad]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bterms [[$iterm getNet] getBTerms]
+  if {[llength $bterms] != 1} {
+    fail "the pad net of [$inst getName] has [llength $bterms] ports, not one"
+  }
+  set bterm [lindex $bterms 0]
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [$iterm getBBox]
+  odb::dbBox_create $bpin $port_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] != 1} {
+    fail "port [$bterm getName] has [llength [$bterm getBPins]] pins, not one"
+  }
+}
 
 # SAMPLE BUFFERS
 # West column, turned so that their pin edges face east. L1 is in the north
