@@ -53,7 +53,13 @@ TOP_METAL_FILL = {
 def read_def(path, lefs, map_file):
     options = db.LoadLayoutOptions()
     lefdef = options.lefdef_config
-    lefdef.lef_files = lefs
+    # The reader looks for relative LEF paths from the DEF's folder, and
+    # leaves a macro whose LEF it did not find without size or pins, with
+    # only a warning: a mirrored block then lands a height off.
+    missing = [lef for lef in lefs if not os.path.isfile(lef)]
+    if missing:
+        fail(f"missing LEF files: {', '.join(missing)}")
+    lefdef.lef_files = [os.path.abspath(lef) for lef in lefs]
     lefdef.map_file = map_file
     lefdef.read_lef_with_def = False
     lefdef.produce_cell_outlines = False
