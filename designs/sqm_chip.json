@@ -26,6 +26,7 @@
     "rtl/sqm_register_file.sv",
     "rtl/sqm_reset_control.sv",
     "rtl/sqm_reset_sync.sv",
+    "rtl/sqm_scan_link.sv",
     "rtl/sqm_scheduler.sv",
     "rtl/sqm_spi_slave.sv",
     "rtl/sqm_sram_256x64.sv",

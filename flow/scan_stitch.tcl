@@ -2,6 +2,8 @@
 # Each chain in scan_chains runs from its source (a port, or the output pin
 # of an input pad) through its share of the scan flops to the first sink,
 # then through any later pairs (a block's scan output to the next sink).
+# A sink written last:PATTERN is the flop that the pattern names: it ends
+# the chain's segment, and its output already drives what follows.
 set block [ord::get_db_block]
 
 # A tie cell left without a load goes with its net.
@@ -90,11 +92,39 @@ proc q_net {inst} {
 
 # FLOPS
 set scan_masters [dict values $scan_twin]
-set flops {}
+set all_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $scan_masters} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend all_flops [list $inst $x $y]
+  }
+}
+# Flops that end a segment stay out of the split by location.
+set last_flops {}
+foreach spec $scan_chains {
+  set sink [lindex $spec 1]
+  if {![string match last:* $sink]} {
+    lappend last_flops {}
+    continue
+  }
+  set pattern [string range $sink 5 end]
+  # Names are matched without the database's escapes.
+  set matched {}
+  foreach flop $all_flops {
+    if {[string match $pattern [string map {\\ {}} [[lindex $flop 0] getName]]]} {
+      lappend matched [lindex $flop 0]
+    }
+  }
+  if {[llength $matched] != 1} {
+    fail "the segment end $pattern names [llength $matched] scan flops, not one"
+  }
+  lappend last_flops [lindex $matched 0]
+}
+set last_names [lmap inst $last_flops {expr {$inst eq {} ? {} : [$inst getName]}}]
+set flops {}
+foreach flop $all_flops {
+  if {[[lindex $flop 0] getName] ni $last_names} {
+    lappend flops $flop
   }
 }
 set axis [expr {$scan_split_axis eq "x" ? 1 : 2}]
@@ -108,9 +138,11 @@ for {set k 0} {$k < $count} {incr k} {
 
 # ORDER AND CONNECT
 set lengths {}
-foreach spec $scan_chains group $groups {
+foreach spec $scan_chains group $groups last $last_flops {
   set source [stitch_terminal [lindex $spec 0]]
-  set sink [stitch_terminal [lindex $spec 1]]
+  if {$last eq ""} {
+    set sink [stitch_terminal [lindex $spec 1]]
+  }
   lassign [terminal_point $source] px py
 
   # Nearest neighbour from the source.
@@ -152,13 +184,18 @@ foreach spec $scan_chains group $groups {
     fail "no flop may end the chain from [lindex $spec 0]"
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  if {$last ne ""} {
+    lappend order $last
+  }
 
   set net [terminal_net $source]
   foreach inst $order {
     [$inst findITerm SCD] connect $net
     set net [q_net $inst]
   }
-  drive_sink $sink $net "scan_out_buffer_[llength $lengths]"
+  if {$last eq ""} {
+    drive_sink $sink $net "scan_out_buffer_[llength $lengths]"
+  }
   foreach {from to} [lrange $spec 2 end] {
     drive_sink [stitch_terminal $to] [terminal_net [stitch_terminal $from]] "scan_out_buffer_[llength $lengths]"
   }
@@ -168,7 +205,7 @@ foreach spec $scan_chains group $groups {
 # CHAIN WALK
 # Each chain is traced from its source through the scan data pins, and must
 # reach its sink after exactly its own flops.
-foreach spec $scan_chains length $lengths {
+foreach spec $scan_chains length $lengths last $last_flops {
   set net [terminal_net [stitch_terminal [lindex $spec 0]]]
   set walked 0
   while 1 {
@@ -184,15 +221,19 @@ foreach spec $scan_chains length $lengths {
     incr walked
     set net [[[lindex $next 0] findITerm Q] getNet]
   }
-  set sink [stitch_terminal [lindex $spec 1]]
-  set reached [expr {[lindex $sink 0] eq "pin" ? [[lindex $sink 1] getNet] eq $net : [buffer_drives $net [lindex $sink 1]]}]
+  if {$last ne ""} {
+    set reached [expr {[[$last findITerm Q] getNet] eq $net}]
+  } else {
+    set sink [stitch_terminal [lindex $spec 1]]
+    set reached [expr {[lindex $sink 0] eq "pin" ? [[lindex $sink 1] getNet] eq $net : [buffer_drives $net [lindex $sink 1]]}]
+  }
   if {$walked != $length || !$reached} {
     fail "chain from [lindex $spec 0] walks $walked of $length flops and [expr {$reached ? {} : {does not }}]reach [lindex $spec 1]"
   }
 }
 
 set open 0
-foreach flop $flops {
+foreach flop $all_flops {
   if {[[[lindex $flop 0] findITerm SCD] getNet] eq "NULL"} {
     incr open
   }

@@ -40,6 +40,7 @@ module sqm_chip (
   logic        core_scan_en;
   logic [3:0]  core_scan_in;
   logic [3:0]  core_scan_out;
+  logic [3:0]  scan_link;
 
   // CLOCKS AND RESETS
   logic        l1_clock;
@@ -567,9 +568,21 @@ module sqm_chip (
     .l2_buffer_data    (l2_buffer_data)
   );
 
+  // SCAN LINKS
+  // Chain k runs through a quarter of the top's registers, ending in link
+  // register k, and then through engine k / 2's chain k % 2.
+  sqm_scan_link #(
+    .CHAINS (4)
+  ) u_scan_link (
+    .clk      (core_clk),
+    .rst_n    (rst_core_n),
+    .scan_in  (core_scan_in),
+    .link_out (scan_link)
+  );
+
   // ENGINES
   // Engine e carries scan chains 2e and 2e+1. The layout flow stitches the
-  // top's own flops in front of them.
+  // top's own flops in front of them, ending in the link registers.
   sqm_engine u_engine0 (
     .clk_core        (core_clk),
     .rst_n           (rst_engine_n),
@@ -596,7 +609,7 @@ module sqm_chip (
     .host_ack        (host_ack[0]),
     .host_read_data  (host_read_data[0]),
     .scan_en         (core_scan_en),
-    .scan_in         (core_scan_in[1:0]),
+    .scan_in         (scan_link[1:0]),
     .scan_out        (core_scan_out[1:0])
   );
 
@@ -626,7 +639,7 @@ module sqm_chip (
     .host_ack        (host_ack[1]),
     .host_read_data  (host_read_data[1]),
     .scan_en         (core_scan_en),
-    .scan_in         (core_scan_in[3:2]),
+    .scan_in         (scan_link[3:2]),
     .scan_out        (core_scan_out[3:2])
   );
 

@@ -33,13 +33,14 @@ set grid_fed_by_pads 1
 # SCAN
 set scan_enable_source u_pad_scan_en.u_cell/p2c
 set scan_split_axis y
-# Each chain runs from its input pad through a quarter of the top's flops
-# into an engine chain, whose output already drives the output pad.
+# Each chain runs from its input pad through a quarter of the top's flops,
+# the last of them its link register, whose output drives an engine chain,
+# whose output already drives the output pad.
 set scan_chains {
-  {u_pad_scan_in0.u_cell/p2c u_engine0/scan_in[0]}
-  {u_pad_scan_in1.u_cell/p2c u_engine0/scan_in[1]}
-  {u_pad_scan_in2.u_cell/p2c u_engine1/scan_in[0]}
-  {u_pad_scan_in3.u_cell/p2c u_engine1/scan_in[1]}
+  {u_pad_scan_in0.u_cell/p2c last:u_scan_link.link_q?0?$*}
+  {u_pad_scan_in1.u_cell/p2c last:u_scan_link.link_q?1?$*}
+  {u_pad_scan_in2.u_cell/p2c last:u_scan_link.link_q?2?$*}
+  {u_pad_scan_in3.u_cell/p2c last:u_scan_link.link_q?3?$*}
 }
 set scan_never_last {*stage_q?0?* *first_q*}
 
