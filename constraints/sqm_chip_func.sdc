@@ -52,8 +52,9 @@ set_multicycle_path -setup 2 -to [get_ports alarm]
 set_multicycle_path -hold 1 -to [get_ports alarm]
 
 # SCAN
-set_input_delay -clock clk_core -max 3.0 [get_ports scan_in*]
-set_input_delay -clock clk_core -min 1.0 [get_ports scan_in*]
+# Operation holds the scan inputs low. Only the link registers at the ends of the chains' top segments sample
+# them, and only the engines' scan flops read those, in shift.
+set_case_analysis 0 [get_ports scan_in*]
 set_output_delay -clock clk_core -max 10.0 [get_ports scan_out*]
 set_output_delay -clock clk_core -min 0.0 [get_ports scan_out*]
 # The tester reads scan_out only in shift, where the shift mode times it. In operation the pins carry nothing, so
@@ -81,12 +82,6 @@ set_max_delay -ignore_clock_latency 6.982 -from [get_clocks l1_clk] -to [get_clo
 set_false_path -hold -from [get_clocks l1_clk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks l2_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks l2_clk] -to [get_clocks clk_core]
-# The band domains meet only on scan links, which carry data in shift alone, where every register runs on clk_core.
-# In operation the links keep a bound of one band period, and their hold checks are cut.
-set_max_delay -ignore_clock_latency 48.875 -from [get_clocks l1_clk] -to [get_clocks l2_clk]
-set_false_path -hold -from [get_clocks l1_clk] -to [get_clocks l2_clk]
-set_max_delay -ignore_clock_latency 48.875 -from [get_clocks l2_clk] -to [get_clocks l1_clk]
-set_false_path -hold -from [get_clocks l2_clk] -to [get_clocks l1_clk]
 # Band soft resets leave the core through the band reset synchronizers.
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks clk_core] -to [get_clocks l1_clk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks l1_clk]
@@ -99,6 +94,10 @@ set_max_delay -ignore_clock_latency 6.982 -from [get_clocks spi_sclk] -to [get_c
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
+# The band clocks and the SPI clock share no path in operation. Only scan links, where a chain passes from a register
+# of one to a register of another, join them, and those carry data in shift alone, where every register runs on
+# clk_core.
+set_clock_groups -asynchronous -group [get_clocks l1_clk] -group [get_clocks l2_clk] -group [get_clocks spi_sclk]
 # spi_cs_n also enters the core through a synchronizer. Its input delay already holds the 40 ns that the host
 # takes after the falling spi_sclk edge, so the bound is that plus one core period for the wire to the first stage.
 set_max_delay -ignore_clock_latency 46.982 -from [get_ports spi_cs_n] -to [get_clocks clk_core]

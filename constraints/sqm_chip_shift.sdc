@@ -27,11 +27,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # TESTER
-# The tester changes inputs between 1 and 10 ns after the rising edge of clk_core and strobes outputs 10 ns ahead
-# of the next one.
+# The tester changes inputs at the falling edge of clk_core, within 2 ns of it, so that they hold past the rising
+# edge at every register however late the tree brings it, and strobes outputs 10 ns ahead of the next rising edge.
+# With inputs that changed 1 ns after the rising edge, the hold repair of run r05 put 5.8 ns of delay cells at the
+# slow corner behind spi_cs_n, where operation leaves about 4.2 ns from the pad to its synchronizer.
 set tester_inputs [get_ports {l1_data* l2_data* spi_cs_n spi_mosi scan_in*}]
-set_input_delay -clock clk_core -max 10.0 $tester_inputs
-set_input_delay -clock clk_core -min 1.0 $tester_inputs
+set_input_delay -clock clk_core -max 22.0 $tester_inputs
+set_input_delay -clock clk_core -min 18.0 $tester_inputs
 set_output_delay -clock clk_core -max 10.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
 

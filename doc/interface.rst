@@ -30,12 +30,13 @@ Pin             Dir   Clock   Function
 ``alarm``       out   core    peak-shape alarm, active high
 ``test_mode``   in    static  0 in operation, 1 for scan
 ``scan_en``     in    static  scan shift enable, 0 in operation
-``scan_in[3:0]``in    core    scan chain inputs
+``scan_in[3:0]``in    core    scan chain inputs, 0 in operation
 ``scan_out[3:0]``out  core    scan chain outputs
 =============== ===== ======= ==================================================
 
 The band clocks, the SPI clock, ``epoch`` and ``clk_core`` are asynchronous to
-each other. In operation ``test_mode`` and ``scan_en`` are held low.
+each other. In operation ``test_mode``, ``scan_en`` and ``scan_in[3:0]`` are held
+low.
 
 Samples
 -------
@@ -332,7 +333,13 @@ Test mode
 With ``test_mode`` high, every register is clocked by ``clk_core`` and every
 reset comes from ``rst_n`` alone. The reset bits and ``spi_cs_n`` are gated off,
 so a shifted pattern never resets a register. Four scan chains run from
-``scan_in[k]`` to ``scan_out[k]`` while ``scan_en`` is high.
+``scan_in[k]`` to ``scan_out[k]`` while ``scan_en`` is high. Chain ``k`` passes
+through a quarter of the top's registers, the last of them its link register,
+and then through chain ``k % 2`` of engine ``k / 2``.
+
+Shift runs ``clk_core`` at up to 25 MHz. The tester changes the inputs
+within 2 ns of the falling edge of ``clk_core`` and strobes the outputs 10 ns
+before the next rising edge.
 
 Engine ports
 ------------

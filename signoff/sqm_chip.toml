@@ -69,11 +69,6 @@ modes = ["func"]
 output_ns = [0.0, 0.0]
 
 [[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [1.0, 3.0]
-
-[[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 10.0]
@@ -81,7 +76,7 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = ["l1_data*", "l2_data*", "spi_cs_n", "spi_mosi", "scan_in*"]
 modes = ["shift"]
-input_ns = [1.0, 10.0]
+input_ns = [18.0, 22.0]
 
 [[timing.port]]
 name = ["spi_miso", "alarm", "scan_out*"]
@@ -141,13 +136,6 @@ reason = "command address and write data are held until the next toggle, and the
 scheme = "qualified"
 from = ["u_host_bridge.answer_q"]
 reason = "the read answer is held from before its toggle flips until the next read, and the SPI side loads it only when the synchronized toggle shows it ready"
-
-[[crossing]]
-scheme = "other"
-from = ["u_l1_front_end.*", "u_l2_front_end.*"]
-to = ["u_engine0.scan_in", "u_engine1.scan_in"]
-modes = ["func"]
-reason = "scan links from the last top flop of a chain segment into an engine's chain: in operation scan_en holds every scan flop on its functional input, and in shift every register runs on clk_core"
 
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso*/pad", "u_pad_alarm*/pad", "u_pad_scan_out*/pad"]
