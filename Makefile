@@ -46,6 +46,12 @@ export KIT_TECH_LEF THREADS ROUTE_THREADS EXTRACTION_RULES
 RTL := rtl/sqm_pkg.sv $(filter-out rtl/sqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 sqm_engine_SDC := constraints/sqm_engine_func.sdc
 sqm_chip_SDC := constraints/sqm_chip_func.sdc
+# The tester's inputs and the scan links between registers of different
+# functional clocks are timed in shift mode alone, so the chip's ECO has a
+# hold pass under the shift constraints.
+sqm_chip_SHIFT_SDC := constraints/sqm_chip_shift.sdc
+sqm_engine_ECO_INPUT := route
+sqm_chip_ECO_INPUT := route_shift
 sqm_engine_BLACKBOX :=
 sqm_chip_BLACKBOX := sqm_engine
 DONT_USE := sg13g2_IOPad* sg13g2_sdf*
@@ -189,12 +195,20 @@ $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb $$($(1)_SDC) $(FLOW_COMMON) flow/
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/route,flow/route.tcl) || $(call stage_fail,$(BUILD)/$(1)/route)
 
-# ECO on the routed database, into the final one.
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb $$($(1)_SDC) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
+# ECO on the routed database, into the final one. A level with a shift
+# pass repairs hold under the shift constraints first.
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$$($(1)_ECO_INPUT).odb $$($(1)_SDC) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
-	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/eco,flow/eco.tcl) || $(call stage_fail,$(BUILD)/$(1)/eco)
+	$(call stage_env,$(1)) ECO_INPUT=$$($(1)_ECO_INPUT) $$(call layout,$(BUILD)/$(1)/eco,flow/eco.tcl) || $(call stage_fail,$(BUILD)/$(1)/eco)
+
+$(BUILD)/$(1)/route_shift.sha: $(BUILD)/$(1)/route.odb $$($(1)_SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
+	$$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/route_shift.odb: $(BUILD)/$(1)/route_shift.sha
+	$(call stage_env,$(1)) SDC=$$($(1)_SHIFT_SDC) ECO_INPUT=route ECO_OUTPUT=route_shift ECO_HOLD_ONLY=1 \
+	$$(call layout,$(BUILD)/$(1)/eco_shift,flow/eco.tcl) || $(call stage_fail,$(BUILD)/$(1)/eco_shift)
 
 # GDS with fill, from the final DEF, which the ECO stage writes with the
 # database. Rules name the database, because make does not see a file that

@@ -2,7 +2,16 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/$level/setup.tcl
 
 read_kit_corners
-read_db $build_dir/route.odb
+# A pass reads one database and writes another, under one mode's
+# constraints: by default the routed database into the final one. The
+# chip's shift pass runs first, under the shift constraints, so that hold
+# is repaired on the paths that only shift mode times.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
+# A pass under other constraints than the flow's repairs hold alone: design
+# rules and setup are the operating mode's, which the final pass repairs.
+set hold_only [expr {[info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY)}]
+read_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 cut_scan_crossings
@@ -13,7 +22,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 read_routed_parasitics
-report_stage eco_start
+report_stage ${eco_output}_start
 
 # STATE BEFORE THE EDITS
 # Nets whose pins change or whose cells move or change size lose their
@@ -63,8 +72,12 @@ proc touched_nets {before pins_before} {
 
 # CLOCK SLEW
 # A leaf of the tree whose wire runs round the SRAMs can leave a slow edge
-# at its registers. Its driver is swapped for the next larger size.
-proc slow_clock_drivers {limit} {
+# at its registers. Its driver is swapped for the next larger size. A
+# register far from the others of its clock gate can end up alone on a leaf
+# whose buffer stands by the rest (in run r04, 1,560 um of wire and 177 ps
+# at the typical corner behind the largest buffer): such pins get a
+# repeater half way along.
+proc slow_clock_pins {limit} {
   set block [ord::get_db_block]
   set drivers {}
   foreach pin [all_registers -clock_pins] {
@@ -75,18 +88,133 @@ proc slow_clock_drivers {limit} {
     set iterm [$block findITerm [get_full_name $pin]]
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
-        dict set drivers [[$other getInst] getName] 1
+        dict lappend drivers [[$other getInst] getName] $pin
       }
     }
   }
+  return $drivers
+}
+
+proc slow_clock_drivers {limit} {
+  set block [ord::get_db_block]
   set found {}
-  foreach name [dict keys $drivers] {
+  foreach name [dict keys [slow_clock_pins $limit]] {
     set master [[[$block findInst $name] getMaster] getName]
     if {[regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size] && $size < 16} {
       lappend found [list $name ${family}_[expr {$size == 1 ? 2 : $size * 2}]]
     }
   }
   return $found
+}
+
+proc add_clock_repeaters {limit} {
+  set block [ord::get_db_block]
+  dict for {name pins} [slow_clock_pins $limit] {
+    set driver [$block findInst $name]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(?:buf|inv)_([0-9]+)$} $master -> size] && $size < 16} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[$block findITerm [get_full_name $pin]] getInst] getLocation] px py
+      incr sum_x $px
+      incr sum_y $py
+    }
+    set count [llength $pins]
+    set location [list [microns [expr {($x + $sum_x / $count) / 2}]] [microns [expr {($y + $sum_y / $count) / 2}]]]
+    set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+                    -buffer_name clock_repeater -net_name clock_repeater]
+    puts "ECO: clock repeater [get_full_name $repeater] at $location for $count pins behind $name"
+  }
+}
+
+# DESIGN RULES
+# The pads' own pins carry the board's loads, beyond their Liberty limits,
+# which no repair can change: violations are counted without them and
+# without the ports.
+proc violating_pins {report checks} {
+  set block [ord::get_db_block]
+  report_check_types {*}$checks -violators > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $text] {
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isPad]} {
+      continue
+    }
+    lappend pins [list $inst $pin]
+  }
+  return $pins
+}
+
+proc fixable_violations {} {
+  return [llength [violating_pins [file join $::report_dir violations.rpt] {-max_slew -max_capacitance -max_fanout}]]
+}
+
+# OVERLOADED DRIVERS
+# A buffer or inverter that repair left on a long wire can stay over its
+# capacitance limit once the wire is extracted. It is swapped for the next
+# larger size. Pad pins, whose loads are the board's, are left out.
+proc overloaded_drivers {} {
+  set found {}
+  foreach violation [violating_pins [file join $::report_dir overloaded.rpt] -max_capacitance] {
+    set inst [lindex $violation 0]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size] && $size < 16} {
+      lappend found [list [$inst getName] ${family}_[expr {$size == 1 ? 2 : $size * 2}]]
+    }
+  }
+  return $found
+}
+
+# RESET RECOVERY
+# Timing repair leaves the recovery checks of the asynchronous resets to
+# themselves, and the reset trees that design repair builds from small
+# buffers can miss them (run r05: eight sg13g2_buf_1 in a row behind the
+# core's reset synchronizer). The buffers and inverters on each late reset
+# path are sized up: a size under 4 to 4, a 4 to 8. They are found on the
+# extracted wires, before the round's incremental routing.
+proc late_reset_buffers {margin} {
+  set block [ord::get_db_block]
+  set sized {}
+  foreach end [find_timing_paths -path_delay max -path_group asynchronous -group_path_count 500 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    # The pins run from the endpoint back to the clock source: the data
+    # path ends at the register that launches it.
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(?:s?df|dl)} $master]} {
+        break
+      }
+      if {[$iterm isOutputSignal] && [regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size] && $size < 8} {
+        dict set sized [$inst getName] ${family}_[expr {$size < 4 ? 4 : 8}]
+      }
+    }
+  }
+  return $sized
+}
+
+proc size_up {sized} {
+  dict for {name master} $sized {
+    if {[catch {replace_cell $name $master} result] || !$result} {
+      fail "reset buffer $name cannot be sized up: $result"
+    }
+  }
+  return [dict size $sized]
 }
 
 # ROUNDS
@@ -96,23 +224,38 @@ set rerouted 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [layout_state]
   set pins_before [net_state]
+  set late_resets [late_reset_buffers $eco_setup_margin]
   remove_fillers
   global_route -start_incremental
   if {$round == 1} {
     source $flow_dir/$level/eco.tcl
   }
-  if {[limit_violations] > 0} {
-    repair_design
-  }
-  foreach driver [slow_clock_drivers $clock_pin_slew] {
-    if {[catch {replace_cell {*}$driver} result] || !$result} {
-      fail "clock driver [lindex $driver 0] cannot be sized up: $result"
+  if {$hold_only} {
+    if {[sta::worst_slack -min] < $eco_hold_margin} {
+      repair_timing -hold -hold_margin $eco_hold_margin
     }
-    puts "ECO: clock driver [lindex $driver 0] sized up to [lindex $driver 1] for slew"
-  }
-  if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+  } else {
+    if {[fixable_violations] > 0} {
+      repair_design
+    }
+    foreach driver [overloaded_drivers] {
+      if {[catch {replace_cell {*}$driver} result] || !$result} {
+        fail "driver [lindex $driver 0] cannot be sized up: $result"
+      }
+      puts "ECO: driver [lindex $driver 0] sized up to [lindex $driver 1] for load"
+    }
+    foreach driver [slow_clock_drivers $clock_pin_slew] {
+      if {[catch {replace_cell {*}$driver} result] || !$result} {
+        fail "clock driver [lindex $driver 0] cannot be sized up: $result"
+      }
+      puts "ECO: clock driver [lindex $driver 0] sized up to [lindex $driver 1] for slew"
+    }
+    add_clock_repeaters $clock_pin_slew
+    puts "ECO: [size_up $late_resets] reset buffers sized up for recovery"
+    if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin} {
+      repair_timing -setup -setup_margin $eco_setup_margin
+      repair_timing -hold -hold_margin $eco_hold_margin
+    }
   }
   detailed_placement
 
@@ -128,14 +271,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
 
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter $route_iterations -verbose 1
   set_thread_count $::env(THREADS)
   filler_placement $fill_cells
   global_connect
   read_routed_parasitics
-  report_stage eco_round_$round
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [limit_violations] == 0
-      && [llength [slow_clock_drivers $clock_pin_slew]] == 0} {
+  report_stage ${eco_output}_round_$round
+  if {$hold_only ? [sta::worst_slack -min] >= 0 :
+      [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [fixable_violations] == 0
+      && [dict size [slow_clock_pins $clock_pin_slew]] == 0} {
     break
   }
 }
@@ -145,29 +289,29 @@ if {[catch {check_placement -verbose -report_file_name $report_dir/check_placeme
   fail "placement after the ECO is not legal: $result"
 }
 check_supplies
-set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
-set violations [router_violations $report_dir/eco_drc.rpt]
+set antennas [check_antennas -report_file $report_dir/${eco_output}_antenna.rpt]
+set violations [router_violations $report_dir/${eco_output}_drc.rpt]
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_power.v
+write_db $build_dir/$eco_output.odb
+write_def $build_dir/$eco_output.def
+write_verilog $build_dir/$eco_output.v
+write_verilog -include_pwr_gnd $build_dir/${eco_output}_power.v
 
 # REPORTS
-report_stage final
-set channel [open $report_dir/final.rpt a]
+report_stage $eco_output
+set channel [open $report_dir/$eco_output.rpt a]
 puts $channel [format "ECO rounds       %12d" [expr {min($round, $eco_rounds)}]]
 puts $channel [format "nets routed again %11d" $rerouted]
 puts $channel [format "router violations %11d" $violations]
 puts $channel [format "antenna faults   %12d" $antennas]
 close $channel
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/${eco_output}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/${eco_output}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_output}_limits.rpt
 
 if {$violations > 0} {
-  fail "the router leaves $violations violations, see $report_dir/eco_drc.rpt"
+  fail "the router leaves $violations violations, see $report_dir/${eco_output}_drc.rpt"
 }
 if {$antennas > 0} {
-  fail "$antennas nets break the antenna rules, see $report_dir/eco_antenna.rpt"
+  fail "$antennas nets break the antenna rules, see $report_dir/${eco_output}_antenna.rpt"
 }

@@ -16,16 +16,27 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
     continue
   }
-  set count [llength [$net getBTerms]]
-  set name [expr {$count == 0 ? [$net getName] : "[$net getName].$count"}]
-  if {[$block findBTerm $name] ne "NULL"} {
+  # A pass that runs after another finds the pins already there.
+  set box [$inst getBBox]
+  set placed 0
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        if {[$pin_box xMin] == [$box xMin] && [$pin_box yMin] == [$box yMin]} {
+          set placed 1
+        }
+      }
+    }
+  }
+  if {$placed} {
     continue
   }
+  set count [llength [$net getBTerms]]
+  set name [expr {$count == 0 ? [$net getName] : "[$net getName].$count"}]
   set bterm [odb::dbBTerm_create $net $name]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
-  set box [$inst getBBox]
   odb::dbBox_create $bpin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   $bpin setPlacementStatus FIRM
 }
