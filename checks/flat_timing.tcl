@@ -63,9 +63,37 @@ read_sdc $sdc
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.?\n(.*?)Found (\d+) partially unannotated drivers} $annotation -> listed names partial]} {
   puts "FLAT TIMING FAIL: the annotation report reads otherwise than expected:\n$annotation"
+  exit 1
+}
+# An output pin that drives nothing (an SRAM port's unused read data) has
+# no wire to annotate, so only drivers with a load count.
+set unannotated 0
+set idle 0
+foreach name [split [string trim $names] \n] {
+  set name [string trim $name]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    puts "FLAT TIMING FAIL: the annotation report names $name, which the netlist does not have"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $loads] == 0} {
+    incr idle
+  } else {
+    incr unannotated
+  }
+}
+if {$idle + $unannotated != $listed} {
+  puts "FLAT TIMING FAIL: the annotation report counts $listed drivers and lists [expr {$idle + $unannotated}]"
   exit 1
 }
 
@@ -92,7 +120,7 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >>
 
 puts [format "worst setup slack %9.3f ns, total %9.3f ns" $setup $setup_total]
 puts [format "worst hold slack  %9.3f ns, total %9.3f ns" $hold $hold_total]
-puts "drivers without parasitics $unannotated, partly without $partial"
+puts "drivers without parasitics $unannotated, partly without $partial, $idle more that drive nothing"
 if {$setup > 1e20 || $hold > 1e20} {
   puts "FLAT TIMING FAIL: no path is timed"
   exit 1

@@ -93,7 +93,7 @@ def read_lef(paths):
             kind = re.search(r"\bCLASS\s+(\w+)\s*(\w*)\s*;", body)
             size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             pins = {}
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1(?=\s|$)", body, re.M | re.S):
                 pin_name, pin_body = pin.groups()
                 direction = re.search(r"\bDIRECTION\s+(\w+)", pin_body)
                 use = re.search(r"\bUSE\s+(\w+)", pin_body)
