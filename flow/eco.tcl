@@ -76,7 +76,9 @@ proc touched_nets {before pins_before} {
 # register far from the others of its clock gate can end up alone on a leaf
 # whose buffer stands by the rest (in run r04, 1,560 um of wire and 177 ps
 # at the typical corner behind the largest buffer): such pins get a
-# repeater half way along.
+# repeater of the largest size beside them, so that the long wire ends at
+# one buffer input. (Half way along, the repeater was legalized far from
+# the engines' clock pins in the spine in run r06.)
 proc slow_clock_pins {limit} {
   set block [ord::get_db_block]
   set drivers {}
@@ -115,17 +117,16 @@ proc add_clock_repeaters {limit} {
     if {[regexp {^sg13g2_(?:buf|inv)_([0-9]+)$} $master -> size] && $size < 16} {
       continue
     }
-    lassign [$driver getLocation] x y
     set sum_x 0
     set sum_y 0
     foreach pin $pins {
-      lassign [[[$block findITerm [get_full_name $pin]] getInst] getLocation] px py
+      lassign [iterm_point [$block findITerm [get_full_name $pin]]] px py
       incr sum_x $px
       incr sum_y $py
     }
     set count [llength $pins]
-    set location [list [microns [expr {($x + $sum_x / $count) / 2}]] [microns [expr {($y + $sum_y / $count) / 2}]]]
-    set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    set location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+    set repeater [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location $location \
                     -buffer_name clock_repeater -net_name clock_repeater]
     puts "ECO: clock repeater [get_full_name $repeater] at $location for $count pins behind $name"
   }
