@@ -76,6 +76,9 @@ set_max_delay -ignore_clock_latency 6.982 -from [get_ports epoch]
 set_false_path -hold -from [get_ports epoch]
 
 # CROSSINGS
+# The band clocks and the SPI clock share no path in operation, and the scan chains pass between them only through
+# core flops, so every crossing is between clk_core and one other clock. Scan links across such a crossing carry
+# data in shift alone, where every register runs on clk_core, and take the crossing's bound in operation.
 # Band pointers and epoch stamps enter the core through synchronizers and toggles. One core period bounds every
 # bit, so a Gray pointer stays coherent and a stamp settles before its toggle is seen.
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks l1_clk] -to [get_clocks clk_core]
@@ -94,10 +97,6 @@ set_max_delay -ignore_clock_latency 6.982 -from [get_clocks spi_sclk] -to [get_c
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.982 -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
-# The band clocks and the SPI clock share no path in operation. Only scan links, where a chain passes from a register
-# of one to a register of another, join them, and those carry data in shift alone, where every register runs on
-# clk_core.
-set_clock_groups -asynchronous -group [get_clocks l1_clk] -group [get_clocks l2_clk] -group [get_clocks spi_sclk]
 # spi_cs_n also enters the core through a synchronizer. Its input delay already holds the 40 ns that the host
 # takes after the falling spi_sclk edge, so the bound is that plus one core period for the wire to the first stage.
 set_max_delay -ignore_clock_latency 46.982 -from [get_ports spi_cs_n] -to [get_clocks clk_core]

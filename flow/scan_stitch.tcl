@@ -166,6 +166,50 @@ foreach spec $scan_chains group $groups last $last_flops {
     lassign [lrange $flop 1 2] px py
   }
 
+  # CLOCK DOMAINS
+  # Where scan_home_clock is set, a chain passes from one other clock to the
+  # next only through registers of the home clock, whose crossings with each
+  # of them the constraints bound: the home clock's flops, in their order,
+  # are cut into pieces, and each other clock's flops go between two.
+  if {[info exists scan_home_clock]} {
+    set by_clock {}
+    foreach inst $order {
+      set pin [get_pins -quiet "[$inst getName]/CLK"]
+      set clocks {}
+      if {$pin ne ""} {
+        set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
+      }
+      if {[llength $clocks] != 1} {
+        fail "scan flop [$inst getName] has the clocks {$clocks}, not one"
+      }
+      dict lappend by_clock [lindex $clocks 0] $inst
+    }
+    set home {}
+    if {[dict exists $by_clock $scan_home_clock]} {
+      set home [dict get $by_clock $scan_home_clock]
+    }
+    set others {}
+    foreach clock [lsort [dict keys $by_clock]] {
+      if {$clock ne $scan_home_clock} {
+        lappend others $clock
+      }
+    }
+    set pieces [expr {[llength $others] + 1}]
+    if {[llength $home] < $pieces} {
+      fail "the chain from [lindex $spec 0] has [llength $home] flops on $scan_home_clock for [llength $others] other clocks"
+    }
+    set order {}
+    for {set k 0} {$k < $pieces} {incr k} {
+      set first [expr {$k * [llength $home] / $pieces}]
+      set next [expr {($k + 1) * [llength $home] / $pieces}]
+      lappend order {*}[lrange $home $first [expr {$next - 1}]]
+      if {$k < [llength $others]} {
+        lappend order {*}[dict get $by_clock [lindex $others $k]]
+      }
+    }
+    puts "Scan: chain from [lindex $spec 0] passes [join [lmap clock $others {format "%s (%d)" $clock [llength [dict get $by_clock $clock]]}] {, }] between pieces of $scan_home_clock ([llength $home])"
+  }
+
   # A synchronizer's first stage never ends a chain segment, so the nearest
   # flop before it that may end one is moved to the end.
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {

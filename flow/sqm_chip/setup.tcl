@@ -7,8 +7,9 @@ set pin_layer Metal4
 # CORE SIZE
 set target_utilization 0.52
 # Clock tree and timing repair add cell area after synthesis, which the
-# 52% must cover.
-set repair_growth 1.15
+# 52% must cover. The routed levels of run r04 had grown by 12% over the
+# synthesized cells with scan flops.
+set repair_growth 1.12
 
 # PAD RING
 set seal_space 70.0          ;# die edge to the bond pads, for the seal ring
@@ -43,6 +44,10 @@ set scan_chains {
   {u_pad_scan_in3.u_cell/p2c last:u_scan_link.link_q?3?$*}
 }
 set scan_never_last {*stage_q?0?* *first_q*}
+# The constraints bound the crossings between the core clock and each other
+# clock, and the other clocks share no path, so a chain changes between two
+# of them only through core flops.
+set scan_home_clock clk_core
 
 # CLOCK TREE AND REPAIR
 set clock_cluster_size 8     ;# the kit's fanout limit binds the tree too
