@@ -379,7 +379,11 @@ flop growth, and allows 15% for repair, so 876,313 um2 of cells need
 their halos (the flow keeps 15 um on the SRAM pin edges, not 10) and the
 keep-out, the core is 2,577,220 um2, a side of 1,632.96 um in steps of the
 30.24 um row and track grid, and the die is 2,373 um on a side. Each engine
-slot is 1,115.52 x 796.32 um.
+slot is 1,115.52 x 796.32 um. The routed levels grew 12%, not 15%, and
+left the chip at 48.2%; with 12% the core is one step smaller (1,602.72 um)
+and the chip reaches 51.0%, but there the engine's own layout falls to 33.7%
+of Metal2 against the kit's 35%, with all the fill that its rules allow
+(run r06). The core stays at 1,632.96 um.
 
 Each side of the die adds 110 um from the core to the pads for the core ring
 and the pad escapes, the 180 um pad cells and 70 um to the die edge for the

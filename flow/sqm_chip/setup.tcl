@@ -7,9 +7,11 @@ set pin_layer Metal4
 # CORE SIZE
 set target_utilization 0.52
 # Clock tree and timing repair add cell area after synthesis, which the
-# 52% must cover. The routed levels of run r04 had grown by 12% over the
-# synthesized cells with scan flops.
-set repair_growth 1.12
+# 52% must cover. The routed levels of run r04 grew by 12% over the
+# synthesized cells with scan flops, but with 12% the core is one step
+# smaller, and there the engine's own layout misses the kit's Metal2
+# density of 35% (33.7% with all the fill that its rules allow, run r06).
+set repair_growth 1.15
 
 # PAD RING
 set seal_space 70.0          ;# die edge to the bond pads, for the seal ring
@@ -62,7 +64,7 @@ set hold_margin_sram 0.10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_rounds 3
-set clock_pin_slew 0.22      ;# slow corner, for 150 ps at the typical one
+set clock_pin_slew 0.19      ;# slow corner: a wire-bound 0.208 ns in the engine was 163 ps at typical (r06)
 
 # ROUTING
 # Lower layers keep room for pin access and the detailed router. Metal2

@@ -9,11 +9,11 @@ set core_margin 4.0          ;# port edge to rows, room for the pins
 set rail_margin 0.42         ;# south edge to rows, one Metal3 track
 set halo_pin_edge 15.0       ;# SRAM pin edge to rows
 set halo_back_edge 5.0       ;# other SRAM edges to rows
-set drain_channel 130.0      ;# accumulator to snapshot, pin edges facing
+set drain_channel 120.0      ;# accumulator to snapshot, pin edges facing
 set back_gap 10.0            ;# snapshot to state, back to back
 set pin_spacing 2.0
 set east_reach 350.0         ;# side pins within this of the port edge
-set corner_relief 80.0       ;# sparse cells along the stack's east side
+set corner_relief 40.0       ;# sparse cells along the stack's east side
 set corner_density 50
 
 # PLACEMENT
@@ -53,4 +53,4 @@ set extraction_options {}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_rounds 3
-set clock_pin_slew 0.22      ;# slow corner, for 150 ps at the typical one
+set clock_pin_slew 0.19      ;# slow corner: a wire-bound 0.208 ns here was 163 ps at typical (r06)
