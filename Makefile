@@ -139,7 +139,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
 	$$(call layout,$(BUILD)/$(1)/floorplan,flow/floorplan.tcl) || { grep -h FLOW-STOP -A20 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
-$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/$(1)/setup.tcl FORCE
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha

@@ -13,6 +13,11 @@ set_routing_layers -signal $signal_layers
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 cut_scan_crossings
+# Reset trees by location, before timing-driven placement buffers the
+# reset nets for fanout.
+if {[info exists reset_tree_min_loads]} {
+  source $flow_dir/reset_tree.tcl
+}
 
 # Every tied macro pin gets its own tie cell, because one tie cell for all
 # the tied pins along an SRAM edge is a long net through the pin channels.

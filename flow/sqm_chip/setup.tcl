@@ -51,6 +51,15 @@ set scan_never_last {*stage_q?0?* *first_q*}
 # of them only through core flops.
 set scan_home_clock clk_core
 
+# RESET TREES
+# Nets that reach this many reset pins get a tree of buffers by location.
+set reset_tree_min_loads 64
+set reset_leaf_bin 60.0      ;# um
+set reset_leaf_loads 16
+set reset_branch_loads 8
+set reset_leaf_cell sg13g2_buf_4
+set reset_branch_cell sg13g2_buf_16
+
 # CLOCK TREE AND REPAIR
 set clock_cluster_size 8     ;# the kit's fanout limit binds the tree too
 set clock_max_skew 0.15
