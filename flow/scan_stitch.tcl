@@ -169,8 +169,10 @@ foreach spec $scan_chains group $groups last $last_flops {
   # CLOCK DOMAINS
   # Where scan_home_clock is set, a chain passes from one other clock to the
   # next only through registers of the home clock, whose crossings with each
-  # of them the constraints bound: the home clock's flops, in their order,
-  # are cut into pieces, and each other clock's flops go between two.
+  # of them the constraints bound. Each other clock's flops, in their order
+  # or reversed, go between two neighbours in the home clock's order, where
+  # the two links that this adds are shortest, and no two of them between the
+  # same pair.
   if {[info exists scan_home_clock]} {
     set by_clock {}
     foreach inst $order {
@@ -194,20 +196,45 @@ foreach spec $scan_chains group $groups last $last_flops {
         lappend others $clock
       }
     }
-    set pieces [expr {[llength $others] + 1}]
-    if {[llength $home] < $pieces} {
+    # A segment that ends in a given flop may put a sequence after its last
+    # home flop; otherwise a home flop follows every sequence.
+    set last_gap [expr {$last ne "" ? [llength $home] - 1 : [llength $home] - 2}]
+    if {[llength $others] > 0 && $last_gap + 1 < [llength $others]} {
       fail "the chain from [lindex $spec 0] has [llength $home] flops on $scan_home_clock for [llength $others] other clocks"
     }
+    set after {}
+    foreach clock $others {
+      set sequence [dict get $by_clock $clock]
+      set best {}
+      foreach candidate [list $sequence [lreverse $sequence]] {
+        lassign [[lindex $candidate 0] getLocation] fx fy
+        lassign [[lindex $candidate end] getLocation] lx ly
+        for {set gap 0} {$gap <= $last_gap} {incr gap} {
+          if {[dict exists $after $gap]} {
+            continue
+          }
+          lassign [[lindex $home $gap] getLocation] ax ay
+          set cost [expr {abs($ax - $fx) + abs($ay - $fy)}]
+          if {$gap + 1 < [llength $home]} {
+            lassign [[lindex $home [expr {$gap + 1}]] getLocation] bx by
+            set cost [expr {$cost + abs($bx - $lx) + abs($by - $ly)}]
+          }
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $gap $candidate]
+          }
+        }
+      }
+      dict set after [lindex $best 1] [lindex $best 2]
+      puts [format "Scan: chain from %s passes %d flops on %s after its %s flop %d, %.0f um of links" \
+              [lindex $spec 0] [llength $sequence] $clock $scan_home_clock [lindex $best 1] [microns [lindex $best 0]]]
+    }
     set order {}
-    for {set k 0} {$k < $pieces} {incr k} {
-      set first [expr {$k * [llength $home] / $pieces}]
-      set next [expr {($k + 1) * [llength $home] / $pieces}]
-      lappend order {*}[lrange $home $first [expr {$next - 1}]]
-      if {$k < [llength $others]} {
-        lappend order {*}[dict get $by_clock [lindex $others $k]]
+    for {set index 0} {$index < [llength $home]} {incr index} {
+      lappend order [lindex $home $index]
+      if {[dict exists $after $index]} {
+        lappend order {*}[dict get $after $index]
       }
     }
-    puts "Scan: chain from [lindex $spec 0] passes [join [lmap clock $others {format "%s (%d)" $clock [llength [dict get $by_clock $clock]]}] {, }] between pieces of $scan_home_clock ([llength $home])"
   }
 
   # A synchronizer's first stage never ends a chain segment, so the nearest
