@@ -41,9 +41,16 @@ SPARSE_PITCH = {"Metal1": 6.0, "Metal2": 5.2, "Metal3": 6.0, "Metal4": 6.0, "Met
 # There, Activ and GatPoly fill share the free area in bands, since each
 # needs room of its own to reach its density.
 BAND = 100.0
-ACTIV_BAND = 60.0
+ACTIV_BAND = 45.0
+# Activ fill squares keep 1.0 um apart and GatPoly fill bars 0.8 um (the
+# kit's AFil and GFil spacing rules).
+ACTIV_FILL_SPACE = 1.0
+POLY_FILL_SPACE = 0.8
 ROW_HEIGHTS = {"CoreSite": 3.78}  # um, by site
 TOP_FILL_SPACE = 3.0
+DEVICE_BLOCK_SPACE = 1.5
+# Cells of the pad ring, which get no fill over them.
+PAD_RING_CELLS = r"sg13g2_IOPad\w*|sg13g2_Corner|sg13g2_Filler\d+|bondpad_\w+"
 TOP_METAL_FILL = {
     "TopMetal1": (126, 3.0),
     "TopMetal2": (134, 3.0),
@@ -104,9 +111,9 @@ def region_of(layout, top, layer, skip=()):
     return db.Region(shapes)
 
 
-def place_fill(layout, area, size, pitch, origin=None):
+def place_fill(layout, area, size, pitch, origin=None, space=FILL_SPACE):
     """Boxes of one size on a pitch wherever they lie wholly in the area, on the 5 nm grid.
-    Returns the boxes and what is left of the area, FILL_SPACE away from them."""
+    Returns the boxes and what is left of the area, the space away from them."""
     dbu = layout.dbu
     width, height = size if isinstance(size, tuple) else (size, size)
     step_x, step_y = pitch if isinstance(pitch, tuple) else (pitch, pitch)
@@ -114,7 +121,7 @@ def place_fill(layout, area, size, pitch, origin=None):
     scratch = layout.create_cell("FILL_SCRATCH")
     shape = layout.create_cell("FILL_SHAPE")
     left = db.Region()
-    margin = int(round(FILL_SPACE / dbu))
+    margin = int(round(space / dbu))
     # Without an origin the pattern is fitted to each polygon of the area.
     scratch.fill_region(area, shape.cell_index(), db.Box(0, 0, w, h), db.Vector(sx, 0), db.Vector(0, sy),
                         origin, left, db.Vector(margin, margin), None, db.Box())
@@ -143,17 +150,35 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
     skip = [layout.cell(name).cell_index() for name in blocks if layout.cell(name)]
     boundary = db.Region(top.bbox())
     block_area = db.Region()
+    pad_area = db.Region()
     for instance in top.each_inst():
         if instance.cell.name in blocks:
             block_area.insert(instance.bbox())
+        elif re.fullmatch(PAD_RING_CELLS, instance.cell.name):
+            pad_area.insert(instance.bbox())
     # Fill keeps 0.5 um inside the die and off the blocks, so that a wire at
     # an edge of a block, or next to this level where it is a block itself,
-    # keeps the space that the fill rules ask for.
-    free = boundary.sized(-int(EDGE_SPACE / dbu)) - block_area.sized(int(EDGE_SPACE / dbu))
+    # keeps the space that the fill rules ask for. The device layers' fill
+    # keeps the 1.1 um that their rules ask from a block's own devices, and
+    # TopMetal fill its 3 um. The pad ring's cells get no fill, nor do the
+    # ring wires that join them round the corners, whose slanted edges the
+    # fill's spacing does not follow.
+    inside = boundary.sized(-int(EDGE_SPACE / dbu)) - pad_area.sized(int(EDGE_SPACE / dbu))
     # With a seal ring, fill stays inside it.
     seal = region_of(layout, top, EDGE_SEAL)
     if not seal.is_empty():
-        free &= seal.holes().sized(-int(SEAL_SPACE / dbu))
+        inside &= seal.holes().sized(-int(SEAL_SPACE / dbu))
+    free = inside - block_area.sized(int(EDGE_SPACE / dbu))
+    free_devices = inside - block_area.sized(int(DEVICE_BLOCK_SPACE / dbu))
+    # TopMetal fill goes over a block that has no TopMetal of its own, such
+    # as the SRAMs.
+    top_blocks = db.Region()
+    top_layers = [layout.find_layer(number, 0) for number, _ in TOP_METAL_FILL.values()]
+    for instance in top.each_inst():
+        if instance.cell.name in blocks and any(
+                index is not None and not instance.cell.begin_shapes_rec(index).at_end() for index in top_layers):
+            top_blocks.insert(instance.bbox())
+    free_top = inside - top_blocks.sized(int(TOP_FILL_SPACE / dbu))
     trans = region_of(layout, top, TRANS, skip)
 
     def layer(number, datatype=0):
@@ -169,20 +194,24 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
             keep_out = (layer(number) + layer(number, 2)).sized(int(METAL_SPACE / dbu)) + trans.sized(int(1.0 / dbu))
             keep_out += layer(number, NOFILL_DATATYPE) + layer(number, SLIT_DATATYPE)
             left = free - keep_out
+            # A sparse level takes only widely spaced squares outside its rows,
+            # and the full tiers inside them, where the wiring leaves small gaps.
             if sparse:
-                tiers = [(3.5, SPARSE_PITCH[name])]
-            else:
-                tiers = [(3.5, 3.5 + FILL_SPACE)]
-                if direction == "row":
-                    row_y, row_height = rows
-                    origin = db.Point(0, int(round((row_y + (row_height - ROW_BAR) / 2) / dbu)))
-                    boxes, left = place_fill(layout, left, (BAR, ROW_BAR), (BAR + FILL_SPACE, row_height), origin)
-                    fill += boxes
-                for width, length in ((2.0, BAR), (1.0, BAR), (1.0, BAR / 2)):
-                    bar = (width, length) if direction == "y" else (length, width)
-                    bar_pitch = (width + FILL_SPACE, length + FILL_SPACE) if direction == "y" else (length + FILL_SPACE, width + FILL_SPACE)
-                    tiers.append((bar, bar_pitch))
-                tiers += [(2.0, 2.0 + FILL_SPACE), (1.0, 1.0 + FILL_SPACE)]
+                core = db.Region(db.DBox(*rows[2]).to_itype(dbu))
+                boxes, _ = place_fill(layout, left - core.sized(int(FILL_SPACE / dbu)), 3.5, SPARSE_PITCH[name])
+                fill += boxes
+                left &= core
+            tiers = [(3.5, 3.5 + FILL_SPACE)]
+            if direction == "row":
+                row_y, row_height, _ = rows
+                origin = db.Point(0, int(round((row_y + (row_height - ROW_BAR) / 2) / dbu)))
+                boxes, left = place_fill(layout, left, (BAR, ROW_BAR), (BAR + FILL_SPACE, row_height), origin)
+                fill += boxes
+            for width, length in ((2.0, BAR), (1.0, BAR), (1.0, BAR / 2)):
+                bar = (width, length) if direction == "y" else (length, width)
+                bar_pitch = (width + FILL_SPACE, length + FILL_SPACE) if direction == "y" else (length + FILL_SPACE, width + FILL_SPACE)
+                tiers.append((bar, bar_pitch))
+            tiers += [(2.0, 2.0 + FILL_SPACE), (1.0, 1.0 + FILL_SPACE)]
             for size, pitch in tiers:
                 boxes, left = place_fill(layout, left, size, pitch)
                 fill += boxes
@@ -190,18 +219,25 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
             top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         report.append((name, drawn_area(number), fill.area()))
 
+    # A block keeps its TopMetal fill off the straps and vias that the level
+    # above draws over it, whose fill stays off the block.
+    above = host_shapes(top.name, top.bbox(), [number for number, _ in TOP_METAL_FILL.values()], dbu)
     for name, (number, space) in TOP_METAL_FILL.items():
         fill = db.Region()
         if name in fill_layers:
-            keep_out = (layer(number) + layer(number, 2)).sized(int(space / dbu)) + trans.sized(int(4.9 / dbu))
+            keep_out = (layer(number) + layer(number, 2) + above[number]).sized(int(space / dbu)) + trans.sized(int(4.9 / dbu))
             keep_out += layer(number, NOFILL_DATATYPE) + layer(number, SLIT_DATATYPE)
-            fill, _ = place_fill(layout, free - keep_out, (5.0, 10.0), (8.05, 13.05))
+            left = free_top - keep_out
+            for size in ((5.0, 10.0), (10.0, 5.0), (5.0, 5.0)):
+                pitch = (size[0] + TOP_FILL_SPACE + 0.05, size[1] + TOP_FILL_SPACE + 0.05)
+                boxes, left = place_fill(layout, left, size, pitch, space=TOP_FILL_SPACE + 0.05)
+                fill += boxes
             fill = spaced(fill, TOP_FILL_SPACE, dbu)
             top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         report.append((name, drawn_area(number), fill.area()))
 
     # Activ and GatPoly only outside every cell, so that no device layer lies over a cell.
-    outside = free - outlines
+    outside = free_devices - outlines
     activ = layer(*ACTIV)
     gatpoly = layer(*GATPOLY)
     contact = layer(*CONT)
@@ -216,7 +252,7 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
         step, split = int(BAND / dbu), int(ACTIV_BAND / dbu)
         poly_band.insert([db.Box(box.left, y + split, box.right, y + step) for y in range(box.bottom, box.top, step)])
         activ_room -= poly_band
-    activ_fill, activ_left = place_fill(layout, activ_room, 3.4, 5.0, db.Point(0, 0))
+    activ_fill, activ_left = place_fill(layout, activ_room, 3.4, 3.4 + ACTIV_FILL_SPACE, db.Point(0, 0))
     top.shapes(layout.layer(ACTIV[0], FILL_DATATYPE)).insert(activ_fill)
     report.append(("Activ", drawn_area(ACTIV[0]), activ_fill.area()))
 
@@ -226,7 +262,7 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
     keep_out += layer(GATPOLY[0], NOFILL_DATATYPE)
     if sparse:
         room = (outside - keep_out - activ_fill.sized(int(1.1 / dbu))) & poly_band
-        poly_fill, _ = place_fill(layout, room, (5.0, 1.4), (6.1, 2.5), db.Point(0, 0))
+        poly_fill, _ = place_fill(layout, room, (5.0, 1.4), (5.0 + POLY_FILL_SPACE, 1.4 + POLY_FILL_SPACE), db.Point(0, 0))
     else:
         room = (activ_left & (outside - keep_out)).sized(-int(0.7 / dbu))
         poly_fill, _ = place_fill(layout, room, (5.0, 1.4), (10.0, 2.5), db.Point(0, 0))
@@ -235,16 +271,53 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
 
 
 def first_row(path):
-    """Origin and height of the rows, from the first ROW statement of the DEF, in um."""
+    """Origin and height of the rows, from the first ROW statement of the DEF, and
+    the box that all rows span, in um."""
     with open(path) as channel:
         text = channel.read()
     unit = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
-    row = re.search(r"^ROW \S+ (\S+) (-?\d+) (-?\d+)", text, re.M)
-    if not unit or not row:
+    rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not unit or not rows:
         fail(f"no rows in {path}")
-    if row.group(1) not in ROW_HEIGHTS:
-        fail(f"no row height known for site {row.group(1)}")
-    return int(row.group(3)) / int(unit.group(1)), ROW_HEIGHTS[row.group(1)]
+    if rows[0][0] not in ROW_HEIGHTS:
+        fail(f"no row height known for site {rows[0][0]}")
+    scale = int(unit.group(1))
+    height = ROW_HEIGHTS[rows[0][0]]
+    x0 = min(int(row[1]) for row in rows) / scale
+    y0 = min(int(row[2]) for row in rows) / scale
+    x1 = max(int(row[1]) + int(row[3]) * int(row[5]) for row in rows) / scale
+    y1 = max(int(row[2]) for row in rows) / scale + height
+    return int(rows[0][2]) / scale, height, (x0, y0, x1, y1)
+
+
+def host_shapes(top_name, outline, numbers, dbu):
+    """The shapes that the level above draws over this block, on the given GDS
+    layer numbers, in this block's coordinates: from the host's DEF, over each
+    of its instances of this block, joined. Empty without a host."""
+    host_def = os.environ.get("STREAM_HOST_DEF", "")
+    shapes = {number: db.Region() for number in numbers}
+    if not host_def:
+        return shapes
+    host = read_def(host_def, setting("STREAM_HOST_LEFS").split(), setting("STREAM_MAP"))
+    host.dbu = dbu
+    host_top = host.cell(setting("STREAM_HOST_TOP"))
+    if host_top is None:
+        fail(f"no cell {setting('STREAM_HOST_TOP')} in {host_def}")
+    instances = [instance for instance in host_top.each_inst() if instance.cell.name == top_name]
+    if not instances:
+        fail(f"{host_def} places no {top_name}")
+    for number in numbers:
+        index = host.find_layer(number, 0)
+        if index is None:
+            continue
+        drawn = db.Region(host_top.begin_shapes_rec(index))
+        for instance in instances:
+            # The block's cell in the host is an empty abstract: its outline
+            # is this layout's.
+            over = drawn & db.Region(outline.transformed(instance.trans))
+            shapes[number] += over.transformed(instance.trans.inverted())
+        shapes[number].merge()
+    return shapes
 
 
 def cell_outlines(layout, top, seal_name):

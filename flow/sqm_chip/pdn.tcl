@@ -40,7 +40,14 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0
   -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -offset 30.0 -spacing 46.0 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 100.0 -offset 30.0 -spacing 46.0 -extend_to_core_ring
+# The TopMetal2 straps, horizontal every 50 um, lie symmetric about the
+# core's middle, so that the mirrored engine has them where the other one
+# does, and the engine's own TopMetal2 fill keeps off one set of straps.
+set strap_width 4.0
+set strap_step 50.0
+set strap_offset [expr {fmod($core_y1 - $core_y0 - $strap_width, $strap_step) / 2 + $strap_step / 2}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch [expr {2 * $strap_step}] -offset $strap_offset \
+  -spacing [expr {$strap_step - $strap_width}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
