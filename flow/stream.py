@@ -49,8 +49,8 @@ POLY_FILL_SPACE = 0.8
 ROW_HEIGHTS = {"CoreSite": 3.78}  # um, by site
 TOP_FILL_SPACE = 3.0
 DEVICE_BLOCK_SPACE = 1.5
-# Cells of the pad ring, which get no fill over them.
-PAD_RING_CELLS = r"sg13g2_IOPad\w*|sg13g2_Corner|sg13g2_Filler\d+|bondpad_\w+"
+# The pad ring's corner cells, which get no fill over them.
+PAD_RING_CELLS = r"sg13g2_Corner"
 TOP_METAL_FILL = {
     "TopMetal1": (126, 3.0),
     "TopMetal2": (134, 3.0),
@@ -160,9 +160,9 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
     # an edge of a block, or next to this level where it is a block itself,
     # keeps the space that the fill rules ask for. The device layers' fill
     # keeps the 1.1 um that their rules ask from a block's own devices, and
-    # TopMetal fill its 3 um. The pad ring's cells get no fill, nor do the
-    # ring wires that join them round the corners, whose slanted edges the
-    # fill's spacing does not follow.
+    # TopMetal fill its 3 um. The pad ring's corners get no fill, where the
+    # ring wires that join the pads turn with slanted edges that the fill's
+    # spacing does not follow.
     inside = boundary.sized(-int(EDGE_SPACE / dbu)) - pad_area.sized(int(EDGE_SPACE / dbu))
     # With a seal ring, fill stays inside it.
     seal = region_of(layout, top, EDGE_SEAL)
