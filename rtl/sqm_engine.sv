@@ -315,31 +315,40 @@ module sqm_engine
   assign l2_issue = l2_read_enable & read_turn;
 
   // The checks start at the first reset. Until then the registers hold their
-  // power-up state, and rst_n can be high at the first clock edges.
+  // power-up state, and rst_n can be high at the first clock edges. They read
+  // up to READ_TO_ACCUMULATE_MAX cycles back, so after each reset they wait
+  // that many cycles, and never read a cycle in reset.
   /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
+  logic       reset_seen = 1'b0;
+  logic [3:0] since_reset = 4'd0;
   /* verilator lint_on PROCASSINIT */
+  logic       checks_on;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
+      since_reset <= 4'd0;
+    end else if (since_reset < 4'(READ_TO_ACCUMULATE_MAX)) begin
+      since_reset <= since_reset + 4'd1;
     end
   end
 
-  a_l1_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+  assign checks_on = reset_seen && since_reset >= 4'(READ_TO_ACCUMULATE_MAX);
+
+  a_l1_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_on)
     $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1)
     |-> (accumulate && $past(l1_word_start, SELECT_TO_LANES))
      || ($past(accumulate) && $past(l1_word_start, SELECT_TO_LANES + 1)));
 
-  a_l1_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+  a_l1_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_on)
     accumulate && $past(l1_word_start, SELECT_TO_LANES)
     |-> $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1) || $past(l1_issue, READ_TO_ACCUMULATE_MAX - 2));
 
-  a_l2_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+  a_l2_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_on)
     $past(l2_issue, READ_TO_ACCUMULATE_MAX - 1)
     |-> $past(l2_word_start, SELECT_TO_LANES) || $past(l2_word_start, SELECT_TO_LANES + 1));
 
-  a_l2_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+  a_l2_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_on)
     $past(l2_word_start, SELECT_TO_LANES)
     |-> $past(l2_issue, READ_TO_ACCUMULATE_MAX - 1) || $past(l2_issue, READ_TO_ACCUMULATE_MAX - 2));
 
