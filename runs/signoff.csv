@@ -1,19 +1,19 @@
 name,figure,value
 sqm_chip,bench_slot_cycles,558
-sqm_chip,cell_area_um2,195790
+sqm_chip,cell_area_um2,196813
 sqm_chip,core_area_um2,2.66656e+06
 sqm_chip,die_area_um2,5.63094e+06
-sqm_chip,excepted_endpoints,5524
-sqm_chip,exceptions,34
-sqm_chip,hold_slack_ns,-1.7398
-sqm_chip,max_delays_ns,122.839
+sqm_chip,excepted_endpoints,5138
+sqm_chip,exceptions,31
+sqm_chip,hold_slack_ns,0.064356
+sqm_chip,max_delays_ns,73.964
 sqm_chip,multicycles,3
 sqm_chip,period_ns,6.982
-sqm_chip,power_mw,31.1399
-sqm_chip,setup_slack_ns,0.043225
-sqm_chip,synth_cells,6891
-sqm_chip,timed_endpoints,12144
-sqm_chip,wire_length_um,695317
+sqm_chip,power_mw,31.2381
+sqm_chip,setup_slack_ns,0.246919
+sqm_chip,synth_cells,6879
+sqm_chip,timed_endpoints,12160
+sqm_chip,wire_length_um,753403
 sqm_engine,bench_slot_cycles,558
 sqm_engine,cell_area_um2,329742
 sqm_engine,core_area_um2,877066
