@@ -77,7 +77,7 @@ design. Testbench runs pass bit-exactly against the reference model.
        and ``spi_cs_n`` are gated off.
      - scan shift check: alternating, walking and all-ones patterns (which
        would set the reset bits) through every chain of the routed netlists
-     - passed, both levels (run r04)
+     - passed, both levels (runs r04 and r07)
    * - R6
      - Block 0 reads ring words 252 to 255 that were never written, the drain
        adds onto the accumulator's power-up contents, and ``alarm`` goes
@@ -126,8 +126,10 @@ design. Testbench runs pass bit-exactly against the reference model.
        at about 65% of its 1,059 x 768 um slot and must route without
        overflow. Otherwise the top column gives way, and the core is not
        enlarged.
-     - engine global route and detailed route (run records r02 and r03)
-     - passed
+     - engine global route and detailed route (run records r02 and r03);
+       in a slot one core step smaller the engine routes but misses the
+       kit's Metal2 density (r06)
+     - passed; the routed chip fills 48.3% against 52% (r07, pending)
    * - R11
      - The turned buffers' Metal4 supply pins run east to west, parallel to
        the Metal5 stripes, so no via lands and the buffers are unpowered.

@@ -489,6 +489,14 @@ Metal5. TopMetal2 carries power only.
   through via stacks in a macro grid.
 * The engine has Metal1 rails, Metal5 stripes across its SRAM supply pins and
   TopMetal1 straps as its supply pins. The chip joins them from TopMetal2.
+* The chip's TopMetal2 straps run east to west every 50 um, 4 um wide,
+  symmetric about the core's middle, so that the mirrored engine 1 has them
+  where engine 0 does. The engine's own GDS carries TopMetal2 fill that keeps
+  3 um off those straps and their vias, for the kit's TopMetal2 density at
+  the engine's own sign-off.
+* The reset nets that reach 64 or more registers are trees of buffers by
+  location, built at placement as a clock tree is: leaf buffers beside groups
+  of at most 16 loads, levels of at most 8 above.
 * TopMetal2 crosses the keep-out, which is the only layer allowed there.
 
 Static IR drop is limited to 3% of the 1.2 V supply in total. The drops of the
@@ -508,6 +516,15 @@ from ``scan_in[k]`` through a quarter of the top's flops (about 300) into chain
 ``k % 2`` of engine ``k / 2`` (about 1,650) and out at ``scan_out[k]``. Each
 engine has two chains and its own scan ports. At 25 MHz one load takes about
 78 us. ``scan_en`` reaches about 7,800 flops and gets its own buffer tree.
+
+As built (run r07) each chain has 469 top flops and 1,381 or 1,382 in the
+engine. The top's segment of chain ``k`` ends in link register ``k``
+(``sqm_scan_link``), which drives the engine's chain input in the RTL too.
+Inside a segment the chain leaves the core clock's flops only for the flops
+of one other clock at a time and comes back, so every scan link crosses
+between ``clk_core`` and one other clock, whose crossings the constraints
+bound in operation. The tester changes its inputs at the falling edge of
+``clk_core`` in shift.
 
 Every clock gate is ``sg13g2_slgcp_1`` behind ``sqm_clock_gate``, with the
 scan enable on ``scan_en``, so every gated clock runs during shift.

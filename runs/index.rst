@@ -15,4 +15,8 @@ r03  engine     clock tree  +0.590     0         +0.050    --       --         5
 r03  engine     ECO         +0.049     0         +0.102    0        0          57.4% u.  engine routed, LAGS = 24
 r04  engine     sign-off    +0.287     0         +0.083    0        1 (TM2.c)  64.6% u.  whole sign-off run, OPEN
 r04  chip       sign-off    +0.043     --        -1.740    0        not run    2373 um   all checks but drc; shift hold
+r05  chip       sign-off    -1.234     --        +0.062    0        not run    2373 um   r04's misses fixed; band scan links
+r06  engine     ECO         +0.057     0         +0.099    0        M2.j       63.8% u.  core one step smaller, not kept
+r07  engine     sign-off    +0.287     0         +0.083    0        0          64.6% u.  whole run, SIGNOFF PASS
+r07  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   reset trees, fill; gatesim assertion
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
