@@ -157,12 +157,23 @@ def add_pin_shapes(text, units, net, use, macros, wires):
                 corners = [rotate(orient, x, y) for x, y in ((x0, y0), (x1, y1))]
                 wires[shape.group(1)].append((px + min(c[0] for c in corners), py + min(c[1] for c in corners),
                                               px + max(c[0] for c in corners), py + max(c[1] for c in corners)))
+    # Pins that the net's connection list names one by one (a bond pad's
+    # signal pin on a supply pad) count whatever their use.
+    named = set()
+    statement = re.search(r"^\s*-\s+%s\s(.*?);" % re.escape(net), lefdef.section(text, "SPECIALNETS"), re.M | re.S)
+    if statement:
+        for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.group(1).split("+")[0]):
+            if component not in ("*", "PIN"):
+                named.add((component, pin))
+    named_components = {component for component, _ in named}
     for component in lefdef.read_components(text, units).values():
         macro = macros.get(component.master)
-        if macro is None or macro.kind not in ("BLOCK", "PAD") or component.status == "UNPLACED":
+        if macro is None or component.status == "UNPLACED":
             continue
-        for pin in macro.pins.values():
-            if pin.use != use:
+        if macro.kind not in ("BLOCK", "PAD") and component.name not in named_components:
+            continue
+        for pin_name, pin in macro.pins.items():
+            if pin.use != use and (component.name, pin_name) not in named:
                 continue
             for layer, x0, y0, x1, y1 in pin.rects:
                 a = lefdef.transform(component.orient, macro.width, macro.height, x0, y0)
@@ -200,7 +211,7 @@ def check_net(csv_path, net, text, units, layers, macros, vias, outcome):
     cell_index = Index()
     for component in lefdef.read_components(text, units).values():
         macro = macros.get(component.master)
-        if macro and macro.kind == "CORE" and component.status != "UNPLACED":
+        if macro and macro.kind in ("CORE", "PAD") and component.status != "UNPLACED":
             cell_index.add(lefdef.bbox(component, macro), component.name)
 
     worst = {}
@@ -252,8 +263,9 @@ def check_net(csv_path, net, text, units, layers, macros, vias, outcome):
             worst[cut] = (ratio, per_cut, "mA/cut", cuts, box)
 
     print("%s: %d segments from %s" % (net, rows, csv_path))
-    # A standard cell's own supply pin metal is the kit's design, not ours.
-    print("  %d segments run inside standard cells to their supply pins, up to %.4g mA, not judged" % tuple(in_cells))
+    # The supply metal inside a standard cell or a pad ring cell, off its pin
+    # shapes, is the kit's design, not ours.
+    print("  %d segments run inside standard or pad ring cells off their pin shapes, up to %.4g mA, not judged" % tuple(in_cells))
     for layer in sorted(worst, key=lambda name: layers[name].index):
         ratio, density, unit, size, where = worst[layer]
         print("  %-10s worst %.3f of the limit: %.4g %s (limit %.4g) at %.2f,%.2f" % (
@@ -267,22 +279,37 @@ def check_net(csv_path, net, text, units, layers, macros, vias, outcome):
         outcome.append("%s holds no segments" % csv_path)
 
 
-# Width of the widest-running shape that holds both ends of a segment.
+# Width of the widest-running shape that holds both ends of a segment. Where
+# no one shape does, two shapes that touch, one at each end (a pad ring's
+# rail passing from one cell into the next), give the narrower of their
+# widths.
 def segment_width(index, x0, y0, x1, y1):
+    def across(box):
+        if y0 == y1:
+            return box[2] - box[0], box[3] - box[1]
+        if x0 == x1:
+            return box[3] - box[1], box[2] - box[0]
+        return 0.0, min(box[2] - box[0], box[3] - box[1])
+
+    def holds(box, x, y):
+        return box[0] - SLACK <= x <= box[2] + SLACK and box[1] - SLACK <= y <= box[3] + SLACK
+
     best = None
     for box, _ in index.at((x0 + x1) / 2, (y0 + y1) / 2):
-        if not all(box[0] - SLACK <= x <= box[2] + SLACK and box[1] - SLACK <= y <= box[3] + SLACK
-                   for x, y in ((x0, y0), (x1, y1))):
+        if not (holds(box, x0, y0) and holds(box, x1, y1)):
             continue
-        if y0 == y1:
-            run, width = box[2] - box[0], box[3] - box[1]
-        elif x0 == x1:
-            run, width = box[3] - box[1], box[2] - box[0]
-        else:
-            run, width = 0.0, min(box[2] - box[0], box[3] - box[1])
+        run, width = across(box)
         if best is None or run > best[0]:
             best = (run, width)
-    return best[1] if best else None
+    if best:
+        return best[1]
+    widths = []
+    for first, _ in index.at(x0, y0):
+        for second, _ in index.at(x1, y1):
+            if (first[0] - SLACK <= second[2] and second[0] - SLACK <= first[2]
+                    and first[1] - SLACK <= second[3] and second[1] - SLACK <= first[3]):
+                widths.append(min(across(first)[1], across(second)[1]))
+    return max(widths) if widths else None
 
 
 # The solver may put a via's nodes a little off its outline, at the nodes
@@ -290,7 +317,13 @@ def segment_width(index, x0, y0, x1, y1):
 # A segment from the rails into a cell's own supply pin.
 def inside_cells(wire_index, cell_index, *points):
     off_wires = [p for p in points if not any(True for _ in wire_index.at(*p))]
-    return off_wires and all(any(True for _ in cell_index.at(*p)) for p in off_wires)
+    if off_wires:
+        return all(any(True for _ in cell_index.at(*p)) for p in off_wires)
+    # Both ends on pin shapes of cells in a row, the metal between them
+    # inside a cell and off every pin shape (a pad ring's rail through a
+    # filler cell).
+    middle = tuple((a + b) / 2 for a, b in zip(*points))
+    return not any(True for _ in wire_index.at(*middle)) and any(True for _ in cell_index.at(*middle))
 
 
 def find_via(index, placed_vias, layer0, layer1, point0, point1):
