@@ -13,26 +13,26 @@ Pins
 
 All inputs and outputs are 3.3 V CMOS through the kit's I/O cells.
 
-=============== ===== ======= ==================================================
-Pin             Dir   Clock   Function
-=============== ===== ======= ==================================================
-``l1_clk``      in    --      L1 sample clock, 20.46 MHz, forwarded by the front end
-``l1_data[3:0]``in    l1_clk  L1 sample, captured on the rising edge
-``l2_clk``      in    --      L2 sample clock, 20.46 MHz
-``l2_data[3:0]``in    l2_clk  L2 sample, captured on the rising edge
-``clk_core``    in    --      core clock, 143.22 MHz (25 MHz in scan shift)
-``rst_n``       in    async   chip reset, active low
-``epoch``       in    async   epoch strobe, active high, normally 10 Hz
-``spi_sclk``    in    --      SPI clock, up to 10 MHz, mode 0
-``spi_cs_n``    in    spi     SPI chip select, active low
-``spi_mosi``    in    spi     SPI data in, sampled on the rising edge
-``spi_miso``    out   spi     SPI data out, changed on the falling edge
-``alarm``       out   core    peak-shape alarm, active high
-``test_mode``   in    static  0 in operation, 1 for scan
-``scan_en``     in    static  scan shift enable, 0 in operation
-``scan_in[3:0]``in    core    scan chain inputs, 0 in operation
-``scan_out[3:0]``out  core    scan chain outputs
-=============== ===== ======= ==================================================
+================= ===== ======= ==================================================
+Pin               Dir   Clock   Function
+================= ===== ======= ==================================================
+``l1_clk``        in    --      L1 sample clock, 20.46 MHz, forwarded by the front end
+``l1_data[3:0]``  in    l1_clk  L1 sample, captured on the rising edge
+``l2_clk``        in    --      L2 sample clock, 20.46 MHz
+``l2_data[3:0]``  in    l2_clk  L2 sample, captured on the rising edge
+``clk_core``      in    --      core clock, 143.22 MHz (25 MHz in scan shift)
+``rst_n``         in    async   chip reset, active low
+``epoch``         in    async   epoch strobe, active high, normally 10 Hz
+``spi_sclk``      in    --      SPI clock, up to 10 MHz, mode 0
+``spi_cs_n``      in    spi     SPI chip select, active low
+``spi_mosi``      in    spi     SPI data in, sampled on the rising edge
+``spi_miso``      out   spi     SPI data out, changed on the falling edge
+``alarm``         out   core    peak-shape alarm, active high
+``test_mode``     in    static  0 in operation, 1 for scan
+``scan_en``       in    static  scan shift enable, 0 in operation
+``scan_in[3:0]``  in    core    scan chain inputs, 0 in operation
+``scan_out[3:0]`` out   core    scan chain outputs
+================= ===== ======= ==================================================
 
 The band clocks, the SPI clock, ``epoch`` and ``clk_core`` are asynchronous to
 each other. In operation ``test_mode``, ``scan_en`` and ``scan_in[3:0]`` are held
@@ -176,21 +176,21 @@ Each engine's state memory holds four 64-bit words per slot at address
 engine. The host's writes to words 2 and 3, or to addresses 24 to 63, are
 ignored.
 
-====== ===== =========== ====================================================
-Word   Owner Bits        Field
-====== ===== =========== ====================================================
-0      host  ``[23:0]``  ``F1``, L1 carrier step per sample
-0      host  ``[47:24]`` ``F2``, L2 carrier step per sample
-0      host  ``[63:48]`` ``R``, delay rate, signed, 2^-16 samples per block
-1      host  ``[15:0]``  seed of ``P1``, phase bits 23 to 8
-1      host  ``[31:16]`` seed of ``P2``, phase bits 23 to 8
-1      host  ``[49:32]`` seed of ``D``, delay bits 25 to 8
-1      host  ``[63:56]`` reseed request count
-2      engine``[23:0]``  ``P1``
-2      engine``[47:24]`` ``P2``
-2      engine``[63:56]`` reseed echo
-3      engine``[25:0]``  ``D``, delay, signed, 10 integer and 16 fraction bits
-====== ===== =========== ====================================================
+====== ====== =========== ====================================================
+Word   Owner  Bits        Field
+====== ====== =========== ====================================================
+0      host   ``[23:0]``  ``F1``, L1 carrier step per sample
+0      host   ``[47:24]`` ``F2``, L2 carrier step per sample
+0      host   ``[63:48]`` ``R``, delay rate, signed, 2^-16 samples per block
+1      host   ``[15:0]``  seed of ``P1``, phase bits 23 to 8
+1      host   ``[31:16]`` seed of ``P2``, phase bits 23 to 8
+1      host   ``[49:32]`` seed of ``D``, delay bits 25 to 8
+1      host   ``[63:56]`` reseed request count
+2      engine ``[23:0]``  ``P1``
+2      engine ``[47:24]`` ``P2``
+2      engine ``[63:56]`` reseed echo
+3      engine ``[25:0]``  ``D``, delay, signed, 10 integer and 16 fraction bits
+====== ====== =========== ====================================================
 
 Unlisted bits read as zero. The steered delay is ``d = D >>> 16``, limited to
 -256 to 256.
@@ -347,29 +347,31 @@ Engine ports
 The hardened engine ``sqm_engine`` is placed twice. Its ports are timed on
 ``clk_core``.
 
-===================== ===== ============================================================
-Port                  Dir   Meaning
-===================== ===== ============================================================
-``rst_n``             in    core reset, released synchronously
-``sched_ready``       out   the engine can start a slot
-``slot_start``        in    one-cycle pulse; the fields below are valid with it
-``slot_index[2:0]``   in    slot 0 to 5
-``block_l1_word[1:0]``in    ``k mod 4``
-``block_l2_base[10:0]``in   ``(512k + A - LAGS/2 + 1) mod 2048``
-``block_fresh``       in    the block is fresh
-``block_swap``        in    the block is a swap block
-``block_fold``        in    the block ends a coherent interval
-``snapshot_done``     out   one-cycle pulse when the swap block's last snapshot word is written
-``read_turn``         in    the top takes this engine's read addresses in this cycle
-``l1_read_enable``,   out   registered read requests; a word read in a turn cycle ``T`` is
-``l1_read_address``         on ``l1_read_data`` in cycle ``T + 2``
-``l2_read_*``         out   as for L1
-``host_request``      in    held with its fields until ``host_ack``
-``host_write``        in    write (state only) or read
-``host_address[8:0]`` in    ``[8]`` 0: state word ``[5:0]``, 1: snapshot word ``[7:0]``
-``host_ack``          out   one-cycle pulse; ``host_read_data`` is valid with it
-``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]`` two scan chains
-===================== ===== ============================================================
+======================== ===== ============================================================
+Port                     Dir   Meaning
+======================== ===== ============================================================
+``rst_n``                in    core reset, released synchronously
+``sched_ready``          out   the engine can start a slot
+``slot_start``           in    one-cycle pulse; the fields below are valid with it
+``slot_index[2:0]``      in    slot 0 to 5
+``block_l1_word[1:0]``   in    ``k mod 4``
+``block_l2_base[10:0]``  in    ``(512k + A - LAGS/2 + 1) mod 2048``
+``block_fresh``          in    the block is fresh
+``block_swap``           in    the block is a swap block
+``block_fold``           in    the block ends a coherent interval
+``snapshot_done``        out   one-cycle pulse when the swap block's last snapshot word is written
+``read_turn``            in    the top takes this engine's read addresses in this cycle
+``l1_read_enable``,      out   registered read requests; a word read in a turn cycle ``T`` is
+``l1_read_address``            on ``l1_read_data`` in cycle ``T + 2``
+``l2_read_*``            out   as for L1
+``host_request``         in    held with its fields until ``host_ack``
+``host_write``           in    write (state only) or read
+``host_address[8:0]``    in    ``[8]`` 0: state word ``[5:0]``, 1: snapshot word ``[7:0]``
+``host_ack``             out   one-cycle pulse; ``host_read_data`` is valid with it
+``scan_en``              in    scan shift enable
+``scan_in[1:0]``         in    scan chain inputs
+``scan_out[1:0]``        out   scan chain outputs
+======================== ===== ============================================================
 
 A slot is busy from ``slot_start`` until ``sched_ready`` rises again, at most
 597 cycles. The buffer read address of any sample reaches its lane accumulator
