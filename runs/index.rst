@@ -19,4 +19,6 @@ r05  chip       sign-off    -1.234     --        +0.062    0        not run    2
 r06  engine     ECO         +0.057     0         +0.099    0        M2.j       63.8% u.  core one step smaller, not kept
 r07  engine     sign-off    +0.287     0         +0.083    0        0          64.6% u.  whole run, SIGNOFF PASS
 r07  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   reset trees, fill; gatesim assertion
+r08  engine     sign-off    +0.287     0         +0.083    0        0          64.6% u.  clean make signoff, SIGNOFF PASS
+r08  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   clean make signoff, SIGNOFF PASS
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
