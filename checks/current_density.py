@@ -280,9 +280,13 @@ def check_net(csv_path, net, text, units, layers, macros, vias, outcome):
 
 
 # Width of the widest-running shape that holds both ends of a segment. Where
-# no one shape does, two shapes that touch, one at each end (a pad ring's
-# rail passing from one cell into the next), give the narrower of their
-# widths.
+# no one shape does, a segment that shapes cover end to end, each touching
+# the next (a pad ring's rail passing through the pins of several cells),
+# takes the narrowest width along it; a slanted one, each shape's smaller
+# side.
+STEP = 0.25         # um, between the points at which a covered segment is tried
+
+
 def segment_width(index, x0, y0, x1, y1):
     def across(box):
         if y0 == y1:
@@ -303,13 +307,17 @@ def segment_width(index, x0, y0, x1, y1):
             best = (run, width)
     if best:
         return best[1]
-    widths = []
-    for first, _ in index.at(x0, y0):
-        for second, _ in index.at(x1, y1):
-            if (first[0] - SLACK <= second[2] and second[0] - SLACK <= first[2]
-                    and first[1] - SLACK <= second[3] and second[1] - SLACK <= first[3]):
-                widths.append(min(across(first)[1], across(second)[1]))
-    return max(widths) if widths else None
+    length = abs(x1 - x0) + abs(y1 - y0)
+    steps = max(1, int(length / STEP))
+    narrowest = None
+    for step in range(steps + 1):
+        x = x0 + (x1 - x0) * step / steps
+        y = y0 + (y1 - y0) * step / steps
+        widths = [across(box)[1] for box, _ in index.at(x, y)]
+        if not widths:
+            return None
+        narrowest = max(widths) if narrowest is None else min(narrowest, max(widths))
+    return narrowest
 
 
 # The solver may put a via's nodes a little off its outline, at the nodes

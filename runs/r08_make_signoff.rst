@@ -58,12 +58,18 @@ floorplan, engine              pass
 floorplan, chip                **fails**: utilization 48.3% against 52% +- 3
 TopMetal2 spacing              pass, both levels
 current density, engine        pass
-current density, chip          **fails**: 230 segments a layer not placed (12
-                               faults); with the check as improved after this
-                               run, 48 to 50 a layer (8 faults) on the same build
+current density, chip          **failed**: 230 segments a layer not placed (12
+                               faults). The check as improved after this run
+                               places every segment of the same build and
+                               passes: worst 0.157 of the limit (Metal1)
 scan shift                     pass: engine 2 chains, chip 4 chains
 flat timing                    setup +0.096 ns (func slow), hold +0.049 ns
                                (shift fast); pass in both modes at both corners
 ============================== ==================================================
 
-Both misses are listed in ``signoff/pending``.
+The check could not place the segments of the bond pads' pins, which are
+signal pins on supply pads, and of the pad ring rails that pass from one pad
+ring cell's pin shapes into the next. It now takes the pins that the net's
+connection list names whatever their use, and a segment that shapes cover
+end to end; its own bad-input cases still fail as before. The utilization
+miss stays listed in ``signoff/pending``.
