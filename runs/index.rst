@@ -21,4 +21,6 @@ r07  engine     sign-off    +0.287     0         +0.083    0        0          6
 r07  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   reset trees, fill; gatesim assertion
 r08  engine     sign-off    +0.287     0         +0.083    0        0          64.6% u.  clean make signoff, SIGNOFF PASS
 r08  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   clean make signoff, SIGNOFF PASS
+r09  engine     sign-off    +0.287     0         +0.083    0        0          64.6% u.  new machine, SIGNOFF PASS
+r09  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   new machine, SIGNOFF PASS
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
