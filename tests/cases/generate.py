@@ -38,6 +38,14 @@ COPY_FIRST_CYCLES = 543       # block start to the first snapshot copy of slot 0
 COPY_CYCLES = 47              # span of one slot's copies, which fall on every other cycle
 SWAP_SLOT_CYCLES = 551        # slot to slot in a swap block, on average
 
+# Epochs aimed at the core cycle in which a block's last L2 word is counted take these, also measured
+# on the RTL. The expected values hold for an edge in that cycle or any before it. An aim that comes out
+# later can let the block start first, and the case then fails.
+BAND_FIRST_EDGES = 2          # band clock edges from the first after rst_n to the first counted sample
+POINTER_CYCLES = 2            # first clk_core edge after a band edge that moves a word pointer to the cycle that counts it
+EPOCH_CYCLES = 1              # first clk_core edge after the epoch pin rises to the cycle of its edge in the core
+EDGE_CLEARANCE_PS = 200       # least time between a band edge and the clk_core edge that first samples it
+
 # FILE LAYOUT, AS tb/sqm_tb.sv READS IT
 CANDIDATES = 8
 HEADER_WORDS = 16
@@ -237,6 +245,17 @@ class Run:
         self.wait_tick(tick)
         self.op([OP["EPOCH"] << 56 | offset_ps], f"epoch {offset_ps} ps after tick {tick}")
         self.event(tick + offset_ps / TICK_PS, "epoch")
+        self.now += offset_ps
+
+    def epoch_in_cycle(self, cycle, block):
+        """An epoch whose edge reaches the core in a given cycle, no later than the cycle in which block's last
+        L2 word is counted. The model takes it CANDIDATES ticks early, so that no band framing starts the block first."""
+        pin = self.core_edge_ps(cycle - EPOCH_CYCLES) - CORE_PS // 2
+        tick = (pin - BAND_START_PS) // TICK_PS
+        self.wait_tick(tick)
+        offset_ps = pin - self.tick_ps(tick)
+        self.op([OP["EPOCH"] << 56 | offset_ps], f"epoch {offset_ps} ps after tick {tick}, in core cycle {cycle}")
+        self.event(self.ps_tick(pin) - CANDIDATES, "epoch", block)
         self.now += offset_ps
 
     def write(self, address, words, comment=None):
@@ -564,13 +583,16 @@ class Timeline:
 
     def on_epoch(self, event):
         t = event.tick
+        aimed = event.data[0] if event.data else None
         if self.in_reset():
             raise ScheduleError(f"{self.run.name}: epoch during a reset")
         for record in self.blocks[-1:]:
             if t - record.start < MARGIN_TICKS:
                 raise ScheduleError(f"{self.run.name}: epoch at {t:.1f} too close to block {record.k}")
         upcoming = self.next_start(t + MARGIN_TICKS)
-        if upcoming is not None and upcoming - t < MARGIN_TICKS:
+        if aimed is not None and (upcoming is None or self.next_k != aimed):
+            raise ScheduleError(f"{self.run.name}: epoch aimed at block {aimed} finds block {self.next_k} waiting")
+        if upcoming is not None and upcoming - t < MARGIN_TICKS and aimed is None:
             raise ScheduleError(f"{self.run.name}: epoch at {t:.1f} too close to block {self.next_k}")
         seen = (self.l1.sees_epoch(t), self.l2.sees_epoch(t))
         if None in seen:
@@ -597,6 +619,10 @@ class Timeline:
                 self.control &= ~0x10
             self.epoch_seen = True
             self.epoch_index += 1
+            # The block that waited for its last word must now wait for the new offset's words.
+            later = self.next_start(t + 2 * MARGIN_TICKS)
+            if aimed is not None and (later is None or later - t < 2 * MARGIN_TICKS):
+                raise ScheduleError(f"{self.run.name}: epoch aimed at block {aimed} leaves its start as it was")
 
     def on_write(self, event):
         address, value = event.data
@@ -954,6 +980,7 @@ def aid_all(rng, stream, offsets=None):
 
 
 CENTRED = [0, 1, -1, 2, -2, 3, 0, -1, 1, -3, 2, 0]
+SWAP_STEP = 200               # an armed offset this much larger needs 25 more L2 words
 ALARM_WATCH = 0x40
 
 
@@ -1104,9 +1131,52 @@ def run_late_l2():
     return run
 
 
+def last_word_ps(run, k, offset):
+    """Time of the L2 clock edge that moves the word pointer past the last word block k needs at an offset."""
+    needed = m.BLOCK_SAMPLES * k + m.BLOCK_SAMPLES - 1 + offset + m.DELAY_LIMIT + m.HALF_LAGS
+    edge = run.l2_start + BAND_FIRST_EDGES + needed // 8 * 8 + 8
+    return BAND_START_PS + run.l2_phase_ps + edge * TICK_PS
+
+
+def armed_swaps(run, rng, epoch_tick, early_cycles):
+    """A larger offset armed, and an epoch that reaches the core as the block waiting for its last L2 word at the
+    old offset gets it. That block is the swap block and must wait for the new offset's words. A smaller offset
+    applied at the next epoch brings the blocks back, and that epoch's snapshot holds the swap block's lag sums."""
+    timeline = Timeline(run, [3] * run.domains)
+    timeline.simulate()
+    offset = timeline.offset
+    run.write(m.COHERENT, [32])
+    k = first_block(run, run.ps_tick(run.now))
+    run.wait_tick(int(run.ps_tick(last_word_ps(run, k, offset))) + MARGIN_TICKS)
+    # Slot 0 at the longest delay reads the newest L2 words first, which a block started on the old
+    # offset's count would find missing.
+    for satellite in (0, 6):
+        run.write_state(satellite, aided(rng, m.DELAY_LIMIT, STRONG.f1, STRONG.f2, count=2))
+    for early in early_cycles:
+        run.write(m.OFFSET, [(offset + SWAP_STEP) & m.COUNT_MASK], "arm a larger offset")
+        k = first_block(run, epoch_tick)
+        while run.ps_tick(last_word_ps(run, k, offset)) < max(epoch_tick + 9 * m.BLOCK_SAMPLES,
+                                                              run.ps_tick(run.now) + 1):
+            k += 1
+        edge_ps = last_word_ps(run, k, offset)
+        cycle = run.core_cycle(edge_ps)
+        if run.core_edge_ps(cycle) - edge_ps < EDGE_CLEARANCE_PS:
+            raise ScheduleError(f"{run.name}: the last L2 word of block {k} meets a clk_core edge")
+        run.epoch_in_cycle(cycle + POINTER_CYCLES - early, k)
+        swap = int(run.ps_tick(last_word_ps(run, k, offset + SWAP_STEP)))
+        run.wait_tick(swap + 2 * MARGIN_TICKS)
+        run.write(m.OFFSET, [offset], "arm the offset in use before")
+        epoch_tick = swap + 9 * m.BLOCK_SAMPLES + m.BLOCK_SAMPLES // 2
+        run.epoch(epoch_tick)
+        run.wait_tick(epoch_tick + 2 * m.BLOCK_SAMPLES + MARGIN_TICKS)
+        run.check(f"lag sums of swap block {k}, epoch {early} cycles before its last L2 word",
+                  [m.snapshot_address(s, lane) for s in (0, 6) for lane in range(4)])
+
+
 def run_epoch_phase():
     rng = np.random.default_rng(41)
-    run = Run("epoch_phase", "l2_clk 12.2 ns after l1_clk, epochs swept across the band clock edges", STRONG,
+    run = Run("epoch_phase", "l2_clk 12.2 ns after l1_clk, epochs swept across the band clock edges, and epochs "
+              "that reach the core with a block's last L2 word while a larger offset is armed", STRONG,
               l2_phase_ps=12200)
     alarm_watch(run, 1)
     run.setup(aid_all(rng, STRONG))
@@ -1121,6 +1191,8 @@ def run_epoch_phase():
             run.check(f"peaks after epoch {len(ticks) - 1}", [m.OFFSET] + [m.PEAK + s for s in range(m.SATELLITES)])
             run.stamps(1)
     run.dither_seen(1)
+    armed_swaps(run, rng, ticks[-1], (0, 1, 0))
+    run.check("counters", [m.DROPPED, m.EPOCHS, m.OFFSET, m.STATUS], {m.STATUS: 0x7})
     return run
 
 
