@@ -23,4 +23,5 @@ r08  engine     sign-off    +0.287     0         +0.083    0        0          6
 r08  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   clean make signoff, SIGNOFF PASS
 r09  engine     sign-off    +0.287     0         +0.083    0        0          64.6% u.  new machine, SIGNOFF PASS
 r09  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   new machine, SIGNOFF PASS
+r10  chip       function    --         --        --        --       --         --        trial for the offset restart
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
