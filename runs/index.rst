@@ -24,4 +24,5 @@ r08  chip       sign-off    +0.247     0         +0.064    0        0          2
 r09  engine     sign-off    +0.287     0         +0.083    0        0          64.6% u.  new machine, SIGNOFF PASS
 r09  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   new machine, SIGNOFF PASS
 r10  chip       function    --         --        --        --       --         --        trial for the offset restart
+r11  chip       GDS probe   --         --        --        --       0 antenna  --        stricter antenna deck
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================

@@ -1,0 +1,28 @@
+r11: antennas across the engine's edge
+======================================
+
+The engine's abstract carries no antenna values, so the router cannot see
+the gate area or the wire inside the engine on a net that crosses its edge,
+and the sign-off command's antenna check does not see it either. The
+chip's flow therefore puts a diode beside every engine input and beside
+every gate that an engine output drives. The kit's antenna deck on the merged GDS also counts a diode that
+only a higher metal joins, which the wafer does not see while the lower
+metals are etched.
+
+We ran a stricter copy of the kit's antenna deck on the merged, filled GDS
+of run r09 (``sqm_chip``, engines included). The copy is made at run time
+outside the repository, and differs from the kit's deck in one point: a
+diode counts for a net at a layer only when that layer or one below it
+already joins the diode to the net. It ran on one core for 31 minutes.
+
+======================== ============ ===============
+Layout                   Rule items   Result
+======================== ============ ===============
+chip, run r09            0            no antenna fault
+small bad layout         7            Ant.b on every metal from Metal1 up
+======================== ============ ===============
+
+The bad layout is one gate whose poly joins a Metal1 line 1.5 mm long, with
+no diode, and shows that the copy flags a plain fault. This run is a probe
+outside ``make signoff``. A change of the engine's pins or of the chip's
+routing needs it again.
