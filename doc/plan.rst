@@ -383,7 +383,10 @@ slot is 1,115.52 x 796.32 um. The routed levels grew 12%, not 15%, and
 left the chip at 48.2%; with 12% the core is one step smaller (1,602.72 um)
 and the chip reaches 51.0%, but there the engine's own layout falls to 33.7%
 of Metal2 against the kit's 35%, with all the fill that its rules allow
-(run r06). The core stays at 1,632.96 um.
+(run r06). Metal2 straps under the engine's TopMetal1 straps would have
+raised it, but the grid builder either leaves out the via stacks through
+them or joins the parallel straps along their whole length (run r12). The
+core stays at 1,632.96 um.
 
 Each side of the die adds 110 um from the core to the pads for the core ring
 and the pad escapes, the 180 um pad cells and 70 um to the die edge for the

@@ -25,4 +25,5 @@ r09  engine     sign-off    +0.287     0         +0.083    0        0          6
 r09  chip       sign-off    +0.247     0         +0.064    0        0          2373 um   new machine, SIGNOFF PASS
 r10  chip       function    --         --        --        --       --         --        trial for the offset restart
 r11  chip       GDS probe   --         --        --        --       0 antenna  --        stricter antenna deck
+r12  engine     floorplan   --         --        --        --       --         --        Metal2 straps, not kept
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
