@@ -77,12 +77,9 @@ sqm_engine_GDS := $(KIT_GDS)
 sqm_chip_GDS := $(KIT_GDS) $(filter %.gds,$(BONDPAD)) $(ENGINE)/final.gds
 sqm_engine_BLOCKS := $(SRAMS)
 sqm_chip_BLOCKS := $(SRAMS) sqm_engine
-# The chip's TopMetal2 straps and their vias cross the engines, so the
-# engine's TopMetal fill keeps off them, read from the chip's floorplan.
-sqm_engine_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-sqm_engine_HOST := $(CHIP)/floorplan.odb
-sqm_engine_HOST_ENV = STREAM_HOST_DEF=$(CHIP)/floorplan.def STREAM_HOST_TOP=sqm_chip \
-                      STREAM_HOST_LEFS="$(KIT_TECH_LEF) $(call level_lefs,sqm_chip)"
+# The chip owns TopMetal2 over the engines and fills it there, so the
+# engine's GDS does not depend on where the chip's straps lie.
+sqm_engine_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 sqm_chip_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 # The engine needs dense fill to reach the minimum density, the chip's wide
 # empty areas a sparse one to stay under the maximum.
@@ -216,8 +213,8 @@ $(BUILD)/$(1)/route_shift.odb: $(BUILD)/$(1)/route_shift.sha
 # GDS with fill, from the final DEF, which the ECO stage writes with the
 # database. Rules name the database, because make does not see a file that
 # a recipe writes on the side change.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/stream.py $$($(1)_GDS) $$($(1)_SEAL) $$($(1)_HOST)
-	$$($(1)_HOST_ENV) STREAM_TOP=$(1) STREAM_DEF=$(BUILD)/$(1)/final.def STREAM_LEFS="$(KIT_TECH_LEF) $(call level_lefs,$(1))" \
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/stream.py $$($(1)_GDS) $$($(1)_SEAL)
+	STREAM_TOP=$(1) STREAM_DEF=$(BUILD)/$(1)/final.def STREAM_LEFS="$(KIT_TECH_LEF) $(call level_lefs,$(1))" \
 	STREAM_GDS="$$($(1)_GDS)" STREAM_MAP=$(KIT_LAYER_MAP) STREAM_ALLOW_EMPTY='$(EMPTY_CELLS)' \
 	STREAM_BLOCKS="$$($(1)_BLOCKS)" STREAM_FILL_LAYERS="$$($(1)_FILL_LAYERS)" STREAM_SEAL="$$($(1)_SEAL)" STREAM_SPARSE_FILL=$$($(1)_SPARSE_FILL) \
 	STREAM_OUT=$$@.new STREAM_REPORT=$(BUILD)/$(1)/reports/density.rpt \

@@ -145,7 +145,8 @@ def spaced(fill, space, dbu):
 
 
 def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
-    """Fill in the top cell only. Blocks keep their own fill and get none over them."""
+    """Fill in the top cell only. Blocks keep their own fill, and get fill over
+    them only on a TopMetal layer that they leave empty."""
     dbu = layout.dbu
     skip = [layout.cell(name).cell_index() for name in blocks if layout.cell(name)]
     boundary = db.Region(top.bbox())
@@ -170,15 +171,17 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
         inside &= seal.holes().sized(-int(SEAL_SPACE / dbu))
     free = inside - block_area.sized(int(EDGE_SPACE / dbu))
     free_devices = inside - block_area.sized(int(DEVICE_BLOCK_SPACE / dbu))
-    # TopMetal fill goes over a block that has no TopMetal of its own, such
-    # as the SRAMs.
-    top_blocks = db.Region()
-    top_layers = [layout.find_layer(number, 0) for number, _ in TOP_METAL_FILL.values()]
-    for instance in top.each_inst():
-        if instance.cell.name in blocks and any(
-                index is not None and not instance.cell.begin_shapes_rec(index).at_end() for index in top_layers):
-            top_blocks.insert(instance.bbox())
-    free_top = inside - top_blocks.sized(int(TOP_FILL_SPACE / dbu))
+    # TopMetal fill goes over a block that has no shapes of its own on that
+    # layer: over the SRAMs on both TopMetal layers, and over the engines on
+    # TopMetal2, which the chip owns there.
+    free_top = {}
+    for name, (number, _) in TOP_METAL_FILL.items():
+        index = layout.find_layer(number, 0)
+        owners = db.Region()
+        for instance in top.each_inst():
+            if instance.cell.name in blocks and index is not None and not instance.cell.begin_shapes_rec(index).at_end():
+                owners.insert(instance.bbox())
+        free_top[name] = inside - owners.sized(int(TOP_FILL_SPACE / dbu))
     trans = region_of(layout, top, TRANS, skip)
 
     def layer(number, datatype=0):
@@ -219,15 +222,12 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
             top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
         report.append((name, drawn_area(number), fill.area()))
 
-    # A block keeps its TopMetal fill off the straps and vias that the level
-    # above draws over it, whose fill stays off the block.
-    above = host_shapes(top.name, top.bbox(), [number for number, _ in TOP_METAL_FILL.values()], dbu)
     for name, (number, space) in TOP_METAL_FILL.items():
         fill = db.Region()
         if name in fill_layers:
-            keep_out = (layer(number) + layer(number, 2) + above[number]).sized(int(space / dbu)) + trans.sized(int(4.9 / dbu))
+            keep_out = (layer(number) + layer(number, 2)).sized(int(space / dbu)) + trans.sized(int(4.9 / dbu))
             keep_out += layer(number, NOFILL_DATATYPE) + layer(number, SLIT_DATATYPE)
-            left = free_top - keep_out
+            left = free_top[name] - keep_out
             for size in ((5.0, 10.0), (10.0, 5.0), (5.0, 5.0)):
                 pitch = (size[0] + TOP_FILL_SPACE + 0.05, size[1] + TOP_FILL_SPACE + 0.05)
                 boxes, left = place_fill(layout, left, size, pitch, space=TOP_FILL_SPACE + 0.05)
@@ -288,36 +288,6 @@ def first_row(path):
     x1 = max(int(row[1]) + int(row[3]) * int(row[5]) for row in rows) / scale
     y1 = max(int(row[2]) for row in rows) / scale + height
     return int(rows[0][2]) / scale, height, (x0, y0, x1, y1)
-
-
-def host_shapes(top_name, outline, numbers, dbu):
-    """The shapes that the level above draws over this block, on the given GDS
-    layer numbers, in this block's coordinates: from the host's DEF, over each
-    of its instances of this block, joined. Empty without a host."""
-    host_def = os.environ.get("STREAM_HOST_DEF", "")
-    shapes = {number: db.Region() for number in numbers}
-    if not host_def:
-        return shapes
-    host = read_def(host_def, setting("STREAM_HOST_LEFS").split(), setting("STREAM_MAP"))
-    host.dbu = dbu
-    host_top = host.cell(setting("STREAM_HOST_TOP"))
-    if host_top is None:
-        fail(f"no cell {setting('STREAM_HOST_TOP')} in {host_def}")
-    instances = [instance for instance in host_top.each_inst() if instance.cell.name == top_name]
-    if not instances:
-        fail(f"{host_def} places no {top_name}")
-    for number in numbers:
-        index = host.find_layer(number, 0)
-        if index is None:
-            continue
-        drawn = db.Region(host_top.begin_shapes_rec(index))
-        for instance in instances:
-            # The block's cell in the host is an empty abstract: its outline
-            # is this layout's.
-            over = drawn & db.Region(outline.transformed(instance.trans))
-            shapes[number] += over.transformed(instance.trans.inverted())
-        shapes[number].merge()
-    return shapes
 
 
 def cell_outlines(layout, top, seal_name):

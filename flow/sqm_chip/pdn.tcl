@@ -41,8 +41,8 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -offset 30.0 -spacing 46.0 -extend_to_core_ring
 # The TopMetal2 straps, horizontal every 50 um, lie symmetric about the
-# core's middle, so that the mirrored engine has them where the other one
-# does, and the engine's own TopMetal2 fill keeps off one set of straps.
+# core's middle, so that the mirrored engine meets them where the other one
+# does and both engines see the same grid.
 set strap_width 4.0
 set strap_step 50.0
 set strap_offset [expr {fmod($core_y1 - $core_y0 - $strap_width, $strap_step) / 2 + $strap_step / 2}]

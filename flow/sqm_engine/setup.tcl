@@ -5,15 +5,19 @@ set signal_layers Metal2-Metal5
 set pin_layer Metal4
 
 # FLOORPLAN
+# In the slot of the core sized with the measured growth (1085.28 x 781.20
+# um), global routing overflowed at the east end of the drain channel and
+# above the SRAM stack until the channel was 130 um and the sparse strip
+# east of the stack 80 um wide (run r06).
 set core_margin 4.0          ;# port edge to rows, room for the pins
 set rail_margin 0.42         ;# south edge to rows, one Metal3 track
 set halo_pin_edge 15.0       ;# SRAM pin edge to rows
 set halo_back_edge 5.0       ;# other SRAM edges to rows
-set drain_channel 120.0      ;# accumulator to snapshot, pin edges facing
+set drain_channel 130.0      ;# accumulator to snapshot, pin edges facing
 set back_gap 10.0            ;# snapshot to state, back to back
 set pin_spacing 2.0
 set east_reach 350.0         ;# side pins within this of the port edge
-set corner_relief 40.0       ;# sparse cells along the stack's east side
+set corner_relief 80.0       ;# sparse cells along the stack's east side
 set corner_density 50
 
 # PLACEMENT
