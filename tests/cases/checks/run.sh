@@ -111,5 +111,21 @@ expect fail "XSTATE FAIL" xstate_sram_alarm "$python" checks/xstate.py \
   --rtl rtl/sqm_pkg.sv rtl/sqm_sram_256x64.sv "$cases/xstate/chip_sram_alarm.sv" \
   --out "$work/xstate_sram_alarm" --simulator "$SIMULATE_RTL"
 
+# PAD LIST
+"$python" "$cases/pad_list/make_defs.py" "$work/pad_list" || exit 1
+pad_lefs="$kit/sg13g2_io/lef/sg13g2_io.lef $FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+pads() {
+  expect "$1" "$2" "pad_list_$3" "$python" flow/pad_list.py write "$work/pad_list/$3.def" --lef $pad_lefs \
+    --rst "$work/pad_list/$3.rst" --csv "$work/pad_list/$3.csv"
+}
+pads pass "" good
+pads fail "u_pad_alarm has no bond pad" no_bond
+pads fail "leads without a pad are 53, 54, 55, 56" spare_west
+pads fail "port test_mode is on 2 pads" two_pads
+pads fail "lead 44 has neither a pad nor I/O filler" no_filler
+expect pass "" pad_list_same "$python" flow/pad_list.py compare "$cases/pad_list/good.rst" "$work/pad_list/good.rst"
+expect fail "differs from the layout's pad list in 2 lead rows" pad_list_swapped \
+  "$python" flow/pad_list.py compare "$cases/pad_list/swapped.rst" "$work/pad_list/good.rst"
+
 echo "$((count - failures)) of $count cases as expected"
 [ $failures -eq 0 ]
