@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+# RELEASE
+VERSION := 1.0
+
 # ENVIRONMENT
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -46,10 +49,11 @@ export KIT_TECH_LEF THREADS ROUTE_THREADS EXTRACTION_RULES
 RTL := rtl/sqm_pkg.sv $(filter-out rtl/sqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 sqm_engine_SDC := constraints/sqm_engine_func.sdc
 sqm_chip_SDC := constraints/sqm_chip_func.sdc
+sqm_engine_SHIFT_SDC := constraints/sqm_engine_shift.sdc
+sqm_chip_SHIFT_SDC := constraints/sqm_chip_shift.sdc
 # The tester's inputs and the scan links between registers of different
 # functional clocks are timed in shift mode alone, so the chip's ECO has a
 # hold pass under the shift constraints.
-sqm_chip_SHIFT_SDC := constraints/sqm_chip_shift.sdc
 sqm_engine_ECO_INPUT := route
 sqm_chip_ECO_INPUT := route_shift
 sqm_engine_BLACKBOX :=
@@ -173,7 +177,7 @@ route-$(1): $(BUILD)/$(1)/route.odb
 eco-$(1): $(BUILD)/$(1)/final.odb
 gds-$(1): $(BUILD)/$(1)/final.gds
 views-$(1): $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
-handoff-$(1): $(HANDOFF)/$(1)/$(1).gds
+handoff-$(1): $(call handoff_files,$(1))
 
 # Global route from the placement, to judge congestion early.
 $(BUILD)/$(1)/grt.sha: $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(FLOW_COMMON) flow/grt.tcl flow/$(1)/setup.tcl FORCE
@@ -228,6 +232,13 @@ $(BUILD)/$(1)/extract.sha: $(BUILD)/$(1)/final.odb $$($(1)_SDC) $(FLOW_COMMON) f
 $(BUILD)/$(1)/$(1)_slow.spef: $(BUILD)/$(1)/extract.sha
 	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/extract,flow/extract.tcl) || $(call stage_fail,$(BUILD)/$(1)/extract)
 
+# The shift constraints after the tree, in the same way.
+$(BUILD)/$(1)/shift_sdc.sha: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_slow.spef $$($(1)_SHIFT_SDC) $(FLOW_COMMON) flow/shift_sdc.tcl FORCE
+	$$(call stamp,$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/final_shift.sdc: $(BUILD)/$(1)/shift_sdc.sha
+	$(call stage_env,$(1)) SDC=$$($(1)_SHIFT_SDC) $$(call layout,$(BUILD)/$(1)/shift_sdc,flow/shift_sdc.tcl) || $(call stage_fail,$(BUILD)/$(1)/shift_sdc)
+
 # Timing views, one corner a session, since a session with several corners
 # gives every view the slow corner's clock-to-output. The slow session also
 # writes the LEF.
@@ -237,19 +248,53 @@ $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1
 	$(call stage_env,$(1)) CORNER=$$* KIT_CORNER_LIBS="$$(call level_libs,$(1),$$*)" \
 	$$(call layout,$(BUILD)/$(1)/views_$$*,flow/views.tcl) || $(call stage_fail,$(BUILD)/$(1)/views_$$*)
 
-# Hand-off set.
+# Hand-off set. The GDS is copied last and stands for the views beside it.
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/$(1)_slow.spef \
                           $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 	@mkdir -p $(HANDOFF)/$(1)
 	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(BUILD)/$(1)/final.sdc $(HANDOFF)/$(1)/$(1).sdc
 	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
 	cp $(BUILD)/$(1)/final.gds $$@
+
+$(addprefix $(HANDOFF)/$(1)/$(1),.lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)): $(HANDOFF)/$(1)/$(1).gds
+
+# Each mode's SDC is the one written after the tree, with the port budgets
+# as numbers, because the committed files compute them with the sign-off
+# helper, which an integrator does not have.
+$(HANDOFF)/$(1)/$(1)_func.sdc: $(BUILD)/$(1)/$(1)_slow.spef
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final.sdc $$@
+
+$(HANDOFF)/$(1)/$(1)_shift.sdc: $(BUILD)/$(1)/final_shift.sdc
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $$< $$@
+
+# Scan chain order
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/final.odb $(ENGINE)/final.odb $(call level_lefs,$(1)) flow/scan_order.py checks/floorplan.py checks/lefdef.py
+	@mkdir -p $(HANDOFF)/$(1)
+	$(PYTHON_EXE) flow/scan_order.py $(1) $(BUILD)/$(1)/final.def $$($(1)_SCAN_ORDER_ARGS) \
+	  --lef $(KIT_TECH_LEF) $(call level_lefs,$(1)) --out $$@
 endef
 HANDOFF := $(BUILD)/handoff
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _func.sdc _shift.sdc _scan_chains.txt \
+                  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) $($(1)_PAD_LIST)
+sqm_engine_SCAN_ORDER_ARGS :=
+sqm_chip_SCAN_ORDER_ARGS := --engine-def $(ENGINE)/final.def
+sqm_engine_PAD_LIST :=
+sqm_chip_PAD_LIST := $(HANDOFF)/sqm_chip/pad_list.csv $(HANDOFF)/sqm_chip/pad_list.rst
 sqm_engine_SEAL :=
 sqm_chip_SEAL := $(CHIP)/seal.gds
 $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+
+# The pad list, from the package rules.
+$(HANDOFF)/sqm_chip/pad_list.%: $(CHIP)/pad_list.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The manifest is remade on every run, so that it names the commit that
+# the set was last brought up to date at.
+$(HANDOFF)/MANIFEST: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) flow/manifest.py FORCE
+	$(PYTHON_EXE) flow/manifest.py --version $(VERSION) --root $(HANDOFF) --out $@ $(filter $(HANDOFF)/%,$^)
 
 # SEAL RING
 # The kit's generator draws it for the chip's die, which the final DEF gives.
@@ -282,7 +327,7 @@ ci: grt-sqm_engine equivalence-sqm_engine
 # Every level to GDS, engine first, then each level's sign-off run and the
 # project's own checks. PROJECT_CHECKS lists the make targets of those checks.
 .PHONY: signoff checks handoff $(foreach level,$(LEVELS),grt-$(level) cts-$(level) route-$(level) eco-$(level) gds-$(level) views-$(level) handoff-$(level))
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(HANDOFF)/MANIFEST
 checks: $(PROJECT_CHECKS)
 
 # Every part runs even when one fails, and the target fails if any did.
