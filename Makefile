@@ -307,6 +307,7 @@ $(CHIP)/seal.gds: $(CHIP)/final.odb
 include tools/equivalence.mk
 include checks/checks.mk
 include flow/package.mk
+include flow/bus_plan.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks, the engine through global routing
