@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began. Each
 finding below was shown with a concrete failing case and has been fixed in the
 plan or the specification, or kept with a written reason. Findings R1 to R11
 come from the first reading and S1 to S3 from a second reading of the fixed
-plan.
+plan. Finding F1 came from the layout runs and changed a limit.
 
 The last two columns name the testbench run (``+test=NAME``), project check or
 flow run that covers each finding, and whether it has passed on the current
@@ -129,7 +129,8 @@ design. Testbench runs pass bit-exactly against the reference model.
      - engine global route and detailed route (run records r02 and r03);
        in a slot one core step smaller the engine routes but misses the
        kit's Metal2 density (r06)
-     - passed; the routed chip fills 48.3% against 52% (r07, pending)
+     - passed; the routed chip fills 51.1% of its free core (r13), 48.3% in
+       the larger core of runs r07 to r12
    * - R11
      - The turned buffers' Metal4 supply pins run east to west, parallel to
        the Metal5 stripes, so no via lands and the buffers are unpowered.
@@ -169,3 +170,19 @@ design. Testbench runs pass bit-exactly against the reference model.
      - ``reseed`` from 30 random start states with random memory contents
        (simulator option), the first reseed of every satellite taking effect
      - passed
+   * - F1
+     - The engine's limits applied the kit's global density rules to the
+       engine's own GDS. In the slot of the core that 52% gives, the engine
+       held 33.7% of Metal2 against the rule's 35% with all the fill that the
+       rules allow (run r06), so the core stayed one step larger and the chip
+       missed 52% (48.3%, runs r07 to r12).
+     - medium
+     - The global and windowed density rules hold for the whole die, so they
+       are judged on the chip's merged, filled GDS with both engines in it,
+       and the engine's limits no longer ask for them. The core is sized with
+       the measured repair growth of 12%, and the chip owns and fills
+       TopMetal2 over the engines.
+     - the chip's sign-off DRC with the density rules on the merged GDS,
+       Metal2 at 36.1% of the die with the engine at 33.9% of its own
+       outline, and the floorplan check's utilization (run r13)
+     - passed, 51.1% (r13)

@@ -26,4 +26,6 @@ r09  chip       sign-off    +0.247     0         +0.064    0        0          2
 r10  chip       function    --         --        --        --       --         --        trial for the offset restart
 r11  chip       GDS probe   --         --        --        --       0 antenna  --        stricter antenna deck
 r12  engine     floorplan   --         --        --        --       --         --        Metal2 straps, not kept
+r13  engine     sign-off    +0.200     0         +0.082    0        --         58.8% d.  measured growth, port buffer
+r13  chip       sign-off    +0.131     0         +0.100    0        0          2343 um   50.9% u., 0 DRC in first build
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
