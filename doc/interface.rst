@@ -6,7 +6,7 @@ knowing the code. The tracking receiver writes carrier and delay aids over SPI,
 and the chip returns the lag sums of the last epoch, each satellite's peak lag
 and shape tests, and an alarm pin. This page gives everything that can be seen
 at the pins and in the registers. Sizes are given for ``LAGS`` lag lanes per
-engine, a package constant (32 in this release).
+engine, a package constant (24 in this release).
 
 Pins
 ----

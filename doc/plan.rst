@@ -21,9 +21,9 @@ Level          Instances                          Contents
                                                   port
 ============== ================================== ===============================================
 
-Both engines take ``LAGS`` from ``sqm_pkg`` with no parameter override. The top
-is synthesized with the engine as a black box, so its cell count is its own
-logic.
+Both engines take ``LAGS`` (24) from ``sqm_pkg`` with no parameter override.
+The top is synthesized with the engine as a black box, so its cell count is
+its own logic.
 
 Data flows as follows:
 
@@ -39,15 +39,15 @@ Data flows as follows:
   next slot streams. In a swap block the old words go to the snapshot SRAM.
 * The monitor and the host read the snapshots through each engine's host port.
 
-============================== =============================== ============ ===========================
-Instance                       Macro                           Clocks       Use
-============================== =============================== ============ ===========================
-``u_l1_buffer``,               RM_IHPSG13_2P_256x32_c2_bm_bist A on band,   sample ring, 2,048 samples
-``u_l2_buffer`` (top)                                          B on core
-``u_accum`` (engine)           RM_IHPSG13_1P_256x64_c2_bm_bist core         lag sums
-``u_snapshot`` (engine)        RM_IHPSG13_1P_256x64_c2_bm_bist core         last epoch's lag sums
-``u_state`` (engine)           RM_IHPSG13_1P_64x64_c2_bm_bist  core         NCO and delay state
-============================== =============================== ============ ===========================
+======================================= =============================== ============ ===========================
+Instance                                Macro                           Clocks       Use
+======================================= =============================== ============ ===========================
+``u_l1_buffer``, ``u_l2_buffer`` (top)  RM_IHPSG13_2P_256x32_c2_bm_bist A on band,   sample ring, 2,048 samples
+                                                                        B on core
+``u_accum`` (engine)                    RM_IHPSG13_1P_256x64_c2_bm_bist core         lag sums
+``u_snapshot`` (engine)                 RM_IHPSG13_1P_256x64_c2_bm_bist core         last epoch's lag sums
+``u_state`` (engine)                    RM_IHPSG13_1P_64x64_c2_bm_bist  core         NCO and delay state
+======================================= =============================== ============ ===========================
 
 Clocks and modes
 ----------------
@@ -66,7 +66,7 @@ The core clock is exactly seven times the sample rate, so a block of 512
 samples lasts 3,584 core cycles (25.02 us). The four clocks are asynchronous to
 each other, and ``epoch`` is an asynchronous input, not a clock.
 
-We have two modes:
+There are two modes:
 
 * ``func``. All four clocks run. ``test_mode`` and ``scan_en`` are held low.
 * ``shift``. ``test_mode`` and ``scan_en`` are high. Clock multiplexers put
@@ -134,37 +134,37 @@ Slot budget
 -----------
 
 A slot is busy for the L2 prefill, the streaming, the pipeline drain and the
-transfer to the shadow registers with the state write-back:
+transfer to the shadow registers with the state write-back. At LAGS = 24:
 
-=================================== ============ ============ ============
-Item                                LAGS = 24    LAGS = 32    LAGS = 40
-=================================== ============ ============ ============
-L2 prefill of the delay line        23           31           39
-streaming, one sample per cycle     512          512          512
-pipeline to the last accumulate     6            6            6
-lane transfer and state write-back  4            4            4
-planned busy cycles                 545          553          561
-specification's limit               597          597          597
-=================================== ============ ============ ============
+=================================== ============
+Item                                Cycles
+=================================== ============
+L2 prefill of the delay line        23
+streaming, one sample per cycle     512
+pipeline to the last accumulate     6
+lane transfer and state write-back  4
+planned busy cycles                 545
+specification's limit               597
+=================================== ============
 
-The engine as built is busy a few cycles longer than this plan, because it
-reads the next slot's state words after the write-back. The testbench's
-workload run measures 558 cycles at LAGS = 24 (``SLOT_CYCLES``, the most
-over several blocks and epochs), 39 under the limit.
+The planned busy count is ``LAGS + 521``. The engine as built is busy a few
+cycles longer, because it reads the next slot's state words after the
+write-back. The testbench's workload run measures 558 cycles
+(``SLOT_CYCLES``, the most over several blocks and epochs, run r13), 39
+under the limit.
 
-The busy count is ``LAGS + 521``. Six slots at the limit take 6 x 597 = 3,582
-cycles against 3,584 per block, so the engines keep up while the core clock is
-no more than 2 / 3,584 = 558 ppm slow against the band clocks. At the planned
-busy counts the spare is far larger (266 cycles per block, 7.4%, at
-LAGS = 32).
+Six slots at the limit take 6 x 597 = 3,582 cycles against 3,584 per block,
+so the engines keep up while the core clock is no more than
+2 / 3,584 = 558 ppm slow against the band clocks. At the measured 558 cycles
+six slots take 3,348 cycles, which leaves 236 cycles per block (6.6%).
 
 Note that the 558 ppm figure counts 597 cycles from one ``slot_start`` to the
 next, so the scheduler issues ``slot_start`` in the cycle in which it sees both
 ``sched_ready`` high. A registered start would cost one cycle per slot, and the
 busy limit would then have to be 596.
 
-The drain of a slot takes ``2 x LAGS`` cycles on the single-port accumulator
-(64 at LAGS = 32) and runs during the next slot.
+The drain of a slot takes ``2 x LAGS`` = 48 cycles on the single-port
+accumulator and runs during the next slot.
 
 Ring margin
 -----------
@@ -176,22 +176,22 @@ satellite at ``d = -256``, and it is ``512k + A - 256 - LAGS/2 + 1``. At the
 start the writer is therefore ``1,022 + LAGS`` samples ahead of it, and by the
 end of the block it has moved 512 samples more:
 
-========================================= ============ ============
-L2 distance, writer to oldest needed      LAGS = 32    LAGS = 40
-========================================= ============ ============
-at block start                            1,054        1,062
-at block end                              1,566        1,574
-intact ring behind the newest sample      2,047        2,047
-margin                                    481          473
-========================================= ============ ============
+========================================= ============
+L2 distance, writer to oldest needed      LAGS = 24
+========================================= ============
+at block start                            1,046
+at block end                              1,558
+intact ring behind the newest sample      2,047
+margin                                    489
+========================================= ============
 
-The margin at LAGS = 40 is 473 samples (59 words, 23 us). Counted in whole
-words, with one word of delay in detecting the threshold, it is still 458
-samples, which covers the pointer synchronizer.
+The margin is 489 samples (61 words, 23.9 us). Counted in whole words, with
+one word of delay in detecting the threshold, it is still 474 samples, which
+covers the pointer synchronizer.
 
 On L1 the oldest sample of the block is ``512k``, and the writer is
-``767 + LAGS/2`` samples ahead at the start (787 at LAGS = 40) and 1,299 at the
-end, well inside the ring.
+``767 + LAGS/2`` samples ahead at the start (779) and 1,291 at the end, well
+inside the ring.
 
 A block that starts late uses up this margin. A late block is safe on L2 only
 while L1 has completed no word beyond ``64k + 156`` when it starts (LAGS up to
@@ -242,31 +242,32 @@ Lag span and lane count
 Lanes are one sample apart, 48.876 ns (half a P(Y) chip). Lane ``j`` tests an
 L2-minus-L1 delay of ``d + LAGS/2 - j`` samples, so the lanes cover
 ``d - LAGS/2 + 1`` to ``d + LAGS/2``, and the steered delay ``d`` reaches
-plus or minus 256 samples (12.5 us).
+plus or minus 256 samples (12.5 us). As built, with LAGS = 24:
 
-==================================== =========== =========== ===========
-Figure                               LAGS = 24   LAGS = 32   LAGS = 40
-==================================== =========== =========== ===========
-lag span                             1.173 us    1.564 us    1.955 us
-lanes cover, samples from ``d``      -11 to +12  -15 to +16  -19 to +20
-slot busy cycles                     545         553         561
-accumulator words, ``6 x LAGS``      144         192         240
-drain cycles per slot                48          64          80
-lane flops, 70 per lane              1,680       2,240       2,800
-==================================== =========== =========== ===========
+==================================== ===========
+Figure                               LAGS = 24
+==================================== ===========
+lag span                             1.173 us
+lanes cover, samples from ``d``      -11 to +12
+planned slot busy cycles             545
+accumulator words, ``6 x LAGS``      144
+drain cycles per slot                48
+lane flops, 70 per lane              1,680
+==================================== ===========
 
 A lane holds two 16-bit sums, two 16-bit shadow registers and a 6-bit stage of
-the L2 delay line. The first estimate is 13,000 cells, 3,300 flops and
-0.35 mm2 of cell area for one engine at LAGS = 32.
+the L2 delay line. The first estimate was 13,000 cells, 3,300 flops and
+0.35 mm2 of cell area for one engine at LAGS = 32, and about 32,000 cells for
+the chip with 6,000 in the top.
 
-``LAGS`` is set from the first synthesis of the engine, to the value from 24
+``LAGS`` was set from the first synthesis of the engine, to the value from 24
 to 40 that brings the chip (top plus two engines) nearest to the planned
 32,000 cells. A lane costs about 430 synthesized cells, three times the first
 estimate, because every lane multiplies and accumulates both I and Q in one
 cycle and carries its own clock gating and shadow copy. So the chip lands above
 32,000 at any allowed lane count, and the smallest, 24, is nearest. Figures
-are from run r01 of the run records, slow corner, cells
-including buffers and ties.
+are from run r01 of the run records, slow corner, cells including buffers and
+ties.
 
 ===== ============ ======= ================== ============== ==================
 LAGS  Engine cells Flops   Engine area (mm2,  Chip cells     Synthesis run
@@ -277,127 +278,124 @@ LAGS  Engine cells Flops   Engine area (mm2,  Chip cells     Synthesis run
 40    22,948       3,895   0.609              52,754         r01
 ===== ============ ======= ================== ============== ==================
 
+At sign-off the synthesized chip has 37,609 cells, 15,365 in each engine and
+6,879 in the top (run r13), 18% above the first estimate of about 32,000. The
+lanes make most of the difference. At about 430 cells each against the
+estimate's 140 or so, the 24 lanes of an engine cost more than the 32 of the
+estimate, although the rest of the engine came out smaller than estimated.
+The top is 15% over its 6,000 cells, mostly in the monitor's result registers
+and the 64-bit registers on both sides of the SPI crossing (run r01).
+
 Read-to-accumulate pipeline
 ---------------------------
 
 The specification bounds the path from a buffer read address to the lane
 accumulators at seven core cycles. The engine takes six, and a word waits at
 most one more cycle in its band's two-word window, so the bound holds with no
-cycle to spare. ``READ_TO_ACCUMULATE_MAX`` in ``sqm_pkg`` holds the bound, and
-an assertion in the engine must tie each accumulate to the read that supplied
-it.
+cycle to spare and no stage can take a pipeline station of its own.
+``READ_TO_ACCUMULATE_MAX`` in ``sqm_pkg`` holds the bound, and an assertion in
+the engine ties each accumulate to the read that supplied it.
 
-===== ========================================== ======================== ===============
-Cycle Stage                                      Place                    Distance
-===== ========================================== ======================== ===============
-1     engine address register, multiplexer,      engine port edge to      about 500 um
-      buffer ``B_ADDR``                          buffer address pins
-2     SRAM read, read register at ``B_DOUT``     top, beside the macro    at the pin edge
-3     read register to engine input register     top to engine            under 900 um
-4     8:1 sample select and carrier wipe-off     engine input corner      local
-5     L1 to the lane-group registers, L2 into    across the lane row      about 1,050 um
+===== ========================================== ===========================
+Cycle Stage                                      Place
+===== ========================================== ===========================
+1     engine address register, multiplexer,      engine port edge to buffer
+      buffer ``B_ADDR``                          address pins
+2     SRAM read, read register at ``B_DOUT``     top, beside the macro
+3     read register to engine input register     top to engine
+4     8:1 sample select and carrier wipe-off     engine input corner
+5     L1 to the lane-group registers, L2 into    across the lane row
       the delay-line head
-6     multiply and accumulate                    each lane                within a group
-+1    wait in the two-word window                engine input             none
-===== ========================================== ======================== ===============
+6     multiply and accumulate                    each lane
++1    wait in the two-word window                engine input
+===== ========================================== ===========================
 
-Stage 2 sets the pattern. The two-port read takes 5.25 to 5.57 ns at the slow
-corner. At a typical 5.34 ns, after the setup uncertainty of 0.21 ns and a
-flop setup of about 0.19 ns, only about 1.2 ns is left for the wire before OCV.
-The read register therefore sits at the ``B_DOUT`` pin, and the SRAM clock
-pins are planned 0.3 to 0.6 ns early, which also helps the address hold of up
-to 1.38 ns at the slow corner.
+Stage 2 sets the pattern. The kit's timing views give the two-port read 5.25
+to 5.57 ns at the slow corner, which leaves little of the period for wire.
+The read register therefore sits at the ``B_DOUT`` pin, and the buffers'
+clock pins are planned 0.3 to 0.6 ns ahead of the register leaves, which also
+helps the SRAM address hold. Lane ``k`` sees the L2 sample ``k`` cycles older
+than lane 0, and both operands of a lane are registers of stage 5.
 
-Stage 1 has over 4 ns of slack at 500 um, because the address setup of the
-SRAM is negative at the slow corner, so its distance only guides placement.
-Lane ``k`` sees the L2 sample ``k`` cycles older than lane 0, and both operands
-of a lane are registers of stage 5.
+A stage that misses its cycle is mended by placement or repeaters, because a
+station would need stages 4 and 5 merged. The measured delay and slack of
+each stage as built are given in section Bus plan.
 
 Core and die size
 -----------------
 
-The core is square, and standard cells fill 52% of the area left by the SRAMs
-with their halos and the keep-out:
+The core is square, and standard cells fill 52% of the area left by the
+buffers and the engine SRAMs with their halos and by the keep-out:
 
 .. code-block:: text
 
-   core area = SRAM and halo area + 300 um x 300 um + standard-cell area / 0.52
+   cells after repair = (top cells + 2 x engine cells + scan flop growth) x repair growth
+   core area = cells after repair / 0.52 + buffers and SRAMs with halos + 300 um x 300 um
 
-The standard-cell area is taken after repair and scan insertion. The halos are
-those of the floorplan settings (``flow/sqm_chip/setup.tcl`` and
-``flow/sqm_engine/setup.tcl``): 10 um round each buffer, and 10 um on the pin
-edge and 5 um on the other edges of each engine SRAM. With the first estimate
-of 0.84 mm2 of cell area:
+The cell areas are those of the frozen design's synthesis, and the scan flop
+growth is the area that the swap to scan flops adds at both levels. The
+repair growth covers the clock trees and timing repair. Run r06 measured it
+on the routed levels of run r04 at 12% over the synthesized cells with scan
+flops, and that figure sizes the core. The halos are those of the floorplan
+settings (``flow/sqm_chip/setup.tcl`` and ``flow/sqm_engine/setup.tcl``):
+10 um round each buffer, and 15 um on the pin edge and 5 um on the other
+edges of each engine SRAM. The side is rounded up to whole steps of
+30.24 um, which is 63 sites of 0.48 um and 8 rows of 3.78 um, so that rows
+and tracks fill the core exactly.
 
-.. list-table::
-   :header-rows: 1
+The floorplan derives the figures at every run and writes them to the
+flow's core-size report. From run r13:
 
-   * - Part
-     - Count
-     - Macro (um)
-     - Bare (um2)
-     - With halo (um2)
-   * - 2P 256x32 buffer
-     - 2
-     - 702.83 x 136.97
-     - 192,533
-     - 226,925
-   * - 1P 256x64 accumulator and snapshot
-     - 4
-     - 784.48 x 118.78
-     - 372,722
-     - 425,142
-   * - 1P 64x64 state
-     - 2
-     - 784.48 x 64.36
-     - 100,978
-     - 126,100
-   * - keep-out
-     - 1
-     - 300 x 300
-     - 90,000
-     - 90,000
-   * - standard cells, 0.84 mm2 at 52%
-     -
-     -
-     - 1,615,385
-     - 1,615,385
-   * - total
-     -
-     -
-     - 2,371,618
-     - 2,483,552
+=================================== =====================
+Item                                Run r13
+=================================== =====================
+top cells                           138,724 um2
+engine cells, each                  257,888 um2
+scan flop growth, both levels       107,442 um2
+repair growth                       1.12
+cells after repair                  853,374 um2
+at 52% of the free core             1,641,104 um2
+buffers with halos                  226,925 um2
+engine SRAMs with halos, both       575,076 um2
+keep-out                            90,000 um2
+core area                           2,533,105 um2
+core side, in steps of 30.24 um     1,602.72 um
+die side                            2,343 um (2,342.72)
+engine slot                         1,085.28 x 781.20 um
+=================================== =====================
 
-The core side is the square root, rounded up to 1,576 um. The final figure
-comes from the synthesis of the frozen design and is fixed at RTL freeze. The
-floorplan scripts derive it the same way and report it with each run.
+The square root of the core area is 1,591.6 um, and the next whole step is
+53 x 30.24 = 1,602.72 um. Each side of the die adds 50 um from the core to
+the pads for the core ring, the 180 um pad cells, 70 um for the bond pads
+outside them and 70 um to the die edge for the seal ring, so the die is
+1,602.72 + 2 x 370 = 2,342.72 um on a side. Its area of 5,488,337 um2 is
+within the specification's die-area limit of 5,500,000 um2.
 
-As built, the flow's core-size report for the frozen RTL (run r04) counts
-138,852 um2 of top cells, 257,888 um2 for each engine and 107,383 um2 of scan
-flop growth, and allows 15% for repair, so 876,313 um2 of cells need
-1,685,218 um2 of free core at 52%. With the buffers and the engine SRAMs in
-their halos (the flow keeps 15 um on the SRAM pin edges, not 10) and the
-keep-out, the core is 2,577,220 um2, a side of 1,632.96 um in steps of the
-30.24 um row and track grid, and the die is 2,373 um on a side. Each engine
-slot is 1,115.52 x 796.32 um. The routed levels grew 12%, not 15%, and
-left the chip at 48.2%; with 12% the core is one step smaller (1,602.72 um)
-and the chip reaches 51.0%, but there the engine's own layout falls to 33.7%
-of Metal2 against the kit's 35%, with all the fill that its rules allow
-(run r06). Metal2 straps under the engine's TopMetal1 straps would have
-raised it, but the grid builder either leaves out the via stacks through
-them or joins the parallel straps along their whole length (run r12). The
-core stays at 1,632.96 um.
+Each engine slot is what the core leaves beside the buffers, the spine and
+the top logic column. Its width is the core side less the buffers' depth
+(136.97 um), the west strip (60 um), the east channel (20 um) and the
+keep-out (300 um), 1,085.75 um, rounded down to the 0.48 um Metal4 pitch.
+Its height is half of what the 40 um spine leaves, rounded down to the
+0.42 um Metal3 pitch.
 
-Each side of the die adds 110 um from the core to the pads for the core ring
-and the pad escapes, the 180 um pad cells and 70 um to the die edge for the
-seal ring, so the die is 1,576 + 2 x 360 = 2,296 um on a side.
+The first estimate, 0.84 mm2 of cells for a 1,576 um core in a 2,296 um
+die, is superseded by this derivation. Runs r04 to r12 were built on a core
+derived with 15% allowed for repair, 1,632.96 um in a die of 2,373 um, where
+the routed chip filled 48.3% of its free core against 52% (run r09). The
+core one step smaller had been set aside in run r06, because there the
+engine's own GDS held 33.7% of Metal2 against the kit's global minimum of
+35%, with all the fill that its rules allow. The kit's global and windowed
+density rules hold for the whole die, so they are now judged on the chip's
+merged, filled GDS with both engines in it, and the engine's own sign-off
+no longer applies them. In run r13 the routed chip on this core filled
+50.9% of its free core.
 
 Pad ring
 --------
 
-The 56-lead QFN gives 14 lead positions a side. We place 52 pads of 80 um and
-leave four positions at the north-east end of the north side as I/O filler, for
-the process monitor of the next revision.
+The 56-lead QFN gives 14 lead positions a side. 52 pads of 80 um are placed,
+and the four positions at the east end of the north side are left as I/O
+filler, for the process monitor of the next revision.
 
 ===== ==================================================== ================================
 Side  Signal pads                                          Supply pads
@@ -412,57 +410,75 @@ north none                                                 4 VDD, 4 VSS, IOVDD, 
 ===== ==================================================== ================================
 
 That is 14, 14, 14 and 10 pads, 28 signal and 24 supply (16 core, 8 I/O).
-Between the 180 um corners each side has 2,296 - 2 x 70 - 2 x 180 = 1,796 um,
-which gives a pad pitch of 128.3 um with 48.3 um of filler between pads. With
-the pads abutted the die would need only 14 x 80 + 2 x 180 + 2 x 70 = 1,620
-um, so the die is set by the core and not by the pads.
+The 180 um corner cells stand 140 um inside the die edge, 70 um for the seal
+ring and 70 um for the bond pads. Between them each side has
+2,342.72 - 2 x 140 - 2 x 180 = 1,702.72 um, which gives a lead pitch of
+121.62 um with 41.62 um of filler between pads. Each pad is placed on a whole
+micron, so neighbouring pads in the floorplan of run r13 are 121 or 122 um
+apart. With the pads abutted the die would need only
+14 x 80 + 2 x 180 + 2 x 140 = 1,760 um, so the die is set by the core and not
+by the pads.
 
 Floorplan
 ---------
 
-Coordinates are in um from the south-west corner of the core.
+Coordinates are in um from the south-west corner of the core, which stands
+at (370.08, 370.44) in the die. They follow from the settings in
+``flow/sqm_chip/setup.tcl`` for the 1,602.72 um core, and the floorplan of
+run r13 places the macros at them.
 
 .. code-block:: text
 
-    1576 +--------+----+--------------------------------+---+------------+
-         |        |    |                                |   |  keep-out  |
-         |   L1   | FE |  u_engine1 (MX)                |   |            |
-         | buffer | RR |                                |   +------------+ 1276
-         |        |    |                                |   |            |
-         |        |    |  lanes along the port edge     |   |    top     |
-     853 +--------+    |                      host, scan|   |   logic    |
-         |junction|    +====== spine: clock trunk ======+   |   column   |
-     723 +--------+    |                      host, scan|   |            |
-         |        |    |  lanes along the port edge     |   |            |
-         |   L2   | FE |                                |   |            |
-         | buffer | RR |  u_engine0 (R0)                |   |            |
-         |        |    |                                |   |            |
-       0 +--------+----+--------------------------------+---+------------+
-         0       137  197                             1256 1276        1576
+    1602.72 +--------+----+--------------------------------+---+------------+
+            |        |    |                                |   |  keep-out  |
+    1524.35 +--------+    |  u_engine1 (MX)                |   |            |
+            |        |    |                                |   +------------+ 1302.72
+            |   L1   | RR |  lanes along the port edge     |   |            |
+            | buffer |    |                      host, scan|   |    top     |
+     821.52 +--------+    +================================+   |   logic    |
+            |        |    |      spine: clock trunk        |   |   column   |
+     781.20 +--------+    +================================+   |            |
+            |        |    |                      host, scan|   |            |
+            |   L2   | RR |  lanes along the port edge     |   |            |
+            | buffer |    |                                |   |            |
+            |        |    |  u_engine0 (R0)                |   |            |
+      78.54 +--------+    |                                |   |            |
+            |        |    |                                |   |            |
+          0 +--------+----+--------------------------------+---+------------+
+            0   136.97  196.80                       1282.08  1302.72   1602.72
 
 * The west column holds the two buffers against the west edge of the core,
-  turned so that their pin edges face east at x = 137. The L1 buffer is in the
-  north half and the L2 buffer in the south half. The junction between them
-  (y = 723 to 853) holds the read multiplexer and the scheduler.
-* A strip of 60 um between the buffers' pin edges and the engines holds the
-  front ends (FE), the read registers (RR) and the vertical buses.
-* The engines are stacked, ``u_engine0`` south (y = 0 to 768) and
-  ``u_engine1`` mirrored north (y = 808 to 1,576), both from x = 197 to 1,256.
-  Their port edges face the 40 um spine, and each input corner is at the west
-  end of the port edge next to the junction.
+  turned so that their pin edges face east at x = 136.97. The L1 buffer is in
+  the north half (y = 821.52 to 1,524.35) and the L2 buffer in the south half
+  (y = 78.54 to 781.37), and the gap between them is level with the spine.
+* A strip of 60 um between the buffers' pin edges and the engines
+  (x = 136.97 to 196.80) holds the read multiplexer and the read registers
+  (RR) and the vertical buses. Rows keep 10 um from every macro, so the strip
+  has about 40 um of rows.
+* The engines are stacked, ``u_engine0`` south (y = 0 to 781.20) and
+  ``u_engine1`` mirrored north (y = 821.52 to 1,602.72), both from
+  x = 196.80 to 1,282.08. Their port edges face the spine, 40.32 um wide,
+  where cells may fill 20% of the area. Each input corner is at the west end
+  of the port edge, next to the buffers.
 * Inside an engine the SRAM stack stands in the corner away from the port
   edge, with the accumulator and snapshot SRAMs facing each other across the
-  80 um drain channel and the state SRAM back to back with the snapshot. The
-  lane row runs along the port edge with lane 0 at the input corner.
+  130 um drain channel and the state SRAM back to back with the snapshot. A
+  strip of 80 um along the east side of the stack is held to half density.
+  In this slot global routing overflowed at the east end of the drain channel
+  and above the stack until the channel was widened from 120 um and the strip
+  from 40 um (run r06). The lane row runs along the port edge with lane 0 at
+  the input corner.
 * The engine's read and schedule pins sit at the input corner and its clock
-  pin mid-way along the port edge. The host and scan pins sit on the east
-  edge within 350 um of the spine, facing the top logic column across a 20 um
-  channel.
-* The top logic column (x = 1,276 to 1,576, y = 0 to 1,276) holds the SPI
-  slave, register file, monitor, reset and test control and the clock root,
-  close to the south and east pads.
-* The keep-out is the north-east 300 x 300 um of the core. It holds no cells
-  and no routing below TopMetal2.
+  pin mid-way along the port edge. The read data pins sit on the west edge,
+  and the host and scan pins on the east edge, all within 350 um of the
+  spine. The host and scan pins face the top logic column across the
+  20.64 um east channel.
+* The top logic column (x = 1,302.72 to 1,602.72, y = 0 to 1,302.72) holds
+  the SPI slave, register file, monitor, reset and test control and the clock
+  root, close to the south and east pads. In run r13 the placement put the
+  scheduler and most of the front ends' cells there as well.
+* The keep-out is the north-east 300 x 300 um of the core (x and y = 1,302.72
+  to 1,602.72). It holds no cells and no routing below TopMetal2.
 
 The host pins stay off the spine because of its tracks. Both host ports
 together are 280 wires (140 per engine), and a 40 um spine has about 190
@@ -471,12 +487,11 @@ overflow the spine where it meets the top column. On the east edges the same
 wires cross only the 20 um channel.
 
 The strip under the keep-out takes only top logic, so the levels are not
-equally dense. With the first estimates the engine slot of 1,059 x 768 um
-(0.813 mm2) leaves 0.537 mm2 after its SRAMs and halos, and 0.35 mm2 of cells
-fill it to 65%. The top has 0.541 mm2 for 0.14 mm2 of cells (26%), and the chip
-as a whole is at 52%. The engine must show no global-route overflow at its
-density before RTL freeze. If it cannot, the top column gives way, and the
-core is not enlarged.
+equally dense. The engine slot of 1,085.28 x 781.20 um (0.848 mm2) leaves
+0.560 mm2 after its SRAMs and their halos. In run r13 the engine's cells
+filled 58.8% of that area (63.8% of its rows) and the engine routed with no
+global-route overflow, while the chip as a whole filled 50.9% of its free
+core.
 
 Power plan
 ----------
@@ -493,19 +508,23 @@ Metal5. TopMetal2 carries power only.
 * The engine has Metal1 rails, Metal5 stripes across its SRAM supply pins and
   TopMetal1 straps as its supply pins. The chip joins them from TopMetal2.
 * The chip's TopMetal2 straps run east to west every 50 um, 4 um wide,
-  symmetric about the core's middle, so that the mirrored engine 1 has them
-  where engine 0 does. The engine's own GDS carries TopMetal2 fill that keeps
-  3 um off those straps and their vias, for the kit's TopMetal2 density at
-  the engine's own sign-off.
+  symmetric about the core's middle, so that the mirrored engine 1 meets them
+  where engine 0 does.
+* The chip owns TopMetal2 over the engines and fills it there when it merges
+  its GDS. The engine's GDS carries fill on Metal1 to TopMetal1 only. Fill
+  drawn in the engine had to keep off the chip's straps, which tied the
+  engine's GDS to one chip outline and strap pattern, and a derivative with
+  another outline or strap pitch would have needed a new engine GDS. The
+  chip draws the fill where its own straps are known.
 * The reset nets that reach 64 or more registers are trees of buffers by
   location, built at placement as a clock tree is: leaf buffers beside groups
   of at most 16 loads, levels of at most 8 above.
 * TopMetal2 crosses the keep-out, which is the only layer allowed there.
 
 Static IR drop is limited to 3% of the 1.2 V supply in total. The drops of the
-two levels add, so we share them as 2.0% (24 mV) for the chip, from the pads to
-the engine's supply pins, and 1.0% (12 mV) inside the engine. Currents are held
-to the DC current density of the technology LEF.
+two levels add, so they are shared as 2.0% (24 mV) for the chip, from the pads
+to the engine's supply pins, and 1.0% (12 mV) inside the engine. Currents are
+held to the DC current density of the technology LEF.
 
 On TopMetal2 a line wider than 5 um keeps 5 um from a neighbour that runs
 beside it for more than 50 um. This applies to rings and straps too, so the
@@ -514,14 +533,15 @@ VDD and VSS rings and any strap pair wider than 5 um are drawn at 5 um spacing.
 Scan and clock gating
 ---------------------
 
-The chip has full scan with four chains of about 1,950 flops. Chain ``k`` runs
-from ``scan_in[k]`` through a quarter of the top's flops (about 300) into chain
-``k % 2`` of engine ``k / 2`` (about 1,650) and out at ``scan_out[k]``. Each
-engine has two chains and its own scan ports. At 25 MHz one load takes about
-78 us. ``scan_en`` reaches about 7,800 flops and gets its own buffer tree.
+The chip has full scan with four chains. Chain ``k`` runs from ``scan_in[k]``
+through a quarter of the top's flops into chain ``k % 2`` of engine ``k / 2``
+and out at ``scan_out[k]``. Each engine has two chains and its own scan ports.
+As built (run r13) each chain has 469 top flops and 1,381 or 1,382 in the
+engine, 1,850 or 1,851 in all, so one load takes 1,851 shifts, 74.0 us at
+25 MHz. ``scan_en`` reaches 7,402 flops (1,876 in the top and 2,763 in each
+engine) and gets its own buffer tree.
 
-As built (run r07) each chain has 469 top flops and 1,381 or 1,382 in the
-engine. The top's segment of chain ``k`` ends in link register ``k``
+The top's segment of chain ``k`` ends in link register ``k``
 (``sqm_scan_link``), which drives the engine's chain input in the RTL too.
 Inside a segment the chain leaves the core clock's flops only for the flops
 of one other clock at a time and comes back, so every scan link crosses
@@ -535,77 +555,13 @@ scan enable on ``scan_en``, so every gated clock runs during shift.
 Bus plan
 --------
 
-Lengths below are estimates from the floorplan coordinates, as Manhattan
-distances between the planned pin and register positions. They are replaced by
-the figures of the first placed run.
+The buses between the buffers, the top and the engines are measured on the
+routed chip. The figures below give each bus of the read path as built, with
+its length, layers and repeaters, and the read path's budget cycle by cycle
+against the seven-cycle bound of section Read-to-accumulate pipeline, with
+the slack of each stage.
 
-The bound of seven cycles has no spare cycle, so no bus on the read path can
-take a pipeline station. Each must close in its one cycle with repeaters. With
-the kit's wire figures a route of 1 mm has under 0.2 ns of RC delay, so drive
-strength and slew decide the repeaters, not the length.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Width
-     - From, to
-     - Length
-     - Layers
-     - Repeaters
-     - Stations
-   * - buffer read address
-     - 8 and enable, two per engine
-     - engine input corner, multiplexer in the junction, ``B_ADDR`` at the middle of the buffer edge
-     - about 500 um
-     - Metal4 in the west strip, Metal3 jogs
-     - 1 to 2
-     - none
-   * - buffer read data
-     - 32, one bus per buffer
-     - read registers along the buffer edge to both engines' input registers
-     - about 840 um
-     - Metal4 and Metal2 in the west strip
-     - 1 to 2 per bit
-     - none
-   * - L1 broadcast
-     - 6 per engine
-     - wiped-sample register to the lane-group registers
-     - about 1,050 um
-     - Metal3 and Metal5 along the lane row
-     - 2 to 3
-     - none
-   * - L2 delay line
-     - 6 per lane
-     - lane to lane
-     - 32 um a hop (25 at LAGS = 40)
-     - Metal2 and Metal3
-     - none
-     - a register in every lane
-   * - lane sums to the drain
-     - 32 per lane
-     - shadow chain, then chain end to the drain channel
-     - 32 um a hop, about 500 um to the drain
-     - Metal3 and Metal4
-     - 2 on the run to the drain
-     - 1 allowed
-   * - host port
-     - 64 write, 64 read, 12 address and control, per engine
-     - register file to the engine's east-edge pins
-     - about 300 um
-     - Metal3 and Metal5
-     - from placement
-     - 1 allowed
-
-The drain and the host port lie outside the seven-cycle bound. The drain has
-``2 x LAGS`` cycles per slot, and the host has up to 20 core cycles for a read
-answer, so either can take a station if a placed run asks for one. If a stage
-of the read path misses its cycle, we mend it by placement or repeaters. A
-station there would need stages 4 and 5 merged.
-
-The west strip carries about 50 vertical wires beside each buffer at its
-junction end (32 data and two engines' address and enable). The strip is 60 um
-wide, which gives 125 Metal4 tracks.
+.. include:: bus_plan.rst
 
 Engine port budgets
 -------------------
@@ -619,21 +575,30 @@ delays of 0. Inputs are driven by sg13g2_buf_4, and each output carries
 0.17 fF/um. The estimates below are for the slow corner, with 6.77 ns usable
 after the 0.21 ns setup uncertainty.
 
-============================================ =============================== ================================ ===============
-Path                                         Top side (ns)                   Engine side (ns)                 Margin top /
-                                                                                                              engine (ns)
-============================================ =============================== ================================ ===============
-cycle 1: address register to ``B_ADDR``,     wire 0.3, mux 0.3, SRAM setup   clock to output 0.45, port       2.3 / 2.6
-500 um and the TDM mux                       0 or less, SRAM clock up to     buffer 0.2: 0.65
-                                             0.6 early: 1.2
-cycle 3: read register to engine input       clock to output 0.45, repeated  port buffer 0.2, window select   2.2 / 2.6
-register, 900 um                             wire 0.5, clock offset 0.3:     0.3, setup 0.15: 0.65
-                                             1.25
-schedule and host ports, up to 1.2 mm,       1.45 at most                    0.8 at most                      2.0 or more
-registered both sides
-``rst_n`` from the top's synchronizer        1.35                            reset tree over about 2,800      2.1 / 1.9
-                                                                             flops 1.2, recovery 0.2
-============================================ =============================== ================================ ===============
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top side (ns)
+     - Engine side (ns)
+     - Margin top / engine (ns)
+   * - cycle 1: address register to ``B_ADDR``, 500 um and the TDM mux
+     - wire 0.3, mux 0.3, SRAM setup 0 or less, SRAM clock up to 0.6 early:
+       1.2
+     - clock to output 0.45, port buffer 0.2: 0.65
+     - 2.3 / 2.6
+   * - cycle 3: read register to engine input register, 900 um
+     - clock to output 0.45, repeated wire 0.5, clock offset 0.3: 1.25
+     - port buffer 0.2, window select 0.3, setup 0.15: 0.65
+     - 2.2 / 2.6
+   * - schedule and host ports, up to 1.2 mm, registered both sides
+     - 1.45 at most
+     - 0.8 at most
+     - 2.0 or more
+   * - ``rst_n`` from the top's synchronizer
+     - 1.35
+     - reset tree over about 2,800 flops 1.2, recovery 0.2
+     - 2.1 / 1.9
 
 With minimum delays of 0 the engine repairs hold on its own inputs, and the
 top owns the SRAM address hold on its side, up to 1.38 ns at the slow corner

@@ -33,7 +33,7 @@ engine     27 of 30       17 of 20
 chip       28 of 30       17 of 20
 ========== ============== ==============
 
-Every survivor was read against the RTL. By our reading none of them
+Every survivor was read against the RTL. On that reading none of them
 changes a value at the chip's pins, so no test was added for them. None is
 proved equivalent, and the reasons below rest on that reading alone.
 
@@ -78,7 +78,7 @@ a change of synchronizer depth needs the case generated again.
 Other checks
 ------------
 
-The project's own checks (``checks/README.rst``) cover the scan chains on
+The project's own checks (see Project checks) cover the scan chains on
 the routed netlists, the four-state run after reset, flat timing across the
 hierarchy and the floorplan, power and TopMetal2 targets that the sign-off
 command does not measure.

@@ -1,7 +1,7 @@
 r01: first synthesis and the lane count
 =======================================
 
-We synthesized the complete RTL at the slow corner (1.08 V, 125 C) with the
+The complete RTL was synthesized at the slow corner (1.08 V, 125 C) with the
 registers kept by name, the engine alone and the chip with the engine as a
 black box, at LAGS = 24, 32 and 40. The question was which lane count brings
 the chip nearest the planned 32,000 cells.
@@ -19,9 +19,9 @@ A lane costs about 430 cells (3,438 cells for eight lanes), three times the
 plan's first estimate, while the engine's cell area (0.315 mm2 at LAGS = 32)
 is close to the planned 0.35 mm2. Many small cells make up each lane's two
 16-bit multiply-accumulates. The chip therefore lands at 37,594 cells at
-LAGS = 24 and 44,470 at 32, and 24 is the allowed value nearest 32,000. We set
-``LAGS = 24`` in ``sqm_pkg``. The lag span becomes 1.173 us, 11 lanes before
-and 12 after the steered delay.
+LAGS = 24 and 44,470 at 32, and 24 is the allowed value nearest 32,000.
+``sqm_pkg`` now sets ``LAGS = 24``. The lag span becomes 1.173 us, 11 lanes
+before and 12 after the steered delay.
 
 Units at LAGS = 24, each synthesized alone (so a unit's count leaves out
 merging across its boundary):

@@ -43,5 +43,5 @@ The floorplan check's figures::
 
 The current-density check, which failed in r08 before it was improved, now
 passes within ``make signoff``. The six mutants that survive at each level
-were read against the RTL, and ``doc/verification.rst`` gives the reason
-that no pin shows each of them.
+were read against the RTL, and section Mutants of Albiorix-SQM
+verification gives the reason that no pin shows each of them.

@@ -36,6 +36,7 @@ engine lines / branches    98.1% / 95.3%         98.3% / 95.9%
 gatesim, both levels       24 of 24              24 of 24
 ========================== ===================== =====================
 
-The other eleven survivors change no value at the pins by our reading of
-the RTL, and ``doc/verification.rst`` gives the reason for each. The layout
-checks were not run again, since no RTL or flow file changed.
+The other eleven survivors change no value at the pins on a reading of
+the RTL, and section Mutants of Albiorix-SQM verification gives the reason
+for each. The layout checks were not run again, since no RTL or flow file
+changed.

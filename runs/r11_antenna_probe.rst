@@ -9,8 +9,8 @@ every gate that an engine output drives. The kit's antenna deck on the merged GD
 only a higher metal joins, which the wafer does not see while the lower
 metals are etched.
 
-We ran a stricter copy of the kit's antenna deck on the merged, filled GDS
-of run r09 (``sqm_chip``, engines included). The copy is made at run time
+A stricter copy of the kit's antenna deck was run on the merged, filled
+GDS of run r09 (``sqm_chip``, engines included). The copy is made at run time
 outside the repository, and differs from the kit's deck in one point: a
 diode counts for a net at a layer only when that layer or one below it
 already joins the diode to the net. It ran on one core for 31 minutes.

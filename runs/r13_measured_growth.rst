@@ -70,7 +70,7 @@ engine ``clk_core`` pin        0.064 pF           0.128 pF           0.019 pF
 slew at the engine pins, slow  --                 0.280 ns           0.111 ns
 flat setup, func slow (ns)     +0.096             +0.054             +0.029
 flat hold, worst (ns)          +0.049             +0.096             +0.068
-chip IR drop, VDD              0.28%              0.45%              0.14%
+chip IR drop, VDD              0.28%              0.45%              --
 chip utilization               48.3%              51.1%              50.9%
 die area                       5,630,939 um2      5,488,337 um2      5,488,337 um2
 ============================== ================== ================== ==================
@@ -82,5 +82,8 @@ route (1.9 ns of the path), and the top's registers are clocked about
 0.9 ns after the engine's. It meets timing, and it was left as built.
 
 Not run on the rebuilt layout here: the bench, coverage, mutants, gate
-simulation, equivalence, DRC and LVS of both levels and the chip's power
-figure. They run in the clean ``make signoff`` of run r14.
+simulation, equivalence, DRC and LVS of both levels, and the chip's power
+and drop with the engines' power in them. The chip's partial IR run read
+0.14% because it gave the engines no power, which understates the drop, so
+that figure is not used. All of these run in the clean ``make signoff`` of
+run r14.

@@ -1,0 +1,425 @@
+Albiorix-SQM integration notes
+==============================
+
+Albiorix-SQM is one IHP SG13G2 die, 2,342.72 um on a side (run r13), in a
+56-lead QFN with 52 pads. The chip correlates the L1 and L2 samples of two
+front ends on the core clock and answers a tracking receiver over SPI. Its
+pins, registers and their behaviour are specified in the interface
+specification, and the rules here are those that a board, a tester or a chip
+that places the hardened engine ``sqm_engine`` must keep in addition.
+
+Chip
+----
+
+Supplies
+~~~~~~~~
+
+The core runs on VDD at 1.2 V and the pad ring on IOVDD at 3.3 V, with VSS
+and IOVSS as their grounds. Sign-off covers VDD from 1.08 to 1.32 V and
+IOVDD from 3.0 to 3.6 V, from -40 to 125 C, at the kit's slow, typical and
+fast corners. Every input and output is 3.3 V CMOS, and the pad cells shift
+the levels to and from the core supply.
+
+Leads are numbered as in the Pad list, section Leads, from lead 1 at the
+north end of the west side counter-clockwise as seen from the top.
+Every side has pads of all four supplies:
+
+========= ======= ===================================== =====
+Supply    Nominal Leads                                 Pads
+========= ======= ===================================== =====
+VDD       1.2 V   7, 16, 22, 34, 48, 51, 53, 56         8
+VSS       0 V     8, 17, 23, 35, 47, 50, 52, 55         8
+IOVDD     3.3 V   1, 15, 42, 54                         4
+IOVSS     0 V     14, 18, 29, 49                        4
+========= ======= ===================================== =====
+
+The core supply pads feed a core ring on TopMetal1 and TopMetal2 around the
+core, and the I/O supply pads feed the rails of the abutted pad cells. The
+static IR drop of the core supply at sign-off in run r13 was 0.45%
+(5.4 mV) on VDD and 0.27% (3.3 mV) on VSS, against the 2.0% allowed for the
+chip.
+
+Power-up
+~~~~~~~~
+
+The chip has no power-on reset and no supply sequencing of its own. The
+kit's I/O library states no order between VDD and IOVDD, and the project has
+not simulated the pads while a supply ramps, so the levels at the output
+pads are undefined until both supplies are up. ``rst_n`` must be held low
+from power-up until VDD and IOVDD are within their range, and then for at
+least 200 ns. While ``rst_n`` is low, ``alarm`` and ``spi_miso`` are driven
+low.
+
+The input pads contain only their ESD diodes and the level shifter to the
+core, with no pull-up or pull-down, so every input must be driven. In
+operation ``test_mode``, ``scan_en`` and ``scan_in[3:0]`` are tied low, and
+``scan_out[3:0]`` follow the last flop of each chain and toggle with the
+design's activity. ``spi_miso`` and ``alarm`` have 16 mA drivers and
+``scan_out[3:0]`` 4 mA drivers. The constraints load every output with
+10 pF.
+
+The SRAMs power up with unknown contents. The engines clear their state
+memories after every reset, and no lag sum is read before it has been
+written. The four-state check of the RTL finds no unknown on ``alarm``,
+``spi_miso`` or ``scan_out`` from reset through three epoch strobes
+(run r13).
+
+Reset
+~~~~~
+
+``rst_n`` resets every register at once. Each clock domain is released by
+a two-flop synchronizer on its own clock, and only the SPI command
+registers take ``rst_n`` directly. The constraints hold the pad-to-register
+delay of ``rst_n`` within 20 ns, a tenth of its minimum pulse. The rules at
+the pins are:
+
+========================================= ============== ==========================================
+Rule                                      Figure         Reason
+========================================= ============== ==========================================
+``rst_n`` low                             200 ns or more every register is cleared
+``spi_sclk`` when ``rst_n`` rises         low, no frame  the SPI command registers take ``rst_n``
+                                                         without a synchronizer
+``spi_cs_n`` high after ``rst_n`` rises   100 ns or more the core must see ``spi_cs_n`` high before
+                                                         the SPI frame logic accepts a frame
+reads after ``rst_n`` rises               64 core cycles the engines clear their state memories,
+                                                         and a read answer may come late
+========================================= ============== ==========================================
+
+A frame that starts within 100 ns of the release may be lost, and one cut by
+``rst_n`` is dropped whole (the interface specification, section Resets). A
+read that comes late returns all ones and sets ``EVENTS.read_late``. After a
+reset the band offset is measured at the first epoch, and lag sums, peaks
+and ``alarm`` become valid at the second swap block.
+
+Clocks
+~~~~~~
+
+============ ================= ============================= ====================================
+Clock        Frequency         Source                        At the pins
+============ ================= ============================= ====================================
+``clk_core`` 143.22 MHz,       board                         timed at 6.982 ns, 40 ns in shift
+             25 MHz in shift
+``l1_clk``   20.46 MHz         L1 front end, forwarded with  ``l1_data`` changes 2 to 20 ns after
+                               ``l1_data``                   the rising edge at the pad
+``l2_clk``   20.46 MHz         L2 front end, forwarded with  ``l2_data`` as ``l1_data``
+                               ``l2_data``
+``spi_sclk`` up to 10 MHz      host                          mode 0, low between frames
+============ ================= ============================= ====================================
+
+The core clock is seven times the sample rate, 7 x 20.46 MHz, but the four
+clocks need no phase relation. Every crossing passes a two-flop synchronizer,
+or a held value that a synchronized toggle or Gray-coded pointer qualifies
+(the floorplan and clocking plan, section Crossings). The rate matters. The
+engines keep up with the blocks only while ``clk_core`` runs no more than
+558 ppm slow against the band clocks, and a slower core drops blocks, which
+``DROPPED`` counts. ``clk_core`` must not run above 143.22 MHz, the
+frequency at which it is timed. A core clock derived from the receiver's
+sample clock reference meets both.
+
+Epoch strobe and alarm
+~~~~~~~~~~~~~~~~~~~~~~
+
+``epoch`` is asynchronous and active high, normally 10 Hz from the receiver.
+It must stay high and low for at least 200 ns each, and its rising edges must
+be at least eight blocks (200.2 us) apart. The two bands and the core
+synchronize it separately, and the constraints hold the delay from the pad to
+each synchronizer within one core period (6.982 ns), so that the three
+captures stay together.
+
+``alarm`` is a core-clock output that changes at most once per monitor pass,
+after the swap block of each epoch, and is held low until the first valid
+pass. The constraints give its pad two core periods into 10 pF, and the
+receiver samples it on its own clock.
+
+SPI
+~~~
+
+SPI runs in mode 0 at up to 10 MHz, most significant bit first. Frames,
+commands and registers are specified in the interface specification,
+sections SPI and Registers. The timing at the pins, as constrained and met
+in the sign-off timing of run r13:
+
+========================== ======================================================
+Pin                        Timing
+========================== ======================================================
+``spi_cs_n``, ``spi_mosi`` change 0 to 40 ns after the falling edge of
+                           ``spi_sclk``
+``spi_miso``               changes on the falling edge, and leaves 35 ns before
+                           the rising edge for the board and the host's setup
+``spi_cs_n`` high          at least 100 ns between frames
+read answer                ready by the last dummy clock, at most 20 core cycles
+========================== ======================================================
+
+Test mode and scan
+~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high every register runs on ``clk_core``, and its reset
+comes from ``rst_n`` alone. The ``CONTROL`` reset bits and ``spi_cs_n`` are
+gated off, so a shifted pattern resets nothing. Four chains run from
+``scan_in[k]`` to ``scan_out[k]``, each through a quarter of the top's flops,
+whose last is the chain's link register, and then through one chain of an
+engine (chains 0 and 2 through engine chain 0, chains 1 and 3 through engine
+chain 1). The chains do not invert. Lengths are from the scan shift check on
+the routed netlists of run r13:
+
+===== ================== =================== ========= ==================== =====
+Chain Input, lead        Output, lead        Top flops Engine flops         Flops
+===== ================== =================== ========= ==================== =====
+0     ``scan_in[0]``, 30 ``scan_out[0]``, 31 469       ``u_engine0``, 1,382 1,851
+1     ``scan_in[1]``, 32 ``scan_out[1]``, 33 469       ``u_engine0``, 1,381 1,850
+2     ``scan_in[2]``, 38 ``scan_out[2]``, 39 469       ``u_engine1``, 1,382 1,851
+3     ``scan_in[3]``, 40 ``scan_out[3]``, 41 469       ``u_engine1``, 1,381 1,850
+===== ================== =================== ========= ==================== =====
+
+``test_mode`` is on lead 36 and ``scan_en`` on lead 37. A test runs as
+follows:
+
+1. With ``rst_n`` low, ``test_mode`` is set high and ``l1_clk``, ``l2_clk``
+   and ``spi_sclk`` are held low. ``test_mode`` must change only while
+   ``rst_n`` is low, because each domain's clock select is a plain
+   multiplexer cell and may glitch as it switches.
+2. ``rst_n`` is released and stays high through shift and capture, since in
+   test mode it clears every register directly.
+3. Shift runs with ``scan_en`` high and ``clk_core`` at up to 25 MHz. The
+   tester changes ``scan_in``, ``l1_data``, ``l2_data``, ``spi_cs_n`` and
+   ``spi_mosi`` within 2 ns of the falling edge of ``clk_core`` and strobes
+   ``scan_out`` 10 ns before the next rising edge. A load of the longest
+   chain takes 1,851 shifts, 74.0 us.
+4. Capture cycles run with ``scan_en`` low and ``test_mode`` still high.
+
+The scan shift check passes alternating, walking and all-ones patterns
+through every chain at 25 MHz with no bit lost (run r13, 20,395 shifts). No
+constraint mode times a capture cycle, and no capture pattern has been
+simulated, so patterns that capture across the former clock domains are not
+covered.
+
+Keep-out and spare leads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north-east 300 x 300 um of the core is held for the process monitor of
+the next revision. In the floorplan of run r13 it spans x = 1,672.80 to
+1,972.80 um and y = 1,673.16 to 1,973.16 um of the die. It holds no cells
+and no wiring below TopMetal2, and only the chip's TopMetal2 straps cross
+it. The four lead positions at the east end of the north side (leads 43 to
+46) hold I/O filler and no pads or bond pads, so their leads are not
+bonded in this revision. They are held for the process monitor's pads.
+
+Engine as a hard macro
+----------------------
+
+``sqm_engine`` is hardened once and placed twice, ``u_engine0`` in R0 and
+``u_engine1`` mirrored (MX). Its outline is the slot that the chip's core
+size leaves, 1,085.28 x 781.20 um in run r13. The pin, clock and supply
+figures below are from the views of run r13.
+
+Views
+~~~~~
+
+``make handoff`` writes the views of each level to
+``build/handoff/sqm_engine/`` and ``build/handoff/sqm_chip/``. The engine's
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``sqm_engine.lef``
+     - abstract: outline, pins, supply straps, and obstructions on Metal1 to
+       TopMetal1 over the whole outline
+   * - ``sqm_engine_slow.lib``, ``sqm_engine_typ.lib``,
+       ``sqm_engine_fast.lib``
+     - timing views, each written in a session of its own with that corner's
+       libraries alone, from the final database, the corner's SPEF and the
+       operating constraints without driving cells
+   * - ``sqm_engine.v``
+     - netlist after the ECO stage
+   * - ``sqm_engine_slow.spef``, ``sqm_engine_typ.spef``,
+       ``sqm_engine_fast.spef``
+     - parasitics per corner
+   * - ``sqm_engine_func.sdc``, ``sqm_engine_shift.sdc``
+     - the constraints of each mode after the clock tree, with the clock
+       propagated and the port delays referred to a register's clock pin
+   * - ``sqm_engine_scan_chains.txt``
+     - the scan chains of the routed layout, each flop in order from scan
+       input to scan output with its polarity
+   * - ``sqm_engine.gds``
+     - layout, with fill on Metal1 to TopMetal1 and none on TopMetal2
+
+The chip's set holds the same views of ``sqm_chip``, and its pad list
+besides, as ``pad_list.csv`` and ``pad_list.rst`` (the Pad list).
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The timing views carry no driving cell on any input,
+because a driver on ``clk_core`` would be counted into every arc. They are
+written under the operating constraints with ``scan_en`` held low, so they
+have no arcs on ``scan_en``. Shift timing across the engine's edge is
+therefore checked flat, with the engine's netlist and SPEF.
+
+Pins
+~~~~
+
+Edges are given for ``u_engine0`` (R0), whose port edge is the north edge.
+In ``u_engine1`` the port edge faces south, onto the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Edge
+     - Layer
+     - Position, run r13
+   * - ``rst_n``, ``slot_start``, ``slot_index[2:0]``, ``block_*``,
+       ``sched_ready``, ``snapshot_done``, ``read_turn``,
+       ``l1_read_enable``, ``l1_read_address[7:0]``, ``l2_read_*``
+     - 42
+     - north, west end
+     - Metal4
+     - x = 30.7 to 129.1 um
+   * - ``clk_core``
+     - 1
+     - north, middle
+     - Metal4
+     - x = 542.9 um
+   * - ``l1_read_data[31:0]``, ``l2_read_data[31:0]``
+     - 64
+     - west
+     - Metal3
+     - 23.5 to 155.8 um below the port edge
+   * - ``host_*``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 145
+     - east
+     - Metal3
+     - 15.1 to 325.9 um below the port edge
+   * - ``VDD``, ``VSS``
+     - 2
+     - over the outline
+     - TopMetal1
+     - straps, see Supply pins
+
+Pins on the port edge lie on the vertical Metal4 tracks and pins on the side
+edges on the horizontal Metal3 tracks, at least 2 um apart. Side pins stay
+within 350 um of the port edge. Every port, ``clk_core`` included, has a
+buffer of its own beside its pin inside the engine, so the chip sees one cell
+at each pin.
+
+Supply pins
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are TopMetal1 straps 2.2 um wide, running north to south
+over the engine's height but for 3 to 6 um at each end. They
+alternate every 25 um, with ``VSS`` centred at x = 10 um and ``VDD`` at
+x = 35 um, so each net has a strap every 50 um (21 ``VDD`` and 22 ``VSS``
+straps in run r13). The chip joins them through TopVia2 where its own
+TopMetal2 straps cross, which run east to west, 4 um wide, every 50 um with
+the nets alternating. The abstract also lists the ends of the Metal1 rails
+and of the SRAM grid's Metal5 stripes at the outline as supply pin shapes.
+The chip makes no connection to them. The engine's share of the static IR
+drop is 1.0% (12 mV). At sign-off in run r13 the engine's own drop was
+0.038% (0.46 mV) on ``VDD`` and 0.040% (0.48 mV) on ``VSS``.
+
+Layers over the engine
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine routes its signals on Metal2 to Metal5 and its supply straps on
+TopMetal1, and its abstract blocks Metal1 to TopMetal1 over the whole
+outline. The chip routes no signal across it. TopMetal2 over the engine
+belongs to the chip, which draws its power straps there and fills the rest
+when it merges its GDS, 3 um off its own shapes.
+
+In runs r07 to r09 the engine's GDS carried TopMetal2 fill of its own, kept
+3 um off the chip's straps and vias, which the fill step read from the
+chip's floorplan. That tied the engine's GDS to one chip outline and strap
+pattern, and a derivative with another outline or strap pitch would have
+needed a new engine GDS. The engine's GDS now fills Metal1 to TopMetal1
+only, and the chip fills TopMetal2 where its own straps are known.
+
+The kit's global and windowed density rules hold for the whole die. They
+are judged on the chip's merged, filled GDS with both engines in it, and the
+engine's own sign-off does not apply them. A chip that places the engine
+must therefore fill TopMetal2 over it and run the density rules on its own
+merged GDS.
+
+Clock
+~~~~~
+
+The timing views give the engine's clock insertion delay as the clock-tree
+path arcs of ``clk_core``. At an input transition of 0.097 ns (run r13):
+
+====================== ======================= ======================= ==============
+Corner                 Shortest path, rise /   Longest path, rise /    ``clk_core``
+                       fall (ns)               fall (ns)               pin (pF)
+====================== ======================= ======================= ==============
+slow, 1.08 V, 125 C    0.720 / 0.720           1.419 / 1.346           0.0191
+typical, 1.20 V, 25 C  0.466 / 0.472           0.932 / 0.889           0.0201
+fast, 1.32 V, -40 C    0.317 / 0.323           0.642 / 0.617           0.0215
+====================== ======================= ======================= ==============
+
+The ``clk_core`` pin drives one ``sg13g2_buf_16`` that stands 8 um inside
+the port, and that buffer takes the wire to the engine's tree. The pin's
+capacitance in run r13 is therefore 0.0191 pF at the slow corner, against
+0.064 pF in run r09. In the first build of run r13, before the buffer, the
+pin drove two buffers of the tree directly over the wire and carried
+0.128 pF, and the engine clock pins saw a slew of up to 0.28 ns at the slow
+corner in the chip's sign-off timing. The buffer brought that to 0.111 ns at
+the slow corner, 0.083 ns at typical and 0.068 ns at fast.
+
+The engine's own clock report of run r13 puts its registers at 1.025 to
+1.222 ns (1.108 ns mean) and its SRAM clock pins at 0.649 to 0.672 ns at the
+slow corner. The chip's clock tree takes each engine clock pin as a sink
+with this latency and reaches it early. In run r13 the engine clock pins
+were reached at 1.041 ns against a mean of 2.606 ns at the top's registers,
+1.565 ns ahead.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is timed on ``clk_core`` from the mean clock arrival at the
+engine's registers. Each boundary path runs from a register on one side to a
+register on the other, so each side has half the clock period, with minimum
+delays of 0 (``constraints/sqm_engine_func.sdc`` and
+``constraints/sqm_engine_shift.sdc``):
+
+============== ================================================ ======== ========
+Group          Ports                                            Budget,  Budget,
+                                                                func     shift
+============== ================================================ ======== ========
+reset          ``rst_n`` in                                     3.491 ns 20 ns
+schedule       ``slot_start``, ``slot_index``, ``block_*`` in,  3.491 ns 20 ns
+               ``sched_ready``, ``snapshot_done`` out
+buffer reads   ``read_turn``, ``l1_read_data``,                 3.491 ns 20 ns
+               ``l2_read_data`` in, ``l1_read_enable``,
+               ``l1_read_address``, ``l2_read_*`` out
+host           ``host_request``, ``host_write``,                3.491 ns 20 ns
+               ``host_address``, ``host_write_data`` in,
+               ``host_ack``, ``host_read_data`` out
+scan           ``scan_in`` in, ``scan_out`` out                 3.491 ns 20 ns
+============== ================================================ ======== ========
+
+In its own runs the engine sees ``sg13g2_buf_4`` on every input and 50 fF on
+every output. The top must meet the other half from its own registers. Hold
+on the engine's inputs is repaired inside the engine, and the top owns the
+SRAM address hold on its side. The estimate of each path's share is given in
+the floorplan and clocking plan, section Engine port budgets. Across both
+levels, flat timing passed in both modes at both corners in run r13, with
++0.029 ns of setup (func, slow) and +0.068 ns of hold (func and shift,
+fast).
+
+Halo and blockages
+~~~~~~~~~~~~~~~~~~
+
+The chip's floorplan (``flow/sqm_chip/floorplan.tcl``) gives each engine:
+
+* a halo of 10 um without rows round its outline;
+* the spine between the two port edges, 40.32 um in run r13, held to 20%
+  cell density for the clock trunk and the wires to the top logic column;
+* the east channel of 20.64 um (run r13) between its east edge and the top
+  logic column, for the host and scan wires;
+* no wiring over it below TopMetal2, which the abstract's obstructions give.
+
+At routing the chip's flow puts an antenna diode beside every engine input
+pin and beside every gate that an engine output drives. Run r11 found no antenna
+fault on the merged GDS of run r09 with a stricter copy of the kit's antenna
+deck, and a change of the engine's pins or of the chip's routing needs that
+check again.
