@@ -129,7 +129,7 @@ design. Testbench runs pass bit-exactly against the reference model.
      - engine global route and detailed route (run records r02 and r03);
        in a slot one core step smaller the engine routes but misses the
        kit's Metal2 density (r06)
-     - passed; the routed chip fills 51.1% of its free core (r13), 48.3% in
+     - passed; the routed chip fills 50.9% of its free core (r14), 48.3% in
        the larger core of runs r07 to r12
    * - R11
      - The turned buffers' Metal4 supply pins run east to west, parallel to
@@ -184,5 +184,5 @@ design. Testbench runs pass bit-exactly against the reference model.
        TopMetal2 over the engines.
      - the chip's sign-off DRC with the density rules on the merged GDS,
        Metal2 at 36.1% of the die with the engine at 33.9% of its own
-       outline, and the floorplan check's utilization (run r13)
-     - passed, 51.1% (r13)
+       outline, and the floorplan check's utilization (runs r13 and r14)
+     - passed, 50.9% (r14)

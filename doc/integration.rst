@@ -35,8 +35,8 @@ IOVSS     0 V     14, 18, 29, 49                        4
 
 The core supply pads feed a core ring on TopMetal1 and TopMetal2 around the
 core, and the I/O supply pads feed the rails of the abutted pad cells. The
-static IR drop of the core supply at sign-off in run r13 was 0.45%
-(5.4 mV) on VDD and 0.27% (3.3 mV) on VSS, against the 2.0% allowed for the
+static IR drop of the core supply at sign-off in run r14 was 0.45%
+(5.4 mV) on VDD and 0.26% (3.2 mV) on VSS, against the 2.0% allowed for the
 chip.
 
 Power-up
@@ -419,7 +419,7 @@ The chip's floorplan (``flow/sqm_chip/floorplan.tcl``) gives each engine:
 * no wiring over it below TopMetal2, which the abstract's obstructions give.
 
 At routing the chip's flow puts an antenna diode beside every engine input
-pin and beside every gate that an engine output drives. Run r11 found no antenna
-fault on the merged GDS of run r09 with a stricter copy of the kit's antenna
-deck, and a change of the engine's pins or of the chip's routing needs that
-check again.
+pin and beside every gate that an engine output drives. A stricter copy of
+the kit's antenna deck, in which a diode counts only once a layer joins it
+(run r11), found no fault on the merged GDS of run r13. A change of the
+engine's pins or of the chip's routing needs that check again.

@@ -28,4 +28,6 @@ r11  chip       GDS probe   --         --        --        --       0 antenna  -
 r12  engine     floorplan   --         --        --        --       --         --        Metal2 straps, not kept
 r13  engine     sign-off    +0.200     0         +0.082    0        --         58.8% d.  measured growth, port buffer
 r13  chip       sign-off    +0.131     0         +0.100    0        0          2343 um   50.9% u., 0 DRC in first build
+r14  engine     sign-off    +0.200     0         +0.082    0        0          58.8% d.  clean make signoff, release
+r14  chip       sign-off    +0.131     0         +0.100    0        0          2343 um   clean make signoff, release
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
