@@ -256,12 +256,13 @@ def check_pads(design, macros, settings, outcome):
         if mean_x < middle_x:
             outcome.fault("the south signal pads lean west (mean x %.0f)" % mean_x)
 
-    # Lead sites are equal shares of the side between the corner cells.
+    # Lead sites are equal shares of the side between the corner cells,
+    # which stand inside the seal ring's and the bond pads' space.
     corner = max(m.height for m in macros.values() if m.kind == "PAD" and m.subkind != "SPACER")
-    seal = float(settings["seal_space"])
-    span = die[2] - die[0] - 2 * (seal + corner)
+    edge = float(settings["seal_space"]) + float(settings["bond_space"])
+    span = die[2] - die[0] - 2 * (edge + corner)
     pitch = span / target["leads_per_side"]
-    free_from = die[2] - seal - corner - target["free_leads_north_east"] * pitch
+    free_from = die[2] - edge - corner - target["free_leads_north_east"] * pitch
     outcome.figure("lead pitch %.1f, north-east lead sites from x %.0f" % (pitch, free_from))
     for name, (side, x, y, box) in pads.items():
         if side == "north" and box[2] > free_from:

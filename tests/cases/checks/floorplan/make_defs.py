@@ -155,14 +155,14 @@ def pad_instance(name):
     return "u_pad_%s" % name
 
 
-def chip(case, engine_cells, engine_srams, buffer_halo, keepout_side, seal):
+def chip(case, engine_cells, engine_srams, buffer_halo, keepout_side, edge):
     design = Def("sqm_chip", (0, 0, DIE, DIE))
     design.rows = rows(CORE)
     x0, y0, x1, y1 = CORE
     keepout = (x1 - keepout_side, y1 - keepout_side, x1, y1)
 
     # Pads, at the middle of each of the 14 lead sites of a side.
-    pitch = (DIE - 2 * (seal + PAD_DEPTH)) / 14
+    pitch = (DIE - 2 * (edge + PAD_DEPTH)) / 14
     sides = {"west": list(WEST), "south": list(SOUTH), "east": list(EAST), "north": list(NORTH)}
     if case == "chip_pad_side":
         sides["south"][sides["south"].index("alarm")] = "south_spare"
@@ -175,9 +175,9 @@ def chip(case, engine_cells, engine_srams, buffer_halo, keepout_side, seal):
         for site, name in enumerate(names):
             if name is None:
                 continue
-            along = seal + PAD_DEPTH + (site + 0.5) * pitch - PAD_WIDTH / 2
-            x, y, orient = {"west": (seal, along, "E"), "east": (DIE - seal - PAD_DEPTH, along, "W"),
-                            "south": (along, seal, "N"), "north": (along, DIE - seal - PAD_DEPTH, "S")}[side]
+            along = edge + PAD_DEPTH + (site + 0.5) * pitch - PAD_WIDTH / 2
+            x, y, orient = {"west": (edge, along, "E"), "east": (DIE - edge - PAD_DEPTH, along, "W"),
+                            "south": (along, edge, "N"), "north": (along, DIE - edge - PAD_DEPTH, "S")}[side]
             design.component(pad_instance(name), pad_master(name), x, y, orient, "FIXED")
 
     # Buffers in the west column, pins east, and the engines beside them.
@@ -253,7 +253,8 @@ def main():
     for case in ("chip_good", "chip_keepout_cell", "chip_keepout_unblocked", "chip_keepout_wire", "chip_pad_side",
                  "chip_lead_site", "chip_buffer_turned", "chip_scan_sync_last", "chip_scan_unbalanced", "chip_sparse"):
         design = chip(case, engine_cells, engine_srams, setting(chip_setup, "buffer_halo"),
-                      setting(chip_setup, "keepout_side"), setting(chip_setup, "seal_space"))
+                      setting(chip_setup, "keepout_side"),
+                      setting(chip_setup, "seal_space") + setting(chip_setup, "bond_space"))
         (out / (case + ".def")).write_text(design.text())
 
 

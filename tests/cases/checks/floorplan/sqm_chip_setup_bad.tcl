@@ -4,6 +4,7 @@ set target_utilization 0.52
 set keepout_side 250.0
 set buffer_halo 10.0
 set seal_space 70.0
+set bond_space 70.0
 set scan_chains {
   {u_pad_scan_in0.u_cell/p2c u_engine0/scan_in[0]}
   {u_pad_scan_in1.u_cell/p2c u_engine0/scan_in[1]}
