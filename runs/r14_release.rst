@@ -66,3 +66,8 @@ those of this run. It is outside ``make signoff``.
 
 CI (``.ci/run``, ``make ci``) passed on commit e20e520 in a clean clone with
 an empty HOME, in 19 minutes.
+
+After the release, the floorplan check's lead sites were found to leave out
+the bond pads' 70 um, which put the spare sites 30 um too far east. With the
+check corrected, the chip's final DEF of this run passes it (lead pitch
+121.6 um, spare sites from x = 1,536 um).
