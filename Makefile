@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 # RELEASE
-VERSION := 1.0
+VERSION := 1.1
 
 # ENVIRONMENT
 PDK_ROOT ?= /opt/pdk
@@ -143,7 +143,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
 	$$(call layout,$(BUILD)/$(1)/floorplan,flow/floorplan.tcl) || { grep -h FLOW-STOP -A20 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
-$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/$(1)/setup.tcl FORCE
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
@@ -269,6 +269,11 @@ $(HANDOFF)/$(1)/$(1)_shift.sdc: $(BUILD)/$(1)/final_shift.sdc
 	@mkdir -p $(HANDOFF)/$(1)
 	cp $$< $$@
 
+# Spare cells
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(BUILD)/$(1)/final.odb flow/spare_list.py checks/lefdef.py
+	@mkdir -p $(HANDOFF)/$(1)
+	$(PYTHON_EXE) flow/spare_list.py $(1) $(BUILD)/$(1)/final.def --lef $(KIT_TECH_LEF) $(call level_lefs,$(1)) --out $$@
+
 # Scan chain order
 $(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/final.odb $(ENGINE)/final.odb $(call level_lefs,$(1)) flow/scan_order.py checks/floorplan.py checks/lefdef.py
 	@mkdir -p $(HANDOFF)/$(1)
@@ -276,7 +281,7 @@ $(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/final.odb $(ENGINE)/final.od
 	  --lef $(KIT_TECH_LEF) $(call level_lefs,$(1)) --out $$@
 endef
 HANDOFF := $(BUILD)/handoff
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _func.sdc _shift.sdc _scan_chains.txt \
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _func.sdc _shift.sdc _scan_chains.txt _spares.csv \
                   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) $($(1)_PAD_LIST)
 sqm_engine_SCAN_ORDER_ARGS :=
 sqm_chip_SCAN_ORDER_ARGS := --engine-def $(ENGINE)/final.def

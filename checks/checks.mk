@@ -53,6 +53,11 @@ $(CHECKS)/scan_shift_sqm_chip.log: $(CHIP)/final.odb $(ENGINE)/final.odb $(SCAN_
 	  --netlists $(CHIP)/final.v $(ENGINE)/final.v --lef $(KIT_TECH_LEF) $(call level_lefs,sqm_chip) \
 	  --out $(CHECKS)/scan_shift_sqm_chip --simulator "$(SIMULATE_GATES)" $(check_log)
 
+# SPARE CELLS
+$(CHECKS)/spares_%.log: $(BUILD)/%/final.odb checks/spares.py checks/lefdef.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/spares.py $(BUILD)/$*/final.def --lef $(KIT_TECH_LEF) $(call level_lefs,$*) $(check_log)
+
 # FOUR-STATE START-UP
 $(CHECKS)/xstate.log: $(RTL) checks/xstate.py checks/xstate_tb.sv checks/bench.py
 	@mkdir -p $(CHECKS)
@@ -67,5 +72,5 @@ $(CHECKS)/cases.log: $(wildcard checks/* tests/cases/checks/* tests/cases/checks
 
 PROJECT_CHECKS := $(CHECKS)/cases.log $(CHECKS)/xstate.log \
   $(foreach level,$(LEVELS),$(CHECKS)/floorplan_$(level)_final.log $(CHECKS)/tm2_spacing_$(level).log \
-    $(CHECKS)/current_density_$(level).log $(CHECKS)/scan_shift_$(level).log) \
+    $(CHECKS)/current_density_$(level).log $(CHECKS)/scan_shift_$(level).log $(CHECKS)/spares_$(level).log) \
   $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/flat_timing_$(mode)_$(corner).log))

@@ -447,9 +447,11 @@ def trace_chains(design, macros, chains, engine_chains, outcome):
             if last and any(p.search(lefdef.unescape(last)) for p in SYNCHRONIZER_FIRST):
                 outcome.fault("chain from %s ends a segment on a synchronizer's first stage %s" % (source, last))
 
-    flops = [name for name in design.components if netlist.is_scan_flop(name)]
+    # Spare scan flops stay off the chains until an ECO takes them.
+    flops = [name for name in design.components if netlist.is_scan_flop(name) and not name.startswith("spare_")]
+    spares = sum(1 for name in design.components if netlist.is_scan_flop(name) and name.startswith("spare_"))
     off_chain = [name for name in flops if name not in on_chain]
-    outcome.figure("scan flops %d, on chains %d" % (len(flops), len(on_chain)))
+    outcome.figure("scan flops %d, on chains %d, spare %d" % (len(flops), len(on_chain), spares))
     if off_chain:
         outcome.fault("%d scan flops are on no chain, first %s" % (len(off_chain), ", ".join(off_chain[:3])))
     for source, (length, parts, inversions, sink) in lengths.items():

@@ -31,6 +31,9 @@ if {$port_buffers} {
   buffer_ports
 }
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement

@@ -94,7 +94,7 @@ proc q_net {inst} {
 set scan_masters [dict values $scan_twin]
 set all_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend all_flops [list $inst $x $y]
   }

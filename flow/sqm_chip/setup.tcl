@@ -31,6 +31,16 @@ set place_density 0.60
 set port_buffers 0           ;# the pads stand at the ports
 set grid_fed_by_pads 1
 
+# SPARE CELLS
+# Groups of 15 cells on a 250 um grid where it meets free rows, and more
+# beside the control and host logic, for about 2.5% of the top's logic
+# cells.
+set spare_pitch 250.0
+set spare_grid_reach 30.0
+set spare_modules {u_scheduler.* 2 u_spi_slave.* 1 u_register_file.* 1 u_peak_monitor.* 2 u_host_bridge.* 1 u_read_arbiter.l1_read_data_q* 1 u_read_arbiter.l2_read_data_q* 1}
+set spare_module_spread 40.0
+set spare_module_reach 150.0
+
 # SCAN
 set scan_enable_source u_pad_scan_en.u_cell/p2c
 set scan_split_axis y

@@ -24,6 +24,16 @@ set corner_density 50
 set port_buffers 1
 set place_density 0.68
 
+# SPARE CELLS
+# Groups of 15 cells on a 150 um grid where it meets free rows, and one or
+# two more beside each module whose logic is most often fixed, for about
+# 2.5% of the engine's logic cells. A grid point over an SRAM gets no group.
+set spare_pitch 150.0
+set spare_grid_reach 30.0
+set spare_modules {u_control.* 2 u_drain.* 2 u_l1.* 1 u_l2.* 1 u_words.* 2 u_host.* 2}
+set spare_module_spread 40.0
+set spare_module_reach 150.0
+
 # SCAN
 set scan_enable_source scan_en
 set scan_split_axis x

@@ -127,5 +127,20 @@ expect pass "" pad_list_same "$python" flow/pad_list.py compare "$cases/pad_list
 expect fail "differs from the layout's pad list in 2 lead rows" pad_list_swapped \
   "$python" flow/pad_list.py compare "$cases/pad_list/swapped.rst" "$work/pad_list/good.rst"
 
+# SPARE CELLS
+"$python" "$cases/spares/make_defs.py" "$work/spares" || exit 1
+spare_lefs="$kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
+spares() {
+  expect "$1" "$2" "spares_$3" "$python" checks/spares.py "$work/spares/$3.def" --lef $spare_lefs
+}
+spares pass "" good
+spares fail "spare_00_nand2_1/B is on net logic_a, driven by u_logic_0/Y" logic_net
+spares fail "spare_00_inv_4/Y drives u_logic_1/A" output_load
+spares fail "spare_00_mux2_1/S floats" floating
+spares fail "group 00 differs from the mix: lacks sg13g2_mux2_1" mix
+spares fail "spare_00_xor2_1 lies in a placement blockage" blockage
+spares fail "no spare cells" none
+expect fail "outside 5% to 10%" spares_share "$python" checks/spares.py "$work/spares/good.def" --lef $spare_lefs --share 0.05 0.10
+
 echo "$((count - failures)) of $count cases as expected"
 [ $failures -eq 0 ]
