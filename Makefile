@@ -313,6 +313,7 @@ include tools/equivalence.mk
 include checks/checks.mk
 include flow/package.mk
 include flow/bus_plan.mk
+include flow/eco_trial.mk
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks, the engine through global routing
