@@ -86,7 +86,7 @@ module sqm_engine_drain
   logic [NONCOHERENT_BITS-1:0]       noncoherent_folded;
 
   // SCHEDULE
-  // Lane n, in the shadow chain's order from lane 0, is read at count 2n, copied to
+  // Lane n of the drain order (lane LAGS-1-n) is read at count 2n, copied to
   // the snapshot at 2n+3, added at 2n+4, squared at 2n+5 and 2n+6, and written
   // back at 2n+7. Reads fall on even counts and writes on odd ones.
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -122,7 +122,7 @@ module sqm_engine_drain
   assign write_now = active && odd && count >= DRAIN_BITS'(7);
   assign copy_last = active && count == DRAIN_BITS'(2 * LAGS + 2) && swap_q && slot_q == 3'(SLOTS - 1);
 
-  assign first_address = 8'(slot * LAGS);
+  assign first_address = 8'(slot * LAGS + LAGS - 1);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,13 +137,13 @@ module sqm_engine_drain
         copy_address <= first_address;
       end else begin
         if (active && !odd) begin
-          read_address <= read_address + 8'd1;
+          read_address <= read_address - 8'd1;
         end
         if (write_now) begin
-          write_address <= write_address + 8'd1;
+          write_address <= write_address - 8'd1;
         end
         if (copy_now) begin
-          copy_address <= copy_address + 8'd1;
+          copy_address <= copy_address - 8'd1;
         end
       end
       snapshot_done <= copy_last;

@@ -20,7 +20,7 @@ module sqm_engine_lanes
 
   logic [5:0]             l1_group [GROUPS];
   logic [5:0]             delay_line [LAGS];
-  logic [2*LANE_BITS-1:0] shadow [LAGS+1];        // shadow[LAGS] feeds lane LAGS-1
+  logic [2*LANE_BITS-1:0] shadow [LAGS+1];        // shadow[0] feeds lane 0
   logic                   accumulate_clk [GROUPS];
   logic                   shadow_clk [GROUPS];
   logic                   delay_clk [GROUPS];
@@ -104,16 +104,12 @@ module sqm_engine_lanes
       .l1_q           (l1_group[lane / GROUP_LANES][5:3]),
       .l2_i           (delay_line[lane][2:0]),
       .l2_q           (delay_line[lane][5:3]),
-      .shadow_in      (shadow[lane+1]),
-      .shadow_out     (shadow[lane])
+      .shadow_in      (shadow[lane]),
+      .shadow_out     (shadow[lane+1])
     );
   end
 
-  // SHADOW CHAIN
-  // The chain shifts from the last lane down to lane 0, the lane at the
-  // delay line's input, which the layout places nearest the drain; the bus
-  // plan gives the lengths.
-  assign shadow[LAGS] = '0;
-  assign shadow_end = shadow[0];
+  assign shadow[0] = '0;
+  assign shadow_end = shadow[LAGS];
 
 endmodule
