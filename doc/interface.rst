@@ -232,8 +232,8 @@ SPI
 
 SPI runs in mode 0, most significant bit first. A frame starts when
 ``spi_cs_n`` falls and ends when it rises, and ``spi_cs_n`` stays high for at
-least 100 ns between frames. A frame is an 8-bit command, a 16-bit address and
-64-bit data words:
+least 100 ns between frames. ``spi_sclk`` must be low when ``rst_n`` rises.
+A frame is an 8-bit command, a 16-bit address and 64-bit data words:
 
 ========= ======== =============================================================
 Command   Name     Frame

@@ -14,53 +14,140 @@ framing of the band starts that the chip may see. The testbench compares
 each read word and the alarm pin with the model, and a run passes only with
 no miss and at least one check.
 
+The SPI master keeps the rule of the interface specification (section SPI)
+that ``spi_sclk`` is low when ``rst_n`` rises. While ``rst_n`` is low it
+holds ``spi_sclk`` low and resumes half a period after the release, so a
+frame cut by ``rst_n`` ends after the reset with its remaining clocks. The
+assertion ``a_sclk_low_at_release`` checks the rule at every rising edge of
+``rst_n`` after the first fall. Before the master held the clock, 14 of the
+releases in the ``reset_pin`` case came while ``spi_sclk`` was high, and the
+assertion failed on each of them.
+
 The sign-off command runs the testbench on the RTL of both levels (the
 engine as ``dut.u_engine0`` of the chip) and on the synthesized and routed
 netlists. The engine also has a unit testbench of its own
 (``tests/unit/engine``), which drives its ports directly.
 
+SRAM rules
+----------
+
+``tb/sqm_sram_rules.sv`` adds assertions on the pins of the engines'
+single-port SRAMs. They are bound to the kit's macro models, so that they
+hold on the RTL and on a flattened netlist alike, and each finds its engine
+and memory from its instance path.
+
+========================== ======================================= ===================================================
+Assertion                  Rule                                    Source
+========================== ======================================= ===================================================
+``a_no_write_through``     ``A_MEN``, ``A_WEN`` and ``A_REN`` are  SRAM datasheet, section Operation Tables: with all
+                           never high in one cycle                 three high the macro writes through and drives
+                                                                   ``A_DOUT`` with the written word. Every engine
+                                                                   access is a read or a write.
+``a_snapshot_read_used``   an engine's snapshot SRAM is read at    Interface specification, sections Peak-shape
+                           most ``SLOTS * (LAGS + 2)`` times per   monitor and Registers: a snapshot word is read only
+                           epoch strobe, plus once for each        for the monitor (``N[0..LAGS-1]``, ``E`` and ``L``
+                           snapshot word that the host reads       of each satellite after a swap block) or for a host
+                                                                   read. The host's words are counted from the SPI
+                                                                   pins, with one word fetched ahead per frame.
+========================== ======================================= ===================================================
+
+The sign-off command's design check refuses a bench that reaches inside the
+design, and it counts each ``bind`` as such a place. The rules therefore stay
+out of the sign-off bench, and ``tb/run_sram_rules.sh`` runs every case of
+the testbench with them in the project's simulator (``SIMULATE_RTL`` as
+``tools/tools.mk`` gives it). All 12 cases pass, and the count of snapshot
+reads comes closest to its bound in ``epoch_phase``, with 1,392 reads against
+1,734 allowed.
+
+No rule holds the address of an idle SRAM, because the design does not keep
+one. The drain sets up its next read address in the idle cycle before the
+read, and the snapshot and state ports follow the host address. A read only
+for a used word is asserted for the snapshot SRAM alone, whose reads the pins
+bound.
+
 Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic, once for each level, and runs the testbench against each.
-The figures below are from run r10.
+control logic, once for each level, and runs the testbench against each. The
+figures below are from ``signoff run signoff/sqm_engine.toml --only
+mutants`` and ``signoff run signoff/sqm_chip.toml --only mutants`` on the RTL
+of commit 1200cc2, which is the RTL of run r10. The earlier testbench's
+figures are those of run r10, and the same runs on the RTL of commit b2667eb
+gave the same counts. The draw is the same in all runs.
 
-========== ============== ==============
-Level      All modules    Control logic
-========== ============== ==============
-engine     27 of 30       17 of 20
-chip       28 of 30       17 of 20
-========== ============== ==============
+=============================================== ============== ==============
+Testbench                                       All modules    Control logic
+=============================================== ============== ==============
+engine, before and after                        27 of 30       17 of 20
+chip, before                                    28 of 30       17 of 20
+chip, with the SRAM rules in the sign-off bench 29 of 30       19 of 20
+chip, as committed                              28 of 30       17 of 20
+=============================================== ============== ==============
 
-Every survivor was read against the RTL. On that reading none of them
-changes a value at the chip's pins, so no test was added for them. None is
-proved equivalent, and the reasons below rest on that reading alone.
+With the SRAM rules bound in the sign-off bench, its mutant check caught
+three earlier survivors of the chip, and its design check failed on the two
+``bind`` statements. As committed, the rules run outside the sign-off bench,
+and the sign-off command's mutated netlists of the same three mutants,
+simulated with the rules file in Verilator and in the project's simulator,
+fail as follows:
+
+============ ============================================== ========================================
+Mutant       Change                                         Caught by
+============ ============================================== ========================================
+chip 24      the state SRAM's read enable stays high on     ``a_no_write_through``, in every case,
+             writes                                         at the state clear after the first reset
+chip 95      the monitor requests engine 0 while it reads   ``a_snapshot_read_used``, in the ``spi``
+             engine 1                                       and ``epoch_phase`` cases, where engine 0's
+                                                            snapshot is read 469 and 781 times against
+                                                            468 and 780 allowed
+chip 104     engine 1's snapshot SRAM is enabled every      ``a_snapshot_read_used``, in every case, at
+             cycle                                          the first idle cycle after reset
+============ ============================================== ========================================
+
+The sign-off command also sets aside two engine mutants without proof
+(0, the Q-square clock gate always enabled, and 6, a shadow register of lane
+16 without reset), and proves two more equivalent (3 and 100). None of these
+is counted.
+
+Each survivor below was traced against the run with no mutant. The
+engine's were traced at engine 0's SRAM pins and ports in the ``workload``,
+``reset_core`` and ``reset_pin`` cases, and the chip's at every SRAM access of
+both engines and the rings' read ports in those cases and ``reset_l2``. No
+enabled SRAM access differed.
 
 ======== ======================================================= ==============================================================
-Mutant   Change                                                  Why no pin shows it
+Mutant   Change                                                  Why no pin or SRAM rule shows it
 ======== ======================================================= ==============================================================
-eng. 14  the drain's read address steps on odd counts            it equals the original at every even count, where the reads
-         instead of even ones                                    are issued, and the accumulator SRAM is idle at the others
-eng. 21  ``align_waited`` is set in ``STREAM`` instead of        ``read_turn`` alternates every cycle at the chip, so the
-         ``ALIGN``                                               second ``ALIGN`` cycle always has a read turn
-eng. 30  the I-square stage opens at count 4 instead of 5        it also needs an odd count, so count 4 never opens it
-eng. 91  the state read register loads every cycle               the SRAM holds its output until the next read, so the
-                                                                 register holds the last word read either way
+eng. 14  the drain's read address steps on odd counts            only the accumulator SRAM's address in the three idle cycles
+         instead of even ones                                    of each drain (counts 1, 3 and 5) differs. The RTL moves it
+                                                                 to the next read there, and the mutant holds the last one.
+                                                                 No rule fixes the address of an idle port (``A_MEN`` low is
+                                                                 No Operation).
+eng. 21  ``align_waited`` is set in ``STREAM`` instead of        ``read_turn`` alternates every cycle at the chip, as the
+         ``ALIGN``                                               specification fixes it, so the second ``ALIGN`` cycle always
+                                                                 has a read turn
+eng. 30  the I-square stage opens at count 4 instead of 5        it also needs an odd count, so count 4 never opens it. The
+                                                                 two are equal, though the sign-off command's proof did not
+                                                                 finish.
+eng. 91  the state read register loads every cycle               the SRAM holds its output between reads, so the register
+                                                                 differs only from a reset to the engine's first state read.
+                                                                 It then holds the last word read before the reset instead
+                                                                 of zero, and ``host_read_data`` carries it only with the
+                                                                 acknowledgement of host writes, whose data the top does not
+                                                                 use.
 eng. 102 the L2 band selects one sample more per block           the extra sample shifts the delay line after the last
-                                                                 accumulation, and the next block refills all 24 taps
-                                                                 before its first accumulation
-eng. 110 ``accumulate`` has no reset                             its input is held low in reset, so it is cleared at the
-chip 99                                                          first core edge of any reset
-chip 20  the ready synchronizer of the L2 status has no reset    after a core reset with L2 running, the band's frozen
-                                                                 flag clears two cycles early, while the pointer and stamp
+                                                                 accumulation, and the next block refills all 24 taps before
+                                                                 its first accumulation. The extra carrier step is not
+                                                                 written back, because the L2 phase is captured at slot step
+                                                                 517 plus or minus one and the extra sample comes at step 540.
+eng. 110 ``accumulate`` has no reset                             its input is held low in reset, so it is cleared at the first
+chip 99                                                          core edge of any reset. Where ``clk_core`` is held through
+                                                                 ``rst_n``, its first edge adds products of operands that are
+                                                                 reset to zero.
+chip 20  the ready synchronizer of the L2 status has no reset    after a core reset with L2 running, the band's frozen flag
+                                                                 clears two cycles early, while the pointer and stamp
                                                                  synchronizers, which are reset, still hold zero
-chip 24  the state SRAM's read enable stays high on writes       the read register loads only in the cycle after a read
-chip 95  the monitor requests engine 0 while it reads engine 1   the extra reads' words are not used, and an SPI read of
-                                                                 engine 0 meets the same wait as while the monitor reads
-                                                                 engine 0, inside the 20-cycle bound on read answers
-chip 104 engine 1's snapshot SRAM is enabled every cycle         the extra reads follow the host's read, whose word is
-                                                                 registered before the next read changes the output
 ======== ======================================================= ==============================================================
 
 One more control mutant of the chip survived the first draw: only

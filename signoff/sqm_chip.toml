@@ -8,3 +8,25 @@ engine_build = "build/sqm_engine"
 synth = "build/sqm_chip/synth.v"
 def = "build/sqm_chip/final.def"
 gds = "build/sqm_chip/final.gds"
+
+# FAULTS
+# The SRAM pin rules that run beside the testbench (make build/checks/sram_rules.log)
+# catch these changes, which no chip pin shows. Each is a mutant that the
+# sign-off command's mutant check drew and the testbench missed.
+[[fault]]
+name = "state_read_on_write"
+patch = "tests/faults/state_read_on_write.patch"
+command = "make build/checks/sram_rules.log"
+says = "a_no_write_through"
+
+[[fault]]
+name = "monitor_both_engines"
+patch = "tests/faults/monitor_both_engines.patch"
+command = "make build/checks/sram_rules.log"
+says = "a_snapshot_read_used"
+
+[[fault]]
+name = "snapshot_always_enabled"
+patch = "tests/faults/snapshot_always_enabled.patch"
+command = "make build/checks/sram_rules.log"
+says = "a_snapshot_read_used"

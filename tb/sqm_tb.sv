@@ -46,6 +46,8 @@ module sqm_tb;
   localparam realtime EPOCH_HIGH = 1000ns;
   localparam realtime SPI_HALF = 50ns;
   localparam realtime SPI_GAP = 100ns;
+  localparam realtime SPI_POLL = 10ns;
+  localparam realtime SCLK_FAULT_LEAD = 50ns;   // +sclk_high_at_reset: spi_sclk rises this long before rst_n
 
   // REGISTERS
   localparam logic [15:0] ALARM = 16'h0006;
@@ -119,6 +121,7 @@ module sqm_tb;
   int          dithered_epochs;
   int          entry_base;
   int          entry_count;
+  bit          sclk_high_at_reset;        // bad input: spi_sclk high across the first rst_n release
 
   // CHECK REPORTING
   function automatic void pass(string what);
@@ -244,9 +247,17 @@ module sqm_tb;
     else fail($sformatf("a_alarm_holds: alarm pin changed to %b one core cycle after its last change", alarm));
 
   // SPI MASTER
+  // The master holds spi_sclk low while rst_n is low and resumes half a period
+  // after the release, so that spi_sclk is low when rst_n rises. It polls
+  // rst_n, because a wait on rst_n reached in the time step in which rst_n
+  // falls hid that fall from the design in Verilator.
   task automatic spi_bit(input bit value, output logic seen);
     spi_mosi = value;
     #(SPI_HALF);
+    if (!rst_n) begin
+      while (!rst_n) #(SPI_POLL);
+      #(SPI_HALF);
+    end
     spi_sclk = 1'b1;
     seen = spi_miso;
     #(SPI_HALF);
@@ -308,6 +319,16 @@ module sqm_tb;
     spi_read(address, 1, words);
     value = words[0];
   endtask
+
+  // SPI AT RESET
+  // The pin's first value at time zero is not a release.
+  bit reset_driven_low = 1'b0;
+
+  always @(negedge rst_n) reset_driven_low = 1'b1;
+
+  a_sclk_low_at_release: assert property (@(posedge rst_n) disable iff (!reset_driven_low) spi_sclk === 1'b0)
+    else fail($sformatf("a_sclk_low_at_release: spi_sclk is %b as rst_n rises, and it must be low then (Albiorix-SQM interface, section SPI)",
+                        spi_sclk));
 
   // RESETS INSIDE FRAMES
   task automatic pulse_reset_after(input realtime delay, input realtime width);
@@ -582,6 +603,7 @@ module sqm_tb;
     alarm_changes = 0;
     dithered_epochs = 0;
     last_alarm = '0;
+    sclk_high_at_reset = $test$plusargs("sclk_high_at_reset");
     foreach (live[domain]) live[domain] = '1;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -624,8 +646,18 @@ module sqm_tb;
     // Asserting rst_n after time zero gives the asynchronous resets an edge from any start state.
     #(RESET_ASSERT);
     rst_n = 1'b0;
-    #(RESET_RELEASE - RESET_ASSERT);
-    rst_n = 1'b1;
+    if (sclk_high_at_reset) begin
+      #(RESET_RELEASE - RESET_ASSERT - SCLK_FAULT_LEAD);
+      $display("%t spi_sclk raised before rst_n rises (+sclk_high_at_reset)", $realtime);
+      spi_sclk = 1'b1;
+      #(SCLK_FAULT_LEAD);
+      rst_n = 1'b1;
+      #(SCLK_FAULT_LEAD);
+      spi_sclk = 1'b0;
+    end else begin
+      #(RESET_RELEASE - RESET_ASSERT);
+      rst_n = 1'b1;
+    end
     released = 1'b1;
     if (case_words[7] != 0) #(case_words[7] * 1ns);
     else #(SPI_RESET_RECOVERY);
@@ -640,3 +672,4 @@ module sqm_tb;
   end
 
 endmodule
+
