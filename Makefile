@@ -75,6 +75,9 @@ ENGINE_VIEWS ?= $(ENGINE)
 sqm_engine_VIEWS :=
 sqm_chip_VIEWS := $(ENGINE_VIEWS)/sqm_engine.lef $(ENGINE_VIEWS)/sqm_engine_slow.lib
 sqm_chip_LATE_VIEWS := $(foreach corner,typ fast,$(ENGINE)/sqm_engine_$(corner).lib)
+# The chip's tree leads the engines' clock pins by their register latency.
+sqm_engine_CLOCK_REFERENCE :=
+sqm_chip_CLOCK_REFERENCE := $(ENGINE)/reports/clock.rpt
 sqm_engine_EXTRA_LEFS :=
 sqm_chip_EXTRA_LEFS := $(filter %.lef,$(BONDPAD))
 sqm_engine_GDS := $(KIT_GDS)
@@ -157,6 +160,8 @@ $(BUILD)/$(1)/place.png $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/%.png: $(BUILD)/$
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+$(ENGINE)/reports/clock.rpt: $(ENGINE)/cts.odb
+
 # EARLY ENGINE VIEWS
 $(ENGINE)/place_views/sqm_engine.lef $(ENGINE)/place_views/sqm_engine_slow.lib: $(ENGINE)/place.odb
 
@@ -187,11 +192,12 @@ $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.sha
 	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/grt,flow/grt.tcl) || $(call stage_fail,$(BUILD)/$(1)/grt)
 
 $(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb $$($(1)_SDC) $(FLOW_COMMON) flow/cts.tcl flow/clock_tree.tcl flow/$(1)/setup.tcl \
-                       flow/$(1)/clock.tcl $$($(1)_LATE_VIEWS) FORCE
+                       flow/$(1)/clock.tcl $$($(1)_LATE_VIEWS) $$($(1)_CLOCK_REFERENCE) FORCE
 	$$(call stamp,$(LAYOUT_VERSION) $(KIT_FAST_LIBS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
-	$(call stage_env,$(1)) $$(call layout,$(BUILD)/$(1)/cts,flow/cts.tcl) || $(call stage_fail,$(BUILD)/$(1)/cts)
+	$(call stage_env,$(1)) ENGINE_CLOCK_REPORT=$$($(1)_CLOCK_REFERENCE) \
+	$$(call layout,$(BUILD)/$(1)/cts,flow/cts.tcl) || $(call stage_fail,$(BUILD)/$(1)/cts)
 
 $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb $$($(1)_SDC) $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) FORCE
 	$$(call stamp,$(LAYOUT_VERSION) $(EXTRACTION_RULES))
@@ -328,7 +334,8 @@ ci: grt-sqm_engine equivalence-sqm_engine
 	signoff run signoff/sqm_engine.toml --early $(ENGINE)/place.def --out $(CI)/engine_early -j $(THREADS)
 	$(MAKE) ENGINE_VIEWS=$(ENGINE)/place_views place-sqm_chip
 	signoff run signoff/sqm_chip.toml --early $(CHIP)/synth.v -D engine_build=$(CI)/no_engine_views --out $(CI)/chip_early -j $(THREADS)
-	$(MAKE) $(CHECKS)/floorplan_sqm_engine_place.log $(CHECKS)/floorplan_sqm_chip_place.log $(CHECKS)/cases.log $(CHECKS)/xstate.log
+	$(MAKE) $(CHECKS)/floorplan_sqm_engine_place.log $(CHECKS)/floorplan_sqm_chip_place.log $(CHECKS)/cases.log $(CHECKS)/xstate.log \
+	  $(CHECKS)/sram_rules.log
 
 # SIGN-OFF
 # Every level to GDS, engine first, then each level's sign-off run and the

@@ -40,6 +40,28 @@ $(CHECKS)/flat_timing_$(1)_$(2).log: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)
 endef
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_timing_rule,$(mode),$(corner)))))
 
+# BOUNDARY PATHS THROUGH THE VIEWS
+# The chip with the engine's timing views against flat timing, on the same
+# netlists and SPEF files. In shift, rst_n is bounded by a maximum delay that
+# ignores clock latency, but the views' recovery arcs on rst_n already take
+# off the engine's clock insertion delay, at most 1.42 ns at the slow corner,
+# which the bound cannot ignore inside a view. Those arcs are right for the
+# synchronized reset of operation, so the shift comparison allows that much,
+# and the flat check holds the bound itself.
+BOUNDARY_WAIVERS := --waive 'u_engine*/rst_n:shift:setup:1.5'
+define boundary_timing_rule
+$(CHECKS)/boundary_timing_$(1)_$(2).log: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds constraints/sqm_chip_$(1).sdc \
+                                        checks/boundary_timing.py checks/boundary_timing.tcl
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/boundary_timing.py --top sqm_chip --block sqm_engine --instances u_engine0 u_engine1 \
+	  --mode $(1) --corner $(2) --sdc constraints/sqm_chip_$(1).sdc --libs $(KIT_$(2)_LIBS) \
+	  --view-libs $(HANDOFF)/sqm_engine/sqm_engine_$(2).lib --netlist $(HANDOFF)/sqm_chip/sqm_chip.v \
+	  --block-netlist $(HANDOFF)/sqm_engine/sqm_engine.v --spef $(HANDOFF)/sqm_chip/sqm_chip_$(2).spef \
+	  --block-spef $(HANDOFF)/sqm_engine/sqm_engine_$(2).spef --out $(CHECKS)/boundary_timing_$(1)_$(2) --threads $(THREADS) \
+	  $(BOUNDARY_WAIVERS) $$(check_log)
+endef
+$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call boundary_timing_rule,$(mode),$(corner)))))
+
 # SCAN SHIFT
 SCAN_SHIFT_INPUTS := checks/scan_shift.py checks/scan_shift_tb.sv checks/floorplan.py checks/lefdef.py checks/bench.py
 $(CHECKS)/scan_shift_sqm_engine.log: $(ENGINE)/final.odb $(SCAN_SHIFT_INPUTS)
@@ -58,6 +80,13 @@ $(CHECKS)/spares_%.log: $(BUILD)/%/final.odb checks/spares.py checks/lefdef.py
 	@mkdir -p $(CHECKS)
 	$(PYTHON_EXE) checks/spares.py $(BUILD)/$*/final.def --lef $(KIT_TECH_LEF) $(call level_lefs,$*) $(check_log)
 
+# SRAM PIN RULES
+# The testbench's cases with the SRAM pin rules bound into the macros, which
+# the sign-off command's bench, held to the chip's pins, cannot take.
+$(CHECKS)/sram_rules.log: $(RTL) $(wildcard tb/*.sv tests/cases/*.hex) tb/run_sram_rules.sh designs/sqm_chip.json
+	@mkdir -p $(CHECKS)
+	SIMULATE_RTL="$(SIMULATE_RTL)" WORK=$(CHECKS)/sram_rules tb/run_sram_rules.sh $(check_log)
+
 # FOUR-STATE START-UP
 $(CHECKS)/xstate.log: $(RTL) checks/xstate.py checks/xstate_tb.sv checks/bench.py
 	@mkdir -p $(CHECKS)
@@ -70,7 +99,8 @@ $(CHECKS)/cases.log: $(wildcard checks/* tests/cases/checks/* tests/cases/checks
 	SIMULATE_GATES="$(SIMULATE_GATES)" SIMULATE_RTL="$(SIMULATE_RTL)" PYTHON_EXE=$(PYTHON_EXE) WORK=$(CHECKS)/cases \
 	  tests/cases/checks/run.sh $(check_log)
 
-PROJECT_CHECKS := $(CHECKS)/cases.log $(CHECKS)/xstate.log \
+PROJECT_CHECKS := $(CHECKS)/cases.log $(CHECKS)/xstate.log $(CHECKS)/sram_rules.log \
   $(foreach level,$(LEVELS),$(CHECKS)/floorplan_$(level)_final.log $(CHECKS)/tm2_spacing_$(level).log \
     $(CHECKS)/current_density_$(level).log $(CHECKS)/scan_shift_$(level).log $(CHECKS)/spares_$(level).log) \
-  $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/flat_timing_$(mode)_$(corner).log))
+  $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/flat_timing_$(mode)_$(corner).log)) \
+  $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(CHECKS)/boundary_timing_$(mode)_$(corner).log))

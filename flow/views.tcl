@@ -18,6 +18,15 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# SCAN ENABLE
+# The views are written with scan_en free, so that they hold the arcs of
+# both modes: scan_en's own checks, and for every other pin the worse of
+# operation and shift. The chip holds scan_en by case analysis in each of
+# its modes, which then leaves out the arcs of the other mode.
+if {[llength [get_ports -quiet scan_en]] > 0} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 write_timing_model -library_name ${top}_$corner $build_dir/${top}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$top.lef

@@ -18,3 +18,85 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_
 estimate_parasitics -placement
 
 hang_sram_pins clk_core $root $sram_pins $sram_clock_lead
+
+# ENGINE CLOCK PINS
+# The tree builder takes the longest clock path of an engine's view (1.42 ns
+# at the slow corner in run r14) as the pin's insertion delay, which left the
+# engines' registers 0.46 ns ahead of the top's on average, against the port
+# budgets that count from the mean. Both engine clock pins get one buffer,
+# hung on the tree net that puts them the engine's mean register latency
+# ahead of the register leaves. The pins share it, because no rows lie near
+# them along the spine and a buffer each doubled the wire that the spine's
+# west end drives (0.147 ns of clock slew at the typical corner).
+# The lead is the mean late arrival at the engine's registers in its own
+# clock report, at the slow corner.
+set channel [open $::env(ENGINE_CLOCK_REPORT)]
+set engine_report [read $channel]
+close $channel
+if {![regexp -line {^clk_core\s+register\s+\d+\s+\S+\s+\S+\s+(\S+)} $engine_report -> engine_clock_lead]} {
+  fail "no register latency of clk_core in $::env(ENGINE_CLOCK_REPORT)"
+}
+puts "Clock: the engine's registers lie [format %.3f $engine_clock_lead] ns behind its clock pin"
+set block [ord::get_db_block]
+set engine_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sqm_engine"} {
+    lappend engine_pins [$inst findITerm clk_core]
+  }
+}
+set register_mean [mean_late_arrival [register_clock_pins clk_core] clk_core]
+set engine_target [expr {$register_mean - $engine_clock_lead}]
+set pin_names [lmap iterm $engine_pins {iterm_name $iterm}]
+set before [lmap pin $pin_names {clock_arrival $pin clk_core}]
+
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] engine_clock_buffer]
+set points [lmap iterm $engine_pins {iterm_point $iterm}]
+$buffer setLocation [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}] \
+  [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
+$buffer setPlacementStatus PLACED
+set engine_net [odb::dbNet_create $block engine_clock]
+$engine_net setSigType CLOCK
+[$buffer findITerm X] connect $engine_net
+foreach iterm $engine_pins {
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $engine_net
+  set drivers [lmap other [$old_net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+  if {[llength $drivers] == 1 && [llength [$old_net getITerms]] == 1} {
+    puts "Clock: [iterm_name [lindex $drivers 0]] drives nothing once the engines leave it, removed"
+    odb::dbInst_destroy [[lindex $drivers 0] getInst]
+    odb::dbNet_destroy $old_net
+  }
+}
+
+# Nets that arrive early enough, nearest first by their own arrival, each
+# tried with the buffer in place.
+set candidates {}
+foreach entry [tree_nets $root] {
+  lassign $entry tree_net driver
+  set arrival [expr {$driver eq "" ? 0.0 : [late_arrival $driver]}]
+  set loads [expr {[llength [$tree_net getITerms]] - ($driver eq "" ? 0 : 1)}]
+  if {$arrival ne "" && $arrival < $engine_target && $loads < $clock_cluster_size} {
+    lappend candidates [list [expr {abs($engine_target - 0.15 - $arrival)}] $tree_net]
+  }
+}
+set best ""
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 39] {
+  set tree_net [lindex $candidate 1]
+  [$buffer findITerm A] connect $tree_net
+  estimate_parasitics -placement
+  set arrivals [lmap pin $pin_names {clock_arrival $pin clk_core}]
+  set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$best eq "" || abs($arrival - $engine_target) < [lindex $best 0]} {
+    set best [list [expr {abs($arrival - $engine_target)}] $tree_net $arrival]
+  }
+  [$buffer findITerm A] disconnect
+}
+if {$best eq ""} {
+  fail "no net of the clock tree arrives before [format %.3f $engine_target] ns for the engines"
+}
+lassign $best error tree_net arrival
+[$buffer findITerm A] connect $tree_net
+estimate_parasitics -placement
+puts [format "Clock: %s hung on %s, %.3f ns (was %s) against %.3f ns at the registers" \
+  [join $pin_names ", "] [$tree_net getName] $arrival [join [lmap value $before {format %.3f $value}] ", "] $register_mean]

@@ -97,6 +97,30 @@ expect fail "FLAT TIMING FAIL: negative slack" flat_timing_setup flat setup "$bo
 expect fail "drivers have no parasitics" flat_timing_spef flat spef "$cases/flat_timing/tiny_top.spef" slow_clock
 expect fail "no path is timed" flat_timing_clock flat clock "$both_spef" no_clock
 
+# BOUNDARY TIMING
+# Views of the flat timing case's block from sta: one true to the slow
+# corner, one made with the fast corner's cells, one with its arc cut.
+mkdir -p "$work/boundary_timing"
+slow_cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+for view in good fast cut; do
+  cells=$slow_cells
+  [ $view = fast ] && cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  cut=
+  [ $view = cut ] && cut=1
+  env VIEW_LIB="$cells" VIEW_SPEF="$cases/flat_timing/tiny_block.spef" VIEW_OUT="$work/boundary_timing/$view.lib" \
+    ${cut:+VIEW_CUT=1} sta -no_splash -exit "$cases/boundary_timing/write_view.tcl" > "$work/boundary_timing/$view.log" 2>&1 || exit 1
+done
+boundary() {
+  expect "$1" "$2" "boundary_timing_$3" "$python" checks/boundary_timing.py --top tiny_top --block tiny_block \
+    --instances u_block --mode func --corner slow --sdc "$cases/flat_timing/slow_clock.sdc" --libs "$slow_cells" \
+    --view-libs "$work/boundary_timing/$3.lib" --netlist "$cases/boundary_timing/top.v" \
+    --block-netlist "$cases/boundary_timing/block.v" --spef "$cases/flat_timing/tiny_top.spef" \
+    --block-spef "$cases/flat_timing/tiny_block.spef" --out "$work/boundary_timing/$3" --threads 1
+}
+boundary pass "" good
+boundary fail "optimistic by over 20 ps, u_block/a setup" fast
+boundary fail "u_block/y setup is timed flat (+4.050 ns) but not with the views" cut
+
 # SCAN SHIFT
 shift_case() {
   expect "$1" "$2" "scan_shift_$3" "$python" checks/scan_shift.py sqm_engine "$cases/scan_shift/engine.def" \
