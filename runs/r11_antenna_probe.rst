@@ -26,3 +26,13 @@ The bad layout is one gate whose poly joins a Metal1 line 1.5 mm long, with
 no diode, and shows that the copy flags a plain fault. This run is a probe
 outside ``make signoff``. A change of the engine's pins or of the chip's
 routing needs it again.
+
+Correction
+----------
+
+The first paragraph is wrong for the engine's abstract from run r13 on. Its
+LEF carries antenna values: ``ANTENNAGATEAREA`` on 165 pins and
+``ANTENNADIFFAREA`` on 95, with the partial metal areas of the wire inside
+the engine. The router's antenna repair therefore sees both sides of a net
+that crosses the engine's edge. Run r15 shows that the diodes at every
+engine pin are no longer needed, and release 1.1 leaves them out.
