@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began. Each
 finding below was shown with a concrete failing case and has been fixed in the
 plan or the specification, or kept with a written reason. Findings R1 to R11
 come from the first reading and S1 to S3 from a second reading of the fixed
-plan. Finding F1 came from the layout runs and changed a limit.
+plan. Finding F1 came from the layout runs and changed a limit. Findings G1
+to G4 came from the review of release 1.0.
 
 The last two columns name the testbench run (``+test=NAME``), project check or
 flow run that covers each finding, and whether it has passed on the current
@@ -186,3 +187,50 @@ design. Testbench runs pass bit-exactly against the reference model.
        Metal2 at 36.1% of the die with the engine at 33.9% of its own
        outline, and the floorplan check's utilization (runs r13 and r14)
      - passed, 50.9% (r14)
+   * - G1
+     - Six engine and five chip mutants survived the sign-off command's
+       mutant check, argued by reading the RTL alone. Several change only
+       what an SRAM's pins carry.
+     - medium
+     - Assertions on the engines' SRAM pins (no write-through, no snapshot
+       read beyond the monitor's words and the host's reads) run beside the
+       testbench, since the sign-off bench may not reach inside the design.
+       The remaining survivors were traced at every SRAM port and engine
+       port and are listed with their reasons. The design is unchanged.
+     - ``make build/checks/sram_rules.log`` (12 cases), and three faults of
+       the chip's sign-off run that plant mutants 24, 95 and 104 and expect
+       the rules to fail (run r16)
+     - passed, 3 of 11 caught
+   * - G2
+     - The rule that ``spi_sclk`` is low when ``rst_n`` rises stood in the
+       integration notes only, and the testbench's own SPI master broke it 14
+       times in the ``reset_pin`` case.
+     - low
+     - The interface specification states the rule, and the SPI master holds
+       ``spi_sclk`` low through each reset.
+     - assertion ``a_sclk_low_at_release`` in every case, and a run with
+       ``+sclk_high_at_reset`` that fails it
+     - passed
+   * - G3
+     - A comment in the chip's route stage and run r11 said that the engine's
+       abstract has no antenna values, and a diode stood at every engine pin
+       (559 diodes). The abstract of run r13 on carries them.
+     - low
+     - The blanket diodes are left out. The router's antenna repair sees both
+       sides of the engine's edge and fixes what it finds with jumpers. Run
+       r11's record notes the correction.
+     - the sign-off antenna check, and the stricter antenna deck of run r11
+       on the merged GDS without the diodes (runs r15 and r16)
+     - passed
+   * - G4
+     - The lane sums run about 2.1 mm from the end of the shadow chain, round
+       the SRAM stack, to the drain's adders.
+     - low
+     - A chain reversed to end at lane 0 was tried. The placement puts the
+       chain end north of the SRAM stack in either order, because it takes
+       the shortest wire over the stack, and the reversed order ran 2,323 um.
+       The released order stays, and the path keeps its two stations and
+       positive slack.
+     - bus plan, section Lane order (run r15), and the slow-corner slack of
+       the path in the bus plan of run r16
+     - kept, with reason

@@ -105,6 +105,11 @@ chip 104     engine 1's snapshot SRAM is enabled every      ``a_snapshot_read_us
              cycle                                          the first idle cycle after reset
 ============ ============================================== ========================================
 
+The chip's sign-off configuration plants the three changes as RTL patches
+(``tests/faults``, in both engines where a mutant touched one) in a copy of
+the project, and each fault passes only when ``make
+build/checks/sram_rules.log`` then fails with the assertion named above.
+
 The sign-off command also sets aside two engine mutants without proof
 (0, the Q-square clock gate always enabled, and 6, a shadow register of lane
 16 without reset), and proves two more equivalent (3 and 100). None of these

@@ -294,6 +294,15 @@ def main():
     # Method
     branches = sum(float(record["branches"]) for record in list(chip_found.values()) + list(engine_found.values()))
     scan_nets = sum(int(record["scan_branches"]) for record in list(chip_found.values()) + list(engine_found.values()))
+    out += ["Lane order", "~~~~~~~~~~", ""]
+    out += paragraph(
+        "The shadow chain shifts from lane 0 to the last lane, whose sums enter the drain's adders inside the "
+        "drain channel between ``u_accum`` and ``u_snapshot``. The placement takes the shortest wire to those "
+        "adders over the SRAM stack, so it puts the end of the chain north of the stack, and the router runs "
+        "round the stack to the channel's east mouth. A reversed chain, ending at lane 0 beside the L2 delay "
+        "line's head, was tried in the development build of run r15: the placement then put lane 0 at the "
+        "north-west end of the lane arc, and the chain end ran 2,323 um to the adders, against 2,147 um in "
+        "run r14. The lane order alone cannot end the chain at the channel's mouth, so the released order stays.")
     out += ["How the figures are taken", "~~~~~~~~~~~~~~~~~~~~~~~~~", ""]
     out += bullets([
         "A bus is found by the names of the registers, macro pins and engine pins that the RTL gives it, and "

@@ -70,33 +70,52 @@ foreach iterm $engine_pins {
 }
 
 # Nets that arrive early enough, nearest first by their own arrival, each
-# tried with the buffer in place.
+# tried with the buffer in place. Only nets between tree buffers are
+# tried, because a leaf net that took the buffer's wire to the spine slowed
+# its own registers by up to 0.4 ns.
+proc feeds_buffers_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set candidates {}
 foreach entry [tree_nets $root] {
   lassign $entry tree_net driver
   set arrival [expr {$driver eq "" ? 0.0 : [late_arrival $driver]}]
   set loads [expr {[llength [$tree_net getITerms]] - ($driver eq "" ? 0 : 1)}]
-  if {$arrival ne "" && $arrival < $engine_target && $loads < $clock_cluster_size} {
+  if {$arrival ne "" && $arrival < $engine_target && $loads < $clock_cluster_size && [feeds_buffers_only $tree_net]} {
     lappend candidates [list [expr {abs($engine_target - 0.15 - $arrival)}] $tree_net]
   }
 }
+# Each try also counts how much later the net's own loads are clocked, since
+# the buffer's wire to the spine delays the whole branch below the net.
 set best ""
 foreach candidate [lrange [lsort -real -index 0 $candidates] 0 39] {
   set tree_net [lindex $candidate 1]
+  set loads [lmap iterm [$tree_net getITerms] {expr {[$iterm isInputSignal] ? [iterm_name $iterm] : [continue]}}]
+  set loads_before [lmap pin $loads {clock_arrival $pin clk_core}]
   [$buffer findITerm A] connect $tree_net
   estimate_parasitics -placement
   set arrivals [lmap pin $pin_names {clock_arrival $pin clk_core}]
   set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  if {$best eq "" || abs($arrival - $engine_target) < [lindex $best 0]} {
-    set best [list [expr {abs($arrival - $engine_target)}] $tree_net $arrival]
+  set delay 0.0
+  foreach pin $loads earlier $loads_before {
+    set delay [expr {max($delay, [clock_arrival $pin clk_core] - $earlier)}]
+  }
+  set score [expr {abs($arrival - $engine_target) + $delay}]
+  if {$best eq "" || $score < [lindex $best 0]} {
+    set best [list $score $tree_net $arrival $delay]
   }
   [$buffer findITerm A] disconnect
 }
 if {$best eq ""} {
   fail "no net of the clock tree arrives before [format %.3f $engine_target] ns for the engines"
 }
-lassign $best error tree_net arrival
+lassign $best score tree_net arrival delay
 [$buffer findITerm A] connect $tree_net
 estimate_parasitics -placement
-puts [format "Clock: %s hung on %s, %.3f ns (was %s) against %.3f ns at the registers" \
-  [join $pin_names ", "] [$tree_net getName] $arrival [join [lmap value $before {format %.3f $value}] ", "] $register_mean]
+puts [format "Clock: %s hung on %s, %.3f ns (was %s) against %.3f ns at the registers, the net's loads %.3f ns later" \
+  [join $pin_names ", "] [$tree_net getName] $arrival [join [lmap value $before {format %.3f $value}] ", "] $register_mean $delay]
