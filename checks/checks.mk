@@ -62,6 +62,21 @@ $(CHECKS)/boundary_timing_$(1)_$(2).log: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HAND
 endef
 $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call boundary_timing_rule,$(mode),$(corner)))))
 
+# CLOCK AT THE ENGINES' EDGE
+# A report, not a check: the mean clock arrival at the engines' registers
+# against the top's, flat, for the integration notes.
+define clock_edge_rule
+$(CHECKS)/clock_edge_$(1).rpt: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds flow/clock_edge.tcl
+	@mkdir -p $(CHECKS)
+	EDGE_LIBS="$(KIT_$(1)_LIBS)" EDGE_NETLISTS="$(HANDOFF)/sqm_chip/sqm_chip.v $(HANDOFF)/sqm_engine/sqm_engine.v" \
+	EDGE_HANDOFF=$(HANDOFF) EDGE_CORNER=$(1) EDGE_SDC=$(sqm_chip_SDC) EDGE_REPORT=$$@.new \
+	sta -no_splash -threads $(THREADS) -exit flow/clock_edge.tcl > $(CHECKS)/clock_edge_$(1).log 2>&1 || { cat $(CHECKS)/clock_edge_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call clock_edge_rule,$(corner))))
+clock-edge: $(foreach corner,slow fast,$(CHECKS)/clock_edge_$(corner).rpt)
+.PHONY: clock-edge
+
 # SCAN SHIFT
 SCAN_SHIFT_INPUTS := checks/scan_shift.py checks/scan_shift_tb.sv checks/floorplan.py checks/lefdef.py checks/bench.py
 $(CHECKS)/scan_shift_sqm_engine.log: $(ENGINE)/final.odb $(SCAN_SHIFT_INPUTS)

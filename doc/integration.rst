@@ -252,9 +252,22 @@ besides, as ``pad_list.csv`` and ``pad_list.rst`` (the Pad list).
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The timing views carry no driving cell on any input,
 because a driver on ``clk_core`` would be counted into every arc. They are
-written under the operating constraints with ``scan_en`` held low, so they
-have no arcs on ``scan_en``. Shift timing across the engine's edge is
-therefore checked flat, with the engine's netlist and SPEF.
+written under the operating constraints with ``scan_en`` free, so they hold
+the arcs of ``scan_en`` and, for every other pin, the worse of operation and
+shift. The chip's constraints hold ``scan_en`` by case analysis in each
+mode, which leaves out the arcs of the other mode. The chip's shift timing
+reaches the engine's scan chains through the ``scan_in`` and ``scan_out``
+arcs, and its flow times ``scan_en`` into the engines within one core period.
+
+The boundary check (``checks/boundary_timing.py``) times the chip once with
+these views and once flat, on the same netlists, SPEF and Liberty, in both
+modes at all three corners. For the ten worst pins in each direction and
+check, the views agree with flat timing within 20 ps or err to the
+pessimistic side. The exception is the recovery of ``rst_n`` in shift mode:
+the shift constraints bound the reset with a maximum delay that ignores
+clock latency, while the view's recovery arc already takes the engine's
+clock insertion delay off, so the views read it up to 1.07 ns more kindly
+(run r15). Flat timing holds that bound.
 
 Pins
 ~~~~
@@ -365,12 +378,18 @@ pin drove two buffers of the tree directly over the wire and carried
 corner in the chip's sign-off timing. The buffer brought that to 0.111 ns at
 the slow corner, 0.083 ns at typical and 0.068 ns at fast.
 
-The engine's own clock report of run r13 puts its registers at 1.025 to
-1.222 ns (1.108 ns mean) and its SRAM clock pins at 0.649 to 0.672 ns at the
-slow corner. The chip's clock tree takes each engine clock pin as a sink
-with this latency and reaches it early. In run r13 the engine clock pins
-were reached at 1.041 ns against a mean of 2.606 ns at the top's registers,
-1.565 ns ahead.
+The tree builder takes the longest clock path of an engine's view as its
+pin's insertion delay, which clocked the engines' registers 0.46 ns before
+the top's (run r14). After the tree, the chip's clock stage
+(``flow/sqm_chip/clock.tcl``) moves both engine clock pins onto one buffer
+in the spine and hangs it on the net between tree buffers that puts the pins
+the engine's mean register latency ahead of the top's register leaves. The
+latency is read from the engine's own clock report, so a rebuilt engine
+moves the chip's tree with it. In run r16 the engine's registers lie
+1.292 ns behind its clock pin at the slow corner. Flat timing (``make
+clock-edge``) places them 0.139 ns after the top's registers on average at
+the slow corner and 0.117 ns after at the fast one, where run r14 had them
+0.368 and 0.095 ns before.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -402,9 +421,8 @@ every output. The top must meet the other half from its own registers. Hold
 on the engine's inputs is repaired inside the engine, and the top owns the
 SRAM address hold on its side. The estimate of each path's share is given in
 the floorplan and clocking plan, section Engine port budgets. Across both
-levels, flat timing passed in both modes at both corners in run r13, with
-+0.029 ns of setup (func, slow) and +0.068 ns of hold (func and shift,
-fast).
+levels, flat timing passed in both modes at both corners in run r16, with
++0.140 ns of setup (func, slow) and +0.095 ns of hold (fast).
 
 Halo and blockages
 ~~~~~~~~~~~~~~~~~~
@@ -418,8 +436,90 @@ The chip's floorplan (``flow/sqm_chip/floorplan.tcl``) gives each engine:
   logic column, for the host and scan wires;
 * no wiring over it below TopMetal2, which the abstract's obstructions give.
 
-At routing the chip's flow puts an antenna diode beside every engine input
-pin and beside every gate that an engine output drives. A stricter copy of
-the kit's antenna deck, in which a diode counts only once a layer joins it
-(run r11), found no fault on the merged GDS of run r13. A change of the
-engine's pins or of the chip's routing needs that check again.
+The engine's abstract carries the antenna gate and diffusion areas of its
+pins and the metal inside the engine, so the chip's router repairs the
+nets across the engine's edge like any other. A stricter copy of the kit's
+antenna deck, in which a diode counts only once a layer joins it (run r11),
+found no fault on the merged GDS without diodes at the engine's pins (run
+r15) or on that of release 1.1 (run r16). A change of the engine's pins or
+of the chip's routing needs that check again.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out
+needs new metal masks only. Each group holds 15 cells in two abutting rows:
+
+=========================================== =========================================
+Cells                                       Use
+=========================================== =========================================
+``inv_1``, ``inv_4``, ``buf_1``, ``buf_4``  inverting or buffering a signal, at two
+                                            drive strengths for short and long wires
+``nand2_1``, ``nor2_1``, ``and2_1``,        gating a signal or adding a term to a
+``or2_1``, ``xor2_1``                       condition, and inverting under a control
+``mux2_1``                                  selecting between two sources
+``a21oi_1``, ``o21ai_1``                    a two-level term in one cell
+``dfrbp_1``                                 a register with asynchronous reset, as
+                                            every functional register has
+``sdfrbp_1``                                a scan register, for a fix that a later
+                                            chain repair must reach
+``tielo``                                   holds every input of the group low
+=========================================== =========================================
+
+The groups stand on a regular grid wherever it meets free rows, and beside
+the logic that fixes are most likely to touch:
+
+========== ========= ============================================ ====== ===== =======
+Level      Grid      Beside                                       Groups Cells Share
+========== ========= ============================================ ====== ===== =======
+engine     150 um    control (2), drain (2), both bands' wipe-off 33     495   2.6%
+                     (1 each), state words (2), host port (2)
+chip       250 um    scheduler (2), SPI slave, register file,     14     210   2.0%
+                     peak monitor (2), host bridge, both read
+                     register banks
+========== ========= ============================================ ====== ===== =======
+
+The share counts the level's logic cells (run r16), fill, decap and antenna
+cells left out. The engine's grid of 150 um keeps every cell within about
+110 um of a group. In the chip the grid meets rows only in the top logic
+column, so most of its groups stand beside its control logic. A grid point
+over a macro, a halo or a blockage gets no group, and none stands in the
+keep-out.
+
+Every spare input, the flip-flops' clocks and resets included, is tied to
+its group's ``tielo``, and every output is open, so the spare flip-flops
+stay in reset and join no clock tree. The cells and their tie nets are
+don't-touch, the groups are fixed in place, and the scan stitching passes
+them by. They are named ``spare_NN_CELL`` (``spare_07_inv_1``).
+``LEVEL_spares.csv`` in the hand-off set lists each one with its group,
+cell, place and orientation. The project's spare check holds every spare
+input to its group's tie cell, every output open, each group's mix, no
+spare in a placement blockage and a share of 2 to 3%.
+
+A metal-only change runs as follows:
+
+1. The RTL is changed, and the matching gate change is written as a change
+   file for ``flow/eco_metal.tcl``, which maps each new gate onto the nearest
+   free spare of its cell (``eco/trial/changes.tcl`` is an example).
+2. The stage reads the released final database, takes the spare's inputs
+   off its tie net, reconnects the pins, and routes again only the nets
+   whose pins changed. Cells, places and fill cells stay as they are.
+3. The changed RTL is synthesized as the reference for the equivalence
+   proof, and the GDS is streamed as for the release.
+4. A sign-off configuration that includes the chip's settings and a
+   ``[frozen]`` section, started from the released final DEF and keeping the
+   ports, placement, base layers, pins, pin order and outline, runs the
+   frozen, equivalence, RTL, timing, DRC and LVS checks. It runs after the
+   engine's whole sign-off run of the same GDS, because the chip's DRC and
+   LVS take a signed-off engine as a black box and otherwise look inside
+   its SRAMs.
+
+The trial change inverts bit 0 of the read answer where the SPI slave loads
+it (``eco/trial``). It is never released. ``make eco-trial-signoff`` builds
+it in ``build/eco_trial`` from the chip's final database and signs it off
+with ``signoff/sqm_chip_eco_trial.toml``. In run r16 it took
+``spare_02_inv_1``, in the group beside the host bridge, and routed three
+nets again: the answer bit, the inverter's output and the group's tie net.
+No other net, cell or supply wire of the final DEF changed. The trial
+passed the frozen, equivalence, RTL, timing, DRC and LVS checks.
+

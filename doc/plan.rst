@@ -388,7 +388,9 @@ engine's own GDS held 33.7% of Metal2 against the kit's global minimum of
 density rules hold for the whole die, so they are now judged on the chip's
 merged, filled GDS with both engines in it, and the engine's own sign-off
 no longer applies them. In run r13 the routed chip on this core filled
-50.9% of its free core.
+50.9% of its free core. The spare cells of release 1.1 (integration notes,
+section Spare cells and metal-only changes) are placed on the same core and
+count in the utilization, 52.7% in run r16.
 
 Pad ring
 --------
@@ -491,7 +493,8 @@ equally dense. The engine slot of 1,085.28 x 781.20 um (0.848 mm2) leaves
 0.560 mm2 after its SRAMs and their halos. In run r13 the engine's cells
 filled 58.8% of that area (63.8% of its rows) and the engine routed with no
 global-route overflow, while the chip as a whole filled 50.9% of its free
-core.
+core. With their spare cells the engine fills 60.8% and the chip 52.7% (run
+r16).
 
 Power plan
 ----------

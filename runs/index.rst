@@ -30,4 +30,8 @@ r13  engine     sign-off    +0.200     0         +0.082    0        --         5
 r13  chip       sign-off    +0.131     0         +0.100    0        0          2343 um   50.9% u., 0 DRC in first build
 r14  engine     sign-off    +0.200     0         +0.082    0        0          58.8% d.  clean make signoff, release
 r14  chip       sign-off    +0.131     0         +0.100    0        0          2343 um   clean make signoff, release
+r15  engine     sign-off    +0.386     0         +0.099    0        0          --        spares, reversed lane sums
+r15  chip       sign-off    +0.257     0         +0.092    0        not run    2343 um   spares, views of 1.0, ECO trial
+r16  engine     sign-off    +0.235     0         +0.107    0        0          60.8% d.  clean make signoff, release 1.1
+r16  chip       sign-off    +0.304     0         +0.102    0        0          2343 um   52.7% u., spares, release 1.1
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
