@@ -358,16 +358,19 @@ Clock
 ~~~~~
 
 The timing views give the engine's clock insertion delay as the clock-tree
-path arcs of ``clk_core``. At an input transition of 0.097 ns (run r13):
+path arcs of ``clk_core``. At an input transition of 0.097 ns (run r16):
 
 ====================== ======================= ======================= ==============
 Corner                 Shortest path, rise /   Longest path, rise /    ``clk_core``
                        fall (ns)               fall (ns)               pin (pF)
 ====================== ======================= ======================= ==============
-slow, 1.08 V, 125 C    0.720 / 0.720           1.419 / 1.346           0.0191
-typical, 1.20 V, 25 C  0.466 / 0.472           0.932 / 0.889           0.0201
-fast, 1.32 V, -40 C    0.317 / 0.323           0.642 / 0.617           0.0215
+slow, 1.08 V, 125 C    0.913 / 0.912           1.799 / 1.755           0.0191
+typical, 1.20 V, 25 C  0.590 / 0.598           1.154 / 1.131           0.0201
+fast, 1.32 V, -40 C    0.408 / 0.416           0.780 / 0.773           0.0215
 ====================== ======================= ======================= ==============
+
+The shortest paths end at the SRAM clock pins, which the engine's tree
+reaches early on purpose, and the longest at its last register.
 
 The ``clk_core`` pin drives one ``sg13g2_buf_16`` that stands 8 um inside
 the port, and that buffer takes the wire to the engine's tree. The pin's
