@@ -209,8 +209,10 @@ Engine as a hard macro
 
 ``sqm_engine`` is hardened once and placed twice, ``u_engine0`` in R0 and
 ``u_engine1`` mirrored (MX). Its outline is the slot that the chip's core
-size leaves, 1,085.28 x 781.20 um in run r13. The pin, clock and supply
-figures below are from the views of run r13.
+size leaves, 1,085.28 x 781.20 um in run r13. The pin and supply figures
+below are from the views of run r13, and the clock figures from those of
+run r16. Release 1.1 leaves the pins' places and the supply straps as they
+were, while the pins' antenna values follow the engine's new wiring.
 
 Views
 ~~~~~
