@@ -17,8 +17,6 @@ set_timing_derate -late -net_delay 1.05
 # Test mode selects clk_core at every clock mux, takes every reset from rst_n alone and gates off the soft resets
 # and spi_cs_n.
 set_case_analysis 1 [get_ports test_mode]
-# Shift holds scan_en high, so the scan flops take their chain inputs and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
 # The clock muxes leave the band and SPI clock pins unused, and the tester holds them low.
 set_case_analysis 0 [get_ports {l1_clk l2_clk spi_sclk}]
 
@@ -31,7 +29,9 @@ set_load 10.0 [all_outputs]
 # edge at every register however late the tree brings it, and strobes outputs 10 ns ahead of the next rising edge.
 # With inputs that changed 1 ns after the rising edge, the hold repair of run r05 put 5.8 ns of delay cells at the
 # slow corner behind spi_cs_n, where operation leaves about 4.2 ns from the pad to its synchronizer.
-set tester_inputs [get_ports {l1_data* l2_data* spi_cs_n spi_mosi scan_in*}]
+# scan_en is one of these inputs and is left free, so this mode times shift cycles, capture cycles and the switch
+# between them.
+set tester_inputs [get_ports {l1_data* l2_data* spi_cs_n spi_mosi scan_in* scan_en}]
 set_input_delay -clock clk_core -max 22.0 $tester_inputs
 set_input_delay -clock clk_core -min 18.0 $tester_inputs
 set_output_delay -clock clk_core -max 10.0 [all_outputs]

@@ -12,10 +12,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# MODE
-# Shift holds scan_en high, so the scan flops take their chain inputs and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
-
 # BOUNDARY LOADS
 # Timing views are written with ::timing_view set to 1 and no driving cells, because a driver on clk_core would
 # otherwise be counted into every arc of the view.
@@ -57,8 +53,9 @@ set_input_delay {*}$core_clock -min 0.0 $host_inputs
 set_output_delay {*}$core_clock -max $half_period $host_outputs
 set_output_delay {*}$core_clock -min 0.0 $host_outputs
 
-# Scan chains
-set_input_delay {*}$core_clock -max $half_period [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
+# Scan chains and scan enable
+# scan_en is free, so this mode times shift cycles, capture cycles and the switch between them.
+set_input_delay {*}$core_clock -max $half_period [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core_clock -max $half_period [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]

@@ -247,23 +247,29 @@ proc read_constraints {} {
   }
 
   # The scan enable stays free, so that shift paths are timed and repaired
-  # with the functional ones and scan_en gets a buffer tree. It takes half
-  # the core clock period, as the other boundary inputs do, unless the
-  # level's settings give it another budget. test_mode keeps
-  # the SDC's case analysis, because freed it would put the core clock on
-  # every band and SPI register through the test clock muxes and time false
-  # crossings.
-  set budget [expr {0.5 * [get_property [get_clocks clk_core] period]}]
-  if {[info exists ::scan_enable_budget]} {
-    set budget $::scan_enable_budget
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay $budget -clock clk_core [get_ports scan_en]
-  # scan_en switches only in shift, where the core clock runs every
-  # register, so its paths into the other clocks' registers are false.
-  foreach clock [all_clocks] {
-    if {[get_name $clock] ne "clk_core"} {
-      set_false_path -from [get_ports scan_en] -to $clock
+  # with the functional ones and scan_en gets a buffer tree. Where the SDC
+  # holds it by case analysis (operation), it takes half the core clock
+  # period, as the other boundary inputs do, unless the level's settings
+  # give it another budget. The shift constraints leave it free with the
+  # tester's timing, which stands. test_mode keeps the SDC's case analysis,
+  # because freed it would put the core clock on every band and SPI register
+  # through the test clock muxes and time false crossings.
+  set channel [open $::env(SDC)]
+  set sdc_text [read $channel]
+  close $channel
+  if {[regexp -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+scan_en\]} $sdc_text]} {
+    set budget [expr {0.5 * [get_property [get_clocks clk_core] period]}]
+    if {[info exists ::scan_enable_budget]} {
+      set budget $::scan_enable_budget
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay $budget -clock clk_core [get_ports scan_en]
+    # scan_en switches only in shift, where the core clock runs every
+    # register, so its paths into the other clocks' registers are false.
+    foreach clock [all_clocks] {
+      if {[get_name $clock] ne "clk_core"} {
+        set_false_path -from [get_ports scan_en] -to $clock
+      }
     }
   }
 

@@ -63,7 +63,7 @@ modes = ["func"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
-name = ["l1_data*", "l2_data*", "spi_cs_n", "spi_mosi", "scan_in*"]
+name = ["l1_data*", "l2_data*", "spi_cs_n", "spi_mosi", "scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [18.0, 22.0]
 

@@ -45,8 +45,9 @@ set spare_module_reach 150.0
 # scan_en reaches the engines' registers through their own scan-enable
 # trees, which their views carry, so at half the core period behind the pad
 # it cannot meet the core clock. It switches only between shift and capture
-# cycles at the tester's 40 ns, and no mode of the sign-off times it, so the
-# flow gives it the whole core period, enough for a tree to the top's flops.
+# cycles at the tester's 40 ns, which the shift constraints time, so under
+# the operating constraints the flow gives it the whole core period, enough
+# for a tree to the top's flops.
 set scan_enable_budget 0.0
 set scan_enable_source u_pad_scan_en.u_cell/p2c
 set scan_split_axis y
