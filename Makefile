@@ -77,7 +77,7 @@ sqm_chip_VIEWS := $(ENGINE_VIEWS)/sqm_engine.lef $(ENGINE_VIEWS)/sqm_engine_slow
 sqm_chip_LATE_VIEWS := $(foreach corner,typ fast,$(ENGINE)/sqm_engine_$(corner).lib)
 # The chip's tree leads the engines' clock pins by their register latency.
 sqm_engine_CLOCK_REFERENCE :=
-sqm_chip_CLOCK_REFERENCE := $(ENGINE)/reports/clock.rpt
+sqm_chip_CLOCK_REFERENCE := $(ENGINE)/reports/final_clock.rpt
 sqm_engine_EXTRA_LEFS :=
 sqm_chip_EXTRA_LEFS := $(filter %.lef,$(BONDPAD))
 sqm_engine_GDS := $(KIT_GDS)
@@ -161,6 +161,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 $(ENGINE)/reports/clock.rpt: $(ENGINE)/cts.odb
+$(ENGINE)/reports/final_clock.rpt: $(ENGINE)/sqm_engine_slow.spef
 
 # EARLY ENGINE VIEWS
 $(ENGINE)/place_views/sqm_engine.lef $(ENGINE)/place_views/sqm_engine_slow.lib: $(ENGINE)/place.odb

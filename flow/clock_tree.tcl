@@ -98,7 +98,11 @@ proc tree_nets {net} {
 # Each SRAM clock pin gets a buffer of its own beside the pin, hung on the
 # net of the tree whose arrival puts the pin closest to the wanted lead over
 # the register leaves. The nets whose own arrival looks right are tried with
-# the buffer in place, because the wire to a far net adds much.
+# the buffer in place, because the wire to a far net adds much. Each try
+# also counts how much later the net's own loads are clocked, since that
+# wire delays the whole branch below the net: in run r16 a sample buffer's
+# branch on a net four levels above the leaves made its registers up to
+# 0.3 ns late against the rest of the top.
 proc hang_sram_pins {clock root iterms lead {branch_delay 0.15} {max_fanout 8} {max_tries 40}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -148,24 +152,197 @@ proc hang_sram_pins {clock root iterms lead {branch_delay 0.15} {max_fanout 8} {
       if {[incr tried] > $max_tries} {
         break
       }
+      set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? [iterm_name $other] : [continue]}}]
+      set loads_before [lmap load $loads {clock_arrival $load $clock}]
       [$buffer findITerm A] connect $net
       estimate_parasitics -placement
       set arrival [clock_arrival $pin $clock]
-      set error [expr {abs($arrival - $target)}]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $net $arrival]
+      set delay 0.0
+      foreach load $loads earlier $loads_before {
+        set later [clock_arrival $load $clock]
+        if {$earlier ne "" && $later ne ""} {
+          set delay [expr {max($delay, $later - $earlier)}]
+        }
+      }
+      set score [expr {abs($arrival - $target) + $delay}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $net $arrival $delay]
       }
       [$buffer findITerm A] disconnect
     }
     if {$best eq ""} {
       fail "no net of the clock tree has room for the branch of $pin"
     }
-    lassign $best error net arrival
+    lassign $best score net arrival delay
     [$buffer findITerm A] connect $net
-    puts [format "Clock: %s hung on %s, %.3f ns against %.3f ns at the registers" $pin [$net getName] $arrival $mean]
+    puts [format "Clock: %s hung on %s, %.3f ns against %.3f ns at the registers, the net's loads %.3f ns later" \
+      $pin [$net getName] $arrival $mean $delay]
     incr index
   }
   estimate_parasitics -placement
+}
+
+# LEAF NETS
+# The tree builder clusters registers without regard to the SRAMs, so a leaf
+# can hold registers on both sides of a stack, and its buffer can stand
+# across a stack from its registers: in run r16 one engine leaf ran 280 um
+# around the stack to a single register, whose clock slew at the typical
+# corner rose to 133.5 ps. A register across an SRAM from its leaf buffer
+# moves to the nearest leaf of the same clock root that is on its side,
+# within the reach, has room and is clocked within 30 ps of its own. A leaf
+# buffer across an SRAM from the middle of its registers moves there, so
+# that the wire around the stack is the input wire, driven by a larger
+# buffer above. The legalizer places the buffers after.
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {[$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+          set leaf 0
+        }
+        lappend loads $iterm
+      }
+    }
+    if {$leaf && $driver ne "" && [llength $loads] > 0 && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]
+        && ![[$driver getInst] isFixed]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The net above a chain of buffers: a clock gate's, a mux's or a pad's.
+proc clock_root {net} {
+  while {1} {
+    set driver [leaf_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+# Whether an SRAM lies between two points, so that a wire between them has
+# to go round it.
+proc across_sram {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set xmin [$box xMin]; set xmax [$box xMax]; set ymin [$box yMin]; set ymax [$box yMax]
+    set spans_x [expr {min($x1, $x2) < $xmin && max($x1, $x2) > $xmax}]
+    set spans_y [expr {min($y1, $y2) < $ymin && max($y1, $y2) > $ymax}]
+    set overlaps_x [expr {max($x1, $x2) > $xmin && min($x1, $x2) < $xmax}]
+    set overlaps_y [expr {max($y1, $y2) > $ymin && min($y1, $y2) < $ymax}]
+    if {($spans_y && $overlaps_x) || ($spans_x && $overlaps_y)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance {first second} {
+  return [microns [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]]
+}
+
+proc tidy_clock_leaves {reach max_fanout {latency_match 0.03}} {
+  estimate_parasitics -placement
+  set leaves [leaf_nets]
+  set arrivals {}
+  foreach net $leaves {
+    dict set arrivals [$net getName] [late_arrival [iterm_name [leaf_driver $net]]]
+  }
+  set roots {}
+  foreach net $leaves {
+    dict lappend roots [[clock_root $net] getName] $net
+  }
+
+  set regrouped 0
+  foreach net $leaves {
+    set root [[clock_root $net] getName]
+    set here [iterm_point [leaf_driver $net]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set point [iterm_point $iterm]
+      if {![across_sram $point $here]} {
+        continue
+      }
+      set best ""
+      foreach other [dict get $roots $root] {
+        if {$other eq $net || [llength [$other getITerms]] - 1 >= $max_fanout} {
+          continue
+        }
+        set own [dict get $arrivals [$net getName]]
+        set their [dict get $arrivals [$other getName]]
+        if {$own eq "" || $their eq "" || abs($own - $their) > $latency_match} {
+          continue
+        }
+        set there [iterm_point [leaf_driver $other]]
+        set gap [distance $point $there]
+        if {$gap <= $reach && ![across_sram $point $there] && ($best eq "" || $gap < [lindex $best 0])} {
+          set best [list $gap $other]
+        }
+      }
+      if {$best ne ""} {
+        puts [format "Clock: %s moves from %s (%.0f um) to %s (%.0f um)" [iterm_name $iterm] [$net getName] \
+          [distance $point $here] [[lindex $best 1] getName] [lindex $best 0]]
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        incr regrouped
+      }
+    }
+  }
+
+  set moved 0
+  foreach net $leaves {
+    set driver [leaf_driver $net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      puts "Clock: [[$driver getInst] getName] drives nothing once its registers left, removed"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+      continue
+    }
+    set points [lmap iterm $loads {iterm_point $iterm}]
+    set middle [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}] \
+                     [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]]
+    set gap [distance $middle [iterm_point $driver]]
+    if {[across_sram $middle [iterm_point $driver]]} {
+      puts [format "Clock: leaf buffer %s moves %.0f um to the middle of its %d registers" [[$driver getInst] getName] $gap [llength $loads]]
+      [$driver getInst] setLocation {*}$middle
+      [$driver getInst] setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "Clock: $regrouped registers moved to nearer leaves, $moved leaf buffers moved"
 }
 
 # A register clock net that a port, a pad or a clock mux drives got no tree,

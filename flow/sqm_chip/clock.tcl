@@ -15,6 +15,7 @@ foreach iterm $sram_pins {
 # registers.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
   -max_slew $clock_max_slew -buf_list $clock_buffers -apply_ndr none
+tidy_clock_leaves $clock_leaf_reach $clock_cluster_size
 estimate_parasitics -placement
 
 hang_sram_pins clk_core $root $sram_pins $sram_clock_lead
@@ -29,7 +30,10 @@ hang_sram_pins clk_core $root $sram_pins $sram_clock_lead
 # them along the spine and a buffer each doubled the wire that the spine's
 # west end drives (0.147 ns of clock slew at the typical corner).
 # The lead is the mean late arrival at the engine's registers in its own
-# clock report, at the slow corner.
+# report of the routed engine, at the slow corner. The top's registers gain
+# on the engines' pins between the tree and the routed layout, because
+# their tree's wires come out longer than estimated, so the engines are
+# clocked that allowance later.
 set channel [open $::env(ENGINE_CLOCK_REPORT)]
 set engine_report [read $channel]
 close $channel
@@ -45,7 +49,7 @@ foreach inst [$block getInsts] {
   }
 }
 set register_mean [mean_late_arrival [register_clock_pins clk_core] clk_core]
-set engine_target [expr {$register_mean - $engine_clock_lead}]
+set engine_target [expr {$register_mean - $engine_clock_lead + $engine_clock_allowance}]
 set pin_names [lmap iterm $engine_pins {iterm_name $iterm}]
 set before [lmap pin $pin_names {clock_arrival $pin clk_core}]
 
@@ -119,3 +123,23 @@ lassign $best score tree_net arrival delay
 estimate_parasitics -placement
 puts [format "Clock: %s hung on %s, %.3f ns (was %s) against %.3f ns at the registers, the net's loads %.3f ns later" \
   [join $pin_names ", "] [$tree_net getName] $arrival [join [lmap value $before {format %.3f $value}] ", "] $register_mean $delay]
+
+# The nets of the tree lie some 0.2 ns apart where the buffer fits, so
+# buffers in front of it take up what the engines still arrive early.
+set step 0
+while {$engine_target - $arrival > 0.5 * $engine_clock_step && $step < 8} {
+  set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $engine_clock_delay_cell] engine_clock_delay_$step]
+  $delay_buffer setLocation {*}[$buffer getLocation]
+  $delay_buffer setPlacementStatus PLACED
+  set delay_net [odb::dbNet_create $block engine_clock_delay_$step]
+  $delay_net setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$delay_buffer findITerm A] connect $tree_net
+  [$delay_buffer findITerm X] connect $delay_net
+  [$buffer findITerm A] connect $delay_net
+  set tree_net $delay_net
+  estimate_parasitics -placement
+  set arrival [expr {[tcl::mathop::+ {*}[lmap pin $pin_names {clock_arrival $pin clk_core}]] / [llength $pin_names]}]
+  incr step
+}
+puts [format "Clock: the engines' pins at %.3f ns after %d delay buffers, against %.3f ns wanted" $arrival $step $engine_target]

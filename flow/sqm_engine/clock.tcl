@@ -11,6 +11,7 @@ foreach iterm $sram_pins {
 # REGISTER TREE
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
   -max_slew $clock_max_slew -buf_list $clock_buffers -apply_ndr none
+tidy_clock_leaves $clock_leaf_reach $clock_cluster_size
 estimate_parasitics -placement
 
 hang_sram_pins clk_core $root $sram_pins $sram_clock_lead
