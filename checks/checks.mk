@@ -63,19 +63,40 @@ endef
 $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call boundary_timing_rule,$(mode),$(corner)))))
 
 # CLOCK AT THE ENGINES' EDGE
-# A report, not a check: the mean clock arrival at the engines' registers
-# against the top's, flat, for the integration notes.
+# A report, not a check: the clock arrival at the top's registers by group
+# and at the engines' registers, flat, for the integration notes.
 define clock_edge_rule
-$(CHECKS)/clock_edge_$(1).rpt: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds flow/clock_edge.tcl
+$(CHECKS)/clock_edge_$(1).rpt: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds $(CHIP)/final.odb flow/clock_edge.tcl
 	@mkdir -p $(CHECKS)
 	EDGE_LIBS="$(KIT_$(1)_LIBS)" EDGE_NETLISTS="$(HANDOFF)/sqm_chip/sqm_chip.v $(HANDOFF)/sqm_engine/sqm_engine.v" \
-	EDGE_HANDOFF=$(HANDOFF) EDGE_CORNER=$(1) EDGE_SDC=$(sqm_chip_SDC) EDGE_REPORT=$$@.new \
+	EDGE_HANDOFF=$(HANDOFF) EDGE_DEF=$(CHIP)/final.def EDGE_CORNER=$(1) EDGE_SDC=$(sqm_chip_SDC) EDGE_REPORT=$$@.new \
 	sta -no_splash -threads $(THREADS) -exit flow/clock_edge.tcl > $(CHECKS)/clock_edge_$(1).log 2>&1 || { cat $(CHECKS)/clock_edge_$(1).log; exit 1; }
 	mv $$@.new $$@
 endef
 $(foreach corner,slow fast,$(eval $(call clock_edge_rule,$(corner))))
 clock-edge: $(foreach corner,slow fast,$(CHECKS)/clock_edge_$(corner).rpt)
 .PHONY: clock-edge
+
+# CAPTURE PATHS
+# A report, not a check: the worst capture paths between the branches of
+# the tree that operation clocks apart, flat, for the run record.
+define capture_paths_rule
+$(CHECKS)/capture_paths_$(1).rpt: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds flow/capture_paths.tcl \
+                                  $(sqm_chip_SDC) $(sqm_chip_SHIFT_SDC)
+	@mkdir -p $(CHECKS)
+	CAPTURE_LIBS="$(KIT_$(1)_LIBS)" CAPTURE_NETLISTS="$(HANDOFF)/sqm_chip/sqm_chip.v $(HANDOFF)/sqm_engine/sqm_engine.v" \
+	CAPTURE_HANDOFF=$(HANDOFF) CAPTURE_CORNER=$(1) CAPTURE_FUNC_SDC=$(sqm_chip_SDC) CAPTURE_SHIFT_SDC=$(sqm_chip_SHIFT_SDC) \
+	CAPTURE_BRANCHES=$(CHECKS)/capture_branches_$(1).txt CAPTURE_REPORT=$$@.new CAPTURE_PHASE=branches \
+	sta -no_splash -threads $(THREADS) -exit flow/capture_paths.tcl > $(CHECKS)/capture_paths_$(1).log 2>&1 || { cat $(CHECKS)/capture_paths_$(1).log; exit 1; }
+	CAPTURE_LIBS="$(KIT_$(1)_LIBS)" CAPTURE_NETLISTS="$(HANDOFF)/sqm_chip/sqm_chip.v $(HANDOFF)/sqm_engine/sqm_engine.v" \
+	CAPTURE_HANDOFF=$(HANDOFF) CAPTURE_CORNER=$(1) CAPTURE_FUNC_SDC=$(sqm_chip_SDC) CAPTURE_SHIFT_SDC=$(sqm_chip_SHIFT_SDC) \
+	CAPTURE_BRANCHES=$(CHECKS)/capture_branches_$(1).txt CAPTURE_REPORT=$$@.new CAPTURE_PHASE=paths \
+	sta -no_splash -threads $(THREADS) -exit flow/capture_paths.tcl >> $(CHECKS)/capture_paths_$(1).log 2>&1 || { cat $(CHECKS)/capture_paths_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call capture_paths_rule,$(corner))))
+capture-paths: $(foreach corner,slow fast,$(CHECKS)/capture_paths_$(corner).rpt)
+.PHONY: capture-paths
 
 # SCAN SHIFT
 SCAN_SHIFT_INPUTS := checks/scan_shift.py checks/scan_shift_tb.sv checks/floorplan.py checks/lefdef.py checks/bench.py
