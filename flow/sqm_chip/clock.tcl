@@ -131,7 +131,7 @@ while {$engine_target - $arrival > 0.5 * $engine_clock_step && $step < 8} {
   set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $engine_clock_delay_cell] engine_clock_delay_$step]
   $delay_buffer setLocation {*}[$buffer getLocation]
   $delay_buffer setPlacementStatus PLACED
-  set delay_net [odb::dbNet_create $block engine_clock_delay_$step]
+  set delay_net [odb::dbNet_create $block engine_clock_delayed_$step]
   $delay_net setSigType CLOCK
   [$buffer findITerm A] disconnect
   [$delay_buffer findITerm A] connect $tree_net
