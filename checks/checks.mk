@@ -77,6 +77,23 @@ $(foreach corner,slow fast,$(eval $(call clock_edge_rule,$(corner))))
 clock-edge: $(foreach corner,slow fast,$(CHECKS)/clock_edge_$(corner).rpt)
 .PHONY: clock-edge
 
+# CLOCK-PIN SLEW
+# A report, not a check: the worst clock-pin slews of each level and the
+# leaves that drive them, at the slow and typical corners.
+sqm_engine_SLEW_LIBS = $(KIT_$(1)_LIBS)
+sqm_chip_SLEW_LIBS = $(KIT_$(1)_LIBS) $(HANDOFF)/sqm_engine/sqm_engine_$(1).lib
+define clock_slew_rule
+$(CHECKS)/clock_slew_$(1)_$(2).rpt: $(HANDOFF)/$(1)/$(1).gds flow/clock_slew.tcl
+	@mkdir -p $(CHECKS)
+	SLEW_LIBS="$$(call $(1)_SLEW_LIBS,$(2))" SLEW_NETLIST=$(HANDOFF)/$(1)/$(1).v SLEW_TOP=$(1) \
+	SLEW_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef SLEW_SDC=$($(1)_SDC) SLEW_CORNER=$(2) SLEW_REPORT=$$@.new \
+	sta -no_splash -threads $(THREADS) -exit flow/clock_slew.tcl > $(CHECKS)/clock_slew_$(1)_$(2).log 2>&1 || { cat $(CHECKS)/clock_slew_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(foreach corner,slow typ,$(eval $(call clock_slew_rule,$(level),$(corner)))))
+clock-slew: $(foreach level,$(LEVELS),$(foreach corner,slow typ,$(CHECKS)/clock_slew_$(level)_$(corner).rpt))
+.PHONY: clock-slew
+
 # CAPTURE PATHS
 # A report, not a check: the worst capture paths between the branches of
 # the tree that operation clocks apart, flat, for the run record.

@@ -21,8 +21,9 @@ read_sdc $::env(SDC)
 # SCAN ENABLE
 # The views are written with scan_en free, so that they hold the arcs of
 # both modes: scan_en's own checks, and for every other pin the worse of
-# operation and shift. The chip holds scan_en by case analysis in each of
-# its modes, which then leaves out the arcs of the other mode.
+# operation and shift. The chip's operating constraints hold scan_en low,
+# which leaves out the shift arcs, and its shift constraints leave it free,
+# so that shift, capture and the switch of scan_en are timed.
 if {[llength [get_ports -quiet scan_en]] > 0} {
   unset_case_analysis [get_ports scan_en]
 }
