@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 # RELEASE
-VERSION := 1.1
+VERSION := 1.2
 
 # ENVIRONMENT
 PDK_ROOT ?= /opt/pdk

@@ -24,6 +24,27 @@ estimate_parasitics -placement
 report_stage tree
 
 add_sram_hold_margin
+
+# PLACEMENT BUFFERS
+# The placement stage's repair strings buffers on paths that the tree then
+# moves. The repair after the tree removed all of them in the chip of run
+# r16 (1,288) and kept them in a trial of run r17, 800 cells more, which
+# moved the chip's spare share across its lower bound. A level that sets
+# remove_placement_buffers has them taken out here, and the repair below
+# buffers again what needs it.
+if {[info exists remove_placement_buffers] && $remove_placement_buffers} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] > 0} {
+    puts "Repair: [llength $names] buffers of the placement stage removed"
+    remove_buffers {*}$names
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

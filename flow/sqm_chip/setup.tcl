@@ -88,6 +88,7 @@ set engine_clock_delay_cell sg13g2_buf_2
 set engine_clock_step 0.10        ;# ns that a delay buffer adds, slow corner
 set sram_clock_lead 0.45     ;# buffer clock pins ahead of the register leaves
 set setup_margin 0.05
+set remove_placement_buffers 1
 set route_setup_margin 0.5
 set hold_margin 0.05
 set hold_margin_sram 0.10
