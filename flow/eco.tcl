@@ -177,6 +177,33 @@ proc overloaded_drivers {} {
   return $found
 }
 
+# SLOW MACRO INPUTS
+# A small gate that drives an SRAM input over a long wire can miss the pin's
+# slew limit on the extracted wires while design repair, which works on the
+# routing estimate, leaves it (run r17: an o21ai_1 on a sample buffer's
+# address, 0.68 ns against 0.60 at the slow corner). The net gets a buffer
+# beside its driver, which takes the wire.
+proc slow_macro_inputs {} {
+  set found {}
+  foreach violation [violating_pins [file join $::report_dir slow_inputs.rpt] -max_slew] {
+    lassign $violation inst pin
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+        lappend found [list [$net getName] [[$other getInst] getLocation]]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # RESET RECOVERY
 # Timing repair leaves the recovery checks of the asynchronous resets to
 # themselves, and the reset trees that design repair builds from small
@@ -252,6 +279,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       puts "ECO: clock driver [lindex $driver 0] sized up to [lindex $driver 1] for slew"
     }
     add_clock_repeaters $clock_pin_slew
+    foreach entry [slow_macro_inputs] {
+      lassign $entry net_name location
+      set buffer [insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 -location [lmap value $location {microns $value}]]
+      puts "ECO: [get_full_name $buffer] drives $net_name into a macro input for slew"
+    }
     puts "ECO: [size_up $late_resets] reset buffers sized up for recovery"
     if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin} {
       repair_timing -setup -setup_margin $eco_setup_margin
