@@ -20,3 +20,5 @@ picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 
 # Netlists run with the cell models' timing blocks left out.
 SIMULATE_RTL := poppy sim --seed 1 --top
 SIMULATE_GATES := poppy sim -nospecify --seed 1 --top
+# The fault simulation runs several simulations side by side, one thread each.
+SIMULATE_GATES_SERIAL := poppy sim -nospecify --seed 1 --threads 1 --build-threads 1 --top
