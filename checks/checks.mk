@@ -157,3 +157,6 @@ PROJECT_CHECKS := $(CHECKS)/cases.log $(CHECKS)/xstate.log $(CHECKS)/sram_rules.
     $(CHECKS)/current_density_$(level).log $(CHECKS)/scan_shift_$(level).log $(CHECKS)/spares_$(level).log) \
   $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/flat_timing_$(mode)_$(corner).log)) \
   $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(CHECKS)/boundary_timing_$(mode)_$(corner).log))
+
+# SCAN CAPTURE AND FAULT COVERAGE
+include checks/capture.mk

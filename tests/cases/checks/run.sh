@@ -166,5 +166,37 @@ spares fail "spare_00_xor2_1 lies in a placement blockage" blockage
 spares fail "no spare cells" none
 expect fail "outside 5% to 10%" spares_share "$python" checks/spares.py "$work/spares/good.def" --lef $spare_lefs --share 0.05 0.10
 
+# SCAN CAPTURE AND FAULTS
+"$python" "$cases/capture/make_netlists.py" "$work/capture" || exit 1
+small="$work/capture"
+capture() {
+  expect "$1" "$2" "capture_$3" "$python" checks/capture.py --netlists "$small/$4.v" "$small/engine.v" \
+    --chains "$small/$5_chains.txt" "$small/$6_chains.txt" --patterns 16 --shifted 2 --x-limit 0.5 \
+    --out "$work/capture_$3" --simulator "$SIMULATE_GATES"
+}
+capture pass "" good chip chip engine
+capture fail "loaded by shifting: 2 flops differ from the chain list" order chip chip_swapped engine
+capture fail "flops of u_engine0 do not follow any chain of the engine's list" engine_list chip chip engine_swapped
+capture fail "16 captured bits are unknown with no memory behind them" floating chip_floating chip engine
+capture fail "missing input" missing chip_absent chip engine
+expect fail "4.167% of the scan flops take memory read data, over the limit 2.000%" capture_limit \
+  "$python" checks/capture.py --netlists "$small/chip.v" "$small/engine.v" \
+  --chains "$small/chip_chains.txt" "$small/engine_chains.txt" --patterns 16 --shifted 2 --x-limit 0.02 \
+  --out "$work/capture_limit" --simulator "$SIMULATE_GATES"
+faults() {
+  expect "$1" "$2" "fault_sim_$3" "$python" checks/fault_sim.py --netlists "$small/chip.v" "$small/engine.v" \
+    --chains "$small/chip_chains.txt" "$small/engine_chains.txt" --spares "$small/$4_spares.csv" "$small/engine_spares.csv" \
+    --patterns 16 --jobs 2 --batch 10 --out "$work/fault_sim_$3" --simulator "$SIMULATE_GATES" $5
+}
+faults pass "" sample chip "--faults 60"
+faults pass "" control chip "--control-only"
+faults fail "the control run went wrong for u_top.t00\$_DFF_PN0_/Q stuck-at-0 (detected, expected undetected)" \
+  control_swapped chip "--control-only --swap-expectations"
+faults fail "spare list of sqm_chip disagrees with the netlist of sqm_chip: 1 unlisted (spare_00_nand2_1)" spares chip_short "--control-only"
+expect fail "loaded by shifting: 2 flops differ from the chain list" fault_sim_order \
+  "$python" checks/fault_sim.py --netlists "$small/chip.v" "$small/engine.v" \
+  --chains "$small/chip_swapped_chains.txt" "$small/engine_chains.txt" --spares "$small/chip_spares.csv" \
+  "$small/engine_spares.csv" --patterns 16 --jobs 2 --control-only --out "$work/fault_sim_order" --simulator "$SIMULATE_GATES"
+
 echo "$((count - failures)) of $count cases as expected"
 [ $failures -eq 0 ]
