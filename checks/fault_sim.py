@@ -342,7 +342,6 @@ class Constants:
 
     def propagate(self, held):
         values = {}
-        top = self.design.modules[capture.TOP]
         for port, value in held.items():
             name, _, index = port.partition("[")
             bit = (name, int(index[:-1]) if index else None)
@@ -362,7 +361,6 @@ class Constants:
                     nodes = self.design.pin_nodes(cell, pin)
                     if nodes and local.get(pin) is not None:
                         values[nodes[0]] = local[pin]
-        del top
         return values
 
 
@@ -608,8 +606,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the runs and the report")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE_GATES", ""),
                         help="simulator command line up to the top name, with its thread count pinned")
-    parser.add_argument("--faults", type=int, default=1500, help="faults drawn from the universe")
-    parser.add_argument("--patterns", type=int, default=128, help="random patterns, loaded by deposit")
+    parser.add_argument("--faults", type=int, default=5000, help="faults drawn from the universe")
+    parser.add_argument("--patterns", type=int, default=256, help="random patterns, loaded by deposit")
     parser.add_argument("--shifted", type=int, default=1,
                         help="patterns also run by shifting for each fault that the deposit patterns miss")
     parser.add_argument("--seed", type=int, default=1, help="seed of the draw and of the patterns")
@@ -729,14 +727,12 @@ def main():
 
     # SAMPLE
     batches = [faults[i:i + args.batch] for i in range(0, len(faults), args.batch)]
-    done = 0
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = {pool.submit(run_batch, args, "%03d" % n, batch, common, out): (n, batch)
                 for n, batch in enumerate(batches)}
         for job in jobs:
             n, batch = jobs[job]
             apply_results(batch, job.result(), reference, "%03d" % n)
-            done += len(batch)
     simulated = time.time() - started
 
     # CLASSIFICATION
