@@ -6,7 +6,8 @@ finding below was shown with a concrete failing case and has been fixed in the
 plan or the specification, or kept with a written reason. Findings R1 to R11
 come from the first reading and S1 to S3 from a second reading of the fixed
 plan. Finding F1 came from the layout runs and changed a limit. Findings G1
-to G4 came from the review of release 1.0.
+to G4 came from the review of release 1.0, and H1 to H6 from that of
+release 1.1.
 
 The last two columns name the testbench run (``+test=NAME``), project check or
 flow run that covers each finding, and whether it has passed on the current
@@ -234,3 +235,71 @@ design. Testbench runs pass bit-exactly against the reference model.
      - bus plan, section Lane order (run r15), and the slow-corner slack of
        the path in the bus plan of run r16
      - kept, with reason
+   * - H1
+     - Capture was in no sign-off report and no hand-off constraint. The
+       shift constraints held ``scan_en`` high, so the paths that operation
+       bounds as crossings, which capture clocks from one ``clk_core`` on
+       branches of the tree that operation never balances against each
+       other, were timed only in the flow's own hold pass.
+     - medium
+     - The shift constraints of both levels leave ``scan_en`` free, with the
+       tester's timing at the chip and half the period at the engine, so
+       sign-off and the hand-off constraints time shift, capture and the
+       switch of ``scan_en``. No capture hold miss was found, so no branch
+       of the tree needed moving and no delay cell was added.
+     - the shift mode of both sign-off runs, and ``make capture-paths``
+       (worst setup and hold between each pair of branches, slow and fast,
+       run r17)
+     - passed, hold between branches +0.115 ns (fast)
+   * - H2
+     - The scan shift check showed that the chains shift, but no capture
+       had been simulated and fault coverage was unknown.
+     - medium
+     - A capture test of the routed netlists in the simulator, four-state,
+       with one pattern shifted through the chains, and a sampled stuck-at
+       fault simulation with the same patterns. The design is unchanged,
+       and each class of undetected faults is listed with what it would
+       need.
+     - ``make build/checks/capture_sqm_chip.log`` and ``make
+       fault-coverage`` (run r17), each seen to fail on bad inputs
+     - passed, 2.30% unknown, 78.9% sampled coverage
+   * - H3
+     - The engine's clock-pin slew at typical rose from 89.7 ps (run r14)
+       to 133.5 ps (run r16). The tree builder had clustered registers on
+       both sides of the SRAM stack, and one leaf buffer drove its only
+       register 266 um round the stack.
+     - low
+     - A register across an SRAM from its leaf buffer moves to a leaf of
+       the same clock root on its side, and a leaf buffer across an SRAM
+       from the middle of its registers moves to them, before the SRAMs'
+       branches are hung.
+     - the sign-off clocks check and ``make clock-slew`` at slow and typical
+       (run r17)
+     - passed, 78.2 ps
+   * - H4
+     - The chip's register clock skew at the tree stage grew to about
+       0.38 ns in release 1.1. The logic column moved most: a sample
+       buffer's branch, hung on a net four levels above the leaves, made
+       the registers below it up to 0.3 ns late.
+     - low
+     - The choice of the net for each sample buffer's branch counts how
+       much later the net's own loads become, as the engines' branch did.
+       The engines' lead is the routed engine's register latency with an
+       allowance for what the top's tree gains after the tree stage, and
+       buffers in front of the engines' clock buffer take up the rest.
+     - ``make clock-edge`` by group at slow and fast (runs r16 and r17)
+     - passed, column 0.304 ns
+   * - H5
+     - The README named releases 1.0 and 1.1 by tags that a fresh clone
+       does not carry.
+     - low
+     - Each release is named by its commit alone.
+     - the README's release sections
+     - passed
+   * - H6
+     - The integration notes' pin and supply tables quoted the views of run
+       r13.
+     - low
+     - The tables give the hand-off set of release 1.2.
+     - the integration notes, sections Pins and Supply pins (run r17)
+     - passed

@@ -159,8 +159,8 @@ gated off, so a shifted pattern resets nothing. Four chains run from
 ``scan_in[k]`` to ``scan_out[k]``, each through a quarter of the top's flops,
 whose last is the chain's link register, and then through one chain of an
 engine (chains 0 and 2 through engine chain 0, chains 1 and 3 through engine
-chain 1). The chains do not invert. Lengths are from the scan shift check on
-the routed netlists of run r13:
+chain 1). The chains do not invert. Lengths are from the hand-off chain
+lists of run r17:
 
 ===== ================== =================== ========= ==================== =====
 Chain Input, lead        Output, lead        Top flops Engine flops         Flops
@@ -171,8 +171,24 @@ Chain Input, lead        Output, lead        Top flops Engine flops         Flop
 3     ``scan_in[3]``, 40 ``scan_out[3]``, 41 469       ``u_engine1``, 1,381 1,850
 ===== ================== =================== ========= ==================== =====
 
-``test_mode`` is on lead 36 and ``scan_en`` on lead 37. A test runs as
-follows:
+``test_mode`` is on lead 36 and ``scan_en`` on lead 37. The tester holds
+these pins through every load, capture and unload:
+
+============================= ===== =============================================
+Pin                           Value Reason
+============================= ===== =============================================
+``test_mode``                 1     selects ``clk_core`` and ``rst_n`` for every
+                                    register
+``rst_n``                     1     in test mode it clears every register
+                                    directly
+``l1_clk``, ``l2_clk``,       0     the functional clocks are deselected, and a
+``spi_sclk``                        low input keeps the clock multiplexers quiet
+============================= ===== =============================================
+
+The data inputs ``l1_data[3:0]``, ``l2_data[3:0]``, ``spi_cs_n``,
+``spi_mosi`` and ``epoch`` take a value for each pattern. The top's flops
+capture them, so they are part of the pattern like the loaded bits. A test
+runs as follows:
 
 1. With ``rst_n`` low, ``test_mode`` is set high and ``l1_clk``, ``l2_clk``
    and ``spi_sclk`` are held low. ``test_mode`` must change only while
@@ -180,18 +196,34 @@ follows:
    multiplexer cell and may glitch as it switches.
 2. ``rst_n`` is released and stays high through shift and capture, since in
    test mode it clears every register directly.
-3. Shift runs with ``scan_en`` high and ``clk_core`` at up to 25 MHz. The
-   tester changes ``scan_in``, ``l1_data``, ``l2_data``, ``spi_cs_n`` and
-   ``spi_mosi`` within 2 ns of the falling edge of ``clk_core`` and strobes
-   ``scan_out`` 10 ns before the next rising edge. A load of the longest
-   chain takes 1,851 shifts, 74.0 us.
-4. Capture cycles run with ``scan_en`` low and ``test_mode`` still high.
+3. Load: ``scan_en`` is high and ``clk_core`` runs at up to 25 MHz (40 ns).
+   A load of the longest chain takes 1,851 shifts, 74.0 us. The tester
+   changes ``scan_in`` within 2 ns of each falling edge of ``clk_core``. It
+   sets the data inputs to the pattern's values with the first shift of the
+   load and holds them until the capture edge.
+4. Capture: ``scan_en`` falls within 2 ns of the falling edge that ends the
+   last shift, and one rising edge of ``clk_core`` follows. ``scan_in``
+   keeps the last shifted bit through the capture cycle, because the link
+   registers capture it.
+5. Unload: ``scan_en`` rises within 2 ns of the next falling edge, and the
+   next pattern's load shifts the capture out. The tester strobes
+   ``scan_out`` 10 ns before each rising edge. The first strobe of an unload,
+   before its first shift, gives the last flop of each chain.
+
+The shift constraints time this sequence: every tester input, ``scan_en``
+included, changes 18 to 22 ns after the rising edge and every output is
+strobed 10 ns before the next one, so shift cycles, capture cycles and the
+switch of ``scan_en`` are all timed at 40 ns. The memories are not
+initialized and the patterns do not follow their contents, so the 448 flops
+whose capture takes memory read data (6.1% of the 7,402 chain flops) are
+unknown in a pattern that selects that data and must be masked in the
+tester's expected data. ``alarm`` and ``spi_miso`` are not strobed.
 
 The scan shift check passes alternating, walking and all-ones patterns
-through every chain at 25 MHz with no bit lost (run r13, 20,395 shifts). No
-constraint mode times a capture cycle, and no capture pattern has been
-simulated, so patterns that capture across the former clock domains are not
-covered.
+through every chain at 25 MHz with no bit lost (20,395 shifts), and the
+capture check runs 64 random patterns in this sequence, two of them
+shifted in and out (Albiorix-SQM verification, section Scan capture and
+fault coverage).
 
 Keep-out and spare leads
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,10 +288,11 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 because a driver on ``clk_core`` would be counted into every arc. They are
 written under the operating constraints with ``scan_en`` free, so they hold
 the arcs of ``scan_en`` and, for every other pin, the worse of operation and
-shift. The chip's constraints hold ``scan_en`` by case analysis in each
-mode, which leaves out the arcs of the other mode. The chip's shift timing
-reaches the engine's scan chains through the ``scan_in`` and ``scan_out``
-arcs, and its flow times ``scan_en`` into the engines within one core period.
+shift. The chip's operating constraints hold ``scan_en`` low, which leaves
+out the shift arcs. Its shift constraints leave ``scan_en`` free with the
+tester's timing, so that mode times shift cycles, capture cycles and the
+switch of ``scan_en`` between them, and it reaches the engine's scan chains
+through the ``scan_in`` and ``scan_out`` arcs.
 
 The boundary check (``checks/boundary_timing.py``) times the chip once with
 these views and once flat, on the same netlists, SPEF and Liberty, in both
@@ -284,7 +317,7 @@ In ``u_engine1`` the port edge faces south, onto the spine.
      - Count
      - Edge
      - Layer
-     - Position, run r13
+     - Position, run r17
    * - ``rst_n``, ``slot_start``, ``slot_index[2:0]``, ``block_*``,
        ``sched_ready``, ``snapshot_done``, ``read_turn``,
        ``l1_read_enable``, ``l1_read_address[7:0]``, ``l2_read_*``
@@ -326,13 +359,13 @@ Supply pins
 over the engine's height but for 3 to 6 um at each end. They
 alternate every 25 um, with ``VSS`` centred at x = 10 um and ``VDD`` at
 x = 35 um, so each net has a strap every 50 um (21 ``VDD`` and 22 ``VSS``
-straps in run r13). The chip joins them through TopVia2 where its own
+straps in run r17). The chip joins them through TopVia2 where its own
 TopMetal2 straps cross, which run east to west, 4 um wide, every 50 um with
 the nets alternating. The abstract also lists the ends of the Metal1 rails
 and of the SRAM grid's Metal5 stripes at the outline as supply pin shapes.
 The chip makes no connection to them. The engine's share of the static IR
-drop is 1.0% (12 mV). At sign-off in run r13 the engine's own drop was
-0.038% (0.46 mV) on ``VDD`` and 0.040% (0.48 mV) on ``VSS``.
+drop is 1.0% (12 mV). At sign-off in run r17 the engine's own drop was
+0.044% (0.53 mV) on ``VDD`` and 0.037% (0.44 mV) on ``VSS``.
 
 Layers over the engine
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -360,15 +393,15 @@ Clock
 ~~~~~
 
 The timing views give the engine's clock insertion delay as the clock-tree
-path arcs of ``clk_core``. At an input transition of 0.097 ns (run r16):
+path arcs of ``clk_core``. At an input transition of 0.097 ns (run r17):
 
 ====================== ======================= ======================= ==============
 Corner                 Shortest path, rise /   Longest path, rise /    ``clk_core``
                        fall (ns)               fall (ns)               pin (pF)
 ====================== ======================= ======================= ==============
-slow, 1.08 V, 125 C    0.913 / 0.912           1.799 / 1.755           0.0191
-typical, 1.20 V, 25 C  0.590 / 0.598           1.154 / 1.131           0.0201
-fast, 1.32 V, -40 C    0.408 / 0.416           0.780 / 0.773           0.0215
+slow, 1.08 V, 125 C    0.937 / 0.936           1.808 / 1.760           0.0191
+typical, 1.20 V, 25 C  0.602 / 0.607           1.148 / 1.121           0.0202
+fast, 1.32 V, -40 C    0.408 / 0.414           0.765 / 0.755           0.0215
 ====================== ======================= ======================= ==============
 
 The shortest paths end at the SRAM clock pins, which the engine's tree
@@ -384,17 +417,39 @@ corner in the chip's sign-off timing. The buffer brought that to 0.111 ns at
 the slow corner, 0.083 ns at typical and 0.068 ns at fast.
 
 The tree builder takes the longest clock path of an engine's view as its
-pin's insertion delay, which clocked the engines' registers 0.46 ns before
-the top's (run r14). After the tree, the chip's clock stage
-(``flow/sqm_chip/clock.tcl``) moves both engine clock pins onto one buffer
-in the spine and hangs it on the net between tree buffers that puts the pins
-the engine's mean register latency ahead of the top's register leaves. The
-latency is read from the engine's own clock report, so a rebuilt engine
-moves the chip's tree with it. In run r16 the engine's registers lie
-1.292 ns behind its clock pin at the slow corner. Flat timing (``make
-clock-edge``) places them 0.139 ns after the top's registers on average at
-the slow corner and 0.117 ns after at the fast one, where run r14 had them
-0.368 and 0.095 ns before.
+pin's insertion delay, which clocked the engines' registers 0.61 ns before
+the top's at the slow corner (run r14, as corrected in run r17). After the
+tree, the chip's clock stage (``flow/sqm_chip/clock.tcl``) moves both
+engine clock pins onto one buffer in the spine and hangs it on the net
+between tree buffers that puts the pins closest to the engine's mean
+register latency ahead of the top's register leaves, counting what the
+buffer's wire delays the net's own loads. Buffers in front of it then take
+up what the pins still arrive early. The latency is read from the routed
+engine's own report (``reports/final_clock.rpt``, 1.434 ns at the slow
+corner in run r17), so a rebuilt engine moves the chip's tree with it, and
+0.25 ns is added for what the top's registers gain on the engines' pins
+between the tree and the routed layout (0.17 ns in run r16, 0.32 ns in a
+trial of run r17).
+
+Flat timing (``make clock-edge``) gives the mean late arrival at the
+registers that ``clk_core`` alone clocks, by group (run r17):
+
+============== ========= ============ ============ ============ ============
+Group          Registers Slow, mean   Slow, spread Fast, mean   Fast, spread
+============== ========= ============ ============ ============ ============
+logic column   1,350     5.598 ns     0.304 ns     2.023 ns     0.069 ns
+read side      65        5.843 ns     0.112 ns     2.098 ns     0.037 ns
+scan links     4         5.581 ns     0.211 ns     2.008 ns     0.035 ns
+other top      22        5.878 ns     0.013 ns     2.110 ns     0.008 ns
+top, all       1,441     5.613 ns     0.403 ns     2.028 ns     0.127 ns
+engines        5,526     5.559 ns     0.588 ns     2.087 ns     0.254 ns
+============== ========= ============ ============ ============ ============
+
+The arrivals count from the clock port and include the pad. The engines'
+registers are clocked 0.054 ns before the top's on average at the slow
+corner and 0.059 ns after them at the fast one. The read side trails the
+logic column by 0.25 ns at the slow corner, because its registers stand
+beside the sample buffers at the far end of the tree.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -419,6 +474,7 @@ host           ``host_request``, ``host_write``,                3.491 ns 20 ns
                ``host_address``, ``host_write_data`` in,
                ``host_ack``, ``host_read_data`` out
 scan           ``scan_in`` in, ``scan_out`` out                 3.491 ns 20 ns
+scan enable    ``scan_en`` in, low in operation                 --       20 ns
 ============== ================================================ ======== ========
 
 In its own runs the engine sees ``sg13g2_buf_4`` on every input and 50 fF on
@@ -446,8 +502,8 @@ pins and the metal inside the engine, so the chip's router repairs the
 nets across the engine's edge like any other. A stricter copy of the kit's
 antenna deck, in which a diode counts only once a layer joins it (run r11),
 found no fault on the merged GDS without diodes at the engine's pins (run
-r15) or on that of release 1.1 (run r16). A change of the engine's pins or
-of the chip's routing needs that check again.
+r15) or on those of releases 1.1 and 1.2 (runs r16 and r17). A change of
+the engine's pins or of the chip's routing needs that check again.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -479,12 +535,12 @@ Level      Grid      Beside                                       Groups Cells S
 ========== ========= ============================================ ====== ===== =======
 engine     150 um    control (2), drain (2), both bands' wipe-off 33     495   2.6%
                      (1 each), state words (2), host port (2)
-chip       250 um    scheduler (2), SPI slave, register file,     14     210   2.0%
+chip       250 um    scheduler (2), SPI slave, register file,     14     210   2.2%
                      peak monitor (2), host bridge, both read
                      register banks
 ========== ========= ============================================ ====== ===== =======
 
-The share counts the level's logic cells (run r16), fill, decap and antenna
+The share counts the level's logic cells (run r17), fill, decap and antenna
 cells left out. The engine's grid of 150 um keeps every cell within about
 110 um of a group. In the chip the grid meets rows only in the top logic
 column, so most of its groups stand beside its control logic. A grid point

@@ -69,8 +69,10 @@ each other, and ``epoch`` is an asynchronous input, not a clock.
 There are two modes:
 
 * ``func``. All four clocks run. ``test_mode`` and ``scan_en`` are held low.
-* ``shift``. ``test_mode`` and ``scan_en`` are high. Clock multiplexers put
-  ``clk_core`` on every register of the chip, and ``clk_core`` runs at 25 MHz.
+* ``shift``. ``test_mode`` is high. Clock multiplexers put ``clk_core`` on
+  every register of the chip, and ``clk_core`` runs at 25 MHz. The tester
+  drives ``scan_en`` high for shift cycles and low for capture cycles, and
+  the mode times both and the switch between them.
 
 Crossings
 ---------

@@ -167,6 +167,118 @@ epoch's snapshot. The aim rests on synchronizer latencies measured on the
 RTL, which ``tests/cases/generate.py`` keeps beside its other read aims, so
 a change of synchronizer depth needs the case generated again.
 
+Scan capture and fault coverage
+-------------------------------
+
+The capture check (``checks/capture.py``, part of ``make signoff``) runs 64
+random patterns through the routed netlists of the chip and the engine in
+four states, in test mode as the tester holds it (Albiorix-SQM integration
+notes, section Test mode and scan). Each pattern loads random bits into the
+7,402 chain flops, gives the data inputs random values, takes one capture
+edge and unloads. The first two patterns are loaded and unloaded by
+shifting at 40 ns on the netlists as routed, with the kit's cell models,
+and every bit strobed at ``scan_out`` is held to the flop it came from, X
+for X.
+
+All patterns are also loaded by deposit, one edge instead of 1,851. The
+kit's flops are primitive tables that no bench can write, and forces on
+thousands of busy nets slowed the simulator by over an order of magnitude,
+so the deposit runs on copies of the netlists in which each chain flop has
+a second kit multiplexer behind its scan multiplexer, fed from a load bus
+on new ports. The check holds the deposited loads to the chain lists and
+the deposit captures of the two shifted patterns to the shifted ones, bit
+for bit.
+
+The memories' read registers are held at X, because the memories are not
+initialized and no pattern follows their contents. Every unknown captured
+bit must lie in the capture cone of a memory read port, traced through the
+netlist, and at most 6.1% of the chain flops may lie in such cones. In run
+r17, 448 flops (6.05%) do, and 2.30% of the captured bits were unknown:
+
+==================================== ============ ======= ======
+Memory                               Flops in its X bits  Share
+                                     cone
+==================================== ============ ======= ======
+``u_engine0/u_state.u_macro``        64           2,176   0.46%
+``u_engine1/u_state.u_macro``        64           2,048   0.43%
+``u_l1_buffer.u_macro``              32           2,048   0.43%
+``u_l2_buffer.u_macro``              32           2,048   0.43%
+``u_engine0/u_snapshot.u_macro``     64           1,216   0.26%
+``u_engine1/u_snapshot.u_macro``     64           960     0.20%
+``u_engine1/u_accum.u_macro``        64           320     0.07%
+``u_engine0/u_accum.u_macro``        64           64      0.01%
+all                                  448          10,880  2.30%
+==================================== ============ ======= ======
+
+A capture edge reaches 38.7% of the chain flops on average, because most
+clock gates are closed in a random pattern, and changes 7.5% to 21.0% of
+them. The simulation is zero-delay, so it checks the logic of capture, and
+the shift mode's constraints check its timing.
+
+The sampled fault simulation (``checks/fault_sim.py``, ``make
+fault-coverage``, not in CI, seed 1) draws 5,000 stuck-at-0 and stuck-at-1
+faults at random from every pin of every cell of the flattened chip, each
+engine counted on its own, and simulates them with 256 deposit patterns of
+the same generator (the check's 64 are the first). A fault that those miss
+also runs the first pattern by shifting, which covers the scan path. A
+fault is detected where a bit that is known in the fault-free unload is
+known and different in the faulty one; a known bit that turns X is a
+possible detection and is not counted. Faults leave the simulation at their
+first detection. A force on a cell's input port acts on the whole net in the
+simulator, so the faults are multiplexers built into further netlist
+copies: an output fault drives the pin's net, and an input fault drives a
+branch wire that only its pin reads, which a small bench in each run shows.
+Each run also simulates a control: stuck-at faults on the Q pin of a chain
+flop must be detected, and on the output of an unused spare cell must not.
+
+Spare cells (1,200), fill cells, antenna diodes, bond pads and the pad
+ring's supply pins are left out of the draw and counted. Standard cells,
+the memories' pins and the pad cells' logic pins are drawn, each a class of
+its own. In run r17 (on the netlists of release 1.2, 43 minutes on eight
+one-thread simulations):
+
+=============================== ====== ======== ======== ==========
+Class                           Drawn  Detected Possible Undetected
+=============================== ====== ======== ======== ==========
+standard cells                  4,907  3,946    273      688
+memory macro pins               93     0        0        93
+pad cells                       0      0        0        0
+all                             5,000  3,946    273      781
+=============================== ====== ======== ======== ==========
+
+The coverage is 78.9% (3,946 of 5,000), with a 95% Wilson interval of
+77.8% to 80.0%. It is a lower bound for what an ATPG tool would reach, and
+the faults not detected fall into these classes, each with what it would
+need:
+
+===== ======================================================= ==========================================
+Count Cause                                                   To cover
+===== ======================================================= ==========================================
+172   detected only by 1,024 further random patterns          more patterns, or ATPG
+162   on a reset path, which ``rst_n`` holds in test mode     a reset pattern, or a control test point
+154   never set to 1 by the patterns                          ATPG to tell redundant from resistant
+                                                              faults, then test points
+154   masked by unknown memory read data                      memories written before the patterns, or
+                                                              a memory bypass in test mode
+117   excited and observed, but not detected                  ATPG, then test points
+96    feed memory inputs only                                 memory BIST, or observe flops
+93    memory macro pins                                       memory BIST through the BIST ports
+67    behind clock gates closed or rarely open in capture     a test point on the gate's enable, or ATPG
+23    tied by design                                          none, untestable
+4     never set to 0 by the patterns                          ATPG, then test points
+4     blocked by a pin that test mode holds                   a test point on the held input
+7     reach only flops that also capture memory data          ATPG, then test points
+1     on a reset path, held at 0                              a reset pattern
+===== ======================================================= ==========================================
+
+The figure counts neither the possible detections nor the faults that only
+the further patterns found. The design and the layout are unchanged for
+coverage in this release. Weaknesses: each fault gets one shifted pattern
+only, the simulation has no delays, the memories' read data is held at X
+through internal names of the kit's memory models and the deposit through
+the flop model's scan multiplexer (a renamed model makes the checks fail,
+not pass), and ``alarm`` and ``spi_miso`` are not strobed.
+
 Other checks
 ------------
 

@@ -34,4 +34,6 @@ r15  engine     sign-off    +0.386     0         +0.099    0        0          -
 r15  chip       sign-off    +0.257     0         +0.092    0        not run    2343 um   spares, views of 1.0, ECO trial
 r16  engine     sign-off    +0.235     0         +0.107    0        0          60.8% d.  clean make signoff, release 1.1
 r16  chip       sign-off    +0.304     0         +0.102    0        0          2343 um   52.7% u., spares, release 1.1
+r17  engine     sign-off    +0.296     0         +0.102    0        0          60.2% d.  clock leaves, clean make signoff, release 1.2
+r17  chip       sign-off    +0.192     0         +0.087    0        0          2343 um   51.9% u., capture timed, release 1.2
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================

@@ -119,6 +119,14 @@ views is now +0.305 ns flat (``host_address[5]``), with ``slot_start`` at
 +0.485 ns. Boundary hold at the fast corner fell from +0.47 to +0.24 ns, as
 the balance takes back the engines' early clock.
 
+Correction (run r17): the report of this run took the band and SPI
+registers' own clock arrivals into the top's mean. Counting only the
+registers that ``clk_core`` alone clocks, the report of release 1.2 reads
+this run's hand-off set as engines minus top -0.224 ns at the slow corner
+and -0.018 ns at the fast one, and run r14's as -0.606 and -0.186 ns. The
+engines' registers were therefore still ahead of the top's in this run,
+by less than in run r14.
+
 ECO trial
 ---------
 
