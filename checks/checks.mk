@@ -77,6 +77,47 @@ $(foreach corner,slow fast,$(eval $(call clock_edge_rule,$(corner))))
 clock-edge: $(foreach corner,slow fast,$(CHECKS)/clock_edge_$(corner).rpt)
 .PHONY: clock-edge
 
+# CLOCK INSERTION DELAY BY STAGE
+# A report, not a check: the arrival of clk_core at the pad, the engines'
+# tap and branch, and through each tree to the registers, flat, with the
+# tree's levels and clock cells.
+define clock_stages_rule
+$(CHECKS)/clock_stages_$(1).rpt: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds $(sqm_chip_SDC) flow/clock_stages.tcl
+	@mkdir -p $(CHECKS)
+	STAGES_LIBS="$(KIT_$(1)_LIBS)" STAGES_NETLISTS="$(HANDOFF)/sqm_chip/sqm_chip.v $(HANDOFF)/sqm_engine/sqm_engine.v" \
+	STAGES_HANDOFF=$(HANDOFF) STAGES_CORNER=$(1) STAGES_SDC=$(sqm_chip_SDC) STAGES_REPORT=$$@.new \
+	sta -no_splash -threads $(THREADS) -exit flow/clock_stages.tcl > $(CHECKS)/clock_stages_$(1).log 2>&1 || { cat $(CHECKS)/clock_stages_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,slow fast,$(eval $(call clock_stages_rule,$(corner))))
+clock-stages: $(foreach corner,slow fast,$(CHECKS)/clock_stages_$(corner).rpt)
+.PHONY: clock-stages
+
+# RESET TREES
+# A report, not a check: the reset trees of each level, the chip flat with
+# the engines' own trees, their depth and cells and the worst recovery
+# (slow) or removal (fast) slack. The constraints cut the hold side of
+# every path from rst_n, so the pad's own tree (the synchronizers' stages
+# and the SPI registers) has no removal check, and that is waived.
+sqm_engine_RESET_NETLISTS = $(HANDOFF)/sqm_engine/sqm_engine.v
+sqm_chip_RESET_NETLISTS = $(HANDOFF)/sqm_chip/sqm_chip.v $(HANDOFF)/sqm_engine/sqm_engine.v
+sqm_engine_RESET_SPEF = $(HANDOFF)/sqm_engine/sqm_engine_$(1).spef
+sqm_chip_RESET_SPEF = $(HANDOFF)/sqm_chip/sqm_chip_$(1).spef \
+  $(foreach instance,u_engine0 u_engine1,$(instance)=$(HANDOFF)/sqm_engine/sqm_engine_$(1).spef)
+sqm_engine_RESET_WAIVERS :=
+sqm_chip_RESET_WAIVERS := u_pad_rst_n.u_cell/p2c:removal
+define reset_trees_rule
+$(CHECKS)/reset_trees_$(1)_$(2).rpt: $(sort $(HANDOFF)/sqm_engine/sqm_engine.gds $(HANDOFF)/$(1)/$(1).gds) $($(1)_SDC) flow/reset_trees.tcl
+	@mkdir -p $(CHECKS)
+	RESET_TOP=$(1) RESET_CORNER=$(2) RESET_LIBS="$(KIT_$(2)_LIBS)" RESET_NETLISTS="$($(1)_RESET_NETLISTS)" \
+	RESET_SPEF="$(call $(1)_RESET_SPEF,$(2))" RESET_SDC=$($(1)_SDC) RESET_WAIVERS="$($(1)_RESET_WAIVERS)" RESET_REPORT=$$@.new \
+	sta -no_splash -threads $(THREADS) -exit flow/reset_trees.tcl > $(CHECKS)/reset_trees_$(1)_$(2).log 2>&1 || { cat $(CHECKS)/reset_trees_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(foreach corner,slow fast,$(eval $(call reset_trees_rule,$(level),$(corner)))))
+reset-trees: $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(CHECKS)/reset_trees_$(level)_$(corner).rpt))
+.PHONY: reset-trees
+
 # CLOCK-PIN SLEW
 # A report, not a check: the worst clock-pin slews of each level and the
 # leaves that drive them, at the slow and typical corners.
