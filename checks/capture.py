@@ -837,8 +837,11 @@ def main():
     parser.add_argument("--patterns", type=int, default=64, help="random patterns")
     parser.add_argument("--shifted", type=int, default=2, help="patterns loaded and unloaded by shifting")
     parser.add_argument("--seed", type=int, default=1)
+    # A regression bound, not a derived one: release 1.2 traced 6.05% of the
+    # chain flops to a memory read port, and the bound sits just above it, so
+    # that a change which exposes more flops to unknown memory data is seen.
     parser.add_argument("--x-limit", type=float, default=0.061,
-                        help="largest share of scan flops that may take memory read data in capture")
+                        help="regression bound on the share of scan flops that take memory read data in capture")
     args = parser.parse_args()
     if not 1 <= args.shifted <= args.patterns:
         fail("--shifted must be 1 to --patterns")
@@ -984,7 +987,7 @@ def main():
         report.append("%-56s %12d %12d %10d %8.3f%%" % (source or "no memory", cone[source], len(seen[source]),
                                                          bits[source], 100 * bits[source] / (count * args.patterns)))
     report += ["%-56s %12d %12d %10d %8.3f%%" % ("all", exposed, sum(len(s) for s in seen.values()), total, 100 * share),
-               "", "bound: %d of %d scan flops (%.3f%%) have a memory read port in their capture cone; limit %.3f%%"
+               "", "bound: %d of %d scan flops (%.3f%%) have a memory read port in their capture cone; regression bound %.3f%%"
                % (exposed, count, 100 * bound, 100 * args.x_limit)]
     (out / "unknown_sources.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
@@ -995,7 +998,7 @@ def main():
     if share > bound:
         errors.append("unknown share %.3f%% is over the structural bound %.3f%%" % (100 * share, 100 * bound))
     if bound > args.x_limit:
-        errors.append("%.3f%% of the scan flops take memory read data, over the limit %.3f%%"
+        errors.append("%.3f%% of the scan flops take memory read data, over the regression bound %.3f%%"
                       % (100 * bound, 100 * args.x_limit))
     if total == 0:
         errors.append("no captured bit is unknown, so the memories' read data is not held at X")

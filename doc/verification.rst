@@ -192,8 +192,13 @@ for bit.
 The memories' read registers are held at X, because the memories are not
 initialized and no pattern follows their contents. Every unknown captured
 bit must lie in the capture cone of a memory read port, traced through the
-netlist, and at most 6.1% of the chain flops may lie in such cones. In run
-r17, 448 flops (6.05%) do, and 2.30% of the captured bits were unknown:
+netlist, and the unknown share of the captured bits must stay under the share
+of chain flops that lie in such cones. That share is traced from the netlist
+on every run. A second bound of 6.1% on the share itself is a regression
+bound, set just above the 6.05% of release 1.2, so that a change which
+exposes more flops to memory data fails the check until it is looked at.
+In run r17, 448 flops (6.05%) lie in memory read cones, and 2.30% of the
+captured bits were unknown:
 
 ==================================== ============ ======= ======
 Memory                               Flops in its X bits  Share

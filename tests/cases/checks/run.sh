@@ -179,7 +179,7 @@ capture fail "loaded by shifting: 2 flops differ from the chain list" order chip
 capture fail "flops of u_engine0 do not follow any chain of the engine's list" engine_list chip chip engine_swapped
 capture fail "16 captured bits are unknown with no memory behind them" floating chip_floating chip engine
 capture fail "missing input" missing chip_absent chip engine
-expect fail "4.167% of the scan flops take memory read data, over the limit 2.000%" capture_limit \
+expect fail "4.167% of the scan flops take memory read data, over the regression bound 2.000%" capture_limit \
   "$python" checks/capture.py --netlists "$small/chip.v" "$small/engine.v" \
   --chains "$small/chip_chains.txt" "$small/engine_chains.txt" --patterns 16 --shifted 2 --x-limit 0.02 \
   --out "$work/capture_limit" --simulator "$SIMULATE_GATES"
