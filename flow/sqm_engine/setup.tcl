@@ -65,7 +65,10 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 set extraction_options {}
-set eco_setup_margin 0.05
+# The drain's squaring paths came out of the ECO at +0.020 ns on the flow's
+# own extraction with a margin of 0.05 (release 1.2), which flat timing
+# reads too. 0.20 leaves +0.14 ns there after the ECO's routing.
+set eco_setup_margin 0.20
 set eco_hold_margin 0.05
 set eco_rounds 3
 set clock_pin_slew 0.19      ;# slow corner: a wire-bound 0.208 ns here was 163 ps at typical (r06)
