@@ -81,9 +81,9 @@ set clock_max_skew 0.15
 set clock_max_slew 0.18      ;# slow corner, for 150 ps at the typical one
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_reach 50.0     ;# um from a register to a leaf that takes it from across an SRAM
-# The top's registers gained 0.17 ns (run r16) and 0.32 ns (trial of run
-# r17) on the engines' clock pins between the tree and the routed layout.
-set engine_clock_allowance 0.25
+# With the engines fed from the pad buffer, the routed top gained 0.22 ns
+# on them at the slow corner over the estimate (run r18, 0.10 allowed).
+set engine_clock_allowance 0.40
 set engine_clock_delay_cell sg13g2_buf_2
 set engine_clock_step 0.10        ;# ns that a delay buffer adds, slow corner
 set sram_clock_lead 0.45     ;# buffer clock pins ahead of the register leaves
