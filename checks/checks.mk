@@ -118,6 +118,19 @@ $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(eval $(call reset_trees_r
 reset-trees: $(foreach level,$(LEVELS),$(foreach corner,slow fast,$(CHECKS)/reset_trees_$(level)_$(corner).rpt))
 .PHONY: reset-trees
 
+# DENSITY BY WINDOW AND REGION
+# A report, not a check: the chip's density on each layer that the kit's
+# density rules judge, globally, over its 800 um windows, and by region (pad
+# ring, keep-out, engines, sample buffers, the rest of the core), with each
+# figure's distance from its bound.
+$(CHECKS)/density_map.rpt: $(HANDOFF)/sqm_chip/sqm_chip.gds flow/density_map.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) flow/density_map.py $< $(CHIP)/final.def --keepout 300 \
+	  --blocks sqm_engine RM_IHPSG13_2P_256x32_c2_bm_bist --jobs $(THREADS) > $@.new 2>$(CHECKS)/density_map.log || { cat $@.new; exit 1; }
+	mv $@.new $@
+density-map: $(CHECKS)/density_map.rpt
+.PHONY: density-map
+
 # CLOCK-PIN SLEW
 # A report, not a check: the worst clock-pin slews of each level and the
 # leaves that drive them, at the slow and typical corners.

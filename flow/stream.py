@@ -190,6 +190,10 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
     def drawn_area(number):
         return region_of(layout, top, (number, 0)).merged().area()
 
+    # Fill of the blocks as well as this level's, as the kit's density rules count it.
+    def fill_area(number):
+        return region_of(layout, top, (number, FILL_DATATYPE)).merged().area()
+
     # Metal
     for name, (number, direction) in METAL_LAYERS.items():
         fill = db.Region()
@@ -199,14 +203,17 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
             left = free - keep_out
             # A sparse level takes only widely spaced squares outside its rows,
             # and the full tiers inside them, where the wiring leaves small gaps.
+            # The rows' own outlines count, so that the keep-out and the halos,
+            # which have none, get the squares too: the full tiers put 79% of
+            # each metal into the empty keep-out (r17).
             if sparse:
-                core = db.Region(db.DBox(*rows[2]).to_itype(dbu))
+                core = db.Region([db.DBox(*box).to_itype(dbu) for box in rows[3]]).merged()
                 boxes, _ = place_fill(layout, left - core.sized(int(FILL_SPACE / dbu)), 3.5, SPARSE_PITCH[name])
                 fill += boxes
                 left &= core
             tiers = [(3.5, 3.5 + FILL_SPACE)]
             if direction == "row":
-                row_y, row_height, _ = rows
+                row_y, row_height = rows[:2]
                 origin = db.Point(0, int(round((row_y + (row_height - ROW_BAR) / 2) / dbu)))
                 boxes, left = place_fill(layout, left, (BAR, ROW_BAR), (BAR + FILL_SPACE, row_height), origin)
                 fill += boxes
@@ -220,7 +227,7 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
                 fill += boxes
             fill = spaced(fill, FILL_MIN_SPACE, dbu)
             top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
-        report.append((name, drawn_area(number), fill.area()))
+        report.append((name, drawn_area(number), fill_area(number)))
 
     for name, (number, space) in TOP_METAL_FILL.items():
         fill = db.Region()
@@ -234,7 +241,7 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
                 fill += boxes
             fill = spaced(fill, TOP_FILL_SPACE, dbu)
             top.shapes(layout.layer(number, FILL_DATATYPE)).insert(fill)
-        report.append((name, drawn_area(number), fill.area()))
+        report.append((name, drawn_area(number), fill_area(number)))
 
     # Activ and GatPoly only outside every cell, so that no device layer lies over a cell.
     outside = free_devices - outlines
@@ -254,25 +261,29 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
         activ_room -= poly_band
     activ_fill, activ_left = place_fill(layout, activ_room, 3.4, 3.4 + ACTIV_FILL_SPACE, db.Point(0, 0))
     top.shapes(layout.layer(ACTIV[0], FILL_DATATYPE)).insert(activ_fill)
-    report.append(("Activ", drawn_area(ACTIV[0]), activ_fill.area()))
+    report.append(("Activ", drawn_area(ACTIV[0]), fill_area(ACTIV[0])))
 
     doped = layer(*PSD) + layer(*NSD_BLOCK)
     # GatPoly fill goes where the Activ fill left room, 1.1 um from any Activ.
     keep_out = (activ + gatpoly + contact + doped + nwell).sized(int(1.1 / dbu)) + trans.sized(int(1.0 / dbu))
     keep_out += layer(GATPOLY[0], NOFILL_DATATYPE)
     if sparse:
+        # Squares just under the kit's widest 5 um first, then bars in what
+        # they leave. Bars alone left the chip at 15.2% GatPoly (r17).
         room = (outside - keep_out - activ_fill.sized(int(1.1 / dbu))) & poly_band
-        poly_fill, _ = place_fill(layout, room, (5.0, 1.4), (5.0 + POLY_FILL_SPACE, 1.4 + POLY_FILL_SPACE), db.Point(0, 0))
+        poly_fill, room = place_fill(layout, room, 4.9, 4.9 + POLY_FILL_SPACE, db.Point(0, 0), POLY_FILL_SPACE)
+        bars, _ = place_fill(layout, room, (5.0, 1.4), (5.0 + POLY_FILL_SPACE, 1.4 + POLY_FILL_SPACE), None, POLY_FILL_SPACE)
+        poly_fill = spaced(poly_fill + bars, POLY_FILL_SPACE, dbu)
     else:
         room = (activ_left & (outside - keep_out)).sized(-int(0.7 / dbu))
         poly_fill, _ = place_fill(layout, room, (5.0, 1.4), (10.0, 2.5), db.Point(0, 0))
     top.shapes(layout.layer(GATPOLY[0], FILL_DATATYPE)).insert(poly_fill)
-    report.append(("GatPoly", drawn_area(GATPOLY[0]), poly_fill.area()))
+    report.append(("GatPoly", drawn_area(GATPOLY[0]), fill_area(GATPOLY[0])))
 
 
 def first_row(path):
-    """Origin and height of the rows, from the first ROW statement of the DEF, and
-    the box that all rows span, in um."""
+    """Origin and height of the rows, from the first ROW statement of the DEF,
+    the box that all rows span, and each row's own box, in um."""
     with open(path) as channel:
         text = channel.read()
     unit = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -287,7 +298,9 @@ def first_row(path):
     y0 = min(int(row[2]) for row in rows) / scale
     x1 = max(int(row[1]) + int(row[3]) * int(row[5]) for row in rows) / scale
     y1 = max(int(row[2]) for row in rows) / scale + height
-    return int(rows[0][2]) / scale, height, (x0, y0, x1, y1)
+    boxes = [(int(row[1]) / scale, int(row[2]) / scale, (int(row[1]) + int(row[3]) * int(row[5])) / scale,
+              int(row[2]) / scale + height) for row in rows]
+    return int(rows[0][2]) / scale, height, (x0, y0, x1, y1), boxes
 
 
 def cell_outlines(layout, top, seal_name):
