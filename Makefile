@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 # RELEASE
-VERSION := 1.2
+VERSION := 1.3
 
 # ENVIRONMENT
 PDK_ROOT ?= /opt/pdk
@@ -346,10 +346,12 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(HANDOFF)/MANIFEST
 checks: $(PROJECT_CHECKS)
 
 # Every part runs even when one fails, and the target fails if any did.
+# SIGNOFF_FLAGS passes --release and --record to both runs for a release.
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	status=0; \
-	signoff run signoff/sqm_engine.toml || status=1; \
-	signoff run signoff/sqm_chip.toml || status=1; \
+	signoff run signoff/sqm_engine.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/sqm_chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -131,6 +131,6 @@ name = ["u_pad_spi_miso*/pad", "u_pad_alarm*/pad", "u_pad_scan_out*/pad"]
 reason = "the outside pins of the output pads drive the board's 10 pF, beyond their Liberty limits but inside their delay tables"
 
 [decks]
-# The kit's extra rules run on one core and take over an hour on a die of
-# this size; a release of over 10,000 cells leaves them out as well.
-extra_rules = false
+# The kit's whole deck, its extra rules (the Activ and GatPoly filler rules
+# among them) included, in release runs too.
+extra_rules = true

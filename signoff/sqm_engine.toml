@@ -52,3 +52,8 @@ output_pct = [0.0, 50.0]
 against = "mean"
 driver = "sg13g2_buf_4"
 load_ff = 50
+
+[decks]
+# The kit's whole deck, its extra rules (the Activ and GatPoly filler rules
+# among them) included, in release runs too.
+extra_rules = true
