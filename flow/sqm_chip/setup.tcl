@@ -94,6 +94,7 @@ set hold_margin 0.05
 set hold_margin_sram 0.10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set sram_input_slew 0.50     ;# ns at slow, against the SRAMs' 0.595 ns limit
 set eco_rounds 3
 set clock_pin_slew 0.19      ;# slow corner: a wire-bound 0.208 ns in the engine was 163 ps at typical (r06)
 
