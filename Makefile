@@ -346,7 +346,9 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(HANDOFF)/MANIFEST
 checks: $(PROJECT_CHECKS)
 
 # Every part runs even when one fails, and the target fails if any did.
-# SIGNOFF_FLAGS passes --release and --record to both runs for a release.
+# SIGNOFF_FLAGS passes --release to both runs for a release. A release run
+# compares its figures with runs/signoff.csv, which a run of its own with
+# --record writes first.
 SIGNOFF_FLAGS ?=
 signoff: handoff
 	status=0; \

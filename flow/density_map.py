@@ -16,6 +16,7 @@ GLOBAL = {"Activ": (35, 55), "GatPoly": (15, None), "TopMetal1": (25, 70), "TopM
 GLOBAL.update({f"Metal{n}": (35, 60) for n in range(1, 6)})
 WINDOW = {"Activ": (25, 65)}
 WINDOW.update({f"Metal{n}": (25, 75) for n in range(1, 6)})
+ROW_HEIGHT = 3.78  # um, CoreSite
 WINDOW_SIZE = 800.0
 WINDOW_STEP = 400.0
 
@@ -42,7 +43,7 @@ def read_def(path):
             found = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", line)
             if found:
                 x, y, count_x, count_y, step_x, step_y = (int(v) for v in found.groups()[1:])
-                rows.append((x / units, y / units, (x + count_x * step_x) / units, (y + max(count_y, 1) * 378) / units))
+                rows.append((x / units, y / units, (x + count_x * step_x) / units, y / units + ROW_HEIGHT))
     if units is None or die is None or not rows:
         fail(f"no units, die area or rows in {path}")
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
