@@ -348,12 +348,16 @@ checks: $(PROJECT_CHECKS)
 # Every part runs even when one fails, and the target fails if any did.
 # SIGNOFF_FLAGS passes --release to both runs for a release. A release run
 # compares its figures with runs/signoff.csv, which a run of its own with
-# --record writes first.
+# --record writes first. A release run of over 10,000 cells leaves the kit's
+# extra DRC rules out whatever the configuration says (run r18), so a
+# release also runs the engine's DRC alone, which keeps them.
 SIGNOFF_FLAGS ?=
 signoff: handoff
 	status=0; \
 	signoff run signoff/sqm_engine.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/sqm_chip.toml $(SIGNOFF_FLAGS) || status=1; \
+	case "$(SIGNOFF_FLAGS)" in *--release*) \
+	  signoff run signoff/sqm_engine.toml --only drc --out $(BUILD)/signoff_deck/sqm_engine || status=1;; esac; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
