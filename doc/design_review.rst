@@ -6,8 +6,8 @@ finding below was shown with a concrete failing case and has been fixed in the
 plan or the specification, or kept with a written reason. Findings R1 to R11
 come from the first reading and S1 to S3 from a second reading of the fixed
 plan. Finding F1 came from the layout runs and changed a limit. Findings G1
-to G4 came from the review of release 1.0, and H1 to H6 from that of
-release 1.1.
+to G4 came from the review of release 1.0, H1 to H6 from that of
+release 1.1, and J1 to J8 from that of release 1.2.
 
 The last two columns name the testbench run (``+test=NAME``), project check or
 flow run that covers each finding, and whether it has passed on the current
@@ -303,3 +303,89 @@ design. Testbench runs pass bit-exactly against the reference model.
      - The tables give the hand-off set of release 1.2.
      - the integration notes, sections Pins and Supply pins (run r17)
      - passed
+   * - J1
+     - Both sign-off configurations left the kit's extra DRC rules to the
+       command's default, which leaves them out of a release run of over
+       10,000 cells, so the engine's release run of 1.2 skipped the filler
+       rules (AFil, GFil) that judge the project's own fill.
+     - medium
+     - Both configurations set ``extra_rules = true``. The command still
+       leaves the extra rules out of a release run of over 10,000 cells, so
+       the engine's DRC also runs alone on the release GDS, and a ``tool:``
+       row in the pending list says why. On the 1.2 layouts the whole deck
+       found nothing at the engine and, at the chip, only markers inside
+       the kit's cells (run r18).
+     - the chip's release run and the engine's DRC run alone on the release
+       GDS, both with the extra rules (run r18)
+     - passed, chip 863 rules and engine 862 rules, no counted marker
+   * - J2
+     - The flat worst setup of +0.021 ns (func, slow) was reported as a
+       reset recovery. It is the engine's own squaring path in
+       ``u_drain`` (``count`` to ``square_i``), which the engine's ECO had
+       left at +0.020 ns on the flow's extraction, the one that flat timing
+       reads. The reset trees were 1.77 ns clear.
+     - medium
+     - The engine's ECO keeps a setup margin of 0.20 ns. The run record
+       corrects the reading, and ``make reset-trees`` reports each reset
+       tree's depth and worst recovery at both levels.
+     - flat timing, func and shift at slow and fast, and ``make
+       reset-trees`` (run r18)
+     - passed, flat setup +0.143 ns
+   * - J3
+     - The chip's GatPoly density was 15.17% against 15%. The pad ring,
+       where fill stands only between the I/O cells, holds 9.9%, and the
+       poly bands took narrow bars. The full metal tiers put 79% of each
+       metal layer into the empty keep-out.
+     - low
+     - GatPoly fill takes 4.9 um squares before bars, and the sparse metal
+       fill follows the rows' outlines, so the keep-out and the halos get
+       widely spaced squares.
+     - the kit's density rules in the chip's sign-off, and ``make
+       density-map`` (run r18)
+     - passed, GatPoly 16.98%, every figure at least one point clear
+   * - J4
+     - The capture check's bound of 6.1% on the chain flops in memory read
+       cones sat just above the measured 6.05% without being called a
+       regression bound.
+     - low
+     - The check, its bad-input case and the verification notes call it a
+       regression bound. The bound that the unknown share must stay under
+       is traced from the netlist on every run.
+     - ``make build/checks/capture_sqm_chip.log`` and its bad-input case
+       (run r18)
+     - passed
+   * - J5
+     - The top's registers were clocked 5.6 ns after the port at the slow
+       corner. The tree builder balanced every register branch against the
+       engines' view latency of 1.42 ns, three buffers ran from the pad to
+       the engines' tap, and three delay buffers then held the engines back.
+     - low
+     - The engines' clock pins leave the net while the tree is built, a
+       buffer at the pad takes the wire to the tree's root, and the engines'
+       buffer hangs on that buffer's net with delay buffers in front.
+     - ``make clock-stages`` and ``make clock-edge`` at slow and fast, and
+       the sign-off clocks check (run r18)
+     - passed, top 4.940 ns, engines -0.019 ns (slow) and -0.007 ns (fast)
+   * - J6
+     - The metal-only ECO trial had not been run on the 1.2 database.
+     - low
+     - The trial's sign-off ran on the 1.3 release database with the whole
+       DRC deck.
+     - ``make eco-trial-signoff`` (run r18)
+     - passed, 17 checks
+   * - J7
+     - Nothing said that no tool on this machine computes crosstalk delay
+       or noise.
+     - low
+     - The README's open list and the integration notes say so, and claim
+       nowhere that the uncertainty covers it.
+     - the README, section Release 1.3, and the integration notes, section
+       Port budgets
+     - passed
+   * - J8
+     - The chip's row of the sign-off figures file came from a working
+       build that the release's ECO then changed.
+     - low
+     - The release run records its own figures (``--record``).
+     - ``runs/signoff.csv`` from the release run of 1.3 (run r18)
+     - passed, record 15 of 15 (engine) and 17 of 17 (chip) in the release runs

@@ -160,7 +160,7 @@ gated off, so a shifted pattern resets nothing. Four chains run from
 whose last is the chain's link register, and then through one chain of an
 engine (chains 0 and 2 through engine chain 0, chains 1 and 3 through engine
 chain 1). The chains do not invert. Lengths are from the hand-off chain
-lists of run r17:
+lists of runs r17 and r18, which are equal:
 
 ===== ================== =================== ========= ==================== =====
 Chain Input, lead        Output, lead        Top flops Engine flops         Flops
@@ -232,7 +232,13 @@ The north-east 300 x 300 um of the core is held for the process monitor of
 the next revision. In the floorplan of run r13 it spans x = 1,672.80 to
 1,972.80 um and y = 1,673.16 to 1,973.16 um of the die. It holds no cells
 and no wiring below TopMetal2, and only the chip's TopMetal2 straps cross
-it. The four lead positions at the east end of the north side (leads 43 to
+it. It does hold floating fill: widely spaced squares on Metal1 to Metal5,
+fill on both TopMetal layers, and Activ and GatPoly fill. The kit's density
+windows and its global figures cover the keep-out like any other area, and
+an empty corner beside routed core would be a local density step for
+planarization. Since release 1.3 its metal fill is sparse, 33.7 to 45.0% of each
+layer, like the core around it (the full fill tiers had reached 79% there in
+release 1.2). The next revision removes the fill where the monitor goes. The four lead positions at the east end of the north side (leads 43 to
 46) hold I/O filler and no pads or bond pads, so their leads are not
 bonded in this revision. They are held for the process monitor's pads.
 
@@ -393,7 +399,8 @@ Clock
 ~~~~~
 
 The timing views give the engine's clock insertion delay as the clock-tree
-path arcs of ``clk_core``. At an input transition of 0.097 ns (run r17):
+path arcs of ``clk_core``. At an input transition of 0.097 ns (runs r17 and
+r18, which give equal arcs and an equal abstract):
 
 ====================== ======================= ======================= ==============
 Corner                 Shortest path, rise /   Longest path, rise /    ``clk_core``
@@ -416,40 +423,55 @@ pin drove two buffers of the tree directly over the wire and carried
 corner in the chip's sign-off timing. The buffer brought that to 0.111 ns at
 the slow corner, 0.083 ns at typical and 0.068 ns at fast.
 
-The tree builder takes the longest clock path of an engine's view as its
-pin's insertion delay, which clocked the engines' registers 0.61 ns before
-the top's at the slow corner (run r14, as corrected in run r17). After the
-tree, the chip's clock stage (``flow/sqm_chip/clock.tcl``) moves both
-engine clock pins onto one buffer in the spine and hangs it on the net
-between tree buffers that puts the pins closest to the engine's mean
-register latency ahead of the top's register leaves, counting what the
-buffer's wire delays the net's own loads. Buffers in front of it then take
-up what the pins still arrive early. The latency is read from the routed
-engine's own report (``reports/final_clock.rpt``, 1.434 ns at the slow
-corner in run r17), so a rebuilt engine moves the chip's tree with it, and
-0.25 ns is added for what the top's registers gain on the engines' pins
-between the tree and the routed layout (0.17 ns in run r16, 0.32 ns in a
-trial of run r17).
+Left as sinks, the engines' clock pins carried their views' longest clock
+path (1.42 ns at the slow corner) as insertion delay, and the tree builder
+padded every register branch of the top to match. Since release 1.3 the
+chip's clock stage (``flow/sqm_chip/clock.tcl``) takes both engine clock
+pins off the net while the tree is built. A ``sg13g2_buf_16`` at the clock
+pad then takes the 1.5 mm wire to the tree's root, and both engine pins
+share one ``sg13g2_buf_16`` in the spine, fed from that pad buffer's net.
+Delay buffers (``sg13g2_buf_2``) in front of it place the engines'
+registers at the mean of the top's. The engine's register latency is read
+from the routed engine's own report (``reports/final_clock.rpt``, 1.434 ns
+at the slow corner in run r18), so a rebuilt engine moves the chip's tree
+with it, and 0.40 ns is allowed for what the routed top gains on the
+engines over the tree stage's estimate.
 
-Flat timing (``make clock-edge``) gives the mean late arrival at the
-registers that ``clk_core`` alone clocks, by group (run r17):
+``make clock-stages`` gives the late arrival of ``clk_core`` by stage, flat
+(run r18):
+
+================================================ ========== ==========
+Stage                                            Slow (ns)  Fast (ns)
+================================================ ========== ==========
+clock port to the pad's input (board driver)     2.337      0.758
+pad output                                       2.534      0.831
+pad buffer's output, the engines' tap            2.772      0.925
+engines' clock pins, after three delay buffers   3.492      1.273
+engine's own tree, pin to registers, mean        1.429      0.600
+top's tree, tap to registers, mean               2.168      0.955
+top's registers, mean                            4.940      1.880
+engines' registers, mean                         4.921      1.873
+================================================ ========== ==========
+
+The first stage is the constraints' board driver (``sg13g2_buf_4``) on the
+bond pad's capacitance and is outside the chip. Flat timing (``make
+clock-edge``) gives the mean late arrival at the registers that ``clk_core``
+alone clocks, by group (run r18):
 
 ============== ========= ============ ============ ============ ============
 Group          Registers Slow, mean   Slow, spread Fast, mean   Fast, spread
 ============== ========= ============ ============ ============ ============
-logic column   1,350     5.598 ns     0.304 ns     2.023 ns     0.069 ns
-read side      65        5.843 ns     0.112 ns     2.098 ns     0.037 ns
-scan links     4         5.581 ns     0.211 ns     2.008 ns     0.035 ns
-other top      22        5.878 ns     0.013 ns     2.110 ns     0.008 ns
-top, all       1,441     5.613 ns     0.403 ns     2.028 ns     0.127 ns
-engines        5,526     5.559 ns     0.588 ns     2.087 ns     0.254 ns
+logic column   1,350     4.946 ns     0.296 ns     1.885 ns     0.126 ns
+read side      65        4.855 ns     0.100 ns     1.805 ns     0.039 ns
+scan links     4         4.936 ns     0.092 ns     1.875 ns     0.025 ns
+other top      22        4.838 ns     0.078 ns     1.798 ns     0.023 ns
+top, all       1,441     4.940 ns     0.366 ns     1.880 ns     0.192 ns
+engines        5,526     4.921 ns     0.588 ns     1.873 ns     0.254 ns
 ============== ========= ============ ============ ============ ============
 
 The arrivals count from the clock port and include the pad. The engines'
-registers are clocked 0.054 ns before the top's on average at the slow
-corner and 0.059 ns after them at the fast one. The read side trails the
-logic column by 0.25 ns at the slow corner, because its registers stand
-beside the sample buffers at the far end of the tree.
+registers are clocked 0.019 ns before the top's on average at the slow
+corner and 0.007 ns before them at the fast one.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -482,8 +504,14 @@ every output. The top must meet the other half from its own registers. Hold
 on the engine's inputs is repaired inside the engine, and the top owns the
 SRAM address hold on its side. The estimate of each path's share is given in
 the floorplan and clocking plan, section Engine port budgets. Across both
-levels, flat timing passed in both modes at both corners in run r16, with
-+0.140 ns of setup (func, slow) and +0.095 ns of hold (fast).
+levels, flat timing passed in both modes at both corners in run r18, with
++0.143 ns of setup (func, slow) and +0.058 ns of hold (fast).
+
+The specification's clock uncertainty of 210 ps for setup and 50 ps for
+hold is applied as given. No tool on this machine computes crosstalk delay
+or noise, so no timing figure here includes coupling, and none of these
+notes claims that the uncertainty covers it. An integrator who needs that
+margin must analyse it with a tool that does.
 
 Halo and blockages
 ~~~~~~~~~~~~~~~~~~
@@ -498,12 +526,17 @@ The chip's floorplan (``flow/sqm_chip/floorplan.tcl``) gives each engine:
 * no wiring over it below TopMetal2, which the abstract's obstructions give.
 
 The engine's abstract carries the antenna gate and diffusion areas of its
-pins and the metal inside the engine, so the chip's router repairs the
-nets across the engine's edge like any other. A stricter copy of the kit's
-antenna deck, in which a diode counts only once a layer joins it (run r11),
-found no fault on the merged GDS without diodes at the engine's pins (run
-r15) or on those of releases 1.1 and 1.2 (runs r16 and r17). A change of
-the engine's pins or of the chip's routing needs that check again.
+pins and the metal inside the engine. The router's own antenna check reads
+the nets across the engine's edge more kindly than the sign-off's, which
+found one engine input at 206.7 against 200 in a working build of release
+1.3 where the router read 141.8 (run r18). Since release 1.3 each engine
+input therefore has an ``sg13g2_antennanp`` beside its pin, outside the
+halo, placed before global routing (``flow/sqm_chip/route.tcl``, 328
+diodes). A stricter copy of the kit's antenna deck, in which a diode counts
+only once a layer joins it (run r11), found no fault on the merged GDS of
+releases 1.1 and 1.2 (runs r16 and r17). It was not run on release 1.3. A
+change of the engine's pins or of the chip's routing needs that check
+again.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -540,7 +573,7 @@ chip       250 um    scheduler (2), SPI slave, register file,     14     210   2
                      register banks
 ========== ========= ============================================ ====== ===== =======
 
-The share counts the level's logic cells (run r17), fill, decap and antenna
+The share counts the level's logic cells (run r18), fill, decap and antenna
 cells left out. The engine's grid of 150 um keeps every cell within about
 110 um of a group. In the chip the grid meets rows only in the top logic
 column, so most of its groups stand beside its control logic. A grid point
@@ -578,9 +611,10 @@ A metal-only change runs as follows:
 The trial change inverts bit 0 of the read answer where the SPI slave loads
 it (``eco/trial``). It is never released. ``make eco-trial-signoff`` builds
 it in ``build/eco_trial`` from the chip's final database and signs it off
-with ``signoff/sqm_chip_eco_trial.toml``. In run r16 it took
+with ``signoff/sqm_chip_eco_trial.toml``. In runs r16 and r18 it took
 ``spare_02_inv_1``, in the group beside the host bridge, and routed three
 nets again: the answer bit, the inverter's output and the group's tie net.
-No other net, cell or supply wire of the final DEF changed. The trial
-passed the frozen, equivalence, RTL, timing, DRC and LVS checks.
+No other net, cell or supply wire of the final DEF changed. On the
+database of release 1.3 (run r18) the trial passed the frozen, equivalence,
+RTL, timing, antenna, DRC (the kit's whole deck) and LVS checks.
 

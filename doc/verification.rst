@@ -197,7 +197,7 @@ of chain flops that lie in such cones. That share is traced from the netlist
 on every run. A second bound of 6.1% on the share itself is a regression
 bound, set just above the 6.05% of release 1.2, so that a change which
 exposes more flops to memory data fails the check until it is looked at.
-In run r17, 448 flops (6.05%) lie in memory read cones, and 2.30% of the
+In runs r17 and r18, 448 flops (6.05%) lie in memory read cones, and 2.30% of the
 captured bits were unknown:
 
 ==================================== ============ ======= ======

@@ -36,4 +36,6 @@ r16  engine     sign-off    +0.235     0         +0.107    0        0          6
 r16  chip       sign-off    +0.304     0         +0.102    0        0          2343 um   52.7% u., spares, release 1.1
 r17  engine     sign-off    +0.296     0         +0.102    0        0          60.2% d.  clock leaves, clean make signoff, release 1.2
 r17  chip       sign-off    +0.192     0         +0.087    0        0          2343 um   51.9% u., capture timed, release 1.2
+r18  engine     sign-off    +0.295     0         +0.102    0        0          60.2% d.  whole DRC deck, ECO margin, release 1.3
+r18  chip       sign-off    +0.231     0         +0.075    0        0          2343 um   51.8% u., clock off the engines, fill, release 1.3
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================

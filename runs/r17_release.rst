@@ -246,6 +246,12 @@ fell from +0.140 ns in run r16, whose worst path was a reset recovery too
 (the engines' reset synchronizer into a read register). It is positive but
 thin, and the reset tree's small buffers were left as the flow built them.
 
+Correction (run r18): the flat worst setup of +0.021 ns is not a reset
+recovery. The report's first section is the asynchronous group, whose worst
+path has +1.77 ns. The +0.021 ns path is the engine's squaring path in the
+drain, from ``u_drain.count[0]`` to ``u_drain.square_i[38]`` of
+``u_engine1``, on the flow's extraction.
+
 The stricter antenna deck of run r11 ran on the release clone's chip GDS
 in 36 minutes and reported no item.
 
