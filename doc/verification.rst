@@ -252,7 +252,9 @@ all                             5,000  3,946    273      781
 =============================== ====== ======== ======== ==========
 
 The coverage is 78.9% (3,946 of 5,000), with a 95% Wilson interval of
-77.8% to 80.0%. It is a lower bound for what an ATPG tool would reach, and
+77.8% to 80.0%. On the netlists of release 1.3 (run r18, same seed) it is
+78.1% (3,903 of 5,000, 76.9% to 79.2%), with 296 possible detections not
+counted. It is a lower bound for what an ATPG tool would reach, and
 the faults not detected fall into these classes, each with what it would
 need:
 

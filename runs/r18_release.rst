@@ -346,11 +346,15 @@ release build's GDS, ``signoff/pending`` carries a row whose reason starts
 with ``tool:``, and ``make signoff SIGNOFF_FLAGS=--release`` runs that step
 since the commit after the release.
 
-Not run or left open
---------------------
+Also run, not run, and left open
+--------------------------------
 
 * The stricter antenna deck (run r11) was not run on the 1.3 GDS.
-* The fault simulation (``make fault-coverage``) was not run again. The
-  netlists changed by the ECO margin, the diodes and the clock tree, so
-  run r17's 78.9% describes release 1.2.
+* ``make fault-coverage`` ran on the release netlists (16 minutes, eight
+  one-thread simulations, seed 1): 3,903 of 5,000 sampled faults detected,
+  78.06% (95% Wilson interval 76.89% to 79.19%), 296 possible detections
+  not counted. Release 1.2 read 78.92%. The universe changed with the
+  netlists (346 antenna diodes against 20, left out of the draw as before),
+  so the draw differs, and the undetected faults fall into the same causes
+  as in run r17.
 * No tool on this machine computes crosstalk delay or noise.
