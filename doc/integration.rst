@@ -534,9 +534,8 @@ input therefore has an ``sg13g2_antennanp`` beside its pin, outside the
 halo, placed before global routing (``flow/sqm_chip/route.tcl``, 328
 diodes). A stricter copy of the kit's antenna deck, in which a diode counts
 only once a layer joins it (run r11), found no fault on the merged GDS of
-releases 1.1 and 1.2 (runs r16 and r17). It was not run on release 1.3. A
-change of the engine's pins or of the chip's routing needs that check
-again.
+releases 1.1, 1.2 and 1.3 (runs r16, r17 and r18). A change of the
+engine's pins or of the chip's routing needs that check again.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -349,7 +349,9 @@ since the commit after the release.
 Also run, not run, and left open
 --------------------------------
 
-* The stricter antenna deck (run r11) was not run on the 1.3 GDS.
+* The stricter antenna deck (run r11), in which a diode counts only once a
+  layer joins it, ran on the release chip's sealed, filled GDS (25 minutes,
+  one core): 0 items, as on release 1.2.
 * ``make fault-coverage`` ran on the release netlists (16 minutes, eight
   one-thread simulations, seed 1): 3,903 of 5,000 sampled faults detected,
   78.06% (95% Wilson interval 76.89% to 79.19%), 296 possible detections
