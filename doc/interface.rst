@@ -260,8 +260,8 @@ writes to them are ignored.
 Address    Name            Type Fields
 ========== =============== ==== ===================================================
 ``0x0000`` ``ID``          RO   ``[7:0]`` LAGS, ``[63:32]`` 0x53514D31
-``0x0001`` ``CONTROL``     RW   ``[0]`` core_reset, ``[1]`` l1_reset, ``[2]`` l2_reset, ``[4]`` measure
-``0x0002`` ``STATUS``      RO   ``[0]`` offset_valid, ``[1]`` results_valid, ``[2]`` offset_pending, ``[3]`` running
+``0x0001`` ``CONTROL``     RW   ``[0]`` core_reset, ``[1]`` l1_reset, ``[2]`` l2_reset, ``[4]`` measure, ``[5]`` hold
+``0x0002`` ``STATUS``      RO   ``[0]`` offset_valid, ``[1]`` results_valid, ``[2]`` offset_pending, ``[3]`` running, ``[4]`` bist_busy
 ``0x0003`` ``OFFSET``      RW   ``[31:0]`` band offset ``A``
 ``0x0004`` ``COHERENT``    RW   ``[5:0]`` blocks per coherent interval (0 acts as 1, above 32 as 32)
 ``0x0005`` ``MONITOR``     RW   ``[7:0]`` T, ``[15:8]`` Wmin, ``[23:16]`` Wmax, ``[27:24]`` W, ``[43:32]`` alarm_enable
@@ -273,12 +273,21 @@ Address    Name            Type Fields
 ``0x000B`` ``L1_STAMP``    RO   ``[31:0]`` last L1 epoch stamp
 ``0x000C`` ``L2_STAMP``    RO   ``[31:0]`` last L2 epoch stamp
 ``0x000D`` ``EPOCHS``      RO   ``[31:0]`` swap blocks since reset
+``0x000E`` ``BIST``        RW   write: ``[0]`` start the engines' run, ``[1]`` start the buffers' run; read: see Memory self-test
+``0x000F`` ``BIST_CYCLES`` RO   ``[31:0]`` core cycles of the last run, from its start to its end
 ``0x0010`` ``PEAK[s]``     RO   ``0x0010 + s``: ``[7:0]`` p, ``[31:8]`` P, ``[32]`` symmetry fail, ``[33]`` width fail, ``[34]`` valid
+``0x0020`` ``BIST_RESULT`` RO   ``0x0020 + m``: result of memory ``m`` (see Memory self-test)
 ``0x1000`` ``STATE``       RW   ``0x1000 + 256*e + a``: engine ``e`` state word ``a`` (0 to 63)
 ``0x2000`` ``SNAPSHOT``    RO   ``0x2000 + 256*e + a``: engine ``e`` snapshot word ``a`` (0 to 255)
 ========== =============== ==== ===================================================
 
-``CONTROL.measure`` reads 1 until the requested measurement is taken. Reset
+``CONTROL.measure`` reads 1 until the requested measurement is taken.
+``CONTROL.hold`` is the scheduler's run control. While it is 1 the scheduler
+starts no block, a block in progress runs to its end, and ``STATUS.running``
+reads 0 once that block has ended. When ``hold`` returns to 0 the schedule
+restarts as after a start with ``A`` valid: the next block is fresh, and
+results are invalid until the second swap block after it. No block is counted
+as dropped for the time held. Reset
 values are zero except ``COHERENT`` (1) and ``MONITOR`` (T = 64, Wmin = 32,
 Wmax = 224, W = 2, alarm_enable all ones).
 
@@ -296,7 +305,143 @@ two engines, buffer read port               engine 0 on even core cycles, engine
 band write and core read, one ring word     cannot meet: a block starts only on completed words
 host write and status update, one register  ``CONTROL.measure``: the hardware's clear wins over a host write of 1 in the same cycle, and the request is taken again at the next epoch only if written again; ``EVENTS``: a set wins over a clear
 host and monitor, one engine's host port    order free, each completes
+host and the engines' self-test run         the host's ``STATE`` write is dropped and its ``STATE`` or ``SNAPSHOT`` read returns zero, on time
+start and a precondition in the same cycle  the start is refused
+self-test and ``CONTROL`` write, same cycle a write that clears ``hold`` or sets a reset bit aborts the run
 =========================================== ===========================================================
+
+Memory self-test
+----------------
+
+The chip tests its eight SRAMs itself, started and read over SPI in operation
+(``test_mode`` low), at the core clock's full rate. The memories are numbered
+``m``:
+
+=== ================================== ========== ====================
+m   Memory                             Words      Run
+=== ================================== ========== ====================
+0   engine 0 accumulator               256 x 64   engines
+1   engine 0 snapshot                  256 x 64   engines
+2   engine 0 state                     64 x 64    engines
+3   engine 1 accumulator               256 x 64   engines
+4   engine 1 snapshot                  256 x 64   engines
+5   engine 1 state                     64 x 64    engines
+6   L1 sample buffer                   256 x 32   buffers
+7   L2 sample buffer                   256 x 32   buffers
+=== ================================== ========== ====================
+
+**Start and preconditions.** A write to ``BIST`` with ``[0]`` set starts the
+engines' run, one with ``[1]`` set the buffers' run. A start is taken only if,
+in the cycle that the write takes effect, all of these hold:
+
+* ``CONTROL.hold`` is 1 and ``STATUS.running`` is 0,
+* ``CONTROL.core_reset``, ``l1_reset`` and ``l2_reset`` are 0, and the
+  engines have cleared their state memories after the last reset,
+* no run is busy, and exactly one of ``[0]`` and ``[1]`` is set.
+
+A start that lacks any of them is refused: nothing else changes, and ``BIST``
+reads ``refused`` with the reasons. A taken start clears ``refused``, its
+reasons and the results of the memories in its run.
+
+``BIST`` reads:
+
+========== ================ ========================================================
+Bits       Field            Meaning
+========== ================ ========================================================
+``[0]``    engines_busy     the engines' run is busy
+``[1]``    buffers_busy     the buffers' run is busy
+``[8]``    refused          the last start was refused
+``[9]``    not_held         with it, ``CONTROL.hold`` was 0
+``[10]``   running          with it, a block was in progress
+``[11]``   in_reset         with it, a reset bit was set or the state clear was not done
+``[12]``   busy             with it, a run was busy or both start bits were set
+========== ================ ========================================================
+
+``STATUS.bist_busy`` is 1 while either run is busy.
+
+**Algorithm.** Each memory is tested alone, one after another in the order of
+``m``, by a word-oriented March C- with two data backgrounds, then a write-mask
+pass. With ``N`` words and background word ``D(a)``:
+
+==== ================== =================================================
+Pass Order              Operations at each address ``a``
+==== ================== =================================================
+0    any (up)           write ``D(a)``
+1    up                 read ``D(a)``, write ``~D(a)``
+2    up                 read ``~D(a)``, write ``D(a)``
+3    down               read ``D(a)``, write ``~D(a)``
+4    down               read ``~D(a)``, write ``D(a)``
+5    any (up)           read ``D(a)``
+==== ================== =================================================
+
+Passes 0 to 5 run with the checkerboard background (``D(a)`` has ones in the
+odd bits where ``a`` is even and in the even bits where ``a`` is odd) and are
+numbered 0 to 5, then with the solid background (``D(a)`` all zeros),
+numbered 6 to 11. The write-mask passes 12 to 15 then run up the addresses;
+each writes a word through a bit mask and reads it back at once:
+
+==== ============ ============== =====================
+Pass Data written Bits written   Word read back
+==== ============ ============== =====================
+12   all ones     even bits      ones in the even bits
+13   all ones     odd bits       all ones
+14   all zeros    even bits      ones in the odd bits
+15   all zeros    odd bits       all zeros
+==== ============ ============== =====================
+
+A memory's test stops at its first failing read. Its content afterwards is
+undefined: zeros if it passed.
+
+**Buffers.** A buffer's read port is tested by the March above at the core
+clock, passes 0 to 15 writing and reading through that port, while the band is
+held in reset so that its write port is idle. The write port is then tested by
+two fill passes from the band's front end on its own band clock: the band is
+released, and its front end writes every word ``a`` (0 to 255) with
+``{4{a[7:0]}}`` in fill pass 0 and with its complement in fill pass 1, one word
+a band cycle. After each fill pass the band is held in reset again and every
+word is read and checked through the read port. A fill pass that has not
+ended within 16,384 core cycles ends the buffer's test as not run: its band
+clock is taken to be stopped. Through the buffers' run both bands are held in
+reset except for their own fill passes, and they restart when it ends.
+
+**Results.** ``BIST_RESULT[m]`` reads:
+
+=========== ============ =========================================================
+Bits        Field        Meaning
+=========== ============ =========================================================
+``[0]``     done         the memory's test has ended (with pass, fail or not_run)
+``[1]``     pass         every read matched
+``[2]``     fail         a read did not match; the fields below describe the first
+``[3]``     aborted      the run was aborted before the memory's test ended
+``[4]``     not_run      the fill pass timed out (buffers only)
+``[15:8]``  address      the first failing read's word address
+``[21:16]`` bit          the lowest failing bit of that word
+``[24]``    port         buffers: 0 read port (March), 1 write port (fill pass)
+``[28:25]`` pass         the March pass (0 to 15), or the fill pass (0 or 1)
+=========== ============ =========================================================
+
+Exactly one of ``pass``, ``fail``, ``aborted`` and ``not_run`` is set once a
+run has ended; all fields read zero for a memory that no run has reached since
+``rst_n``. For the engines' memories ``port`` reads 0. ``BIST_CYCLES`` counts
+core cycles from the taken start to the end of the run, aborted runs included.
+
+**Abort.** A run is aborted by ``CONTROL.core_reset`` and, for the buffers'
+run, by ``l1_reset`` or ``l2_reset``; by ``hold`` cleared while it is busy; and
+by ``rst_n``, which clears every result. Memories whose test had ended keep
+their results.
+
+**While the engines' run is busy** the host's ``STATE`` writes are dropped and
+its ``STATE`` and ``SNAPSHOT`` reads return zero, on time. Register reads and
+writes go on as before.
+
+**After a run.** When the engines' run ends, done or aborted, the engines,
+scheduler and monitor results restart as after ``CONTROL.core_reset``: the
+engines clear their state memories, ``A`` is invalid and measured at the next
+epoch, the next block is fresh (its base is zero, so no word of the test is
+read as a sum), and results are invalid until the second swap block. When the
+buffers' run ends, both bands restart as after ``l1_reset`` and ``l2_reset``,
+and ``A`` is measured again at the next epoch. ``CONTROL.hold`` stays as the
+host wrote it.
 
 Resets
 ------
@@ -341,6 +486,14 @@ Shift runs ``clk_core`` at up to 25 MHz. The tester changes the inputs
 within 2 ns of the falling edge of ``clk_core`` and strobes the outputs 10 ns
 before the next rising edge.
 
+In test mode every SRAM's enables are held off, through shift and capture, so
+the contents that a self-test left stay and each memory's read data holds its
+last read. Every memory input (address, data, write mask and enables) feeds
+compacting observe registers on the chains: each observe register takes the
+exclusive OR of a group of the memory's inputs at every capture. The engines'
+reset synchronizers are bypassed, so ``rst_n`` resets every register of the
+engines directly, as it does the top's. A capture cycle may pulse ``rst_n``.
+
 Engine ports
 ------------
 
@@ -350,7 +503,16 @@ The hardened engine ``sqm_engine`` is placed twice. Its ports are timed on
 ======================== ===== ============================================================
 Port                     Dir   Meaning
 ======================== ===== ============================================================
-``rst_n``                in    core reset, released synchronously
+``rst_n``                in    core reset; asserts at once and is released inside the engine through a
+                               two-flop synchronizer on ``clk_core``, bypassed in test mode
+``test_mode``            in    chip ``test_mode``: bypasses the reset synchronizer, holds the SRAMs' enables off
+``bist_run``             in    high to run the engine's self-test of its three memories; a fall before
+                               ``bist_done`` aborts it
+``bist_done``            out   the run has ended; held until ``bist_run`` falls
+``bist_fail[2:0]``       out   with ``bist_done``: memory failed (0 accumulator, 1 snapshot, 2 state)
+``bist_address[23:0]``   out   with ``bist_done``: first failing address, 8 bits a memory, memory 0 lowest
+``bist_bit[17:0]``       out   with ``bist_done``: lowest failing bit of that read, 6 bits a memory
+``bist_pass[11:0]``      out   with ``bist_done``: March pass of that read, 4 bits a memory
 ``sched_ready``          out   the engine can start a slot
 ``slot_start``           in    one-cycle pulse; the fields below are valid with it
 ``slot_index[2:0]``      in    slot 0 to 5
