@@ -12,6 +12,9 @@
     "rtl/sqm_engine_lanes.sv",
     "rtl/sqm_engine_state.sv",
     "rtl/sqm_engine_wipe.sv",
+    "rtl/sqm_march.sv",
+    "rtl/sqm_mbist.sv",
+    "rtl/sqm_reset_sync.sv",
     "rtl/sqm_sram_256x64.sv",
     "rtl/sqm_sram_64x64.sv"
   ],
@@ -34,7 +37,6 @@
       "rtl/sqm_read_arbiter.sv",
       "rtl/sqm_register_file.sv",
       "rtl/sqm_reset_control.sv",
-      "rtl/sqm_reset_sync.sv",
       "rtl/sqm_scheduler.sv",
       "rtl/sqm_spi_slave.sv",
       "rtl/sqm_sram_2p_256x32.sv",

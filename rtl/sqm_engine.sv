@@ -3,7 +3,16 @@ module sqm_engine
   import sqm_pkg::*;
 (
   input  logic        clk_core,
-  input  logic        rst_n,                 // core reset, released synchronously by the top
+  input  logic        rst_n,                 // core reset, released by the synchronizer below
+  input  logic        test_mode,
+
+  // SELF-TEST
+  input  logic        bist_run,
+  output logic        bist_done,
+  output logic [2:0]  bist_fail,             // memory 0 accumulator, 1 snapshot, 2 state
+  output logic [23:0] bist_address,
+  output logic [17:0] bist_bit,
+  output logic [11:0] bist_pass,
 
   // SCHEDULE
   output logic        sched_ready,
@@ -40,6 +49,8 @@ module sqm_engine
 );
 
   localparam int L2_SAMPLES = BLOCK_SAMPLES + LAGS - 1;
+
+  logic                         rst_sync_n;
 
   logic                         state_cleared;
   logic                         state_ready;
@@ -99,10 +110,34 @@ module sqm_engine
   logic [63:0]                  state_write_data;
   logic [63:0]                  state_memory_data;
 
+  logic                         bist_active;
+  logic                         bist_accum_enable;
+  logic                         bist_snapshot_enable;
+  logic                         bist_state_enable;
+  logic                         bist_write;
+  logic [7:0]                   bist_address_out;
+  logic [63:0]                  bist_write_data;
+  logic [63:0]                  accum_mask;
+  logic [63:0]                  snapshot_mask;
+  logic [63:0]                  state_mask;
+  logic                         bist_accum_strobe;
+  logic                         bist_snapshot_strobe;
+  logic [63:0]                  accum_stored;
+  logic [63:0]                  snapshot_stored;
+
+  // RESET
+  sqm_reset_sync u_reset_sync (
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_sync_n (rst_sync_n)
+  );
+
   // SEQUENCER
   sqm_engine_control u_control (
     .clk_core              (clk_core),
-    .rst_n                 (rst_n),
+    .rst_n                 (rst_sync_n),
     .sched_ready           (sched_ready),
     .slot_start            (slot_start),
     .slot_index            (slot_index),
@@ -137,7 +172,7 @@ module sqm_engine
   // SATELLITE STATE
   sqm_engine_state u_words (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_sync_n),
     .scan_en           (scan_en),
     .writeback_start   (state_writeback_start),
     .load_start        (state_load_start),
@@ -161,7 +196,12 @@ module sqm_engine
     .memory_write      (state_write),
     .memory_address    (state_address),
     .memory_write_data (state_write_data),
-    .memory_read_data  (state_memory_data)
+    .memory_read_data  (state_memory_data),
+    .bist_select       (bist_active),
+    .bist_enable       (bist_state_enable),
+    .bist_write        (bist_write),
+    .bist_address      (bist_address_out[5:0]),
+    .bist_write_data   (bist_write_data)
   );
 
   // BANDS
@@ -169,7 +209,7 @@ module sqm_engine
     .SAMPLES (BLOCK_SAMPLES)
   ) u_l1 (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
     .request_start  (l1_request_start),
     .start_word     (l1_start_word),
@@ -190,7 +230,7 @@ module sqm_engine
     .SAMPLES (L2_SAMPLES)
   ) u_l2 (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
     .request_start  (l2_request_start),
     .start_word     (l2_start_word),
@@ -210,7 +250,7 @@ module sqm_engine
   // LANES
   sqm_engine_lanes u_lanes (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
     .l1_wiped       (l1_wiped),
     .l1_wiped_valid (l1_wiped_valid),
@@ -224,38 +264,47 @@ module sqm_engine
 
   // DRAIN
   sqm_engine_drain u_drain (
-    .clk_core            (clk_core),
-    .rst_n               (rst_n),
-    .scan_en             (scan_en),
-    .start               (drain_start),
-    .slot                (drain_slot),
-    .fresh               (drain_fresh),
-    .swap                (drain_swap),
-    .fold                (drain_fold),
-    .snapshot_done       (snapshot_done),
-    .shadow_end          (shadow_end),
-    .transfer            (transfer),
-    .shift               (shift),
-    .accum_enable        (accum_enable),
-    .accum_write         (accum_write),
-    .accum_address       (accum_address),
-    .accum_write_data    (accum_write_data),
-    .accum_read_data     (accum_read_data),
-    .host_request        (host_snapshot_request),
-    .host_address        (host_address[7:0]),
-    .host_grant          (host_snapshot_grant),
-    .snapshot_enable     (snapshot_enable),
-    .snapshot_write      (snapshot_write),
-    .snapshot_address    (snapshot_address),
-    .snapshot_write_data (snapshot_write_data)
+    .clk_core             (clk_core),
+    .rst_n                (rst_sync_n),
+    .scan_en              (scan_en),
+    .start                (drain_start),
+    .slot                 (drain_slot),
+    .fresh                (drain_fresh),
+    .swap                 (drain_swap),
+    .fold                 (drain_fold),
+    .snapshot_done        (snapshot_done),
+    .shadow_end           (shadow_end),
+    .transfer             (transfer),
+    .shift                (shift),
+    .accum_enable         (accum_enable),
+    .accum_write          (accum_write),
+    .accum_address        (accum_address),
+    .accum_write_data     (accum_write_data),
+    .accum_read_data      (accum_read_data),
+    .host_request         (host_snapshot_request),
+    .host_address         (host_address[7:0]),
+    .host_grant           (host_snapshot_grant),
+    .snapshot_enable      (snapshot_enable),
+    .snapshot_write       (snapshot_write),
+    .snapshot_address     (snapshot_address),
+    .snapshot_write_data  (snapshot_write_data),
+    .bist_select          (bist_active),
+    .bist_accum_enable    (bist_accum_enable),
+    .bist_snapshot_enable (bist_snapshot_enable),
+    .bist_write           (bist_write),
+    .bist_address         (bist_address_out),
+    .bist_write_data      (bist_write_data),
+    .bist_accum_strobe    (bist_accum_strobe),
+    .stored               (accum_stored)
   );
 
   // HOST PORT
   sqm_engine_host u_host (
     .clk_core             (clk_core),
-    .rst_n                (rst_n),
+    .rst_n                (rst_sync_n),
     .scan_en              (scan_en),
     .cleared              (state_cleared),
+    .refuse               (bist_active),
     .host_request         (host_request),
     .host_write           (host_write),
     .host_snapshot        (host_address[8]),
@@ -267,33 +316,75 @@ module sqm_engine
     .state_read_data      (state_read_data),
     .snapshot_request     (host_snapshot_request),
     .snapshot_grant       (host_snapshot_grant),
-    .snapshot_memory_data (snapshot_read_data)
+    .snapshot_memory_data (snapshot_read_data),
+    .bist_snapshot_strobe (bist_snapshot_strobe),
+    .snapshot_read_data   (snapshot_stored)
+  );
+
+  // SELF-TEST
+  sqm_mbist u_mbist (
+    .clk_core        (clk_core),
+    .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .bist_address    (bist_address),
+    .bist_bit        (bist_bit),
+    .bist_pass       (bist_pass),
+    .active          (bist_active),
+    .accum_enable    (bist_accum_enable),
+    .snapshot_enable (bist_snapshot_enable),
+    .state_enable    (bist_state_enable),
+    .write           (bist_write),
+    .address         (bist_address_out),
+    .write_data      (bist_write_data),
+    .accum_mask      (accum_mask),
+    .snapshot_mask   (snapshot_mask),
+    .state_mask      (state_mask),
+    .accum_strobe    (bist_accum_strobe),
+    .snapshot_strobe (bist_snapshot_strobe),
+    .accum_read      (accum_stored),
+    .snapshot_read   (snapshot_stored),
+    .state_read      (state_read_data)
   );
 
   // MEMORIES
   sqm_sram_256x64 u_accum (
     .clk        (clk_core),
+    .rst_n      (rst_sync_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (accum_enable),
     .write      (accum_write),
     .address    (accum_address),
+    .write_mask (accum_mask),
     .write_data (accum_write_data),
     .read_data  (accum_read_data)
   );
 
   sqm_sram_256x64 u_snapshot (
     .clk        (clk_core),
+    .rst_n      (rst_sync_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (snapshot_enable),
     .write      (snapshot_write),
     .address    (snapshot_address),
+    .write_mask (snapshot_mask),
     .write_data (snapshot_write_data),
     .read_data  (snapshot_read_data)
   );
 
   sqm_sram_64x64 u_state (
     .clk        (clk_core),
+    .rst_n      (rst_sync_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (state_enable),
     .write      (state_write),
     .address    (state_address),
+    .write_mask (state_mask),
     .write_data (state_write_data),
     .read_data  (state_memory_data)
   );
@@ -315,7 +406,7 @@ module sqm_engine
   assign l2_issue = l2_read_enable & read_turn;
 
   // The checks start at the first reset. Until then the registers hold their
-  // power-up state, and rst_n can be high at the first clock edges. They read
+  // power-up state, and the reset can be high at the first clock edges. They read
   // up to READ_TO_ACCUMULATE_MAX cycles back, so after each reset they wait
   // that many cycles, and never read a cycle in reset.
   /* verilator lint_off PROCASSINIT */
@@ -325,7 +416,7 @@ module sqm_engine
   logic       checks_on;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_sync_n) begin
       reset_seen <= 1'b1;
       since_reset <= 4'd0;
     end else if (since_reset < 4'(READ_TO_ACCUMULATE_MAX)) begin
@@ -335,20 +426,20 @@ module sqm_engine
 
   assign checks_on = reset_seen && since_reset >= 4'(READ_TO_ACCUMULATE_MAX);
 
-  a_l1_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_on)
+  a_l1_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_sync_n || !checks_on)
     $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1)
     |-> (accumulate && $past(l1_word_start, SELECT_TO_LANES))
      || ($past(accumulate) && $past(l1_word_start, SELECT_TO_LANES + 1)));
 
-  a_l1_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_on)
+  a_l1_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_sync_n || !checks_on)
     accumulate && $past(l1_word_start, SELECT_TO_LANES)
     |-> $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1) || $past(l1_issue, READ_TO_ACCUMULATE_MAX - 2));
 
-  a_l2_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_on)
+  a_l2_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_sync_n || !checks_on)
     $past(l2_issue, READ_TO_ACCUMULATE_MAX - 1)
     |-> $past(l2_word_start, SELECT_TO_LANES) || $past(l2_word_start, SELECT_TO_LANES + 1));
 
-  a_l2_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_n || !checks_on)
+  a_l2_lanes_from_read: assert property (@(posedge clk_core) disable iff (!rst_sync_n || !checks_on)
     $past(l2_word_start, SELECT_TO_LANES)
     |-> $past(l2_issue, READ_TO_ACCUMULATE_MAX - 1) || $past(l2_issue, READ_TO_ACCUMULATE_MAX - 2));
 

@@ -33,7 +33,17 @@ module sqm_engine_drain
   output logic                   snapshot_enable,
   output logic                   snapshot_write,
   output logic [7:0]             snapshot_address,
-  output logic [63:0]            snapshot_write_data
+  output logic [63:0]            snapshot_write_data,
+
+  // SELF-TEST
+  input  logic                   bist_select,      // the self-test owns both memory ports
+  input  logic                   bist_accum_enable,
+  input  logic                   bist_snapshot_enable,
+  input  logic                   bist_write,
+  input  logic [7:0]             bist_address,
+  input  logic [63:0]            bist_write_data,
+  input  logic                   bist_accum_strobe,
+  output logic [63:0]            stored            // accumulator read register
 );
 
   localparam int DRAIN_BITS = 7;                  // counts to 2*LAGS+5, for LAGS up to 40
@@ -70,7 +80,6 @@ module sqm_engine_drain
   logic                              write_data_clk;
   logic                              copy_data_clk;
 
-  logic [63:0]                       stored;
   logic [63:0]                       base;
   logic signed [COHERENT_BITS:0]     sum_i;
   logic signed [COHERENT_BITS:0]     sum_q;
@@ -156,6 +165,10 @@ module sqm_engine_drain
       accum_enable <= 1'b0;
       accum_write <= 1'b0;
       accum_address <= '0;
+    end else if (bist_select) begin
+      accum_enable <= bist_accum_enable;
+      accum_write <= bist_write;
+      accum_address <= bist_address;
     end else begin
       accum_enable <= read_now | write_now;
       accum_write <= write_now;
@@ -165,7 +178,7 @@ module sqm_engine_drain
 
   sqm_clock_gate u_read_gate (
     .clk       (clk_core),
-    .enable    (read_capture),
+    .enable    (read_capture | bist_accum_strobe),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
@@ -252,7 +265,7 @@ module sqm_engine_drain
 
   sqm_clock_gate u_write_data_gate (
     .clk       (clk_core),
-    .enable    (square_q_now | (write_now & fold_q)),
+    .enable    (square_q_now | (write_now & fold_q) | bist_select),
     .scan_en   (scan_en),
     .gated_clk (write_data_clk)
   );
@@ -260,6 +273,8 @@ module sqm_engine_drain
   always_ff @(posedge write_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       accum_write_data <= '0;
+    end else if (bist_select) begin
+      accum_write_data <= bist_write_data;
     end else if (odd) begin
       accum_write_data <= {noncoherent_folded, {(2*COHERENT_BITS){1'b0}}};
     end else begin
@@ -277,6 +292,10 @@ module sqm_engine_drain
       snapshot_enable <= 1'b0;
       snapshot_write <= 1'b0;
       snapshot_address <= '0;
+    end else if (bist_select) begin
+      snapshot_enable <= bist_snapshot_enable;
+      snapshot_write <= bist_write;
+      snapshot_address <= bist_address;
     end else begin
       snapshot_enable <= copy_now | host_request;
       snapshot_write <= copy_now;
@@ -286,7 +305,7 @@ module sqm_engine_drain
 
   sqm_clock_gate u_copy_data_gate (
     .clk       (clk_core),
-    .enable    (copy_now),
+    .enable    (copy_now | bist_select),
     .scan_en   (scan_en),
     .gated_clk (copy_data_clk)
   );
@@ -294,6 +313,8 @@ module sqm_engine_drain
   always_ff @(posedge copy_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_write_data <= '0;
+    end else if (bist_select) begin
+      snapshot_write_data <= bist_write_data;
     end else begin
       snapshot_write_data <= stored;
     end

@@ -4,6 +4,7 @@ module sqm_engine_host (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        cleared,               // the state memory clear after reset is done
+  input  logic        refuse,                // self-test running: answer zero, touch no memory
 
   // HOST
   input  logic        host_request,
@@ -21,7 +22,9 @@ module sqm_engine_host (
   // SNAPSHOT PORT
   output logic        snapshot_request,
   input  logic        snapshot_grant,
-  input  logic [63:0] snapshot_memory_data
+  input  logic [63:0] snapshot_memory_data,
+  input  logic        bist_snapshot_strobe,
+  output logic [63:0] snapshot_read_data     // snapshot read register
 );
 
   logic       busy;
@@ -33,18 +36,19 @@ module sqm_engine_host (
   logic [1:0] pending;
   logic       from_snapshot;
   logic       snapshot_data_clk;
-  logic [63:0] snapshot_read_data;
+  logic       refused;
 
   // DECODE
   // Writes to engine words, to addresses 24 to 63 and to the snapshot are
-  // acknowledged without a memory access. No request is taken before the
-  // state memory is cleared, even one that does not use it.
+  // acknowledged without a memory access, and so is every request during the
+  // self-test. No request is taken before the state memory is cleared, even
+  // one that does not use it.
   assign open_request = host_request & ~busy & cleared;
   assign to_snapshot = host_snapshot;
   assign writable = host_word < 6'd24 && !host_word[1];
-  assign ignored = host_write & (to_snapshot | ~writable);
+  assign ignored = (host_write & (to_snapshot | ~writable)) | refuse;
   assign state_request = open_request & ~to_snapshot & ~ignored;
-  assign snapshot_request = open_request & to_snapshot & ~host_write;
+  assign snapshot_request = open_request & to_snapshot & ~ignored;
   assign go = (state_request & state_grant) | (snapshot_request & snapshot_grant) | (open_request & ignored);
 
   // ACKNOWLEDGE
@@ -56,19 +60,21 @@ module sqm_engine_host (
       pending <= '0;
       host_ack <= 1'b0;
       from_snapshot <= 1'b0;
+      refused <= 1'b0;
     end else begin
       busy <= (busy & ~host_ack) | go;
       pending <= {pending[0], go};
       host_ack <= pending[1];
       if (go) begin
         from_snapshot <= to_snapshot;
+        refused <= refuse;
       end
     end
   end
 
   sqm_clock_gate u_snapshot_data_gate (
     .clk       (clk_core),
-    .enable    (pending[1] & from_snapshot),
+    .enable    ((pending[1] & from_snapshot & ~refused) | bist_snapshot_strobe),
     .scan_en   (scan_en),
     .gated_clk (snapshot_data_clk)
   );
@@ -81,6 +87,9 @@ module sqm_engine_host (
     end
   end
 
-  assign host_read_data = from_snapshot ? snapshot_read_data : state_read_data;
+  // The read registers hold self-test words during a run.
+  assign host_read_data = refused ? 64'd0
+                        : from_snapshot ? snapshot_read_data
+                        : state_read_data;
 
 endmodule

@@ -35,7 +35,15 @@ module sqm_engine_state
   output logic                         memory_write,
   output logic [5:0]                   memory_address,
   output logic [63:0]                  memory_write_data,
-  input  logic [63:0]                  memory_read_data
+  input  logic [63:0]                  memory_read_data,
+
+  // SELF-TEST
+  // A self-test read also opens the read register's gate, through read_pending.
+  input  logic                         bist_select,       // the self-test owns the memory port
+  input  logic                         bist_enable,
+  input  logic                         bist_write,
+  input  logic [5:0]                   bist_address,
+  input  logic [63:0]                  bist_write_data
 );
 
   localparam logic signed [DELAY_BITS:0] DELAY_MAX = (DELAY_BITS+1)'(DELAY_LIMIT) <<< 16;
@@ -154,6 +162,11 @@ module sqm_engine_state
       memory_write <= 1'b0;
       memory_address <= '0;
       read_pending <= 1'b0;
+    end else if (bist_select) begin
+      memory_enable <= bist_enable;
+      memory_write <= bist_write;
+      memory_address <= bist_address;
+      read_pending <= memory_enable & ~memory_write;
     end else begin
       memory_enable <= engine_access | host_request;
       memory_write <= port_write;
@@ -164,7 +177,7 @@ module sqm_engine_state
 
   sqm_clock_gate u_write_data_gate (
     .clk       (clk_core),
-    .enable    (port_write),
+    .enable    (port_write | bist_select),
     .scan_en   (scan_en),
     .gated_clk (write_data_clk)
   );
@@ -173,6 +186,8 @@ module sqm_engine_state
   always_ff @(posedge write_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_write_data <= '0;
+    end else if (bist_select) begin
+      memory_write_data <= bist_write_data;
     end else if (engine_access) begin
       memory_write_data <= engine_write_data;
     end else if (host_address[0]) begin
