@@ -3,6 +3,8 @@
   "files": [
     "rtl/sqm_pkg.sv",
     "rtl/sqm_band_status.sv",
+    "rtl/sqm_bist_control.sv",
+    "rtl/sqm_buffer_mbist.sv",
     "rtl/sqm_chip.sv",
     "rtl/sqm_clock_gate.sv",
     "rtl/sqm_clock_mux.sv",
@@ -18,6 +20,8 @@
     "rtl/sqm_front_end.sv",
     "rtl/sqm_host_bridge.sv",
     "rtl/sqm_host_port.sv",
+    "rtl/sqm_march.sv",
+    "rtl/sqm_mbist.sv",
     "rtl/sqm_offset.sv",
     "rtl/sqm_pad_in.sv",
     "rtl/sqm_pad_out.sv",

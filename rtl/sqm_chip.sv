@@ -133,10 +133,10 @@ module sqm_chip (
   logic        answer_toggle;
   logic [63:0] answer_data;
   logic        register_write;
-  logic [4:0]  register_address;
+  logic [5:0]  register_address;
   logic [63:0] register_read_data;
   logic        read_late_event;
-  logic        engine_in_reset;
+  logic        engine_closed;
   logic [1:0]  bridge_request;
   logic        bridge_write;
   logic [8:0]  bridge_address;
@@ -161,6 +161,53 @@ module sqm_chip (
   logic [7:0]  width_maximum;
   logic [3:0]  peak_spacing;
   logic [11:0] alarm_enable;
+  logic        hold;
+
+  // SELF-TEST
+  logic        bist_write;
+  logic [12:0] bist_status;
+  logic [31:0] bist_cycles;
+  logic [28:0] bist_result;
+  logic        bist_busy;
+  logic        block_busy;
+  logic        engines_bist_busy;
+  logic        bist_run;
+  logic [1:0]  bist_done;
+  logic [2:0]  bist_fail [2];
+  logic [23:0] bist_address [2];
+  logic [17:0] bist_bit [2];
+  logic [11:0] bist_pass [2];
+  logic        bist_restart;
+  logic        core_reset_request;
+  logic        buffer_start;
+  logic        buffer_abort;
+  logic        buffer_test_busy;
+  logic        buffer_result;
+  logic        buffer_index;
+  logic        buffer_fail;
+  logic        buffer_not_run;
+  logic [7:0]  buffer_fail_address;
+  logic [5:0]  buffer_fail_bit;
+  logic        buffer_fail_port;
+  logic [3:0]  buffer_fail_pass;
+  logic        test_active;
+  logic        test_l1_enable;
+  logic        test_l2_enable;
+  logic [7:0]  test_address;
+  logic        test_write;
+  logic [31:0] test_data;
+  logic [31:0] test_mask;
+  logic        l1_hold;
+  logic        l2_hold;
+  logic        l1_reset_request;
+  logic        l2_reset_request;
+  logic        l1_band_frozen;
+  logic        l2_band_frozen;
+  logic        l1_fill_request;
+  logic        l2_fill_request;
+  logic        fill_invert;
+  logic        l1_fill_done;
+  logic        l2_fill_done;
 
   // MONITOR
   logic [1:0]  monitor_request;
@@ -380,6 +427,12 @@ module sqm_chip (
 
 
   // CLOCKS AND RESETS
+  // The self-test's restart after the engines' run takes the path of
+  // CONTROL.core_reset, and its band holds those of the band reset bits.
+  assign core_reset_request = core_reset | bist_restart;
+  assign l1_reset_request = l1_reset | l1_hold;
+  assign l2_reset_request = l2_reset | l2_hold;
+
   sqm_reset_control u_reset_control (
     .clk_core           (core_clk),
     .l1_clk             (core_l1_clk),
@@ -388,9 +441,9 @@ module sqm_chip (
     .rst_n              (core_rst_n),
     .test_mode          (core_test_mode),
     .spi_cs_n           (core_spi_cs_n),
-    .core_reset_request (core_reset),
-    .l1_reset_request   (l1_reset),
-    .l2_reset_request   (l2_reset),
+    .core_reset_request (core_reset_request),
+    .l1_reset_request   (l1_reset_request),
+    .l2_reset_request   (l2_reset_request),
     .l1_clock           (l1_clock),
     .l2_clock           (l2_clock),
     .spi_clock          (spi_clock),
@@ -411,6 +464,9 @@ module sqm_chip (
     .scan_en       (core_scan_en),
     .sample        (core_l1_data),
     .epoch         (core_epoch),
+    .fill_request  (l1_fill_request),
+    .fill_invert   (fill_invert),
+    .fill_done     (l1_fill_done),
     .write_enable  (l1_write_enable),
     .write_address (l1_write_address),
     .write_data    (l1_write_data),
@@ -420,22 +476,35 @@ module sqm_chip (
     .ready         (l1_ready)
   );
 
+  // The observe registers are left open here and reach the scan chains only.
   sqm_sram_2p_256x32 u_l1_buffer (
-    .write_clk     (l1_clock),
-    .write_enable  (l1_write_enable),
-    .write_address (l1_write_address),
-    .write_data    (l1_write_data),
-    .read_clk      (core_clk),
-    .read_enable   (l1_buffer_enable),
-    .read_address  (l1_buffer_address),
-    .read_data     (l1_buffer_data)
+    .test_mode       (core_test_mode),
+    .scan_en         (core_scan_en),
+    .write_clk       (l1_clock),
+    .write_rst_n     (rst_l1_n),
+    .write_enable    (l1_write_enable),
+    .write_address   (l1_write_address),
+    .write_data      (l1_write_data),
+    .read_clk        (core_clk),
+    .read_rst_n      (rst_core_n),
+    .read_enable     (l1_buffer_enable),
+    .read_port_write (test_write),
+    .read_address    (l1_buffer_address),
+    .read_port_data  (test_data),
+    .read_port_mask  (test_mask),
+    .read_data       (l1_buffer_data),
+    .observe         ()
   );
+
+  // The core ignores the band through the whole buffers' self-test, its own
+  // fill passes included.
+  assign l1_band_frozen = l1_reset | buffer_test_busy;
 
   sqm_band_status u_l1_status (
     .clk           (core_clk),
     .rst_n         (rst_core_n),
     .scan_en       (core_scan_en),
-    .reset_request (l1_reset),
+    .reset_request (l1_band_frozen),
     .word_pointer  (l1_word_pointer),
     .ready         (l1_ready),
     .stamp         (l1_stamp),
@@ -453,6 +522,9 @@ module sqm_chip (
     .scan_en       (core_scan_en),
     .sample        (core_l2_data),
     .epoch         (core_epoch),
+    .fill_request  (l2_fill_request),
+    .fill_invert   (fill_invert),
+    .fill_done     (l2_fill_done),
     .write_enable  (l2_write_enable),
     .write_address (l2_write_address),
     .write_data    (l2_write_data),
@@ -463,21 +535,31 @@ module sqm_chip (
   );
 
   sqm_sram_2p_256x32 u_l2_buffer (
-    .write_clk     (l2_clock),
-    .write_enable  (l2_write_enable),
-    .write_address (l2_write_address),
-    .write_data    (l2_write_data),
-    .read_clk      (core_clk),
-    .read_enable   (l2_buffer_enable),
-    .read_address  (l2_buffer_address),
-    .read_data     (l2_buffer_data)
+    .test_mode       (core_test_mode),
+    .scan_en         (core_scan_en),
+    .write_clk       (l2_clock),
+    .write_rst_n     (rst_l2_n),
+    .write_enable    (l2_write_enable),
+    .write_address   (l2_write_address),
+    .write_data      (l2_write_data),
+    .read_clk        (core_clk),
+    .read_rst_n      (rst_core_n),
+    .read_enable     (l2_buffer_enable),
+    .read_port_write (test_write),
+    .read_address    (l2_buffer_address),
+    .read_port_data  (test_data),
+    .read_port_mask  (test_mask),
+    .read_data       (l2_buffer_data),
+    .observe         ()
   );
+
+  assign l2_band_frozen = l2_reset | buffer_test_busy;
 
   sqm_band_status u_l2_status (
     .clk           (core_clk),
     .rst_n         (rst_core_n),
     .scan_en       (core_scan_en),
-    .reset_request (l2_reset),
+    .reset_request (l2_band_frozen),
     .word_pointer  (l2_word_pointer),
     .ready         (l2_ready),
     .stamp         (l2_stamp),
@@ -529,6 +611,7 @@ module sqm_chip (
     .offset_changed    (offset_changed),
     .offset_apply      (offset_apply),
     .coherent          (coherent),
+    .hold              (hold),
     .sched_ready       (sched_ready),
     .slot_start        (slot_start),
     .slot_index        (slot_index),
@@ -540,6 +623,7 @@ module sqm_chip (
     .swap_start        (swap_start),
     .snapshot_valid    (snapshot_valid),
     .running           (running),
+    .block_busy        (block_busy),
     .dropped_event     (dropped_event),
     .dropped_count     (dropped_count),
     .block_number      (block_number),
@@ -560,6 +644,10 @@ module sqm_chip (
     .l2_read_address   (l2_read_address),
     .l1_read_data      (l1_read_data),
     .l2_read_data      (l2_read_data),
+    .test_active       (test_active),
+    .test_l1_enable    (test_l1_enable),
+    .test_l2_enable    (test_l2_enable),
+    .test_address      (test_address),
     .l1_buffer_enable  (l1_buffer_enable),
     .l1_buffer_address (l1_buffer_address),
     .l1_buffer_data    (l1_buffer_data),
@@ -586,6 +674,13 @@ module sqm_chip (
   sqm_engine u_engine0 (
     .clk_core        (core_clk),
     .rst_n           (rst_engine_n),
+    .test_mode       (core_test_mode),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[0]),
+    .bist_fail       (bist_fail[0]),
+    .bist_address    (bist_address[0]),
+    .bist_bit        (bist_bit[0]),
+    .bist_pass       (bist_pass[0]),
     .sched_ready     (sched_ready[0]),
     .slot_start      (slot_start),
     .slot_index      (slot_index),
@@ -616,6 +711,13 @@ module sqm_chip (
   sqm_engine u_engine1 (
     .clk_core        (core_clk),
     .rst_n           (rst_engine_n),
+    .test_mode       (core_test_mode),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[1]),
+    .bist_fail       (bist_fail[1]),
+    .bist_address    (bist_address[1]),
+    .bist_bit        (bist_bit[1]),
+    .bist_pass       (bist_pass[1]),
     .sched_ready     (sched_ready[1]),
     .slot_start      (slot_start),
     .slot_index      (slot_index),
@@ -644,7 +746,7 @@ module sqm_chip (
   );
 
   // HOST PORTS
-  assign engine_in_reset = ~rst_engine_n;
+  assign engine_closed = ~rst_engine_n | engines_bist_busy;
 
   sqm_host_port u_host_port0 (
     .clk             (core_clk),
@@ -682,11 +784,13 @@ module sqm_chip (
   assign noncoherent[1] = host_read_data[1][63:40];
 
   // PEAK-SHAPE MONITOR
+  // Results turn invalid as soon as hold is set, not only once the schedule
+  // restarts after it.
   sqm_peak_monitor u_peak_monitor (
     .clk                (core_clk),
     .rst_n              (rst_engine_n),
     .scan_en            (core_scan_en),
-    .restart            (~offset_valid),
+    .restart            (~offset_valid | hold),
     .swap_start         (swap_start),
     .snapshot_valid     (snapshot_valid),
     .snapshot_done      (snapshot_done),
@@ -743,7 +847,7 @@ module sqm_chip (
     .register_address    (register_address),
     .register_read_data  (register_read_data),
     .read_late_event     (read_late_event),
-    .engine_in_reset     (engine_in_reset),
+    .engine_closed       (engine_closed),
     .engine_request      (bridge_request),
     .engine_write        (bridge_write),
     .engine_address      (bridge_address),
@@ -766,6 +870,12 @@ module sqm_chip (
     .measure_request     (measure_request),
     .measure_done        (measure_done),
     .offset_write        (offset_write),
+    .hold                (hold),
+    .bist_write          (bist_write),
+    .bist_status         (bist_status),
+    .bist_cycles         (bist_cycles),
+    .bist_result         (bist_result),
+    .bist_busy           (bist_busy),
     .coherent            (coherent),
     .symmetry_threshold  (symmetry_threshold),
     .width_minimum       (width_minimum),
@@ -792,6 +902,77 @@ module sqm_chip (
     .l2_stamp            (l2_stamp_copy),
     .epoch_count         (epoch_count),
     .peak_word           (peak_word)
+  );
+
+  // MEMORY SELF-TEST
+  sqm_bist_control u_bist_control (
+    .clk                 (core_clk),
+    .rst_n               (rst_core_n),
+    .scan_en             (core_scan_en),
+    .bist_write          (bist_write),
+    .bist_write_data     (bridge_write_data[1:0]),
+    .hold                (hold),
+    .core_reset          (core_reset),
+    .l1_reset            (l1_reset),
+    .l2_reset            (l2_reset),
+    .result_index        (register_address[2:0]),
+    .bist_status         (bist_status),
+    .bist_cycles         (bist_cycles),
+    .result_word         (bist_result),
+    .bist_busy           (bist_busy),
+    .block_busy          (block_busy),
+    .engines_ready       (&sched_ready),
+    .engines_busy        (engines_bist_busy),
+    .bist_run            (bist_run),
+    .bist_done           (bist_done),
+    .bist_fail           (bist_fail),
+    .bist_address        (bist_address),
+    .bist_bit            (bist_bit),
+    .bist_pass           (bist_pass),
+    .restart_request     (bist_restart),
+    .buffer_start        (buffer_start),
+    .buffer_abort        (buffer_abort),
+    .buffer_busy         (buffer_test_busy),
+    .buffer_result       (buffer_result),
+    .buffer_index        (buffer_index),
+    .buffer_fail         (buffer_fail),
+    .buffer_not_run      (buffer_not_run),
+    .buffer_fail_address (buffer_fail_address),
+    .buffer_fail_bit     (buffer_fail_bit),
+    .buffer_fail_port    (buffer_fail_port),
+    .buffer_fail_pass    (buffer_fail_pass)
+  );
+
+  sqm_buffer_mbist u_buffer_mbist (
+    .clk             (core_clk),
+    .rst_n           (rst_core_n),
+    .start           (buffer_start),
+    .abort           (buffer_abort),
+    .busy            (buffer_test_busy),
+    .result          (buffer_result),
+    .result_index    (buffer_index),
+    .result_fail     (buffer_fail),
+    .result_not_run  (buffer_not_run),
+    .result_address  (buffer_fail_address),
+    .result_bit      (buffer_fail_bit),
+    .result_port     (buffer_fail_port),
+    .result_pass     (buffer_fail_pass),
+    .test_active     (test_active),
+    .test_l1_enable  (test_l1_enable),
+    .test_l2_enable  (test_l2_enable),
+    .test_address    (test_address),
+    .test_write      (test_write),
+    .test_data       (test_data),
+    .test_mask       (test_mask),
+    .l1_read_data    (l1_read_data),
+    .l2_read_data    (l2_read_data),
+    .l1_hold         (l1_hold),
+    .l2_hold         (l2_hold),
+    .l1_fill_request (l1_fill_request),
+    .l2_fill_request (l2_fill_request),
+    .fill_invert     (fill_invert),
+    .l1_fill_done    (l1_fill_done),
+    .l2_fill_done    (l2_fill_done)
   );
 
 endmodule

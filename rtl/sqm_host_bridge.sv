@@ -17,12 +17,12 @@ module sqm_host_bridge (
 
   // REGISTER FILE
   output logic        register_write,
-  output logic [4:0]  register_address,
+  output logic [5:0]  register_address,
   input  logic [63:0] register_read_data,
   output logic        read_late_event,
 
   // ENGINE HOST PORTS
-  input  logic        engine_in_reset,
+  input  logic        engine_closed,     // core reset or the engines' self-test
   output logic [1:0]  engine_request,
   output logic        engine_write,
   output logic [8:0]  engine_address,
@@ -124,16 +124,16 @@ module sqm_host_bridge (
   end
 
   // DECODE
-  assign is_register = (address_q[15:5] == 11'd0);
+  assign is_register = (address_q[15:6] == 10'd0);
   assign is_state = (address_q[15:9] == 7'h08) & (address_q[7:6] == 2'd0);
   assign is_snapshot = (address_q[15:9] == 7'h10);
   assign engine_select = address_q[8];
 
   // SEQUENCE
-  // While the engines are in core reset their state writes are dropped and
-  // their reads answer zero, also for a request that was waiting when the
-  // reset came.
-  assign engine_done = (state_q == ENGINE) & (engine_in_reset | engine_ack[engine_select]);
+  // While the engines are in core reset or run their self-test, state writes
+  // are dropped and reads answer zero at once, also for a request that was
+  // waiting when the reset came.
+  assign engine_done = (state_q == ENGINE) & (engine_closed | engine_ack[engine_select]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,10 +153,10 @@ module sqm_host_bridge (
         end
         DECODE: begin
           if (is_write_q) begin
-            state_q <= (is_state && !engine_in_reset) ? ENGINE : IDLE;
+            state_q <= (is_state && !engine_closed) ? ENGINE : IDLE;
           end else if (is_register) begin
             state_q <= REGISTER_READ;
-          end else if ((is_state || is_snapshot) && !engine_in_reset) begin
+          end else if ((is_state || is_snapshot) && !engine_closed) begin
             state_q <= ENGINE;
           end else begin
             state_q <= IDLE;
@@ -176,11 +176,11 @@ module sqm_host_bridge (
 
   // REGISTER ACCESS
   assign register_write = (state_q == DECODE) & is_write_q & is_register;
-  assign register_address = address_q[4:0];
+  assign register_address = address_q[5:0];
 
   // ENGINE ACCESS
-  assign engine_request[0] = (state_q == ENGINE) & ~engine_in_reset & ~engine_select;
-  assign engine_request[1] = (state_q == ENGINE) & ~engine_in_reset & engine_select;
+  assign engine_request[0] = (state_q == ENGINE) & ~engine_closed & ~engine_select;
+  assign engine_request[1] = (state_q == ENGINE) & ~engine_closed & engine_select;
   assign engine_write = is_write_q;
   assign engine_address = is_snapshot ? {1'b1, address_q[7:0]} : {3'b000, address_q[5:0]};
   assign write_data = write_data_q;
@@ -190,14 +190,14 @@ module sqm_host_bridge (
     answer_load = 1'b0;
     answer_next = '0;
     if (!is_write_q) begin
-      if (state_q == DECODE && !is_register && !((is_state || is_snapshot) && !engine_in_reset)) begin
+      if (state_q == DECODE && !is_register && !((is_state || is_snapshot) && !engine_closed)) begin
         answer_load = 1'b1;
       end else if (state_q == REGISTER_READ) begin
         answer_load = 1'b1;
         answer_next = register_read_data;
       end else if (engine_done) begin
         answer_load = 1'b1;
-        answer_next = engine_in_reset ? 64'd0 : engine_read_data[engine_select];
+        answer_next = engine_closed ? 64'd0 : engine_read_data[engine_select];
       end
     end
   end

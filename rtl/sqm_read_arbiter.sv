@@ -12,6 +12,12 @@ module sqm_read_arbiter (
   output logic [31:0] l1_read_data,
   output logic [31:0] l2_read_data,
 
+  // SELF-TEST
+  input  logic        test_active,
+  input  logic        test_l1_enable,
+  input  logic        test_l2_enable,
+  input  logic [7:0]  test_address,
+
   // BUFFER B PORTS
   output logic        l1_buffer_enable,
   output logic [7:0]  l1_buffer_address,
@@ -37,10 +43,12 @@ module sqm_read_arbiter (
   assign read_turn = {turn_q, ~turn_q};
 
   // ADDRESS SELECT
-  assign l1_buffer_enable = l1_read_enable[turn_q];
-  assign l1_buffer_address = l1_read_address[turn_q];
-  assign l2_buffer_enable = l2_read_enable[turn_q];
-  assign l2_buffer_address = l2_read_address[turn_q];
+  // The buffers' self-test takes both ports over while it runs. The engines
+  // are idle then, as the scheduler is held.
+  assign l1_buffer_enable = test_active ? test_l1_enable : l1_read_enable[turn_q];
+  assign l1_buffer_address = test_active ? test_address : l1_read_address[turn_q];
+  assign l2_buffer_enable = test_active ? test_l2_enable : l2_read_enable[turn_q];
+  assign l2_buffer_address = test_active ? test_address : l2_read_address[turn_q];
 
   // READ REGISTERS
   // The macro's access takes most of the period, so its output goes straight

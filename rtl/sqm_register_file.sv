@@ -8,7 +8,7 @@ module sqm_register_file
 
   // HOST BRIDGE
   input  logic        register_write,
-  input  logic [4:0]  register_address,
+  input  logic [5:0]  register_address,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] register_write_data,     // only the writable fields are used
   /* verilator lint_on UNUSEDSIGNAL */
@@ -21,6 +21,14 @@ module sqm_register_file
   output logic        measure_request,
   input  logic        measure_done,
   output logic        offset_write,
+  output logic        hold,
+
+  // SELF-TEST
+  output logic        bist_write,
+  input  logic [12:0] bist_status,
+  input  logic [31:0] bist_cycles,
+  input  logic [28:0] bist_result,       // BIST_RESULT[register_address[2:0]]
+  input  logic        bist_busy,
 
   // SETTINGS
   output logic [5:0]  coherent,
@@ -61,25 +69,28 @@ module sqm_register_file
   localparam logic [5:0]  COHERENT_RESET = 6'd1;
   localparam logic [39:0] MONITOR_RESET = {12'hfff, 4'd2, 8'd224, 8'd32, 8'd64};
 
-  localparam logic [4:0] ADDRESS_ID = 5'h00;
-  localparam logic [4:0] ADDRESS_CONTROL = 5'h01;
-  localparam logic [4:0] ADDRESS_STATUS = 5'h02;
-  localparam logic [4:0] ADDRESS_OFFSET = 5'h03;
-  localparam logic [4:0] ADDRESS_COHERENT = 5'h04;
-  localparam logic [4:0] ADDRESS_MONITOR = 5'h05;
-  localparam logic [4:0] ADDRESS_ALARM = 5'h06;
-  localparam logic [4:0] ADDRESS_EVENTS = 5'h07;
-  localparam logic [4:0] ADDRESS_DROPPED = 5'h08;
-  localparam logic [4:0] ADDRESS_SLOT_CYCLES = 5'h09;
-  localparam logic [4:0] ADDRESS_BLOCK = 5'h0a;
-  localparam logic [4:0] ADDRESS_L1_STAMP = 5'h0b;
-  localparam logic [4:0] ADDRESS_L2_STAMP = 5'h0c;
-  localparam logic [4:0] ADDRESS_EPOCHS = 5'h0d;
+  localparam logic [5:0] ADDRESS_ID = 6'h00;
+  localparam logic [5:0] ADDRESS_CONTROL = 6'h01;
+  localparam logic [5:0] ADDRESS_STATUS = 6'h02;
+  localparam logic [5:0] ADDRESS_OFFSET = 6'h03;
+  localparam logic [5:0] ADDRESS_COHERENT = 6'h04;
+  localparam logic [5:0] ADDRESS_MONITOR = 6'h05;
+  localparam logic [5:0] ADDRESS_ALARM = 6'h06;
+  localparam logic [5:0] ADDRESS_EVENTS = 6'h07;
+  localparam logic [5:0] ADDRESS_DROPPED = 6'h08;
+  localparam logic [5:0] ADDRESS_SLOT_CYCLES = 6'h09;
+  localparam logic [5:0] ADDRESS_BLOCK = 6'h0a;
+  localparam logic [5:0] ADDRESS_L1_STAMP = 6'h0b;
+  localparam logic [5:0] ADDRESS_L2_STAMP = 6'h0c;
+  localparam logic [5:0] ADDRESS_EPOCHS = 6'h0d;
+  localparam logic [5:0] ADDRESS_BIST = 6'h0e;
+  localparam logic [5:0] ADDRESS_BIST_CYCLES = 6'h0f;
 
   logic        core_reset_q;
   logic        l1_reset_q;
   logic        l2_reset_q;
   logic        measure_q;
+  logic        hold_q;
   logic [5:0]  coherent_q;
   logic        monitor_clock;
   logic [39:0] monitor_q;
@@ -97,6 +108,7 @@ module sqm_register_file
   assign write_monitor = register_write & (register_address == ADDRESS_MONITOR);
   assign write_events = register_write & (register_address == ADDRESS_EVENTS);
   assign offset_write = register_write & (register_address == ADDRESS_OFFSET);
+  assign bist_write = register_write & (register_address == ADDRESS_BIST);
 
   // CONTROL
   // The hardware's clear of measure wins over a host write in the same cycle.
@@ -106,11 +118,13 @@ module sqm_register_file
       l1_reset_q <= 1'b0;
       l2_reset_q <= 1'b0;
       measure_q <= 1'b0;
+      hold_q <= 1'b0;
     end else begin
       if (write_control) begin
         core_reset_q <= register_write_data[0];
         l1_reset_q <= register_write_data[1];
         l2_reset_q <= register_write_data[2];
+        hold_q <= register_write_data[5];
       end
       if (measure_done) begin
         measure_q <= 1'b0;
@@ -124,6 +138,7 @@ module sqm_register_file
   assign l1_reset = l1_reset_q;
   assign l2_reset = l2_reset_q;
   assign measure_request = measure_q;
+  assign hold = hold_q;
 
   // SETTINGS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,13 +192,15 @@ module sqm_register_file
   // the bridge's address while the bridge decodes it.
   always_comb begin
     register_read_data = '0;
-    if (register_address[4]) begin
+    if (register_address[5]) begin
+      register_read_data = (register_address[4:3] == 2'd0) ? {35'd0, bist_result} : 64'd0;
+    end else if (register_address[4]) begin
       register_read_data = {29'd0, peak_word};
     end else begin
       case (register_address)
         ADDRESS_ID: register_read_data = {32'h53514d31, 24'd0, 8'(LAGS)};
-        ADDRESS_CONTROL: register_read_data = {59'd0, measure_q, 1'b0, l2_reset_q, l1_reset_q, core_reset_q};
-        ADDRESS_STATUS: register_read_data = {60'd0, running, offset_pending, results_valid, offset_valid};
+        ADDRESS_CONTROL: register_read_data = {58'd0, hold_q, measure_q, 1'b0, l2_reset_q, l1_reset_q, core_reset_q};
+        ADDRESS_STATUS: register_read_data = {59'd0, bist_busy, running, offset_pending, results_valid, offset_valid};
         ADDRESS_OFFSET: register_read_data = {32'd0, offset};
         ADDRESS_COHERENT: register_read_data = {58'd0, coherent};
         ADDRESS_MONITOR: register_read_data = {20'd0, monitor[39:28], 4'd0, monitor[27:0]};
@@ -195,6 +212,8 @@ module sqm_register_file
         ADDRESS_L1_STAMP: register_read_data = {32'd0, l1_stamp};
         ADDRESS_L2_STAMP: register_read_data = {32'd0, l2_stamp};
         ADDRESS_EPOCHS: register_read_data = {32'd0, epoch_count};
+        ADDRESS_BIST: register_read_data = {51'd0, bist_status};
+        ADDRESS_BIST_CYCLES: register_read_data = {32'd0, bist_cycles};
         default: register_read_data = '0;
       endcase
     end

@@ -21,6 +21,7 @@ module sqm_scheduler
 
   // SETTINGS
   input  logic [5:0]  coherent,
+  input  logic        hold,              // CONTROL.hold: start no block
 
   // ENGINES
   input  logic [1:0]  sched_ready,
@@ -38,6 +39,7 @@ module sqm_scheduler
 
   // STATUS
   output logic        running,
+  output logic        block_busy,        // running, or the engines still on a slot
   output logic        dropped_event,
   output logic [31:0] dropped_count,
   output logic [22:0] block_number,
@@ -121,7 +123,7 @@ module sqm_scheduler
   assign offset_next = apply_next ? pending_offset : offset;
 
   assign abort = offset_changed & (step_q != 2'd2);
-  assign decide = (state_q == EVALUATE) & (step_q == 2'd2) & ~restart_q & offset_valid;
+  assign decide = (state_q == EVALUATE) & (step_q == 2'd2) & ~restart_q & offset_valid & ~hold;
   assign drop = decide & drop_q;
   assign commit = decide & ~drop_q & l1_ready_q & l2_ready_q;
 
@@ -170,14 +172,14 @@ module sqm_scheduler
       case (state_q)
         IDLE: begin
           restart_q <= 1'b0;
-          if (offset_valid) begin
+          if (offset_valid && !hold) begin
             state_q <= EVALUATE;
             next_block_q <= l1_words[28:6] + 23'd1;
             fresh_pending_q <= 1'b1;
           end
         end
         EVALUATE: begin
-          if (!offset_valid) begin
+          if (!offset_valid || hold) begin
             state_q <= IDLE;
           end else if (drop) begin
             next_block_q <= drop_block;
@@ -190,7 +192,7 @@ module sqm_scheduler
         default: begin
           // A started block runs all its slots, so that every engine's
           // read-ahead of the next slot stays in step.
-          if (!offset_valid) begin
+          if (!offset_valid || hold) begin
             restart_q <= 1'b1;
           end
           if (start_slot) begin
@@ -369,6 +371,7 @@ module sqm_scheduler
 
   // STATUS
   assign running = (state_q != IDLE);
+  assign block_busy = running | busy_q;
   assign dropped_count = dropped_count_q;
   assign block_number = block_number_q;
   assign swap_block_number = swap_block_number_q;
