@@ -384,13 +384,14 @@ each writes a word through a bit mask and reads it back at once:
 Pass Data written Bits written   Word read back
 ==== ============ ============== =====================
 12   all ones     even bits      ones in the even bits
-13   all ones     odd bits       all ones
-14   all zeros    even bits      ones in the odd bits
-15   all zeros    odd bits       all zeros
+13   all zeros    odd bits       ones in the even bits
+14   all ones     odd bits       all ones
+15   all zeros    even bits      ones in the odd bits
 ==== ============ ============== =====================
 
-A memory's test stops at its first failing read. Its content afterwards is
-undefined: zeros if it passed.
+Each mask bit is seen both to let a bit change and to keep one from
+changing. A memory's test stops at its first failing read. Its content
+afterwards is undefined: ones in the odd bits of every word if it passed.
 
 **Buffers.** A buffer's read port is tested by the March above at the core
 clock, passes 0 to 15 writing and reading through that port, while the band is
