@@ -150,5 +150,52 @@ check("continuity check catches an L2 phase stepped 512 + LAGS - 1",
 check("continuity check catches an L2 phase stepped 512 alone",
       raises(lambda: run_chip(lambda d, d_next: m.BLOCK_SAMPLES)))
 
+# MEMORY SELF-TEST
+operations = list(m.march(64, 64))
+check("March of 64 words has 28 operations a word", len(operations) == m.march_operations(64) == 28 * 64)
+check("March passes run 0 to 15 in order", [op[0] for op in operations] == sorted(op[0] for op in operations)
+      and {op[0] for op in operations} == set(range(16)))
+check("checkerboard has ones in the odd bits at even addresses",
+      operations[0][1:4] == (0, "w", 0xAAAAAAAAAAAAAAAA) and operations[1][1:4] == (1, "w", 0x5555555555555555))
+down = [op[1] for op in operations if op[0] == 3 and op[2] == "r"]
+check("pass 3 runs down the addresses", down == list(range(63, -1, -1)))
+check("write-mask passes read back even ones, even ones, all ones, odd ones",
+      [op[3] for op in operations if op[0] >= 12 and op[1] == 0 and op[2] == "r"]
+      == [0x5555555555555555, 0x5555555555555555, (1 << 64) - 1, 0xAAAAAAAAAAAAAAAA])
+check("every memory passes without a fault", all(m.memory_test(index) == m.RESULT_DONE | m.RESULT_PASS
+                                                  for index in range(len(m.MEMORIES))))
+stuck = m.memory_test(0, [{"kind": "stuck", "address": 37, "bit": 40, "value": 0}])
+check("stuck-at-0 cell is found at its address and bit", stuck == m.result_word("fail", 37, 40, 0, 1), hex(stuck))
+stuck = m.memory_test(2, [{"kind": "stuck", "address": 6, "bit": 2, "value": 0}])
+check("stuck-at-0 cell that the checkerboard writes 0 is found in pass 2", stuck == m.result_word("fail", 6, 2, 0, 2),
+      hex(stuck))
+stuck = m.memory_test(2, [{"kind": "stuck", "address": 6, "bit": 2, "value": 1}])
+check("stuck-at-1 cell with a zero background is found in pass 1", stuck == m.result_word("fail", 6, 2, 0, 1),
+      hex(stuck))
+mask = m.memory_test(3, [{"kind": "mask_pin", "port": "A", "bit": 9, "value": 1}])
+check("write mask bit held on shows in pass 12", mask == m.result_word("fail", 0, 9, 0, 12), hex(mask))
+mask = m.memory_test(3, [{"kind": "mask_pin", "port": "A", "bit": 8, "value": 0}])
+check("even write mask bit held off fails the first read of a one", mask == m.result_word("fail", 1, 8, 0, 1), hex(mask))
+mask = m.memory_test(3, [{"kind": "mask_pin", "port": "A", "bit": 11, "value": 0}])
+check("odd write mask bit held off fails the first read of a one", mask == m.result_word("fail", 0, 11, 0, 1), hex(mask))
+mask = m.memory_test(3, [{"kind": "mask_pin", "port": "A", "bit": 8, "value": 1}])
+check("even write mask bit held on fails pass 13, which writes zeros past it", mask == m.result_word("fail", 0, 8, 0, 13),
+      hex(mask))
+fill = m.memory_test(7, [{"kind": "data_pin", "port": "A", "bit": 13, "value": 1}])
+check("a write-port data bit held high fails fill pass 0", fill == m.result_word("fail", 0, 13, 1, 0), hex(fill))
+fill = m.memory_test(7, [{"kind": "data_pin", "port": "B", "bit": 13, "value": 1}])
+check("a read-port data bit held high fails the March", fill == m.result_word("fail", 1, 13, 0, 1), hex(fill))
+check("a stopped band clock leaves the buffer not run", m.memory_test(6, fill_runs=(False, True))
+      == m.RESULT_DONE | m.RESULT_NOT_RUN)
+check("only one outcome flag in each result", all(bin(m.result_word(o) & 0x1E).count("1") == 1
+                                                   for o in ("pass", "fail", "aborted", "not_run")))
+check("start without hold is refused as not held",
+      m.start_refusal(1, 0, False, False) == m.BIST_REFUSED | m.BIST_NOT_HELD)
+check("start with both bits is refused as busy",
+      m.start_refusal(3, m.CONTROL_HOLD, False, False) == m.BIST_REFUSED | m.BIST_BUSY)
+check("start in a core reset during a block is refused for both",
+      m.start_refusal(1, m.CONTROL_HOLD | 1, True, False) == m.BIST_REFUSED | m.BIST_IN_RESET | m.BIST_RUNNING)
+check("held, idle start is taken", m.start_refusal(2, m.CONTROL_HOLD, False, False) == 0)
+
 print(f"{results['passed']} passed, {results['failed']} failed")
 sys.exit(1 if results["failed"] else 0)

@@ -51,7 +51,10 @@ BLOCK = 0x000A
 L1_STAMP = 0x000B
 L2_STAMP = 0x000C
 EPOCHS = 0x000D
+BIST = 0x000E
+BIST_CYCLES = 0x000F
 PEAK = 0x0010
+BIST_RESULT = 0x0020
 STATE = 0x1000
 SNAPSHOT = 0x2000
 ID_VALUE = (0x53514D31 << 32) | LAGS
@@ -452,3 +455,189 @@ class Chip:
                 run.append((k, state))
             if len(run) > 1:
                 check_phase_continuity(run, self.offset)
+
+
+# MEMORY SELF-TEST
+MEMORIES = (("engine 0 accumulator", 256, 64), ("engine 0 snapshot", 256, 64), ("engine 0 state", 64, 64),
+            ("engine 1 accumulator", 256, 64), ("engine 1 snapshot", 256, 64), ("engine 1 state", 64, 64),
+            ("L1 sample buffer", 256, 32), ("L2 sample buffer", 256, 32))
+ENGINE_MEMORIES = (0, 1, 2, 3, 4, 5)
+BUFFER_MEMORIES = (6, 7)
+FILL_TIMEOUT_CYCLES = 16384
+
+# CONTROL and BIST bits
+CONTROL_HOLD = 1 << 5
+CONTROL_RESETS = 0x7
+STATUS_RUNNING = 1 << 3
+STATUS_BIST_BUSY = 1 << 4
+BIST_ENGINES_BUSY = 1 << 0
+BIST_BUFFERS_BUSY = 1 << 1
+BIST_REFUSED = 1 << 8
+BIST_NOT_HELD = 1 << 9
+BIST_RUNNING = 1 << 10
+BIST_IN_RESET = 1 << 11
+BIST_BUSY = 1 << 12
+
+# BIST_RESULT fields
+RESULT_DONE = 1 << 0
+RESULT_PASS = 1 << 1
+RESULT_FAIL = 1 << 2
+RESULT_ABORTED = 1 << 3
+RESULT_NOT_RUN = 1 << 4
+RESULT_FLAGS = 0x1F
+RESULT_ALL = 0x1F | 0xFF << 8 | 0x3F << 16 | 1 << 24 | 0xF << 25
+
+
+def result_word(outcome, address=0, bit=0, port=0, march_pass=0):
+    """BIST_RESULT value for an outcome of "pass", "fail", "aborted" or "not_run"."""
+    flags = {"pass": RESULT_DONE | RESULT_PASS, "fail": RESULT_DONE | RESULT_FAIL,
+             "aborted": RESULT_ABORTED, "not_run": RESULT_DONE | RESULT_NOT_RUN}[outcome]
+    if outcome != "fail":
+        return flags
+    return flags | address << 8 | bit << 16 | port << 24 | march_pass << 25
+
+
+def start_refusal(value, control, running, busy, cleared=True):
+    """Reason bits of a refused BIST start, or 0 when the start is taken."""
+    reasons = 0
+    if not control & CONTROL_HOLD:
+        reasons |= BIST_NOT_HELD
+    if running:
+        reasons |= BIST_RUNNING
+    if control & CONTROL_RESETS or not cleared:
+        reasons |= BIST_IN_RESET
+    if busy or (value & 3) == 3:
+        reasons |= BIST_BUSY
+    return reasons | BIST_REFUSED if reasons else 0
+
+
+def bit_masks(width):
+    even = sum(1 << i for i in range(0, width, 2))
+    return even, even << 1
+
+
+def march(words, width):
+    """The March C- passes 0 to 15 as (pass, address, operation, data, mask); operation is "w" or "r"."""
+    ones = (1 << width) - 1
+    even, odd = bit_masks(width)
+    up = range(words)
+    down = range(words - 1, -1, -1)
+    for base, background in ((0, lambda a: odd if a % 2 == 0 else even), (6, lambda a: 0)):
+        steps = ((up, ((False, "w"),)), (up, ((False, "r"), (True, "w"))), (up, ((True, "r"), (False, "w"))),
+                 (down, ((False, "r"), (True, "w"))), (down, ((True, "r"), (False, "w"))), (up, ((False, "r"),)))
+        for number, (order, operations) in enumerate(steps):
+            for a in order:
+                for inverted, operation in operations:
+                    data = background(a) ^ (ones if inverted else 0)
+                    yield base + number, a, operation, data, ones
+    masked = ((12, ones, even, even), (13, 0, odd, even), (14, ones, odd, ones), (15, 0, even, odd))
+    for number, data, mask, expected in masked:
+        for a in up:
+            yield number, a, "w", data, mask
+            yield number, a, "r", expected, ones
+
+
+def march_operations(words):
+    """Operations of one memory's March, one a cycle at the full rate."""
+    return 28 * words
+
+
+class FaultyMemory:
+    """A memory array with cell and pin faults, in the order a read and a write meet them.
+
+    Cell faults act after each write, as the testbench applies them to the kit model's array:
+    a blocked transition, two addresses sharing one word, a rising aggressor bit that sets a
+    victim bit, and a stuck bit. Pin faults hold one bit of a port's address, write data or
+    write mask."""
+
+    def __init__(self, words, width, faults=(), fill=0):
+        self.words = words
+        self.width = width
+        self.array = [fill] * words
+        self.faults = list(faults)
+
+    def _pins(self, port, address, data, mask):
+        for fault in self.faults:
+            if fault.get("port", port) != port:
+                continue
+            kind = fault["kind"]
+            if kind == "address_pin":
+                address = address & ~(1 << fault["bit"]) | fault["value"] << fault["bit"]
+            elif kind == "data_pin":
+                data = data & ~(1 << fault["bit"]) | fault["value"] << fault["bit"]
+            elif kind == "mask_pin":
+                mask = mask & ~(1 << fault["bit"]) | fault["value"] << fault["bit"]
+        return address, data, mask
+
+    def write(self, port, address, data, mask):
+        address, data, mask = self._pins(port, address, data, mask)
+        before = list(self.array)
+        self.array[address] = self.array[address] & ~mask | data & mask
+        for fault in self.faults:
+            kind = fault["kind"]
+            if kind == "transition":
+                a, b = fault["address"], fault["bit"]
+                rose = not before[a] >> b & 1 and self.array[a] >> b & 1
+                fell = before[a] >> b & 1 and not self.array[a] >> b & 1
+                if (rose and fault["value"] == 1) or (fell and fault["value"] == 0):
+                    self.array[a] ^= 1 << b
+            elif kind == "alias":
+                first, second = fault["address"], fault["other"]
+                if self.array[first] != before[first]:
+                    self.array[second] = self.array[first]
+                elif self.array[second] != before[second]:
+                    self.array[first] = self.array[second]
+        for fault in self.faults:
+            if fault["kind"] == "coupling":
+                a, b = fault["address"], fault["bit"]
+                if not before[a] >> b & 1 and self.array[a] >> b & 1:
+                    victim = fault["other"]
+                    self.array[victim] = self.array[victim] & ~(1 << fault["other_bit"]) | fault["value"] << fault["other_bit"]
+        self.stick()
+
+    def stick(self):
+        for fault in self.faults:
+            if fault["kind"] == "stuck":
+                a, b = fault["address"], fault["bit"]
+                self.array[a] = self.array[a] & ~(1 << b) | fault["value"] << b
+
+    def read(self, port, address):
+        address, _, _ = self._pins(port, address, 0, 0)
+        return self.array[address]
+
+
+def first_mismatch(seen, expected):
+    difference = seen ^ expected
+    return (difference & -difference).bit_length() - 1 if difference else None
+
+
+def memory_test(memory_index, faults=(), fill=0, fill_runs=(True, True)):
+    """Expected BIST_RESULT of one memory with the given faults.
+
+    fill_runs says for each fill pass of a buffer whether its band clock completes it."""
+    _, words, width = MEMORIES[memory_index]
+    memory = FaultyMemory(words, width, faults, fill)
+    memory.stick()
+    buffer = memory_index in BUFFER_MEMORIES
+    port = "B" if buffer else "A"
+    for number, a, operation, data, mask in march(words, width):
+        if operation == "w":
+            memory.write(port, a, data, mask)
+        else:
+            bit = first_mismatch(memory.read(port, a), data)
+            if bit is not None:
+                return result_word("fail", a, bit, 0, number)
+    if not buffer:
+        return result_word("pass")
+    ones = (1 << width) - 1
+    for number in (0, 1):
+        if not fill_runs[number]:
+            return result_word("not_run")
+        for a in range(words):
+            memory.write("A", a, (a * 0x01010101) ^ (ones if number else 0), ones)
+        for a in range(words):
+            expected = (a * 0x01010101) ^ (ones if number else 0)
+            bit = first_mismatch(memory.read("B", a), expected)
+            if bit is not None:
+                return result_word("fail", a, bit, 1, number)
+    return result_word("pass")

@@ -33,6 +33,8 @@ module sqm_tb;
   localparam int OP_DITHER_SEEN = 17;
   localparam int OP_READ_CUT = 18;
   localparam int OP_WAIT_PS = 19;
+  localparam int OP_BIST_WAIT = 20;
+  localparam int OP_BIST_CYCLES = 21;
 
   // TIMING
   localparam realtime BAND_HIGH = 24.437ns;
@@ -48,12 +50,15 @@ module sqm_tb;
   localparam realtime SPI_GAP = 100ns;
   localparam realtime SPI_POLL = 10ns;
   localparam realtime SCLK_FAULT_LEAD = 50ns;   // +sclk_high_at_reset: spi_sclk rises this long before rst_n
+  localparam realtime BIST_POLL = 10us;
 
   // REGISTERS
   localparam logic [15:0] ALARM = 16'h0006;
   localparam logic [15:0] OFFSET = 16'h0003;
   localparam logic [15:0] SLOT_CYCLES = 16'h0009;
   localparam logic [15:0] L1_STAMP = 16'h000B;
+  localparam logic [15:0] BIST = 16'h000E;
+  localparam logic [15:0] BIST_CYCLES = 16'h000F;
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
   localparam logic [7:0] COMMAND_READ = 8'h0B;
   localparam int SLOT_CYCLES_LIMIT = sqm_pkg::SLOT_CYCLES_MAX;
@@ -151,9 +156,12 @@ module sqm_tb;
       16'h000B: return "L1_STAMP";
       16'h000C: return "L2_STAMP";
       16'h000D: return "EPOCHS";
+      16'h000E: return "BIST";
+      16'h000F: return "BIST_CYCLES";
       default: ;
     endcase
     if (address >= 16'h0010 && address < 16'h001C) return $sformatf("PEAK[%0d]", address - 16'h0010);
+    if (address >= 16'h0020 && address < 16'h0028) return $sformatf("BIST_RESULT[%0d]", address - 16'h0020);
     if (address >= 16'h1000 && address < 16'h1200)
       return $sformatf("STATE e%0d a%0d", address[8], address[7:0]);
     if (address >= 16'h2000 && address < 16'h2200)
@@ -465,6 +473,34 @@ module sqm_tb;
       fail($sformatf("SLOT_CYCLES most %0d, last %0d, limit %0d", value[15:0], value[31:16], SLOT_CYCLES_LIMIT));
   endtask
 
+  // SELF-TEST RUNS
+  task automatic bist_wait(logic [7:0] busy_mask, longint limit_ns);
+    logic [63:0] value;
+    realtime started = $realtime;
+    forever begin
+      read_one(BIST, value);
+      if ((value[7:0] & busy_mask) === 8'd0) break;
+      if ($realtime - started > limit_ns * 1ns) begin
+        fail($sformatf("BIST still reads %016h after %0d ns", value, limit_ns));
+        break;
+      end
+      #(BIST_POLL);
+    end
+    $display("%t self-test run ended, BIST %016h, %.1f us after the poll began", $realtime, value,
+             ($realtime - started) / 1us);
+  endtask
+
+  task automatic bist_cycles(logic [7:0] busy_mask, logic [63:0] least, logic [63:0] most);
+    logic [63:0] value;
+    string run_name = busy_mask[0] ? "engines" : "buffers";
+    read_one(BIST_CYCLES, value);
+    $display("FIGURE bist_cycles_%s %0d", run_name, value);
+    if (value >= least && value <= most)
+      pass($sformatf("BIST_CYCLES %0d of the %s' run within %0d to %0d", value, run_name, least, most));
+    else
+      fail($sformatf("BIST_CYCLES %0d of the %s' run outside %0d to %0d", value, run_name, least, most));
+  endtask
+
   // OPERATIONS
   task automatic wait_tick(int target);
     while (tick < target) @(tick);
@@ -564,6 +600,11 @@ module sqm_tb;
           end
         end
         OP_STAMPS: check_stamps(argument[0]);
+        OP_BIST_WAIT: bist_wait(argument[7:0], longint'(argument[55:8]));
+        OP_BIST_CYCLES: begin
+          bist_cycles(argument[7:0], case_words[pc], case_words[pc + 1]);
+          pc += 2;
+        end
         OP_SLOT_FIGURE: slot_figure();
         OP_DITHER_SEEN: begin
           if (dithered_epochs >= int'(argument))

@@ -46,6 +46,18 @@ POINTER_CYCLES = 2            # first clk_core edge after a band edge that moves
 EPOCH_CYCLES = 1              # first clk_core edge after the epoch pin rises to the cycle of its edge in the core
 EDGE_CLEARANCE_PS = 200       # least time between a band edge and the clk_core edge that first samples it
 
+# MEMORY SELF-TEST
+# Only the operation counts of the runs are specified. A run takes at least one core cycle an operation and
+# one band cycle a fill word, and the cases allow it these cycles more: at a memory's start and end, at each
+# fill pass's handshake and reset release, and at the run's start and end. Every BIST_CYCLES read is held to
+# these bounds.
+BIST_MEMORY_ALLOWANCE = 256
+BIST_FILL_ALLOWANCE = 512
+BIST_RUN_ALLOWANCE = 64
+BIST_RESTART_TICKS = 40       # restart pulse and the state clear after a run
+ABORT_CYCLES = 16             # BIST_CYCLES of an aborted run against the spacing of its start and abort writes
+POLL_NS = 20000               # spacing of the testbench's BIST reads while it waits for a run to end
+
 # FILE LAYOUT, AS tb/sqm_tb.sv READS IT
 CANDIDATES = 8
 HEADER_WORDS = 16
@@ -54,12 +66,13 @@ PERIOD = 8192
 OP = {name: code for code, name in enumerate([
     "END", "WAIT_TICK", "WAIT_NS", "EPOCH", "WRITE", "CHECK", "WRITE_CUT", "COMMAND", "PIN_RESET",
     "RESET_IN_WRITE", "CORE_PAUSE", "BAND_STOP", "BANDS_OFF", "ALARM_PIN", "STAMPS", "SLOT_FIGURE",
-    "RESET_IN_READ", "DITHER_SEEN", "READ_CUT", "WAIT_PS"])}
+    "RESET_IN_READ", "DITHER_SEEN", "READ_CUT", "WAIT_PS", "BIST_WAIT", "BIST_CYCLES"])}
 
 REGISTER_NAMES = {m.ID: "ID", m.CONTROL: "CONTROL", m.STATUS: "STATUS", m.OFFSET: "OFFSET",
                   m.COHERENT: "COHERENT", m.MONITOR: "MONITOR", m.ALARM: "ALARM", m.EVENTS: "EVENTS",
                   m.DROPPED: "DROPPED", m.SLOT_CYCLES: "SLOT_CYCLES", m.BLOCK: "BLOCK",
-                  m.L1_STAMP: "L1_STAMP", m.L2_STAMP: "L2_STAMP", m.EPOCHS: "EPOCHS"}
+                  m.L1_STAMP: "L1_STAMP", m.L2_STAMP: "L2_STAMP", m.EPOCHS: "EPOCHS", m.BIST: "BIST",
+                  m.BIST_CYCLES: "BIST_CYCLES"}
 ALL = (1 << 64) - 1
 LAST_SWAP = 0xFFFFFFFF << 32
 
@@ -69,6 +82,8 @@ def register_name(address):
         return REGISTER_NAMES[address]
     if m.PEAK <= address < m.PEAK + m.SATELLITES:
         return f"PEAK[{address - m.PEAK}]"
+    if m.BIST_RESULT <= address < m.BIST_RESULT + len(m.MEMORIES):
+        return f"BIST_RESULT[{address - m.BIST_RESULT}]"
     if m.STATE <= address < m.STATE + 512:
         return f"STATE e{(address - m.STATE) // 256} a{(address - m.STATE) % 256}"
     if m.SNAPSHOT <= address < m.SNAPSHOT + 512:
@@ -78,6 +93,28 @@ def register_name(address):
 
 class ScheduleError(Exception):
     pass
+
+
+def bist_bounds(kind, fills=None):
+    """Core cycles from a taken start to the end of each memory's test, as (least, most) pairs.
+
+    fills gives, for each buffer, the fill passes that its band clock completes (2 when it runs)."""
+    ends = []
+    least = 0
+    allowance = BIST_RUN_ALLOWANCE
+    memories = m.ENGINE_MEMORIES[:3] if kind == 0 else m.BUFFER_MEMORIES
+    for position, index in enumerate(memories):
+        words = m.MEMORIES[index][1]
+        least += m.march_operations(words)
+        allowance += BIST_MEMORY_ALLOWANCE
+        if kind == 1:
+            done = 2 if fills is None else fills[position]
+            least += done * (words * CYCLES_PER_TICK + words)
+            allowance += done * BIST_FILL_ALLOWANCE
+            if done < 2:
+                least += m.FILL_TIMEOUT_CYCLES
+        ends.append((int(least), int(np.ceil(least + allowance))))
+    return ends
 
 
 # SIGNALS
@@ -376,6 +413,26 @@ class Run:
             self.op([OP["ALARM_PIN"] << 56 | value], f"alarm pin is {value}")
             self.event(self.ps_tick(self.now), "alarm_pin", value)
 
+    def bist_start(self, value, comment):
+        self.write(m.BIST, [value], comment)
+
+    def bist_wait(self, busy_mask, start_tick, least, most, aborted_after=None):
+        """Wait for a run to end, polling BIST, then hold BIST_CYCLES to its bounds.
+
+        An aborted run is held to the spacing of its start and abort instead, given in core cycles."""
+        limit_ns = int(most / CYCLES_PER_TICK * TICK_PS / 1000) + 200000
+        self.op([OP["BIST_WAIT"] << 56 | limit_ns << 8 | busy_mask], f"poll BIST until busy bits {busy_mask} clear")
+        if aborted_after is not None:
+            least, most = aborted_after - ABORT_CYCLES, aborted_after + ABORT_CYCLES
+        self.op([OP["BIST_CYCLES"] << 56 | busy_mask, least, most], f"BIST_CYCLES within {least} to {most}")
+        end = start_tick + (most if aborted_after is None else least) / CYCLES_PER_TICK
+        self.now = max(self.now, self.tick_ps(end)) + POLL_NS * 1000 + 2 * self.frame_ps(96)
+        self.wait_tick(int(self.ps_tick(self.now)) + BIST_RESTART_TICKS + MARGIN_TICKS)
+
+    def write_arrival(self):
+        """Tick at which the next one-word write takes effect."""
+        return self.ps_tick(self.now + SPI_HALF_PS + (24 + 63) * 2 * SPI_HALF_PS + WRITE_ARRIVAL_PS)
+
     def stamps(self, dither_allowed):
         self.op([OP["STAMPS"] << 56 | dither_allowed], "epoch stamps against OFFSET")
         self.now += self.frame_ps(32 + 64) + self.frame_ps(32 + 128)
@@ -463,10 +520,17 @@ class Timeline:
         self.results_tick = None
         self.any_block = False
         self.stamps_cleared = [True, True]
+        self.bist_run = None
+        self.bist_refused = 0
+        self.bist_results = [(0, ALL)] * len(m.MEMORIES)
+        self.bist_ran = False
+        self.bands_unknown = False
+        self.clear_until = -1e9
 
     def start_scheduler(self):
         """A start: A invalid, blocks stopped, results invalid until the second swap block."""
         self.offset = None
+        self.offset_unknown = False
         self.alarm = 0
         self.pending_offset = None
         self.measure_epoch = None
@@ -510,7 +574,7 @@ class Timeline:
 
     def next_start(self, horizon):
         """Start tick of the next block, with the drops decided before the horizon."""
-        if self.offset is None or self.in_reset() or self.next_k is None:
+        if self.offset is None or self.in_reset() or self.next_k is None or self.control & m.CONTROL_HOLD:
             return None
         while True:
             offset = self.offset_for_next()
@@ -530,6 +594,7 @@ class Timeline:
             self.next_k = outcomes[0]
 
     def advance(self, t):
+        self.settle_bist(t)
         while True:
             start = self.next_start(t)
             if start is None or start >= t:
@@ -574,6 +639,92 @@ class Timeline:
     def in_progress(self, t):
         return [r for r in self.blocks if r.start <= t < r.start + BLOCK_BUSY_TICKS + 2]
 
+    # memory self-test
+    def running_at(self, t):
+        """STATUS.running at t, where the blocks' lengths decide it."""
+        for record in self.blocks:
+            if record.start - 2 <= t < record.start + 6 * SLOT_MIN / CYCLES_PER_TICK - 2:
+                return True
+            if record.start - 2 <= t < record.start + BLOCK_BUSY_TICKS + 2:
+                raise ScheduleError(f"{self.run.name}: STATUS.running read or used at {t:.1f} as block {record.k} ends")
+        upcoming = self.next_start(t + MARGIN_TICKS)
+        if upcoming is not None and upcoming - t < MARGIN_TICKS:
+            raise ScheduleError(f"{self.run.name}: STATUS.running read or used at {t:.1f} as a block starts")
+        return False
+
+    def fill_runs(self, t, most):
+        """Fill passes each band clock can complete in a buffers' run from t: 2 when it runs, 0 when stopped."""
+        runs = []
+        for band in (self.l1, self.l2):
+            stopped = [(stop, resume) for stop, resume in band.stops if stop < t + most and resume > t]
+            if not stopped:
+                runs.append(2)
+            elif any(stop <= t and resume >= t + most for stop, resume in stopped):
+                runs.append(0)
+            else:
+                raise ScheduleError(f"{self.run.name}: a band clock stops or starts inside a buffers' run")
+        return runs
+
+    def bist_write(self, t, value):
+        if value & 3 == 0:
+            raise ScheduleError(f"{self.run.name}: a BIST write without a start bit")
+        if t < self.clear_until:
+            raise ScheduleError(f"{self.run.name}: BIST start at {t:.1f} while the state memories may be clearing")
+        reasons = m.start_refusal(value, self.control, self.running_at(t), self.bist_run is not None)
+        if reasons:
+            self.bist_refused = reasons
+            return
+        kind = 0 if value & 1 else 1
+        fills = None
+        if kind == 1:
+            fills = self.fill_runs(t, bist_bounds(1, (0, 2))[-1][1] / CYCLES_PER_TICK)
+        ends = [(t + least / CYCLES_PER_TICK, t + most / CYCLES_PER_TICK) for least, most in bist_bounds(kind, fills)]
+        memories = m.ENGINE_MEMORIES if kind == 0 else m.BUFFER_MEMORIES
+        self.bist_run = {"kind": kind, "start": t, "ends": ends, "fills": fills, "memories": memories}
+        self.bist_refused = 0
+        self.bist_ran = True
+        for index in memories:
+            self.bist_results[index] = (0, ALL)
+        if kind == 0:
+            self.chip.snapshot = [[None] * 256 for _ in range(2)]
+        else:
+            self.stamps_cleared = [True, True]
+            self.start_scheduler()
+
+    def settle_bist(self, t):
+        run = self.bist_run
+        if run is None or t < run["ends"][-1][0]:
+            return
+        if t <= run["ends"][-1][1]:
+            raise ScheduleError(f"{self.run.name}: event at tick {t:.1f} while the self-test run may be ending")
+        self.end_bist(run["ends"][-1][1])
+
+    def end_bist(self, t, aborted=False):
+        run = self.bist_run
+        for index in run["memories"]:
+            position = index % 3 if run["kind"] == 0 else index - m.BUFFER_MEMORIES[0]
+            least, most = run["ends"][position]
+            if aborted and t < least:
+                outcome = m.result_word("aborted")
+            elif aborted and t <= most:
+                raise ScheduleError(f"{self.run.name}: abort at {t:.1f} as memory {index} may be ending its test")
+            elif run["kind"] == 0:
+                outcome = m.memory_test(index)
+            else:
+                fills = run["fills"][position]
+                outcome = m.memory_test(index, fill_runs=(fills > 0, fills > 1))
+            self.bist_results[index] = (outcome, m.RESULT_ALL if outcome & m.RESULT_FAIL else m.RESULT_FLAGS)
+        self.bist_run = None
+        self.clear_until = t + BIST_RESTART_TICKS
+        if run["kind"] == 0:
+            self.finish_blocks(t, everything=True)
+            self.chip.clear_state()
+            self.start_scheduler()
+        else:
+            self.bands_unknown = True
+            self.stamps_cleared = [True, True]
+            self.start_scheduler()
+
     # events
     def simulate(self):
         for event in sorted(self.run.events, key=lambda e: (e.tick, e.order)):
@@ -586,6 +737,17 @@ class Timeline:
         aimed = event.data[0] if event.data else None
         if self.in_reset():
             raise ScheduleError(f"{self.run.name}: epoch during a reset")
+        if self.bist_run is not None:
+            raise ScheduleError(f"{self.run.name}: epoch during a self-test run")
+        if self.bands_unknown:
+            # The bands restarted at the run's end, which the model does not know to the tick.
+            if not self.control & m.CONTROL_HOLD:
+                raise ScheduleError(f"{self.run.name}: blocks would run on bands restarted by a self-test run")
+            self.offset = 0
+            self.offset_unknown = True
+            self.next_k = None
+            self.stamps_cleared = [False, False]
+            return
         for record in self.blocks[-1:]:
             if t - record.start < MARGIN_TICKS:
                 raise ScheduleError(f"{self.run.name}: epoch at {t:.1f} too close to block {record.k}")
@@ -645,10 +807,16 @@ class Timeline:
                 self.pending_offset = (m.signed(value, 32), self.epoch_index + 1)
         elif address == m.CONTROL:
             self.control_write(t, value)
+        elif address == m.BIST:
+            self.bist_write(t, value)
 
     def control_write(self, t, value):
         before = self.control
-        self.control = value & 0x17 | (before & 0x10)
+        self.control = value & 0x37 | (before & 0x10)
+        released_hold = before & ~self.control & m.CONTROL_HOLD
+        run = self.bist_run
+        if run is not None and (value & 1 or (run["kind"] == 1 and value & 6) or released_hold):
+            self.end_bist(t, aborted=True)
         if value & 0x10:
             self.measure_epoch = self.epoch_index
             self.control |= 0x10
@@ -676,6 +844,20 @@ class Timeline:
                 l2_domain = self.domain
             self.band_domains = (l1_domain, l2_domain)
         self.core_reset_end = t if released & 1 else getattr(self, "core_reset_end", None)
+        if released & 6 == 6:
+            self.bands_unknown = False
+        elif released & 6 and self.bands_unknown:
+            raise ScheduleError(f"{self.run.name}: one band restarted while the other's start is unknown")
+        if released_hold and self.offset is not None and not self.in_reset():
+            if self.offset_unknown:
+                raise ScheduleError(f"{self.run.name}: hold released on bands restarted by a self-test run")
+            words = self.l1.count(t + 1) // 8
+            if len({(self.l1.count(t + extra) // 8) // 64 for extra in (-2, 0, 1, 3)}) != 1:
+                raise ScheduleError(f"{self.run.name}: first block after the hold release is not certain")
+            self.next_k = words // 64 + 1
+            self.fresh_pending = True
+            self.epoch_seen = False
+            self.chip.restart()
 
     def require_reset_safe(self):
         """A band reset may stop an engine inside a block, and whether that block's state write-back
@@ -689,6 +871,8 @@ class Timeline:
     def state_write(self, t, address, value):
         engine, word_address = divmod(address - m.STATE, 256)
         if self.control & 1 or word_address >= 4 * m.SLOTS or word_address % 4 >= 2:
+            return
+        if self.bist_run is not None and self.bist_run["kind"] == 0:
             return
         slot, word = divmod(word_address, 4)
         satellite = engine * m.SLOTS + slot
@@ -786,9 +970,12 @@ class Timeline:
         elif address == m.STATUS:
             pending = self.pending_offset is not None
             value = (self.offset is not None) | results_ready << 1 | pending << 2
+            if mask & m.STATUS_RUNNING:
+                value |= self.running_at(t) << 3
+            value |= (self.bist_run is not None) << 4
         elif address == m.OFFSET:
             value = self.offset & m.COUNT_MASK if self.offset is not None else 0
-            mask = mask if self.offset is not None else 0
+            mask = mask if self.offset is not None and not self.offset_unknown else 0
         elif address == m.COHERENT:
             value = self.coherent
         elif address == m.MONITOR:
@@ -806,6 +993,14 @@ class Timeline:
             value = self.last_block | self.last_swap << 32
         elif address == m.EPOCHS:
             value = self.epochs
+        elif address == m.BIST:
+            run = self.bist_run
+            value = self.bist_refused | (run is not None and run["kind"] == 0) | (run is not None and run["kind"] == 1) << 1
+        elif address == m.BIST_CYCLES:
+            value, mask = 0, (0 if self.bist_ran else ALL)
+        elif m.BIST_RESULT <= address < m.BIST_RESULT + len(m.MEMORIES):
+            value, result_mask = self.bist_results[address - m.BIST_RESULT]
+            mask &= result_mask
         elif address == m.SLOT_CYCLES:
             value, mask = 0, (ALL if not self.any_block else 0)
         elif address in (m.L1_STAMP, m.L2_STAMP):
@@ -815,6 +1010,10 @@ class Timeline:
                 value = self.chip.peaks[address - m.PEAK].word()
             else:
                 value, mask = 0, 1 << 34
+        elif m.STATE <= address < m.STATE + 512 and self.bist_run is not None and self.bist_run["kind"] == 0:
+            value = 0
+        elif m.SNAPSHOT <= address < m.SNAPSHOT + 512 and self.bist_run is not None and self.bist_run["kind"] == 0:
+            value = 0
         elif m.STATE <= address < m.STATE + 512:
             if busy:
                 raise ScheduleError(f"{self.run.name}: state read while a block runs")
@@ -1467,10 +1666,233 @@ def run_saturation():
     return run
 
 
+# MEMORY SELF-TEST RUNS
+HOLD = m.CONTROL_HOLD
+BIST_REGISTERS = [m.BIST, m.BIST_CYCLES]
+BIST_RESULTS = [m.BIST_RESULT + index for index in range(len(m.MEMORIES))]
+SELF_TEST_STATUS = {m.STATUS: 0x1F}
+
+
+def bist_run(run, value, label, checks_during=(), refuse_during=None):
+    """A taken start, reads while the run is busy, and the wait for its end."""
+    kind = 0 if value & 1 else 1
+    start = run.write_arrival()
+    run.bist_start(value, f"start the {label}")
+    for check_label, addresses, masks in checks_during:
+        run.check(check_label, addresses, masks)
+    if refuse_during is not None:
+        run.bist_start(refuse_during, "start again while the run is busy")
+        run.check("second start refused as busy", [m.BIST])
+    return kind, start
+
+
+def bist_end(run, kind, start, fills=None):
+    least, most = bist_bounds(kind, fills)[-1]
+    run.bist_wait(1 << kind, start, least, most)
+
+
+def bist_abort(run, kind, start, control, cycles, label):
+    """A CONTROL write aimed to take effect the given core cycles after a run's start."""
+    arrival = start + cycles / CYCLES_PER_TICK
+    run.write_arriving_at(arrival, m.CONTROL, control, label)
+    run.bist_wait(1 << kind, start, 0, 0, aborted_after=round((arrival - start) * CYCLES_PER_TICK))
+
+
+def bands_restart(run, control):
+    """Both bands reset from CONTROL, so that their starts are known again."""
+    run.write(m.CONTROL, [control | 6], "reset both bands")
+    run.write(m.CONTROL, [control], "release both bands")
+
+
+PEAK_OFFSETS = [0, -m.HALF_LAGS, m.HALF_LAGS - 1, 1, 2, 3, 4, 5, 6, -3, -9, 9]
+
+
+def peaks_after(run, rng, label):
+    """A full run on the strong stream after a restart: results invalid after the first swap block, then
+    every satellite's peak at its programmed lag after the second."""
+    satellites = aid_all(rng, STRONG, PEAK_OFFSETS)
+    alarm_watch(run, 1)
+    run.setup(satellites, coherent=9)
+    ticks = epochs(run, [9])
+    run.wait_tick(results_tick(ticks[1]))
+    run.check(f"{label}: results invalid after the first swap block", [m.STATUS, m.PEAK], {m.STATUS: 0x1F, m.PEAK: 1 << 34})
+    ticks += epochs(run, [], first=ticks[1] + 9 * m.BLOCK_SAMPLES)
+    alarm_watch(run, 0)
+    run.wait_tick(results_tick(ticks[2]))
+    run.check_results(label, [(0, around(0)), (1, range(0, 5)), (2, range(m.LAGS - 5, m.LAGS)), (8, around(6))])
+    run.alarm_pin()
+    return ticks
+
+
+def run_bist():
+    rng = np.random.default_rng(111)
+    run = Run("bist", "self-test of all eight memories with both band clocks running, refused starts, reads "
+              "while busy, and the restart after each run", STRONG)
+    alarm_watch(run, 1)
+    run.check("self-test registers after reset", [m.CONTROL, m.STATUS] + BIST_REGISTERS + BIST_RESULTS,
+              SELF_TEST_STATUS)
+    run.bist_start(1, "start the engines' run without hold")
+    run.check("refused as not held", [m.BIST])
+    run.write(m.CONTROL, [HOLD | 1], "hold and core reset")
+    run.bist_start(2, "start the buffers' run in a core reset")
+    run.check("refused as in reset", [m.CONTROL, m.BIST])
+    run.write(m.CONTROL, [HOLD], "release the core reset, keep hold")
+    run.bist_start(3, "start both runs at once")
+    run.check("refused as busy", [m.BIST])
+    satellites = aid_all(rng, STRONG, PEAK_OFFSETS)
+    run.setup(satellites)
+    epochs(run, [])
+    run.check("A measured while held", [m.STATUS, m.OFFSET, m.BLOCK] + [m.state_address(0, w) for w in range(2)],
+              {m.STATUS: 0x1F})
+    kind, start = bist_run(run, 1, "engines' run", checks_during=[
+        ("engines' run busy", [m.STATUS], SELF_TEST_STATUS),
+        ("state and snapshot read zero while busy", [m.state_address(6, 0), m.state_address(6, 1),
+                                                     m.snapshot_address(0, m.HALF_LAGS)], {}),
+        ("registers read as before while busy", [m.ID, m.CONTROL], {})],
+        refuse_during=2)
+    bist_end(run, kind, start)
+    run.check("engines' results", [m.STATUS] + BIST_REGISTERS + BIST_RESULTS, SELF_TEST_STATUS)
+    run.check("state cleared by the restart", [m.state_address(0, w) for w in range(4)] + [m.EVENTS])
+    kind, start = bist_run(run, 2, "buffers' run", checks_during=[
+        ("buffers' run busy", [m.STATUS, m.BIST, m.L1_STAMP, m.L2_STAMP], SELF_TEST_STATUS)])
+    bist_end(run, kind, start)
+    run.check("buffers' results, engines' results kept", [m.STATUS] + BIST_REGISTERS + BIST_RESULTS, SELF_TEST_STATUS)
+    epochs(run, [])
+    run.check("A measured again after the buffers' run", [m.CONTROL, m.STATUS, m.OFFSET], SELF_TEST_STATUS)
+    bands_restart(run, HOLD)
+    run.write(m.CONTROL, [0], "release hold")
+    peaks_after(run, rng, "after both runs")
+    run.check("counters", [m.DROPPED, m.EVENTS, m.EPOCHS] + BIST_RESULTS)
+    return run
+
+
+def run_bist_modes():
+    rng = np.random.default_rng(121)
+    run = Run("bist_modes", "hold during traffic, self-test runs aborted by a core reset and by hold released, "
+              "a buffers' run with l1_clk stopped, and a full run after them", STRONG)
+    alarm_watch(run, 1)
+    run.setup(aid_all(rng, STRONG, PEAK_OFFSETS))
+    first = epochs(run, [])[0]
+    k = first_block(run, first) + 2
+    run.write_arriving_at(nominal_start(run, k) + 20, m.CONTROL, HOLD, f"hold just after block {k} starts")
+    run.bist_start(1, "start the engines' run while the block runs")
+    run.check("refused as running", [m.BIST])
+    run.wait_tick(int(nominal_start(run, k + 2)) + MARGIN_TICKS)
+    run.check("held: the block ended and no other started", [m.STATUS, m.BLOCK, m.DROPPED], SELF_TEST_STATUS)
+    run.write_arriving_at(nominal_start(run, k + 4) + m.BLOCK_SAMPLES // 2, m.CONTROL, 0, "release hold")
+    ticks = epochs(run, [], first=epoch_tick_after(run, run.ps_tick(run.now) + 3 * m.BLOCK_SAMPLES))
+    run.wait_tick(results_tick(ticks[0]))
+    run.check("first swap block after the hold, results invalid", [m.STATUS, m.PEAK, m.DROPPED],
+              {m.STATUS: 0x1F, m.PEAK: 1 << 34})
+
+    run.write(m.CONTROL, [HOLD], "hold")
+    run.wait_tick(int(run.ps_tick(run.now) + BLOCK_BUSY_TICKS) + MARGIN_TICKS)
+    kind, start = bist_run(run, 1, "engines' run")
+    bist_abort(run, kind, start, HOLD | 1, 1400, "core reset in the accumulators' test")
+    run.write(m.CONTROL, [HOLD], "release the core reset")
+    run.check("engines' run aborted by a core reset", [m.STATUS] + BIST_REGISTERS + BIST_RESULTS, SELF_TEST_STATUS)
+
+    kind, start = bist_run(run, 2, "buffers' run")
+    least, most = bist_bounds(1)[0]
+    bist_abort(run, kind, start, 0, most + 1000, "release hold after the L1 buffer's test")
+    run.check("buffers' run aborted by hold released", [m.CONTROL, m.STATUS] + BIST_REGISTERS + BIST_RESULTS,
+              SELF_TEST_STATUS)
+    bands_restart(run, HOLD)
+
+    kind, start = bist_run(run, 1, "engines' run")
+    bist_abort(run, kind, start, 0, 3000, "release hold in the accumulators' test")
+    run.check("engines' run aborted by hold released", [m.CONTROL, m.STATUS] + BIST_REGISTERS + BIST_RESULTS,
+              SELF_TEST_STATUS)
+
+    run.write(m.CONTROL, [HOLD], "hold")
+    fills = (0, 2)
+    span = bist_bounds(1, fills)[-1][1] / CYCLES_PER_TICK
+    resume = run.band_stop(1, int(span) + 800, wait=False)
+    kind, start = bist_run(run, 2, "buffers' run with l1_clk stopped")
+    bist_end(run, kind, start, fills)
+    run.check("L1 buffer not run, L2 buffer passed", [m.STATUS] + BIST_REGISTERS + BIST_RESULTS, SELF_TEST_STATUS)
+    run.wait_tick(max(resume, int(run.ps_tick(run.now))) + MARGIN_TICKS)
+    bands_restart(run, HOLD)
+    run.write(m.CONTROL, [0], "release hold")
+    peaks_after(run, rng, "after the aborted runs")
+    run.check("counters", [m.DROPPED, m.EVENTS] + BIST_RESULTS)
+    return run
+
+
+# FAULT INJECTION
+# Faults that the fault bench puts into the kit's SRAM models, one a memory in each run. Cell faults are
+# deposited into the model's array after every clock edge, pin faults are forced on the macro's pins.
+FAULT_KINDS = ("stuck", "transition", "alias", "coupling", "mask_pin", "data_pin", "address_pin")
+
+
+def fault(kind, port="A", address=0, bit=0, value=0, other=0, other_bit=0):
+    return {"kind": kind, "port": port, "address": address, "bit": bit, "value": value, "other": other,
+            "other_bit": other_bit}
+
+
+FAULT_RUNS = [
+    (0, {0: fault("data_pin", bit=17, value=0),
+         1: fault("stuck", address=77, bit=40, value=1),
+         2: fault("address_pin", bit=3, value=1),
+         3: fault("transition", address=200, bit=4, value=1),
+         4: fault("alias", address=18, other=147),
+         5: fault("mask_pin", bit=9, value=1)}),
+    (0, {0: fault("coupling", address=100, bit=12, other=99, other_bit=30, value=1),
+         1: fault("mask_pin", bit=20, value=0),
+         2: fault("stuck", address=63, bit=63, value=0),
+         3: fault("address_pin", bit=7, value=0),
+         4: fault("data_pin", bit=0, value=1),
+         5: fault("transition", address=31, bit=2, value=0)}),
+    (1, {6: fault("data_pin", port="A", bit=5, value=0),
+         7: fault("stuck", address=33, bit=7, value=1)}),
+    (1, {6: fault("address_pin", port="B", bit=1, value=1),
+         7: fault("address_pin", port="A", bit=6, value=0)}),
+    (1, {6: fault("data_pin", port="B", bit=30, value=0),
+         7: fault("mask_pin", port="B", bit=3, value=1)}),
+    (1, {6: fault("alias", address=5, other=250),
+         7: fault("transition", address=128, bit=30, value=1)}),
+    (1, {6: fault("coupling", address=60, bit=8, other=20, other_bit=21, value=1),
+         7: fault("mask_pin", port="A", bit=12, value=0)}),
+]
+
+
+def fault_expectation(memory, spec):
+    """Expected BIST_RESULT of a faulted memory. The bench clears an engine's memories before a run, but the
+    bands write the buffers until the run starts, so a buffer's result must not depend on its contents."""
+    words, width = m.MEMORIES[memory][1:]
+    fills = (0, (1 << width) - 1, 0x5A5A5A5A5A5A5A5A & ((1 << width) - 1)) if memory in m.BUFFER_MEMORIES else (0,)
+    outcomes = {m.memory_test(memory, [spec], fill=fill) for fill in fills}
+    if len(outcomes) != 1:
+        raise ScheduleError(f"fault {spec} in memory {memory} depends on the start contents")
+    outcome = outcomes.pop()
+    if not outcome & m.RESULT_FAIL:
+        raise ScheduleError(f"fault {spec} in memory {memory} is not found by the self-test")
+    return outcome
+
+
+def write_fault_case(path):
+    lines = ["// Generated by tests/cases/generate.py from the reference model; do not edit.",
+             "// fault runs: kind and fault count, a word a fault, then each memory's expected result and mask",
+             f"{len(FAULT_RUNS):016x}  // runs"]
+    for kind, faults in FAULT_RUNS:
+        memories = m.ENGINE_MEMORIES if kind == 0 else m.BUFFER_MEMORIES
+        lines.append(f"{kind | len(faults) << 8:016x}  // {'engines' if kind == 0 else 'buffers'}' run")
+        for memory, spec in faults.items():
+            word = (FAULT_KINDS.index(spec["kind"]) + 1 | memory << 8 | (spec["port"] == "B") << 16
+                    | spec["value"] << 17 | spec["bit"] << 24 | spec["address"] << 32 | spec["other"] << 40
+                    | spec["other_bit"] << 48)
+            lines.append(f"{word:016x}  // memory {memory}: {spec['kind']} {spec}")
+        for memory in memories:
+            expected = fault_expectation(memory, faults[memory]) if memory in faults else m.result_word("pass")
+            mask = m.RESULT_ALL if expected & m.RESULT_FAIL else m.RESULT_FLAGS
+            lines.append(f"{expected:016x} {mask:016x}  // memory {memory} {m.MEMORIES[memory][0]}")
+    path.write_text("\n".join(lines) + "\n")
+
+
 RUNS = {"workload": run_workload, "peaks": run_peaks, "late_l2": run_late_l2, "epoch_phase": run_epoch_phase,
         "reseed": run_reseed, "spi": run_spi, "overrun": run_overrun, "reset_core": run_reset_core,
         "reset_l1": lambda: run_reset_band(1), "reset_l2": lambda: run_reset_band(2), "reset_pin": run_reset_pin,
-        "saturation": run_saturation}
+        "saturation": run_saturation, "bist": run_bist, "bist_modes": run_bist_modes}
 
 
 def main():
@@ -1480,6 +1902,7 @@ def main():
     arguments = parser.parse_args()
     for stream in STREAMS:
         write_stream(stream, arguments.out / f"stream_{stream.name}.hex")
+    write_fault_case(arguments.out / "bist_faults.hex")
     total = 0
     for name in arguments.runs:
         run = RUNS[name]()
