@@ -123,7 +123,8 @@ module sqm_engine
   logic                         bist_accum_strobe;
   logic                         bist_snapshot_strobe;
   logic [63:0]                  accum_stored;
-  logic [63:0]                  snapshot_stored;
+  logic [63:0]                  bist_host_read;
+  logic                         bist_snapshot_selected;
 
   // RESET
   sqm_reset_sync u_reset_sync (
@@ -318,7 +319,8 @@ module sqm_engine
     .snapshot_grant       (host_snapshot_grant),
     .snapshot_memory_data (snapshot_read_data),
     .bist_snapshot_strobe (bist_snapshot_strobe),
-    .snapshot_read_data   (snapshot_stored)
+    .bist_snapshot        (bist_snapshot_selected),
+    .bist_read_data       (bist_host_read)
   );
 
   // SELF-TEST
@@ -344,9 +346,9 @@ module sqm_engine
     .state_mask      (state_mask),
     .accum_strobe    (bist_accum_strobe),
     .snapshot_strobe (bist_snapshot_strobe),
+    .snapshot_selected (bist_snapshot_selected),
     .accum_read      (accum_stored),
-    .snapshot_read   (snapshot_stored),
-    .state_read      (state_read_data)
+    .host_read       (bist_host_read)
   );
 
   // MEMORIES

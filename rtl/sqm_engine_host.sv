@@ -24,7 +24,8 @@ module sqm_engine_host (
   input  logic        snapshot_grant,
   input  logic [63:0] snapshot_memory_data,
   input  logic        bist_snapshot_strobe,
-  output logic [63:0] snapshot_read_data     // snapshot read register
+  input  logic        bist_snapshot,         // self-test reads the snapshot, else the state memory
+  output logic [63:0] bist_read_data
 );
 
   logic       busy;
@@ -37,6 +38,7 @@ module sqm_engine_host (
   logic       from_snapshot;
   logic       snapshot_data_clk;
   logic       refused;
+  logic [63:0] snapshot_read_data;
 
   // DECODE
   // Writes to engine words, to addresses 24 to 63 and to the snapshot are
@@ -65,8 +67,12 @@ module sqm_engine_host (
       busy <= (busy & ~host_ack) | go;
       pending <= {pending[0], go};
       host_ack <= pending[1];
-      if (go) begin
+      if (refuse) begin
+        from_snapshot <= bist_snapshot;
+      end else if (go) begin
         from_snapshot <= to_snapshot;
+      end
+      if (go) begin
         refused <= refuse;
       end
     end
@@ -87,9 +93,12 @@ module sqm_engine_host (
     end
   end
 
-  // The read registers hold self-test words during a run.
-  assign host_read_data = refused ? 64'd0
-                        : from_snapshot ? snapshot_read_data
-                        : state_read_data;
+  // The read registers hold self-test words during a run. The self-test
+  // reads both memories through this select, which the host's answers
+  // already pass, so that only one word runs from here to the test and not
+  // two (the engine's global route overflowed at the stack's east end with
+  // both, run r19).
+  assign bist_read_data = from_snapshot ? snapshot_read_data : state_read_data;
+  assign host_read_data = refused ? 64'd0 : bist_read_data;
 
 endmodule

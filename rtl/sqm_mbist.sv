@@ -27,9 +27,9 @@ module sqm_mbist (
   // READ REGISTERS
   output logic        accum_strobe,
   output logic        snapshot_strobe,
+  output logic        snapshot_selected,  // the host port's select passes the snapshot, else the state memory
   input  logic [63:0] accum_read,
-  input  logic [63:0] snapshot_read,
-  input  logic [63:0] state_read
+  input  logic [63:0] host_read           // snapshot or state read register, through the host port's select
 );
 
   localparam int MEMORIES = 3;
@@ -135,13 +135,8 @@ module sqm_mbist (
     end
   end
 
-  always_comb begin
-    case (memory_q)
-      2'd0:    read_data = accum_read;
-      2'd1:    read_data = snapshot_read;
-      default: read_data = state_read;
-    endcase
-  end
+  assign snapshot_selected = selected[1];
+  assign read_data = selected[0] ? accum_read : host_read;
 
   // WRITE MASKS
   // These sit beside the memory input registers and read all ones outside

@@ -231,12 +231,12 @@ module sqm_engine_bist_tb;
     check(word == 64'd0, "host read after done but before bist_run fell was not refused");
     stop_run();
 
-    // The host write during the run was dropped, and the passing test left zeros
-    host_access(1'b0, 9'h000, 64'd0, word, latency);
-    check(word == 64'd0, $sformatf("state word 0 reads %h after the run", word));
+    // The host write during the run was dropped, and the passing test left ones in the odd bits
+    host_access(1'b0, 9'h004, 64'd0, word, latency);
+    check(word == {32{2'b10}}, $sformatf("state word 4 reads %h after the run", word));
     check(latency == HOST_LATENCY, $sformatf("host latency %0d after the run", latency));
     host_access(1'b0, 9'h1FF, 64'd0, word, latency);
-    check(word == 64'd0, $sformatf("snapshot word 255 reads %h after the run", word));
+    check(word == {32{2'b10}}, $sformatf("snapshot word 255 reads %h after the run", word));
 
     // Abort part way through the snapshot's test
     reset_engine();
