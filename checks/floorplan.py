@@ -62,9 +62,10 @@ TARGETS = {
             ("clock", ["clk_core"], "north", "mid-edge"),
             ("host", ["host_*"], "east", "near port edge"),
             ("scan", ["scan_*"], "east", "near port edge"),
+            ("test and self-test", ["test_mode", "bist_*"], "east", "near port edge"),
         ],
         "mid_edge_tolerance": 0.05,            # share of the edge length
-        "near_port_edge": 350.0,
+        "near_port_edge": 460.0,
         "scan_chains": [("scan_in[%d]" % k, None, None, None, "scan_out[%d]" % k) for k in range(2)],
     },
 }

@@ -15,6 +15,7 @@ set_timing_derate -late -net_delay 1.05
 # MODE
 # Operation holds scan_en low, so the scan flops take their functional data and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # BOUNDARY LOADS
 # Timing views are written with ::timing_view set to 1 and no driving cells, because a driver on clk_core would
@@ -30,7 +31,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set half_period 3.491
 
-# Core reset, released by the top's synchronizer
+# Core reset, asserted by the top and released by the engine's own synchronizer
 set_input_delay {*}$core_clock -max $half_period [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 
@@ -56,6 +57,13 @@ set_input_delay {*}$core_clock -max $half_period $host_inputs
 set_input_delay {*}$core_clock -min 0.0 $host_inputs
 set_output_delay {*}$core_clock -max $half_period $host_outputs
 set_output_delay {*}$core_clock -min 0.0 $host_outputs
+
+# Self-test
+# bist_run and the results are level signals of the top's self-test control, timed as any other port.
+set_input_delay {*}$core_clock -max $half_period [get_ports bist_run]
+set_input_delay {*}$core_clock -min 0.0 [get_ports bist_run]
+set_output_delay {*}$core_clock -max $half_period [get_ports {bist_done bist_fail* bist_address* bist_bit* bist_pass*}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {bist_done bist_fail* bist_address* bist_bit* bist_pass*}]
 
 # Scan chains
 set_input_delay {*}$core_clock -max $half_period [get_ports scan_in*]

@@ -12,6 +12,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# MODE
+# Test mode bypasses the reset synchronizer and holds the SRAMs' enables off.
+set_case_analysis 1 [get_ports test_mode]
+
 # BOUNDARY LOADS
 # Timing views are written with ::timing_view set to 1 and no driving cells, because a driver on clk_core would
 # otherwise be counted into every arc of the view.
@@ -26,7 +30,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set half_period 20.0
 
-# Core reset, released by the top's synchronizer
+# Core reset, asserted by the top and released by the engine's own synchronizer
 set_input_delay {*}$core_clock -max $half_period [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 
@@ -52,6 +56,13 @@ set_input_delay {*}$core_clock -max $half_period $host_inputs
 set_input_delay {*}$core_clock -min 0.0 $host_inputs
 set_output_delay {*}$core_clock -max $half_period $host_outputs
 set_output_delay {*}$core_clock -min 0.0 $host_outputs
+
+# Self-test
+# bist_run and the results are level signals of the top's self-test control, timed as any other port.
+set_input_delay {*}$core_clock -max $half_period [get_ports bist_run]
+set_input_delay {*}$core_clock -min 0.0 [get_ports bist_run]
+set_output_delay {*}$core_clock -max $half_period [get_ports {bist_done bist_fail* bist_address* bist_bit* bist_pass*}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {bist_done bist_fail* bist_address* bist_bit* bist_pass*}]
 
 # Scan chains and scan enable
 # scan_en is free, so this mode times shift cycles, capture cycles and the switch between them.

@@ -335,7 +335,9 @@ proc tidy_clock_leaves {reach max_fanout {latency_match 0.03}} {
     set middle [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}] \
                      [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]]
     set gap [distance $middle [iterm_point $driver]]
-    if {[across_sram $middle [iterm_point $driver]]} {
+    # A leaf that the tree builder left far from the registers that it
+    # drives (1.1 mm from its one register in run r18) moves to them too.
+    if {[across_sram $middle [iterm_point $driver]] || $gap > $reach} {
       puts [format "Clock: leaf buffer %s moves %.0f um to the middle of its %d registers" [[$driver getInst] getName] $gap [llength $loads]]
       [$driver getInst] setLocation {*}$middle
       [$driver getInst] setPlacementStatus PLACED

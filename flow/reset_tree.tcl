@@ -1,7 +1,7 @@
 # RESET TREES
 # A reset net that reaches many registers gets a tree of buffers by
 # location, as a clock does: leaf buffers beside groups of nearby loads,
-# and levels above them until the driver has a few loads left. Left to
+# and levels above them until the driver has one load left. Left to
 # design repair, such a net became one wire through all its loads with slew
 # buffers strung along it, some 50 in a row, and missed recovery by 0.91 ns
 # (run r05).
@@ -70,7 +70,7 @@ proc build_reset_tree {name} {
   while {1} {
     set net [$block findNet $name]
     set loads [net_loads $net]
-    if {[llength $loads] <= $::reset_branch_loads} {
+    if {[llength $loads] <= 1} {
       break
     }
     set groups [load_groups $loads $size $most]
@@ -97,8 +97,8 @@ proc build_reset_tree {name} {
       incr buffers
     }
     incr levels
-    if {$levels > 6} {
-      fail "the reset tree of $name does not close in 6 levels"
+    if {$levels > 8} {
+      fail "the reset tree of $name does not close in 8 levels"
     }
     set size [expr {$size * 3}]
     set most $::reset_branch_loads
@@ -107,6 +107,20 @@ proc build_reset_tree {name} {
   puts "Reset: $name gets a tree of $buffers buffers in $levels levels"
 }
 
-foreach name [reset_nets $reset_tree_min_loads] {
+set reset_roots [reset_nets $reset_tree_min_loads]
+foreach name $reset_roots {
   build_reset_tree $name
+}
+
+# Design repair and timing repair rebuilt the trees of run r18 into chains
+# of up to 18 buffers, most of them sg13g2_buf_1, which cost the chip's
+# engine reset 0.9 ns of recovery. Each tree closes in one buffer, and keeps
+# its cells and nets. The root net then has that buffer as its one load,
+# and repair may buffer it for its driver.
+if {[llength $reset_roots] > 0} {
+  set tree_nets [get_nets -quiet reset_tree*]
+  set tree_cells [get_cells -quiet reset_tree*]
+  set_dont_touch $tree_nets
+  set_dont_touch $tree_cells
+  puts "Reset: [llength $tree_nets] tree nets and [llength $tree_cells] tree buffers kept from repair"
 }

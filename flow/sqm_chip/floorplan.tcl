@@ -91,8 +91,8 @@ foreach bterm [$block getBTerms] {
 # SAMPLE BUFFERS
 # West column, turned so that their pin edges face east. L1 is in the north
 # half, L2 in the south half, and the junction between them is level with
-# the spine.
-set middle [expr {$core_y0 + $core_side / 2}]
+# the spine, which the clock strip moves north of the core's middle.
+set middle [expr {$core_y0 + ($core_side + $clock_strip) / 2}]
 set l1_buffer [find_macro u_l1_buffer]
 set l2_buffer [find_macro u_l2_buffer]
 set buffer_length [macro_width $l1_buffer]
@@ -102,12 +102,13 @@ place_macro -macro_name [$l2_buffer getName] -orientation R90 -exact \
   -location [list $core_x0 [snap [expr {$middle - $spine / 2 - $buffer_length}] 0.42]]
 
 # ENGINES
-# Stacked with their port edges on the spine: engine 0 at the south edge,
-# engine 1 mirrored at the north edge, both west of the top logic column.
+# Stacked with their port edges on the spine: engine 0 above the clock
+# strip at the south edge, engine 1 mirrored at the north edge, both west of
+# the top logic column.
 set engine_x [snap [expr {$core_x0 + [macro_width $l1_buffer] + $west_strip}] 0.48]
 set engine0 [[ord::get_db_block] findInst u_engine0]
 set engine1 [[ord::get_db_block] findInst u_engine1]
-place_macro -macro_name u_engine0 -orientation R0 -exact -location [list $engine_x $core_y0]
+place_macro -macro_name u_engine0 -orientation R0 -exact -location [list $engine_x [expr {$core_y0 + $clock_strip}]]
 set engine_height [macro_height $engine0]
 place_macro -macro_name u_engine1 -orientation MX -exact \
   -location [list $engine_x [snap [expr {$core_y1 - $engine_height}] 0.42]]
@@ -118,10 +119,17 @@ if {[microns [[$engine0 getBBox] xMax]] > $core_x1 - $keepout_side - $east_chann
 # The spine carries the clock trunk and the wires between the junction and
 # the top logic column. Left open, it fills with top logic, whose local
 # wires then block the way through.
+# Its middle, above the clock pad, stays free of the limit: the tree
+# builder legalized its trunk buffers from there to the spine's west end
+# and back east, 1.5 mm of trunk wire (run r19).
 set spine_y0 [microns [[$engine0 getBBox] yMax]]
 set spine_y1 [microns [[$engine1 getBBox] yMin]]
+set spine_x1 [microns [[$engine0 getBBox] xMax]]
+set spine_middle [expr {($engine_x + $spine_x1) / 2}]
 create_blockage -max_density $spine_density \
-  -region [list $engine_x $spine_y0 [microns [[$engine0 getBBox] xMax]] $spine_y1]
+  -region [list $engine_x $spine_y0 [expr {$spine_middle - $spine_gap / 2}] $spine_y1]
+create_blockage -max_density $spine_density \
+  -region [list [expr {$spine_middle + $spine_gap / 2}] $spine_y0 $spine_x1 $spine_y1]
 
 # HALOS AND KEEP-OUT
 # The keep-out in the north-east corner of the core holds no cells and no

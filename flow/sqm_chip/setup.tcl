@@ -6,10 +6,11 @@ set pin_layer Metal4
 
 # CORE SIZE
 set target_utilization 0.52
-# Clock tree and timing repair add cell area after synthesis, which the
-# 52% must cover. The routed levels grew by 12% over the synthesized cells
-# with scan flops (run r06), and that measured growth sizes the core.
-set repair_growth 1.12
+# Clock tree, timing repair, spare cells and antenna diodes add cell area
+# after synthesis, which the 52% must cover. The routed chip of release 1.3
+# held 868,317 um2 of cells against 761,941 um2 synthesized with scan flops
+# (run r18), and that measured growth sizes the core.
+set repair_growth 1.14
 
 # PAD RING
 set seal_space 70.0          ;# die edge to the bond pads, for the seal ring
@@ -25,7 +26,12 @@ set keepout_side 300.0
 set buffer_halo 10.0
 set west_strip 60.0          ;# buffer pin edges to the engines, front ends and read registers
 set spine 40.0               ;# between the engines' port edges
+# Engine 0 stands this far north of the core's south edge, so that the rows
+# in front of the clock pad take its buffer past the engine's halo. Six
+# rows leave three after the halo.
+set clock_strip 22.68
 set spine_density 20         ;# cell density allowed in the spine, percent
+set spine_gap 60.0           ;# um free of that limit in the spine's middle, for the clock trunk
 set east_channel 20.0        ;# engines to the top logic column
 set place_density 0.60
 set port_buffers 0           ;# the pads stand at the ports

@@ -67,10 +67,11 @@ proc size::derive {} {
   variable die_side [expr {$core_side + 2 * ([dict get $chip seal_space] + [dict get $chip bond_space] + $pad_depth + [dict get $chip core_space])}]
 
   # Engine slot west of the keep-out and the top column, one on each side
-  # of the spine, in whole Metal4 and Metal3 pitches.
+  # of the spine, in whole Metal4 and Metal3 pitches. The clock strip along
+  # the south edge holds the clock pad's buffer.
   set free_width [expr {$core_side - $buffer_depth - [dict get $chip west_strip] - [dict get $chip east_channel] - $keepout}]
   variable engine_width [expr {floor($free_width / 0.48) * 0.48}]
-  variable engine_height [expr {floor(($core_side - [dict get $chip spine]) / 2 / 0.42) * 0.42}]
+  variable engine_height [expr {floor(($core_side - [dict get $chip spine] - [dict get $chip clock_strip]) / 2 / 0.42) * 0.42}]
 
   set lines {}
   lappend lines [format "top cells                        %10.0f um2" [dict get $chip area_cells]]

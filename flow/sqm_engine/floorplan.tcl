@@ -62,7 +62,7 @@ create_blockage -max_density $corner_density -region [list \
 # spine between the engines, which has too few tracks for them.
 set corner_pins [ports_matching {l1_read_enable l1_read_address* l2_read_enable l2_read_address* read_turn rst_n sched_ready slot_start slot_index* block_* snapshot_done}]
 set west_pins [ports_matching {l1_read_data* l2_read_data*}]
-set east_pins [ports_matching {host_* scan_*}]
+set east_pins [ports_matching {host_* scan_* test_mode bist_*}]
 # Pin slots fall on every fifth Metal4 track at the 2 um spacing.
 set slot [expr {ceil($pin_spacing / 0.48) * 0.48}]
 set middle [expr {$width / 2}]

@@ -8,17 +8,31 @@ set pin_layer Metal4
 # In the slot of the core sized with the measured growth (1085.28 x 781.20
 # um), global routing overflowed at the east end of the drain channel and
 # above the SRAM stack until the channel was 130 um and the sparse strip
-# east of the stack 80 um wide (run r06).
+# east of the stack 80 um wide (run r06). The self-test's selects and read
+# path add wires round the stack's east end, where the 1.4 engine overflowed
+# by 6 to 16 tracks until the channel was 150 um and the strip held cells
+# to 20% (run r19).
 set core_margin 4.0          ;# port edge to rows, room for the pins
 set rail_margin 0.42         ;# south edge to rows, one Metal3 track
 set halo_pin_edge 15.0       ;# SRAM pin edge to rows
 set halo_back_edge 5.0       ;# other SRAM edges to rows
-set drain_channel 130.0      ;# accumulator to snapshot, pin edges facing
+set drain_channel 150.0      ;# accumulator to snapshot, pin edges facing
 set back_gap 10.0            ;# snapshot to state, back to back
 set pin_spacing 2.0
-set east_reach 350.0         ;# side pins within this of the port edge
+# The self-test's 61 ports join the host and scan ports on the east edge,
+# which then needs 439 um at the pin spacing.
+set east_reach 460.0         ;# side pins within this of the port edge
 set corner_relief 80.0       ;# sparse cells along the stack's east side
-set corner_density 50
+set corner_density 20
+
+# RESET TREES
+# The engine's reset synchronizer drives every register's reset pin.
+set reset_tree_min_loads 64
+set reset_leaf_bin 60.0      ;# um
+set reset_leaf_loads 16
+set reset_branch_loads 8
+set reset_leaf_cell sg13g2_buf_4
+set reset_branch_cell sg13g2_buf_16
 
 # PLACEMENT
 set port_buffers 1
@@ -41,7 +55,8 @@ set scan_chains {
   {scan_in[0] scan_out[0]}
   {scan_in[1] scan_out[1]}
 }
-set scan_never_last {}
+# A chain may not end on the reset synchronizer's first stage.
+set scan_never_last {*first_q*}
 
 # VIEWS
 set write_views 1
