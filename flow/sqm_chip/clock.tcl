@@ -89,7 +89,7 @@ puts [format "Clock: %s hung on %s, %.3f ns against %.3f ns at the registers, th
   [join $pin_names ", "] [$tree_net getName] $arrival $register_mean $delay]
 
 set step 0
-while {$engine_target - $arrival > 0.5 * $engine_clock_step && $step < 8} {
+while {$engine_target - $arrival > 0.5 * $engine_clock_step && $step < 12} {
   set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $engine_clock_delay_cell] engine_clock_delay_$step]
   $delay_buffer setLocation {*}[$buffer getLocation]
   $delay_buffer setPlacementStatus PLACED

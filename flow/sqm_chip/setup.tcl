@@ -24,7 +24,10 @@ set north_pads {north_vdd0 north_vss0 north_iovdd north_vdd1 north_vss1 north_vd
 # FLOORPLAN
 set keepout_side 300.0
 set buffer_halo 10.0
-set west_strip 60.0          ;# buffer pin edges to the engines, front ends and read registers
+# The buffers' self-test, the port-B selects and the observe registers
+# joined the front ends and read registers in the west strip, where global
+# routing then ran one Metal4 track short at 60 um (run r19).
+set west_strip 70.0          ;# buffer pin edges to the engines, front ends and read registers
 set spine 40.0               ;# between the engines' port edges
 # Engine 0 stands this far north of the core's south edge, so that the rows
 # in front of the clock pad take its buffer past the engine's halo. Six
@@ -76,7 +79,7 @@ set scan_home_clock clk_core
 # Nets that reach this many reset pins get a tree of buffers by location.
 set reset_tree_min_loads 64
 set reset_leaf_bin 60.0      ;# um
-set reset_leaf_loads 16
+set reset_leaf_loads 8         ;# the kit's fanout limit, which repair no longer enforces on the kept trees
 set reset_branch_loads 8
 set reset_leaf_cell sg13g2_buf_4
 set reset_branch_cell sg13g2_buf_16

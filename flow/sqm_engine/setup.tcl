@@ -29,7 +29,7 @@ set corner_density 20
 # The engine's reset synchronizer drives every register's reset pin.
 set reset_tree_min_loads 64
 set reset_leaf_bin 60.0      ;# um
-set reset_leaf_loads 16
+set reset_leaf_loads 8         ;# the kit's fanout limit, which repair no longer enforces on the kept trees
 set reset_branch_loads 8
 set reset_leaf_cell sg13g2_buf_4
 set reset_branch_cell sg13g2_buf_16
