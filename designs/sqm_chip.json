@@ -60,10 +60,10 @@
       "+test=overrun",
       "+test=reseed",
       "+test=reset_core",
-      "+test=reset_l1",
-      "+test=reset_l2",
+      "+test=reset_bands",
       "+test=reset_pin",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=bist"
     ]
   },
   "spec": "doc/interface.rst",

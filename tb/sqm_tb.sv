@@ -35,6 +35,7 @@ module sqm_tb;
   localparam int OP_WAIT_PS = 19;
   localparam int OP_BIST_WAIT = 20;
   localparam int OP_BIST_CYCLES = 21;
+  localparam int OP_TEST_MODE = 22;
 
   // TIMING
   localparam realtime BAND_HIGH = 24.437ns;
@@ -51,6 +52,7 @@ module sqm_tb;
   localparam realtime SPI_POLL = 10ns;
   localparam realtime SCLK_FAULT_LEAD = 50ns;   // +sclk_high_at_reset: spi_sclk rises this long before rst_n
   localparam realtime BIST_POLL = 10us;
+  localparam realtime TEST_SKEW = 1ns;      // scan inputs change this long after the falling clk_core edge
 
   // REGISTERS
   localparam logic [15:0] ALARM = 16'h0006;
@@ -127,6 +129,7 @@ module sqm_tb;
   int          entry_base;
   int          entry_count;
   bit          sclk_high_at_reset;        // bad input: spi_sclk high across the first rst_n release
+  bit          in_test_mode = 1'b0;
 
   // CHECK REPORTING
   function automatic void pass(string what);
@@ -246,11 +249,11 @@ module sqm_tb;
   always @(negedge clk_core) if (released) alarm_sampled <= 1'b1;
 
   always @(posedge clk_core) begin
-    if (rst_n && alarm_sampled && alarm !== alarm_last) alarm_changes++;
+    if (rst_n && alarm_sampled && !in_test_mode && alarm !== alarm_last) alarm_changes++;
     alarm_last <= alarm;
   end
 
-  a_alarm_holds: assert property (@(posedge clk_core) disable iff (!rst_n || !alarm_sampled)
+  a_alarm_holds: assert property (@(posedge clk_core) disable iff (!rst_n || !alarm_sampled || in_test_mode)
     $changed(alarm) |=> $stable(alarm))
     else fail($sformatf("a_alarm_holds: alarm pin changed to %b one core cycle after its last change", alarm));
 
@@ -490,15 +493,53 @@ module sqm_tb;
              ($realtime - started) / 1us);
   endtask
 
-  task automatic bist_cycles(logic [7:0] busy_mask, logic [63:0] least, logic [63:0] most);
+  task automatic bist_cycles(logic [7:0] busy_mask, bit aborted, logic [63:0] least, logic [63:0] most);
     logic [63:0] value;
     string run_name = busy_mask[0] ? "engines" : "buffers";
     read_one(BIST_CYCLES, value);
-    $display("FIGURE bist_cycles_%s %0d", run_name, value);
+    if (!aborted) $display("FIGURE bist_cycles_%s %0d", run_name, value);
     if (value >= least && value <= most)
       pass($sformatf("BIST_CYCLES %0d of the %s' run within %0d to %0d", value, run_name, least, most));
     else
       fail($sformatf("BIST_CYCLES %0d of the %s' run outside %0d to %0d", value, run_name, least, most));
+  endtask
+
+  // TEST MODE
+  // Scan patterns of shift_cycles shift cycles and one capture cycle each, with
+  // random scan inputs. The epoch pin pulses in one capture and rst_n in
+  // another. The bench leaves test mode with rst_n low and then releases it,
+  // as a tester ends a scan test, because no register state is defined after
+  // capture.
+  task automatic test_mode_patterns(int patterns, int shift_cycles, int epoch_pattern, int reset_pattern);
+    @(negedge clk_core);
+    #(TEST_SKEW);
+    in_test_mode = 1'b1;
+    test_mode = 1'b1;
+    $display("%t test_mode raised for %0d patterns of %0d shift cycles", $realtime, patterns, shift_cycles);
+    for (int pattern = 0; pattern < patterns; pattern++) begin
+      scan_en = 1'b1;
+      repeat (shift_cycles) begin
+        scan_in = 4'($urandom);
+        @(negedge clk_core);
+        #(TEST_SKEW);
+      end
+      scan_en = 1'b0;
+      if (pattern == epoch_pattern) epoch = 1'b1;
+      if (pattern == reset_pattern) rst_n = 1'b0;
+      @(negedge clk_core);
+      #(TEST_SKEW);
+      epoch = 1'b0;
+      rst_n = 1'b1;
+    end
+    scan_in = 4'd0;
+    rst_n = 1'b0;
+    #(RESET_ASSERT);
+    test_mode = 1'b0;
+    #(RESET_RELEASE - RESET_ASSERT);
+    rst_n = 1'b1;
+    in_test_mode = 1'b0;
+    $display("%t test_mode lowered, rst_n released", $realtime);
+    #(SPI_RESET_RECOVERY);
   endtask
 
   // OPERATIONS
@@ -602,10 +643,12 @@ module sqm_tb;
         OP_STAMPS: check_stamps(argument[0]);
         OP_BIST_WAIT: bist_wait(argument[7:0], longint'(argument[55:8]));
         OP_BIST_CYCLES: begin
-          bist_cycles(argument[7:0], case_words[pc], case_words[pc + 1]);
+          bist_cycles(argument[7:0], argument[8], case_words[pc], case_words[pc + 1]);
           pc += 2;
         end
         OP_SLOT_FIGURE: slot_figure();
+        OP_TEST_MODE: test_mode_patterns(int'(argument[15:0]), int'(argument[23:16]), int'(argument[39:24]),
+                                         int'(argument[55:40]));
         OP_DITHER_SEEN: begin
           if (dithered_epochs >= int'(argument))
             pass($sformatf("%0d epochs had stamps one sample off and left OFFSET frozen", dithered_epochs));

@@ -1,7 +1,7 @@
 # MEMORY SELF-TEST
 # The chip testbench's self-test cases and the fault bench, on the RTL with the
 # kit's SRAM models. Each writes its log only when it passes.
-BIST_CASES := bist bist_modes
+BIST_CASES := bist
 BIST_KIT := $(KIT)/sg13g2_sram/verilog
 BIST_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(BIST_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -25,5 +25,8 @@ $(CHECKS)/model.log: model/sqm_model.py model/check_model.py rtl/sqm_pkg.sv
 	@mkdir -p $(CHECKS)
 	$(PYTHON_EXE) model/check_model.py $(check_log)
 
-bist: $(foreach case,$(BIST_CASES),$(CHECKS)/bist_$(case).log) $(CHECKS)/bist_faults.log $(CHECKS)/model.log
+BIST_LOGS := $(foreach case,$(BIST_CASES),$(CHECKS)/bist_$(case).log) $(CHECKS)/bist_faults.log $(CHECKS)/model.log
+PROJECT_CHECKS += $(BIST_LOGS)
+
+bist: $(BIST_LOGS)
 .PHONY: bist

@@ -17,6 +17,7 @@ CORE_PS = 6982
 SPI_HALF_PS = 50000
 SPI_GAP_PS = 100000
 RESET_RELEASE_PS = 300000
+SPI_RESET_PS = 100000         # first frame after rst_n rises
 BAND_START_PS = 2000000
 CYCLES_PER_TICK = TICK_PS / CORE_PS
 EPOCH_HIGH_TICKS = 1000000 / TICK_PS
@@ -55,6 +56,7 @@ BIST_MEMORY_ALLOWANCE = 256
 BIST_FILL_ALLOWANCE = 512
 BIST_RUN_ALLOWANCE = 64
 BIST_RESTART_TICKS = 40       # restart pulse and the state clear after a run
+SNAPSHOT_AFTER_TEST = int("10" * 32, 2)
 ABORT_CYCLES = 16             # BIST_CYCLES of an aborted run against the spacing of its start and abort writes
 POLL_NS = 20000               # spacing of the testbench's BIST reads while it waits for a run to end
 
@@ -66,7 +68,7 @@ PERIOD = 8192
 OP = {name: code for code, name in enumerate([
     "END", "WAIT_TICK", "WAIT_NS", "EPOCH", "WRITE", "CHECK", "WRITE_CUT", "COMMAND", "PIN_RESET",
     "RESET_IN_WRITE", "CORE_PAUSE", "BAND_STOP", "BANDS_OFF", "ALARM_PIN", "STAMPS", "SLOT_FIGURE",
-    "RESET_IN_READ", "DITHER_SEEN", "READ_CUT", "WAIT_PS", "BIST_WAIT", "BIST_CYCLES"])}
+    "RESET_IN_READ", "DITHER_SEEN", "READ_CUT", "WAIT_PS", "BIST_WAIT", "BIST_CYCLES", "TEST_MODE"])}
 
 REGISTER_NAMES = {m.ID: "ID", m.CONTROL: "CONTROL", m.STATUS: "STATUS", m.OFFSET: "OFFSET",
                   m.COHERENT: "COHERENT", m.MONITOR: "MONITOR", m.ALARM: "ALARM", m.EVENTS: "EVENTS",
@@ -383,6 +385,19 @@ class Run:
         self.now += max(self.frame_ps(32), low + ns * 1000 - self.now + SPI_GAP_PS)
         self.restarted(low + ns * 1000)
 
+    def test_mode(self, patterns, shift_cycles, epoch_pattern, reset_pattern):
+        """Scan patterns in test mode, left with rst_n low, as the bench's test_mode_patterns drives them."""
+        self.op([OP["TEST_MODE"] << 56 | reset_pattern << 40 | epoch_pattern << 24 | shift_cycles << 16 | patterns],
+                f"test mode for {patterns} patterns of {shift_cycles} shift cycles, epoch in capture {epoch_pattern}, "
+                f"rst_n in capture {reset_pattern}")
+        start = self.now
+        low = start + CORE_PS * (patterns * (shift_cycles + 1) + 2)
+        high = low + RESET_RELEASE_PS
+        self.event(self.ps_tick(start), "test_mode", self.ps_tick(high))
+        self.now = high
+        self.restarted(high)
+        self.now += SPI_RESET_PS
+
     def restarted(self, release_ps):
         self.domains += 1
         self.l1_origin = int(np.floor(self.ps_tick(release_ps))) + 1
@@ -424,7 +439,8 @@ class Run:
         self.op([OP["BIST_WAIT"] << 56 | limit_ns << 8 | busy_mask], f"poll BIST until busy bits {busy_mask} clear")
         if aborted_after is not None:
             least, most = aborted_after - ABORT_CYCLES, aborted_after + ABORT_CYCLES
-        self.op([OP["BIST_CYCLES"] << 56 | busy_mask, least, most], f"BIST_CYCLES within {least} to {most}")
+        self.op([OP["BIST_CYCLES"] << 56 | (aborted_after is not None) << 8 | busy_mask, least, most],
+                f"BIST_CYCLES within {least} to {most}")
         end = start_tick + (most if aborted_after is None else least) / CYCLES_PER_TICK
         self.now = max(self.now, self.tick_ps(end)) + POLL_NS * 1000 + 2 * self.frame_ps(96)
         self.wait_tick(int(self.ps_tick(self.now)) + BIST_RESTART_TICKS + MARGIN_TICKS)
@@ -526,6 +542,13 @@ class Timeline:
         self.bist_ran = False
         self.bands_unknown = False
         self.clear_until = -1e9
+
+    def clear_records(self):
+        """The scheduler's counters and block numbers, which the core reset clears with it."""
+        self.dropped = 0
+        self.epochs = 0
+        self.last_block = 0
+        self.last_swap = 0
 
     def start_scheduler(self):
         """A start: A invalid, blocks stopped, results invalid until the second swap block."""
@@ -717,8 +740,13 @@ class Timeline:
         self.bist_run = None
         self.clear_until = t + BIST_RESTART_TICKS
         if run["kind"] == 0:
+            # A passing March leaves every word of the snapshot with ones in its odd bits, and the
+            # restart clears only the state memory.
+            if all(self.bist_results[index][0] & m.RESULT_PASS for index in run["memories"]):
+                self.chip.snapshot = [[SNAPSHOT_AFTER_TEST] * 256 for _ in range(2)]
             self.finish_blocks(t, everything=True)
             self.chip.clear_state()
+            self.clear_records()
             self.start_scheduler()
         else:
             self.bands_unknown = True
@@ -831,6 +859,7 @@ class Timeline:
             self.finish_blocks(t, everything=not raised & 1)
             if raised & 1:
                 self.chip.clear_state()
+                self.clear_records()
             self.start_scheduler()
         if released & 6:
             self.domain += 1
@@ -913,6 +942,19 @@ class Timeline:
         self.l1 = Band(first)
         self.l2 = Band(first)
         self.band_domains = (self.domain, self.domain)
+
+    def on_test_mode(self, event):
+        """Memory enables are held off in test mode, so a snapshot that no swap block is writing stays through
+        it and through the rst_n that ends it. Every register is undefined until then."""
+        start, high = event.tick, event.data[0]
+        for record in self.in_progress(start):
+            if record.swap:
+                raise ScheduleError(f"{self.run.name}: test mode entered during swap block {record.k}")
+            record.done = True
+        self.finish_blocks(start, everything=True)
+        snapshot = self.chip.snapshot
+        self.on_pin_reset(Event(start, "pin_reset", (high,)))
+        self.chip.snapshot = snapshot
 
     def on_alarm_pin(self, event):
         self.finish_blocks(event.tick)
@@ -1323,10 +1365,12 @@ def run_peaks():
 
 def run_late_l2():
     rng = np.random.default_rng(31)
-    run = Run("late_l2", "l2_clk starts 2,300 samples after l1_clk", STRONG, l2_start=2300)
+    run = Run("late_l2", "l2_clk starts 2,300 samples after l1_clk, then scan patterns in test mode and a "
+              "measurement after them", STRONG, l2_start=2300)
     results(run, "second epoch", [(6, around(0))], setup=aid_all(rng, STRONG))
     run.stamps(0)
     run.check("counters", [m.DROPPED, m.EPOCHS])
+    test_mode_sequence(run, rng, [m.snapshot_address(s, lane) for s in (0, 6) for lane in around(0, 3)])
     return run
 
 
@@ -1553,9 +1597,8 @@ def run_reset_core():
     return run
 
 
-def run_reset_band(band):
+def reset_band(run, band):
     rng = np.random.default_rng(90 + band)
-    run = Run(f"reset_l{band}", f"L{band} reset alone in mid-traffic, at each phase of an L{band} word", WHOLE)
     alarm_watch(run, 1)
     run.setup(aid_all(rng, WHOLE), coherent=3)
     first = epochs(run, [])[0]
@@ -1582,6 +1625,16 @@ def run_reset_band(band):
     results(run, f"after the L{band} resets", [(2, around(0, 2)), (8, around(0, 2))],
             first=epoch_tick_after(run, missed + 9 * m.BLOCK_SAMPLES))
     run.stamps(0)
+
+
+def run_reset_bands():
+    run = Run("reset_bands", "L1 reset alone in mid-traffic at each phase of an L1 word, then all three soft resets, "
+              "then the same for L2", WHOLE)
+    reset_band(run, 1)
+    run.write(m.CONTROL, [7], "core and band resets between the two sequences")
+    run.write(m.CONTROL, [0])
+    run.check("restart between the sequences", [m.CONTROL, m.STATUS], {m.STATUS: 0x7})
+    reset_band(run, 2)
     return run
 
 
@@ -1724,10 +1777,8 @@ def peaks_after(run, rng, label):
     return ticks
 
 
-def run_bist():
+def bist_passes(run):
     rng = np.random.default_rng(111)
-    run = Run("bist", "self-test of all eight memories with both band clocks running, refused starts, reads "
-              "while busy, and the restart after each run", STRONG)
     alarm_watch(run, 1)
     run.check("self-test registers after reset", [m.CONTROL, m.STATUS] + BIST_REGISTERS + BIST_RESULTS,
               SELF_TEST_STATUS)
@@ -1753,6 +1804,8 @@ def run_bist():
     bist_end(run, kind, start)
     run.check("engines' results", [m.STATUS] + BIST_REGISTERS + BIST_RESULTS, SELF_TEST_STATUS)
     run.check("state cleared by the restart", [m.state_address(0, w) for w in range(4)] + [m.EVENTS])
+    run.check("snapshot words as the passing test left them",
+              [m.SNAPSHOT + 256 * engine + word for engine in range(2) for word in (0, 63, 64, 255)])
     kind, start = bist_run(run, 2, "buffers' run", checks_during=[
         ("buffers' run busy", [m.STATUS, m.BIST, m.L1_STAMP, m.L2_STAMP], SELF_TEST_STATUS)])
     bist_end(run, kind, start)
@@ -1763,13 +1816,10 @@ def run_bist():
     run.write(m.CONTROL, [0], "release hold")
     peaks_after(run, rng, "after both runs")
     run.check("counters", [m.DROPPED, m.EVENTS, m.EPOCHS] + BIST_RESULTS)
-    return run
 
 
-def run_bist_modes():
+def bist_modes(run):
     rng = np.random.default_rng(121)
-    run = Run("bist_modes", "hold during traffic, self-test runs aborted by a core reset and by hold released, "
-              "a buffers' run with l1_clk stopped, and a full run after them", STRONG)
     alarm_watch(run, 1)
     run.setup(aid_all(rng, STRONG, PEAK_OFFSETS))
     first = epochs(run, [])[0]
@@ -1798,6 +1848,8 @@ def run_bist_modes():
     run.check("buffers' run aborted by hold released", [m.CONTROL, m.STATUS] + BIST_REGISTERS + BIST_RESULTS,
               SELF_TEST_STATUS)
     bands_restart(run, HOLD)
+    epochs(run, [])
+    run.check("A measured after the aborted buffers' run", [m.STATUS, m.OFFSET], SELF_TEST_STATUS)
 
     kind, start = bist_run(run, 1, "engines' run")
     bist_abort(run, kind, start, 0, 3000, "release hold in the accumulators' test")
@@ -1816,6 +1868,31 @@ def run_bist_modes():
     run.write(m.CONTROL, [0], "release hold")
     peaks_after(run, rng, "after the aborted runs")
     run.check("counters", [m.DROPPED, m.EVENTS] + BIST_RESULTS)
+
+
+def test_mode_sequence(run, rng, kept):
+    """Scan patterns after a measurement, with an epoch and rst_n pulsed in capture, then the snapshot words
+    kept, and a full measurement again."""
+    alarm_watch(run, 0)
+    run.test_mode(160, 64, 2, 150)
+    run.check("registers after test mode", [m.ID, m.CONTROL, m.STATUS, m.COHERENT, m.MONITOR, m.EVENTS, m.BIST],
+              SELF_TEST_STATUS)
+    run.check("snapshot kept through test mode", kept)
+    results(run, "after test mode", [(0, around(0)), (2, range(m.LAGS - 5, m.LAGS))],
+            setup=aid_all(rng, STRONG, PEAK_OFFSETS), coherent=9)
+
+
+def run_bist():
+    run = Run("bist", "self-test of all eight memories with both band clocks running, refused starts, reads while "
+              "busy and the restart after each run, then hold during traffic, runs aborted by a core reset and by "
+              "hold released, a buffers' run with l1_clk stopped, and a full run after each part", STRONG)
+    bist_passes(run)
+    run.write(m.CONTROL, [HOLD], "hold before the second part")
+    run.wait_tick(int(run.ps_tick(run.now) + BLOCK_BUSY_TICKS) + MARGIN_TICKS)
+    run.write(m.CONTROL, [HOLD | 7], "core and band resets between the parts")
+    run.write(m.CONTROL, [0])
+    run.check("restart between the parts", [m.CONTROL, m.STATUS, m.BIST], SELF_TEST_STATUS)
+    bist_modes(run)
     return run
 
 
@@ -1853,6 +1930,15 @@ FAULT_RUNS = [
          7: fault("transition", address=128, bit=30, value=1)}),
     (1, {6: fault("coupling", address=60, bit=8, other=20, other_bit=21, value=1),
          7: fault("mask_pin", port="A", bit=12, value=0)}),
+    (0, {0: fault("mask_pin", bit=8, value=1),
+         2: fault("alias", address=9, other=41),
+         4: fault("mask_pin", bit=62, value=1),
+         5: fault("coupling", address=20, bit=5, other=19, other_bit=44, value=1)}),
+    (0, {2: fault("data_pin", bit=33, value=1),
+         3: fault("coupling", address=7, bit=50, other=200, other_bit=1, value=0),
+         5: fault("mask_pin", bit=14, value=1)}),
+    (1, {6: fault("mask_pin", port="B", bit=6, value=1),
+         7: fault("data_pin", port="B", bit=17, value=1)}),
 ]
 
 
@@ -1891,8 +1977,7 @@ def write_fault_case(path):
 
 RUNS = {"workload": run_workload, "peaks": run_peaks, "late_l2": run_late_l2, "epoch_phase": run_epoch_phase,
         "reseed": run_reseed, "spi": run_spi, "overrun": run_overrun, "reset_core": run_reset_core,
-        "reset_l1": lambda: run_reset_band(1), "reset_l2": lambda: run_reset_band(2), "reset_pin": run_reset_pin,
-        "saturation": run_saturation, "bist": run_bist, "bist_modes": run_bist_modes}
+        "reset_bands": run_reset_bands, "reset_pin": run_reset_pin, "saturation": run_saturation, "bist": run_bist}
 
 
 def main():

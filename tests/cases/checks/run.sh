@@ -132,7 +132,7 @@ shift_case fail "chain 1: stitched 3 flops, measured 2" short
 
 # X STATES
 expect fail "XSTATE FAIL" xstate_sram_alarm "$python" checks/xstate.py \
-  --rtl rtl/sqm_pkg.sv rtl/sqm_sram_256x64.sv "$cases/xstate/chip_sram_alarm.sv" \
+  --rtl rtl/sqm_pkg.sv rtl/sqm_clock_gate.sv rtl/sqm_sram_256x64.sv "$cases/xstate/chip_sram_alarm.sv" \
   --out "$work/xstate_sram_alarm" --simulator "$SIMULATE_RTL"
 
 # PAD LIST

@@ -73,6 +73,13 @@ module sqm_engine_tb;
   sqm_engine dut (
     .clk_core        (clk_core),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
+    .bist_run        (1'b0),
+    .bist_done       (),
+    .bist_fail       (),
+    .bist_address    (),
+    .bist_bit        (),
+    .bist_pass       (),
     .sched_ready     (sched_ready),
     .slot_start      (slot_start),
     .slot_index      (slot_index),

@@ -23,10 +23,14 @@ module sqm_chip (
 
   sqm_sram_256x64 u_memory (
     .clk        (clk_core),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (1'b1),
     .write      (1'b0),
     .address    (8'd0),
     .write_data (64'd0),
+    .write_mask ({64{1'b1}}),
     .read_data  (read_data)
   );
 
