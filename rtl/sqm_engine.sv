@@ -139,6 +139,7 @@ module sqm_engine
   sqm_engine_control u_control (
     .clk_core              (clk_core),
     .rst_n                 (rst_sync_n),
+    .test_mode             (test_mode),
     .sched_ready           (sched_ready),
     .slot_start            (slot_start),
     .slot_index            (slot_index),
@@ -211,6 +212,7 @@ module sqm_engine
   ) u_l1 (
     .clk_core       (clk_core),
     .rst_n          (rst_sync_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .request_start  (l1_request_start),
     .start_word     (l1_start_word),
@@ -232,6 +234,7 @@ module sqm_engine
   ) u_l2 (
     .clk_core       (clk_core),
     .rst_n          (rst_sync_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .request_start  (l2_request_start),
     .start_word     (l2_start_word),
@@ -267,6 +270,7 @@ module sqm_engine
   sqm_engine_drain u_drain (
     .clk_core             (clk_core),
     .rst_n                (rst_sync_n),
+    .test_mode            (test_mode),
     .scan_en              (scan_en),
     .start                (drain_start),
     .slot                 (drain_slot),
@@ -426,7 +430,7 @@ module sqm_engine
     end
   end
 
-  assign checks_on = reset_seen && since_reset >= 4'(READ_TO_ACCUMULATE_MAX);
+  assign checks_on = reset_seen && since_reset >= 4'(READ_TO_ACCUMULATE_MAX) && !test_mode;
 
   a_l1_read_reaches_lanes: assert property (@(posedge clk_core) disable iff (!rst_sync_n || !checks_on)
     $past(l1_issue, READ_TO_ACCUMULATE_MAX - 1)

@@ -6,6 +6,7 @@ module sqm_engine_band
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_mode,             // scan patterns drive the ports at random: checks off
   input  logic        scan_en,
 
   // STREAM CONTROL
@@ -181,10 +182,10 @@ module sqm_engine_band
     end
   end
 
-  a_word_present: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+  a_word_present: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen || test_mode)
     select_active |-> (ahead != 2'd0 || !word_start) && (ahead - 2'(word_start)) <= 2'd1);
 
-  a_request_taken: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+  a_request_taken: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen || test_mode)
     request_next |-> !read_enable || read_turn);
 
 endmodule

@@ -4,6 +4,7 @@ module sqm_engine_control
 (
   input  logic               clk_core,
   input  logic               rst_n,
+  input  logic               test_mode,             // scan patterns drive the ports at random: checks off
 
   // SCHEDULE
   output logic               sched_ready,
@@ -187,7 +188,7 @@ module sqm_engine_control
     end
   end
 
-  a_start_when_ready: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+  a_start_when_ready: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen || test_mode)
     slot_start |-> sched_ready);
 
 endmodule

@@ -4,6 +4,7 @@ module sqm_engine_drain
 (
   input  logic                   clk_core,
   input  logic                   rst_n,
+  input  logic                   test_mode,             // scan patterns drive the ports at random: checks off
   input  logic                   scan_en,
 
   // SLOT
@@ -332,7 +333,7 @@ module sqm_engine_drain
     end
   end
 
-  a_idle_at_start: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen)
+  a_idle_at_start: assert property (@(posedge clk_core) disable iff (!rst_n || !reset_seen || test_mode)
     start |-> !active);
 
 endmodule
