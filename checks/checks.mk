@@ -42,13 +42,16 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_timing_r
 
 # BOUNDARY PATHS THROUGH THE VIEWS
 # The chip with the engine's timing views against flat timing, on the same
-# netlists and SPEF files. In shift, rst_n is bounded by a maximum delay that
-# ignores clock latency, but the views' recovery arcs on rst_n already take
-# off the engine's clock insertion delay, at most 1.42 ns at the slow corner,
-# which the bound cannot ignore inside a view. Those arcs are right for the
-# synchronized reset of operation, so the shift comparison allows that much,
-# and the flat check holds the bound itself.
-BOUNDARY_WAIVERS := --waive 'u_engine*/rst_n:shift:setup:1.5'
+# netlists and SPEF files. Since release 1.4 the engine releases rst_n
+# through its own synchronizer, so in operation rst_n reaches only the
+# synchronizer's two flops, and that is what the views hold. In shift the
+# synchronizer is bypassed and rst_n drives the engine's whole reset tree,
+# which no view holds, and the shift bound on rst_n ignores clock latency,
+# which the views' recovery arcs already take off. The views then read
+# rst_n 2.96 ns kinder than flat timing at the slow corner and 1.95 ns at
+# the typical one (run r19), so the shift comparison allows 3.1 ns there,
+# and the flat check in shift holds the bound itself.
+BOUNDARY_WAIVERS := --waive 'u_engine*/rst_n:shift:setup:3.1'
 define boundary_timing_rule
 $(CHECKS)/boundary_timing_$(1)_$(2).log: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds constraints/sqm_chip_$(1).sdc \
                                         checks/boundary_timing.py checks/boundary_timing.tcl

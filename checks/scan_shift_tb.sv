@@ -162,6 +162,13 @@ module scan_shift_engine_tb;
     .host_write_data (64'd0),
     .host_ack        (),
     .host_read_data  (),
+    .test_mode       (1'b1),
+    .bist_run        (1'b0),
+    .bist_done       (),
+    .bist_fail       (),
+    .bist_address    (),
+    .bist_bit        (),
+    .bist_pass       (),
     .scan_en         (1'b1),
     .scan_in         (scan_in),
     .scan_out        (scan_out)

@@ -81,9 +81,9 @@ reason = "rst_n releases the SPI frame logic and command registers while spi_scl
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_register_file.l1_reset_q", "u_register_file.l2_reset_q"]
+from = ["rst_n", "u_register_file.l1_reset_q", "u_register_file.l2_reset_q", "u_buffer_mbist.hold_q"]
 modes = ["func"]
-reason = "pin and band soft resets assert at once and are released through the reset synchronizer of their domain"
+reason = "pin and band soft resets, and the buffers' self-test holding a band in reset, assert at once and are released through the reset synchronizer of their domain"
 
 [[crossing]]
 scheme = "other"
@@ -110,6 +110,11 @@ reason = "band ready levels and epoch stamp toggles"
 scheme = "synchroniser"
 from = ["u_spi_slave.write_toggle_q", "u_spi_slave.read_toggle_q", "u_spi_slave.late_toggle_q", "u_host_bridge.answer_toggle_q"]
 reason = "host command and answer toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer_mbist.fill_request_q", "u_buffer_mbist.fill_invert_q", "u_l1_front_end.fill_done_q", "u_l2_front_end.fill_done_q"]
+reason = "the fill pass's four-phase handshake, each level through its own two-flop synchronizer; fill_invert changes only in the core cycle in which fill_request rises and the band's reset is released, and holds until the band is in reset again, so both levels have settled when the band's reset synchronizer lets the front end read them"
 
 [[crossing]]
 scheme = "qualified"

@@ -4,7 +4,9 @@
 // HOST SNAPSHOT READS
 // Counts, from the SPI pins, the snapshot words that the host asks each engine
 // for. A read frame allows its first word and one fetched ahead as soon as its
-// address is in, and one more with every data word shifted out.
+// address is in, and one more with every data word shifted out. A write of
+// BIST with bit 0 set counts as a start of the engines' self-test, refused or
+// not.
 module sqm_tb_host_reads (
   input logic spi_sclk,
   input logic spi_cs_n,
@@ -13,12 +15,15 @@ module sqm_tb_host_reads (
 );
 
   localparam logic [7:0] COMMAND_READ = 8'h0B;
+  localparam logic [7:0] COMMAND_WRITE = 8'h02;
   localparam logic [15:0] SNAPSHOT = 16'h2000;
+  localparam logic [15:0] BIST = 16'h000E;
   localparam int HEADER_BITS = 24;
   localparam int DUMMY_BITS = 8;
 
   int          snapshot_words [2] = '{0, 0};
   int          epochs = 0;
+  int          bist_starts = 0;
   int          bits;
   logic [23:0] header;
   bit          reading;
@@ -49,6 +54,9 @@ module sqm_tb_host_reads (
         allow(next_word);
         next_word++;
       end
+      if (bits == HEADER_BITS + 64 && header[23:16] == COMMAND_WRITE && header[15:0] == BIST && spi_mosi === 1'b1) begin
+        bist_starts++;
+      end
     end
   end
 
@@ -73,6 +81,7 @@ module sqm_tb_sram_rules (
 );
 
   localparam int MONITOR_READS = sqm_pkg::SLOTS * (sqm_pkg::LAGS + 2);   // N[0..LAGS-1], E and L per satellite
+  localparam int BIST_READS = 14 * 256;                                   // March passes 1-5 in both backgrounds, 12-15
 
   int  engine = -1;
   bit  snapshot = 1'b0;
@@ -98,7 +107,8 @@ module sqm_tb_sram_rules (
 
   assign checking = sqm_tb.released && sqm_tb.rst_n;
   assign allowed = engine < 0 ? 0
-                 : sqm_tb.u_host_reads.epochs * MONITOR_READS + sqm_tb.u_host_reads.snapshot_words[engine];
+                 : sqm_tb.u_host_reads.epochs * MONITOR_READS + sqm_tb.u_host_reads.snapshot_words[engine]
+                   + sqm_tb.u_host_reads.bist_starts * BIST_READS;
 
   // NO WRITE-THROUGH
   a_no_write_through: assert property (@(posedge clk) disable iff (!checking) !(enable && write && read))
@@ -120,8 +130,9 @@ module sqm_tb_sram_rules (
                                  engine, reads),
                        $sformatf("%0d monitor words per epoch for %0d epochs and the %0d words the host asked for. ",
                                  MONITOR_READS, sqm_tb.u_host_reads.epochs, sqm_tb.u_host_reads.snapshot_words[engine]),
-                       "A snapshot word is read only for the monitor or for a host read (Albiorix-SQM interface, ",
-                       "sections Peak-shape monitor and Registers)."});
+                       $sformatf("and %0d for each of %0d self-test starts. ", BIST_READS, sqm_tb.u_host_reads.bist_starts),
+                       "A snapshot word is read only for the monitor, for a host read or by the self-test (Albiorix-SQM ",
+                       "interface, sections Peak-shape monitor, Registers and Memory self-test)."});
         end
     end
   end

@@ -112,6 +112,9 @@ def engine(case, halo_pin, halo_back):
     host_x = ENGINE_WIDTH if case != "engine_pins" else 700.0
     design.pin("host_request", "INPUT", host_x, host_y)
     design.pin("host_ack", "OUTPUT", host_x, host_y - 10)
+    design.pin("test_mode", "INPUT", ENGINE_WIDTH, ENGINE_HEIGHT - 250)
+    design.pin("bist_run", "INPUT", ENGINE_WIDTH, ENGINE_HEIGHT - 260)
+    design.pin("bist_done", "OUTPUT", ENGINE_WIDTH, ENGINE_HEIGHT - 270)
     design.pin("clk_core", "INPUT", ENGINE_WIDTH / 2, ENGINE_HEIGHT)
     for index, name in enumerate(["rst_n", "read_turn", "l1_read_enable", "slot_start", "sched_ready"]):
         design.pin(name, "INPUT", 40 + 10 * index, ENGINE_HEIGHT)

@@ -1,5 +1,5 @@
 // Written by make_netlists.py: two scan chains of three flops behind the engine's ports, with the second flop of chain 1 fed a constant.
-module sqm_engine (clk_core, rst_n, slot_start, block_fresh, block_swap, block_fold, read_turn, host_request, host_write, scan_en, slot_index, block_l1_word, block_l2_base, l1_read_data, l2_read_data, host_address, host_write_data, scan_in, sched_ready, snapshot_done, l1_read_enable, l2_read_enable, host_ack, l1_read_address, l2_read_address, host_read_data, scan_out);
+module sqm_engine (clk_core, rst_n, slot_start, block_fresh, block_swap, block_fold, read_turn, host_request, host_write, scan_en, test_mode, bist_run, slot_index, block_l1_word, block_l2_base, l1_read_data, l2_read_data, host_address, host_write_data, scan_in, sched_ready, snapshot_done, l1_read_enable, l2_read_enable, host_ack, bist_done, l1_read_address, l2_read_address, host_read_data, bist_fail, bist_address, bist_bit, bist_pass, scan_out);
   input clk_core;
   input rst_n;
   input slot_start;
@@ -10,6 +10,8 @@ module sqm_engine (clk_core, rst_n, slot_start, block_fresh, block_swap, block_f
   input host_request;
   input host_write;
   input scan_en;
+  input test_mode;
+  input bist_run;
   input [2:0] slot_index;
   input [1:0] block_l1_word;
   input [10:0] block_l2_base;
@@ -23,9 +25,14 @@ module sqm_engine (clk_core, rst_n, slot_start, block_fresh, block_swap, block_f
   output l1_read_enable;
   output l2_read_enable;
   output host_ack;
+  output bist_done;
   output [7:0] l1_read_address;
   output [7:0] l2_read_address;
   output [63:0] host_read_data;
+  output [2:0] bist_fail;
+  output [23:0] bist_address;
+  output [17:0] bist_bit;
+  output [11:0] bist_pass;
   output [1:0] scan_out;
   wire q00, q01, q02, q10, q11, q12;
   sg13g2_sdfrbpq_1 f00 (.CLK(clk_core), .RESET_B(rst_n), .D(1'b0), .SCE(scan_en), .SCD(scan_in[0]), .Q(q00));
@@ -40,7 +47,12 @@ module sqm_engine (clk_core, rst_n, slot_start, block_fresh, block_swap, block_f
   assign l1_read_enable = 1'b0;
   assign l2_read_enable = 1'b0;
   assign host_ack = 1'b0;
+  assign bist_done = 1'b0;
   assign l1_read_address = 8'd0;
   assign l2_read_address = 8'd0;
   assign host_read_data = 64'd0;
+  assign bist_fail = 3'd0;
+  assign bist_address = 24'd0;
+  assign bist_bit = 18'd0;
+  assign bist_pass = 12'd0;
 endmodule

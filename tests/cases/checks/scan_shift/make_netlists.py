@@ -5,11 +5,12 @@ HERE = Path(__file__).resolve().parent
 
 # ENGINE PORTS
 INPUTS = ["clk_core", "rst_n", "slot_start", "block_fresh", "block_swap", "block_fold", "read_turn",
-          "host_request", "host_write", "scan_en"]
+          "host_request", "host_write", "scan_en", "test_mode", "bist_run"]
 INPUT_BUSES = [("slot_index", 3), ("block_l1_word", 2), ("block_l2_base", 11), ("l1_read_data", 32),
                ("l2_read_data", 32), ("host_address", 9), ("host_write_data", 64), ("scan_in", 2)]
-OUTPUTS = ["sched_ready", "snapshot_done", "l1_read_enable", "l2_read_enable", "host_ack"]
-OUTPUT_BUSES = [("l1_read_address", 8), ("l2_read_address", 8), ("host_read_data", 64), ("scan_out", 2)]
+OUTPUTS = ["sched_ready", "snapshot_done", "l1_read_enable", "l2_read_enable", "host_ack", "bist_done"]
+OUTPUT_BUSES = [("l1_read_address", 8), ("l2_read_address", 8), ("host_read_data", 64), ("bist_fail", 3),
+                ("bist_address", 24), ("bist_bit", 18), ("bist_pass", 12), ("scan_out", 2)]
 
 # SCAN DATA OF EACH FLOP, AS STITCHED IN engine.def
 STITCHED = {"f00": "scan_in[0]", "f01": "q00", "f02": "q01", "f10": "scan_in[1]", "f11": "q10", "f12": "q11"}
