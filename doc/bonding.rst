@@ -12,7 +12,7 @@ for the process monitor of the next revision.
    :alt: die in the QFN frame, one wire from each bond pad to its lead, leads numbered
 
 The picture shows the package body with a dot at lead 1, the die paddle, the
-leads (spare ones hollow), the die of 2342.72 x 2342.72 um with its seal
+leads (spare ones hollow), the die of 2433.44 x 2433.44 um with its seal
 ring, the pad cells, the bond pads and the 300 x 300 um keep-out in the
 north-east corner of the core (hatched). Wires are red for ``VDD``, blue for
 ``VSS``, orange for ``IOVDD``, green for ``IOVSS`` and black for signals,
@@ -45,15 +45,15 @@ wires toward their neighbours. The angle is that between the wire and the
 outward normal of the die edge at its bond pad. The die edge is held back
 from the paddle's edge to leave room for the die attach.
 
-=========================================== ================== ======================== ======
-Rule                                        Limit              Worst                    Result
-=========================================== ================== ======================== ======
-wire length in plan                         at most 3.50 mm    2.837 mm, lead 29        pass
-angle off the bond pad's outward normal     at most 45 degrees 39.6 degrees, lead 14    pass
-crossing wires                              none               none                     pass
-spacing between wires in plan, centre lines at least 50 um     99.1 um, leads 13 and 14 pass
-die edge to paddle edge                     at least 0.20 mm   0.429 mm                 pass
-=========================================== ================== ======================== ======
+=========================================== ================== ======================= ======
+Rule                                        Limit              Worst                   Result
+=========================================== ================== ======================= ======
+wire length in plan                         at most 3.50 mm    2.775 mm, lead 42       pass
+angle off the bond pad's outward normal     at most 45 degrees 39.6 degrees, lead 1    pass
+crossing wires                              none               none                    pass
+spacing between wires in plan, centre lines at least 50 um     104.9 um, leads 1 and 2 pass
+die edge to paddle edge                     at least 0.20 mm   0.383 mm                pass
+=========================================== ================== ======================= ======
 
 All 5 rules pass.
 
@@ -66,58 +66,58 @@ centre line comes closest.
 ==== ===== =============== =========== =========== ======================= ======
 Lead Side  Net             Length (mm) Angle (deg) Nearest wire (um, lead) Result
 ==== ===== =============== =========== =========== ======================= ======
-1    west  ``IOVDD``       2.836       39.6        100 (2)                 pass
-2    west  ``l1_data[3]``  2.667       35.0        100 (1)                 pass
-3    west  ``l1_data[2]``  2.517       29.8        105 (2)                 pass
-4    west  ``l1_clk``      2.391       24.0        111 (3)                 pass
-5    west  ``l1_data[1]``  2.292       17.7        116 (4)                 pass
-6    west  ``l1_data[0]``  2.223       10.8        119 (5)                 pass
-7    west  ``VDD``         2.188       3.7         121 (8)                 pass
-8    west  ``VSS``         2.188       3.7         121 (7)                 pass
-9    west  ``l2_data[0]``  2.223       10.8        120 (10)                pass
-10   west  ``l2_data[1]``  2.292       17.7        115 (11)                pass
-11   west  ``l2_clk``      2.391       24.1        111 (12)                pass
-12   west  ``l2_data[2]``  2.517       29.8        106 (13)                pass
-13   west  ``l2_data[3]``  2.667       35.0        99 (14)                 pass
-14   west  ``IOVSS``       2.836       39.6        99 (13)                 pass
-15   south ``IOVDD``       2.836       39.6        99 (16)                 pass
-16   south ``VDD``         2.667       35.0        99 (15)                 pass
-17   south ``VSS``         2.517       29.8        106 (16)                pass
-18   south ``IOVSS``       2.391       24.1        111 (17)                pass
-19   south ``epoch``       2.292       17.7        115 (18)                pass
-20   south ``rst_n``       2.223       10.8        120 (19)                pass
-21   south ``clk_core``    2.188       3.7         121 (22)                pass
-22   south ``VDD``         2.188       3.7         121 (21)                pass
-23   south ``VSS``         2.223       10.8        119 (24)                pass
-24   south ``spi_sclk``    2.292       17.7        116 (25)                pass
-25   south ``spi_cs_n``    2.391       24.0        111 (26)                pass
-26   south ``spi_mosi``    2.517       29.8        105 (27)                pass
-27   south ``spi_miso``    2.667       35.0        100 (28)                pass
-28   south ``alarm``       2.836       39.6        100 (27)                pass
-29   east  ``IOVSS``       2.837       39.6        99 (30)                 pass
-30   east  ``scan_in[0]``  2.667       35.0        99 (29)                 pass
-31   east  ``scan_out[0]`` 2.518       29.8        106 (30)                pass
-32   east  ``scan_in[1]``  2.392       24.0        111 (31)                pass
-33   east  ``scan_out[1]`` 2.292       17.7        115 (32)                pass
-34   east  ``VDD``         2.224       10.8        120 (33)                pass
-35   east  ``VSS``         2.189       3.7         121 (36)                pass
-36   east  ``test_mode``   2.189       3.7         121 (35)                pass
-37   east  ``scan_en``     2.224       10.8        119 (38)                pass
-38   east  ``scan_in[2]``  2.293       17.7        116 (39)                pass
-39   east  ``scan_out[2]`` 2.392       24.0        111 (40)                pass
-40   east  ``scan_in[3]``  2.518       29.8        105 (41)                pass
-41   east  ``scan_out[3]`` 2.668       35.0        100 (42)                pass
-42   east  ``IOVDD``       2.836       39.6        100 (41)                pass
-47   north ``VSS``         2.293       17.7        119 (48)                pass
-48   north ``VDD``         2.224       10.8        119 (47)                pass
-49   north ``IOVSS``       2.189       3.7         121 (50)                pass
-50   north ``VSS``         2.189       3.7         121 (49)                pass
-51   north ``VDD``         2.224       10.8        120 (52)                pass
-52   north ``VSS``         2.292       17.7        115 (53)                pass
-53   north ``VDD``         2.392       24.0        111 (54)                pass
-54   north ``IOVDD``       2.518       29.8        106 (55)                pass
-55   north ``VSS``         2.667       35.0        99 (56)                 pass
-56   north ``VDD``         2.837       39.6        99 (55)                 pass
+1    west  ``IOVDD``       2.774       39.6        105 (2)                 pass
+2    west  ``l1_data[3]``  2.609       35.0        105 (1)                 pass
+3    west  ``l1_data[2]``  2.464       29.8        111 (2)                 pass
+4    west  ``l1_clk``      2.341       24.0        117 (3)                 pass
+5    west  ``l1_data[1]``  2.244       17.6        122 (4)                 pass
+6    west  ``l1_data[0]``  2.177       10.8        126 (5)                 pass
+7    west  ``VDD``         2.143       3.6         128 (6)                 pass
+8    west  ``VSS``         2.143       3.6         128 (9)                 pass
+9    west  ``l2_data[0]``  2.177       10.8        127 (10)                pass
+10   west  ``l2_data[1]``  2.244       17.6        122 (11)                pass
+11   west  ``l2_clk``      2.340       24.0        117 (12)                pass
+12   west  ``l2_data[2]``  2.463       29.8        111 (13)                pass
+13   west  ``l2_data[3]``  2.609       35.0        105 (14)                pass
+14   west  ``IOVSS``       2.774       39.6        105 (13)                pass
+15   south ``IOVDD``       2.774       39.6        105 (16)                pass
+16   south ``VDD``         2.609       35.0        105 (15)                pass
+17   south ``VSS``         2.463       29.8        111 (16)                pass
+18   south ``IOVSS``       2.340       24.0        117 (17)                pass
+19   south ``epoch``       2.244       17.6        122 (18)                pass
+20   south ``rst_n``       2.177       10.8        127 (19)                pass
+21   south ``clk_core``    2.143       3.6         128 (20)                pass
+22   south ``VDD``         2.143       3.6         128 (23)                pass
+23   south ``VSS``         2.177       10.8        126 (24)                pass
+24   south ``spi_sclk``    2.244       17.6        122 (25)                pass
+25   south ``spi_cs_n``    2.341       24.0        117 (26)                pass
+26   south ``spi_mosi``    2.464       29.8        111 (27)                pass
+27   south ``spi_miso``    2.609       35.0        105 (28)                pass
+28   south ``alarm``       2.774       39.6        105 (27)                pass
+29   east  ``IOVSS``       2.774       39.6        105 (30)                pass
+30   east  ``scan_in[0]``  2.610       35.0        105 (29)                pass
+31   east  ``scan_out[0]`` 2.464       29.8        111 (30)                pass
+32   east  ``scan_in[1]``  2.341       24.0        117 (31)                pass
+33   east  ``scan_out[1]`` 2.244       17.6        122 (32)                pass
+34   east  ``VDD``         2.177       10.8        127 (33)                pass
+35   east  ``VSS``         2.143       3.6         128 (34)                pass
+36   east  ``test_mode``   2.143       3.6         128 (37)                pass
+37   east  ``scan_en``     2.177       10.8        126 (38)                pass
+38   east  ``scan_in[2]``  2.244       17.6        122 (39)                pass
+39   east  ``scan_out[2]`` 2.341       24.0        117 (40)                pass
+40   east  ``scan_in[3]``  2.464       29.8        111 (41)                pass
+41   east  ``scan_out[3]`` 2.610       35.0        105 (42)                pass
+42   east  ``IOVDD``       2.775       39.6        105 (41)                pass
+47   north ``VSS``         2.244       17.6        126 (48)                pass
+48   north ``VDD``         2.177       10.8        126 (47)                pass
+49   north ``IOVSS``       2.143       3.6         128 (48)                pass
+50   north ``VSS``         2.143       3.6         128 (51)                pass
+51   north ``VDD``         2.177       10.8        127 (52)                pass
+52   north ``VSS``         2.244       17.6        122 (53)                pass
+53   north ``VDD``         2.341       24.0        117 (54)                pass
+54   north ``IOVDD``       2.464       29.8        111 (55)                pass
+55   north ``VSS``         2.610       35.0        105 (56)                pass
+56   north ``VDD``         2.774       39.6        105 (55)                pass
 ==== ===== =============== =========== =========== ======================= ======
 
 Generation

@@ -7,7 +7,8 @@ plan or the specification, or kept with a written reason. Findings R1 to R11
 come from the first reading and S1 to S3 from a second reading of the fixed
 plan. Finding F1 came from the layout runs and changed a limit. Findings G1
 to G4 came from the review of release 1.0, H1 to H6 from that of
-release 1.1, and J1 to J8 from that of release 1.2.
+release 1.1, J1 to J8 from that of release 1.2, and T1 to T5 from the
+review of the plan for release 1.4 (production test and reset release).
 
 The last two columns name the testbench run (``+test=NAME``), project check or
 flow run that covers each finding, and whether it has passed on the current
@@ -55,9 +56,10 @@ design. Testbench runs pass bit-exactly against the reference model.
      - The core ignores a band's pointer while that band is in reset and for
        three band cycles after. After any reset the scheduler restarts from
        the next L1 block once ``A`` is valid.
-     - ``reset_l1``, ``reset_l2``, ``reset_core``, ``reset_pin``: each reset
-       alone in mid-traffic at eight band phases, with an access right after
-       release
+     - ``reset_bands`` (the L1 and L2 sequences, which were ``reset_l1``
+       and ``reset_l2`` up to release 1.3), ``reset_core``, ``reset_pin``:
+       each reset alone in mid-traffic at eight band phases, with an access
+       right after release
      - passed
    * - R4
      - A reseed of satellite 3 that reaches the state SRAM between the
@@ -389,3 +391,69 @@ design. Testbench runs pass bit-exactly against the reference model.
      - The release run records its own figures (``--record``).
      - ``runs/signoff.csv`` from the release run of 1.3 (run r18)
      - passed, record 15 of 15 (engine) and 17 of 17 (chip) in the release runs
+   * - T1
+     - BIST under the soft reset: the engine's one reset input carries the
+       pin reset and the soft reset together, so holding the engines in
+       soft reset for BIST also held ``u_mbist``, every register that takes
+       SRAM read data and the host answers. The first read of the March
+       failed on every good part.
+     - high
+     - BIST runs with the engine out of reset and idle: ``CONTROL.hold``
+       stops the scheduler and the engine refuses host requests to its
+       memories while ``bist_run`` is high. Any reset or hold cleared
+       aborts the run, and the result reads aborted.
+     - ``+test=bist``: all three engine memories pass on the kit's
+       models, and a core reset mid-run reads aborted
+     - passed
+   * - T2
+     - Buffer port A written by the front end during BIST: with the band
+       running, the front end overwrote five to nine words per March
+       element, and ``A_BIST_EN`` would have moved the macro's clock between
+       two asynchronous clocks.
+     - high
+     - Port B is tested at speed with the band held in reset; port A's
+       write path by two fill passes from the front end on its own clock,
+       read back through port B. A stopped band clock ends the pass as not
+       run after 16,384 core cycles.
+     - ``+test=bist``: both band clocks running, then ``l1_clk`` stopped
+       (L1 not run, L2 passes)
+     - passed
+   * - T3
+     - No interlock between BIST and functional traffic: releasing the
+       core mid-run let the engine's state clear write into a memory under
+       test, so carrier phases and delays started from March data.
+     - high
+     - A start is refused unless its preconditions hold, a change of them
+       aborts the run, and after every run the core restarts as after
+       ``CONTROL.core_reset``.
+     - ``+test=bist``: hold released mid-run reads aborted, and a full
+       synthetic-delay run after it peaks at the programmed lag in every
+       slot
+     - passed
+   * - T4
+     - The macros' BIST ports miss the functional pins and cost hold
+       repair: through the BIST multiplexer an open on ``u_accum``
+       ``A_DIN[17]`` passes, and some 1,130 BIST pins would each need the
+       hold repair of their functional twins (up to 1.38 ns at slow).
+     - medium
+     - The March drives the functional pins through a select ahead of the
+       existing input registers and reads through the existing read
+       registers. The BIST pins stay tied off.
+     - the fault-injection bench (``make bist``): a stuck functional input
+       net at the macro pin of each memory kind fails with the right
+       memory, address and bit
+     - passed, 36 results right, and all 31 faulted memories
+       wrong without the injections
+   * - T5
+     - Utilization at the released outline: about 2,000 test cells at
+       20.3 um2 with 1.12 repair growth add 2 to 4 points to the 51.8% that
+       release 1.3 routes, against the requirement of 52%.
+     - medium
+     - The square core is sized again at the new freeze by the plan's
+       formula, the engine slot is checked for global-route overflow, and
+       the limits' die-area goal moves to the outline that this gives.
+     - the freeze's synthesis counts (6,257 test cells against the
+       estimated 2,000), the core-size report and the engine's global
+       route (run r19)
+     - open: core 1,693.44 um, die 5,921,630 um2, 3.9% over
+       the goal (pending, with reason)

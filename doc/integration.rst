@@ -150,6 +150,38 @@ Pin                        Timing
 read answer                ready by the last dummy clock, at most 20 core cycles
 ========================== ======================================================
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The eight SRAMs test themselves over SPI in operation, with ``test_mode``
+low and every clock running (interface specification, section Memory
+self-test). The tester runs the self-test first, then enters test mode for
+the scan patterns:
+
+1. ``rst_n`` is released with the band clocks and ``clk_core`` running, and
+   ``spi_cs_n`` high for 100 ns after it. The engines clear their state
+   memories in their first 64 core cycles.
+2. ``CONTROL`` is written with ``hold`` (0x20), and ``STATUS.running`` is
+   polled until it reads 0.
+3. ``BIST`` is written with 1, and ``STATUS.bist_busy`` is polled until it
+   reads 0. The engines' run takes 16,155 core cycles, 112.8 us at
+   143.22 MHz. ``BIST_RESULT[0]`` to ``[5]`` then read 0x3 (done and pass).
+4. ``BIST`` is written with 2 for the buffers' run, which takes 22,739 core
+   cycles with both band clocks at 20.46 MHz (158.8 us), and up to 16,384
+   cycles more for a band clock that does not run. ``BIST_RESULT[6]`` and
+   ``[7]`` then read 0x3. A result of 0x11 (done and not run) means that the
+   band's clock did not run, which is a test setup fault, not a memory fault.
+5. ``BIST`` is read: a start that was refused reads bit 8 with its reasons.
+6. Without any ``STATE`` or ``SNAPSHOT`` read, which would change a
+   memory's read data, ``rst_n`` is taken low and test mode is entered as
+   below.
+
+Each memory's read data then holds the last word that the self-test read:
+ones in the odd bits (0xAAAA_AAAA_AAAA_AAAA) for the engines' memories and
+zero for the buffers. In test mode every memory's enables are held off, so
+these words and the memories' contents stay through shift and capture, and
+the flops that take read data capture known values.
+
 Test mode and scan
 ~~~~~~~~~~~~~~~~~~
 

@@ -336,9 +336,12 @@ buffers and the engine SRAMs with their halos and by the keep-out:
 
 The cell areas are those of the frozen design's synthesis, and the scan flop
 growth is the area that the swap to scan flops adds at both levels. The
-repair growth covers the clock trees and timing repair. Run r06 measured it
-on the routed levels of run r04 at 12% over the synthesized cells with scan
-flops, and that figure sizes the core. The halos are those of the floorplan
+repair growth covers the clock trees, timing repair, the spare cells and
+the antenna diodes. Run r06 measured it at 12% over the synthesized cells
+with scan flops, and that figure sized the core up to release 1.3. The
+routed chip of release 1.3 held 868,317 um2 of cells against 761,941 um2
+synthesized with scan flops (run r18), 14%, and that measured growth sizes
+the core of release 1.4. The halos are those of the floorplan
 settings (``flow/sqm_chip/setup.tcl`` and ``flow/sqm_engine/setup.tcl``):
 10 um round each buffer, and 15 um on the pin edge and 5 um on the other
 edges of each engine SRAM. The side is rounded up to whole steps of
@@ -346,39 +349,52 @@ edges of each engine SRAM. The side is rounded up to whole steps of
 and tracks fill the core exactly.
 
 The floorplan derives the figures at every run and writes them to the
-flow's core-size report. From run r13:
+flow's core-size report. For release 1.4 the design frozen with its memory
+self-test gives (run r19), against release 1.3 (run r13):
 
-=================================== =====================
-Item                                Run r13
-=================================== =====================
-top cells                           138,724 um2
-engine cells, each                  257,888 um2
-scan flop growth, both levels       107,442 um2
-repair growth                       1.12
-cells after repair                  853,374 um2
-at 52% of the free core             1,641,104 um2
-buffers with halos                  226,925 um2
-engine SRAMs with halos, both       575,076 um2
-keep-out                            90,000 um2
-core area                           2,533,105 um2
-core side, in steps of 30.24 um     1,602.72 um
-die side                            2,343 um (2,342.72)
-engine slot                         1,085.28 x 781.20 um
-=================================== =====================
+=================================== ===================== =====================
+Item                                Run r13               Run r19
+=================================== ===================== =====================
+top cells                           138,724 um2           180,126 um2
+engine cells, each                  257,888 um2           282,725 um2
+scan flop growth, both levels       107,442 um2           121,637 um2
+repair growth                       1.12                  1.14
+cells after repair                  853,374 um2           988,624 um2
+at 52% of the free core             1,641,104 um2         1,901,200 um2
+buffers with halos                  226,925 um2           226,925 um2
+engine SRAMs with halos, both       575,076 um2           575,076 um2
+keep-out                            90,000 um2            90,000 um2
+core area                           2,533,105 um2         2,793,202 um2
+core side, in steps of 30.24 um     1,602.72 um           1,693.44 um
+die side                            2,343 um (2,342.72)   2,433 um (2,433.44)
+engine slot                         1,085.28 x 781.20 um  1,166.40 x 815.22 um
+=================================== ===================== =====================
 
-The square root of the core area is 1,591.6 um, and the next whole step is
-53 x 30.24 = 1,602.72 um. Each side of the die adds 50 um from the core to
-the pads for the core ring, the 180 um pad cells, 70 um for the bond pads
-outside them and 70 um to the die edge for the seal ring, so the die is
-1,602.72 + 2 x 370 = 2,342.72 um on a side. Its area of 5,488,337 um2 is
-within the specification's die-area limit of 5,500,000 um2.
+In release 1.4 the test logic added 2,265 cells to the top's synthesis
+(6,907 to 9,172) and 1,996 to each engine's (15,368 to 17,364), 6,257 in
+all against the plan's estimate of about 2,000, and 105,271 um2 of cells
+and scan flops against about 40,600. Most of it is flops at 49 um2 each
+(498 in the top, 240 in each engine): result, sequencer and compare
+registers, observe registers and the write-mask registers. The square root
+of the core area is 1,671.3 um, and the next whole step is 56 x 30.24 =
+1,693.44 um. Each side of the die adds 50 um from the core to the pads for
+the core ring, the 180 um pad cells, 70 um for the bond pads outside them
+and 70 um to the die edge for the seal ring, so the die is 1,693.44 + 2 x
+370 = 2,433.44 um on a side. Its area of 5,921,630 um2 is 3.9% over the
+specification's die-area goal of 5,700,000 um2, which was set for about
+2,000 test cells. That miss is listed in the sign-off configuration's
+pending items with this reason. The die within the goal (54 steps, a core
+of 1,632.96 um) would hold 52% only with at most 47,500 um2 of new cells
+and scan flops, under half of what the self-test, observe and reset logic
+takes as specified.
 
 Each engine slot is what the core leaves beside the buffers, the spine and
 the top logic column. Its width is the core side less the buffers' depth
-(136.97 um), the west strip (60 um), the east channel (20 um) and the
-keep-out (300 um), 1,085.75 um, rounded down to the 0.48 um Metal4 pitch.
-Its height is half of what the 40 um spine leaves, rounded down to the
-0.42 um Metal3 pitch.
+(136.97 um), the west strip (70 um since release 1.4, 60 um before), the
+east channel (20 um) and the keep-out (300 um), 1,166.47 um in release 1.4,
+rounded down to the 0.48 um Metal4 pitch. Its height is half of what the
+40 um spine and the 22.68 um clock strip along the south edge leave,
+rounded down to the 0.42 um Metal3 pitch.
 
 The first estimate, 0.84 mm2 of cells for a 1,576 um core in a 2,296 um
 die, is superseded by this derivation. Runs r04 to r12 were built on a core
@@ -556,6 +572,77 @@ bound in operation. The tester changes its inputs at the falling edge of
 
 Every clock gate is ``sg13g2_slgcp_1`` behind ``sqm_clock_gate``, with the
 scan enable on ``scan_en``, so every gated clock runs during shift.
+
+Memory self-test
+----------------
+
+Release 1.4 tests the eight SRAMs on chip. Each engine has one controller,
+``u_mbist``, for its accumulator, snapshot and state memories, and the top
+has ``u_buffer_mbist`` for the two sample buffers. ``u_bist_control`` in the
+top takes the start over SPI, checks the preconditions, keeps the results in
+registers that only ``rst_n`` clears, and restarts the core after a run. The
+registers and outcomes are in the interface specification, section Memory
+self-test.
+
+Both controllers share one March sequencer, ``sqm_march``, which tests one
+memory at a time with March C- over a checkerboard and a solid background
+and then four write-mask passes, one operation per core cycle at
+143.22 MHz in ``func``. A controller reaches its memory through a select
+ahead of the registers that already drive the macro's address, data and
+enable pins, and reads through the registers that already take its
+``DOUT``; the read strobe opens their clock gates. No gate and no new load
+sit on a ``DOUT`` net. The macros' own BIST pins stay tied off, for three
+reasons: their multiplexer would leave the functional pins untested, each
+of about 1,130 such pins would need the hold repair of its functional twin
+(up to 1.38 ns at slow), and ``*_BIST_EN`` switches the macro's clock with
+no timing arc. The write mask (``*_BM``), tied high before, now comes from
+two registers per memory port, one for the even and one for the odd bits.
+
+Engines. The run needs the engine out of reset and idle, which
+``CONTROL.hold`` gives: the scheduler starts no block, so the engine's
+sequencer stays still, and the engine answers host requests with zero
+while ``bist_run`` is high. A soft reset cannot serve, because the engine's
+one reset input carries the pin reset and the soft reset together and
+would hold the controller and the read registers too. After the run the
+top restarts the engines as ``CONTROL.core_reset`` does, so the state
+memories are cleared, the next block is fresh and no March data is read
+as a sum.
+
+Buffers. Port B (core clock) is tested by the March at speed while the
+band is held in reset, so port A is idle; the macro's port-B write pins
+get drivers of their own. Port A (band clock) is tested by two fill passes
+from the front end: the band is released, and the front end writes word
+``a`` with ``{4{a}}`` and then with its complement, one word a band cycle,
+each read back through port B. The request and its completion cross the
+clocks as a four-phase handshake through two-flop synchronizers. A band
+clock that does not run ends the pass as not run after 16,384 core cycles.
+Both bands restart when the run ends, so ``A`` is measured again.
+
+Cost. Three selects of about 80 bits each in every engine and one in
+front of each buffer's port B, one sequencer in each controller, eight
+observe groups for each memory port and the result registers. The outline
+is sized again with these cells (section Core and die size).
+
+Test mode and reset release
+---------------------------
+
+In test mode every memory's enables are held off in the wrappers, through
+shift and capture, so the contents that the self-test left stay and each
+``DOUT`` holds its last read. Every memory input (address, data, mask and
+enables) feeds eight compacting observe registers per port, each the
+exclusive OR of an eighth of the inputs, clocked only in test mode. The
+chains take them like any other register.
+
+Each engine releases its reset through its own two-flop synchronizer on
+``clk_core``, which asserts at once. The chip's wire into ``rst_n`` then
+carries the assertion alone, and the release's recovery is timed inside
+the engine, where its views and flat timing read the same path. In test
+mode the synchronizer is bypassed. The two engines may leave reset one
+cycle apart, which the scheduler allows, since a slot starts only when both
+engines' ``sched_ready`` are high. Each reset net with 64 or more loads gets
+a tree of buffers by location at placement (``flow/reset_tree.tcl``), and
+its buffers and nets are then kept from design and timing repair, which had
+turned the chip's trees into chains of small buffers in release 1.3.
 
 Bus plan
 --------

@@ -28,6 +28,70 @@ engine as ``dut.u_engine0`` of the chip) and on the synthesized and routed
 netlists. The engine also has a unit testbench of its own
 (``tests/unit/engine``), which drives its ports directly.
 
+Memory self-test
+----------------
+
+The self-test is checked at three levels, each written from the interface
+specification (section Memory self-test).
+
+* ``tests/unit/march`` holds ``sqm_march`` to a reference March that the
+  bench computes from the specification's tables, on a behavioural memory
+  with faults (stuck cells, coupling, a mask bit held off, two stuck bits),
+  at read latencies 2 and 3 and data widths 64 and 32: 100 checks each. It
+  was seen to fail on six mutated copies (encoder order, down passes,
+  mask-pass data, a late strobe, a fail that does not stop the run).
+* ``tests/unit/engine_bist`` runs ``sqm_engine`` alone on the kit's SRAM
+  models: all three memories pass in 16,154 core cycles, a fall of
+  ``bist_run`` stops the run, host requests during it are answered with zero
+  after the usual three cycles and touch no memory, and test mode holds the
+  macros idle while the observe registers capture.
+* The chip testbench's ``bist`` run plays, over the pins, the refusals
+  (hold 0, a reset bit, both start bits, a block in progress, a run busy),
+  reads while busy, all eight memories passing with both band clocks
+  running, the restart after each run (``A`` invalid and measured again, the
+  state cleared, the snapshot as the March left it), aborts by a core reset
+  and by hold released, a stopped ``l1_clk`` (L1 not run, L2 passes), and
+  after each a full synthetic-delay run that peaks at the programmed lag in
+  every slot. BIST_CYCLES is held to bounds that the case generator derives
+  from the algorithm: one cycle for each March operation, 256 band cycles
+  and 256 reads for each fill pass, the 16,384-cycle time-out where a band
+  clock stops, and a margin for the handshakes.
+
+Faults are injected by a bench of their own, ``tb/sqm_bist_faults_tb.sv``
+(``make bist``), because the sign-off bench may not reach inside the design.
+It forces pins of the kit's macro models or deposits into their arrays,
+never into the design, runs the self-test over SPI and holds memory,
+address, bit, port and pass of every result to the reference model. A
+second run without the injections must report exactly the faulted memories
+wrong. Each fault kind is injected in each memory kind:
+
+=============================== ====================== ====================== ==========================
+Fault                           1P 256x64              1P 64x64 (state)       2P 256x32 (buffers)
+=============================== ====================== ====================== ==========================
+stuck cell                      snapshot               state                  L2
+transition (cannot rise, fall)  accumulator            state                  L2
+two addresses, one word         snapshot               state                  L1
+coupling between words          accumulator            state                  L1
+write-mask pin                  even held off, even    odd held on, even      port A held off, port B
+                                held on (pass 13)      held on (pass 13)      odd and even held on
+data pin at the macro           ``A_DIN[17]``, more    data pin               port A and port B
+address pin at the macro        accumulator            ``A_ADDR[3]``          port A and port B
+=============================== ====================== ====================== ==========================
+
+The enables (``MEN``, ``WEN``, ``REN``) are not forced. A port-A mask pin
+held on cannot be seen, because the wrapper ties port A's mask high, and it
+does nothing for the same reason.
+
+The algorithm detects, by construction: stuck-at and transition faults of
+every cell (each bit is written and read as 0 and 1 in both backgrounds),
+address decoder faults that map two addresses to one word or leave one
+unreached (the up and down passes), inversion and idempotent coupling
+between words, stuck data and address pins of both ports through the
+functional path, and each write-mask bit both letting a bit change and
+holding one. It does not detect coupling between bits of one word beyond
+what the checkerboard and solid backgrounds exercise, pattern-sensitive or
+retention faults, or faults on the read enables.
+
 SRAM rules
 ----------
 
