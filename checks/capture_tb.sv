@@ -53,7 +53,7 @@ module capture_tb;
 
   capture_access access ();
 
-  logic [CHAINS+INPUTS+FLOPS-1:0] patterns [PATTERNS];
+  logic [RESET_BITS+CHAINS+INPUTS+FLOPS-1:0] patterns [PATTERNS];
   logic [CHAINS-1:0]       shifts [SHIFTED*LONGEST];
   logic [LONGEST-1:0]      strobes [SHIFTED+1][CHAINS];
   logic [LONGEST-1:0]      good_strobes [SHIFTED+1][CHAINS];
@@ -61,8 +61,10 @@ module capture_tb;
   logic [FLOPS-1:0]        loaded;
   logic [FLOPS-1:0]        captured;
   logic [FLOPS-1:0]        clocks;          // clock pins high after the capture edge
+  logic [MEMORY_BITS-1:0]  read_data;       // memory outputs before the capture edge
   int                      results;
   string                   mode;
+  string                   memories;
   string                   path;
 
   // CYCLES
@@ -84,14 +86,27 @@ module capture_tb;
     #20 clk_core = 1'b0;
   endtask
 
-  task automatic capture_cycle;
+  // A reset pattern pulses rst_n in the capture cycle, which in test mode
+  // clears every register at once: either a pulse that ends before the
+  // capture edge, so the edge captures from the reset state, or a low level
+  // held across the edge and released with scan_en.
+  localparam logic [RESET_BITS-1:0] RESET_PULSE = 1, RESET_ACROSS = 2;
+
+  task automatic capture_cycle(input int pattern);
+    logic [RESET_BITS-1:0] kind;
+    kind = patterns[pattern][RESET_BITS+CHAINS+INPUTS+FLOPS-1:CHAINS+INPUTS+FLOPS];
     #2 scan_en = 1'b0;
-    #18 access.sample(0);
+    if (kind == RESET_ACROSS) rst_n = 1'b0;
+    #2 if (kind == RESET_PULSE) rst_n = 1'b0;
+    #8 if (kind == RESET_PULSE) rst_n = 1'b1;
+    #8 access.sample(0);
+    access.observe_memories(read_data);
     clk_core = 1'b1;
     #10 access.observe(captured);
     access.observe_clocks(clocks);
     #10 clk_core = 1'b0;
     #2 scan_en = 1'b1;
+    rst_n = 1'b1;
     #18;
   endtask
 
@@ -130,10 +145,11 @@ module capture_tb;
       end
       if (block < SHIFTED) begin
         access.observe(loaded);
-        capture_cycle();
+        capture_cycle(block);
         if (dump) begin
           $fdisplay(results, "shift_loaded %0d %b", block, loaded);
           $fdisplay(results, "shift_captured %0d %b", block, captured);
+          $fdisplay(results, "shift_memories %0d %b", block, read_data);
         end
       end
     end
@@ -144,11 +160,18 @@ module capture_tb;
     end
   endtask
 
+  // Memories either hold X on their read data for good, or start with the
+  // read data that a passing self-test leaves and follow their models.
+  task automatic start_memories;
+    if (memories == "unknown") access.hold_memories();
+    else access.load_memories();
+  endtask
+
   task automatic reset_chip;
     rst_n = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
-    access.hold_memories();
+    start_memories();
     #100 rst_n = 1'b1;
     #40;
   endtask
@@ -187,15 +210,18 @@ module capture_tb;
   task automatic run_capture;
     for (int p = 0; p < PATTERNS; p++) begin
       deposit(p);
-      capture_cycle();
+      capture_cycle(p);
       $fdisplay(results, "loaded %0d %b", p, loaded);
       $fdisplay(results, "captured %0d %b", p, captured);
       $fdisplay(results, "clocks %0d %b", p, clocks);
+      $fdisplay(results, "memories %0d %b", p, read_data);
     end
   endtask
 
   // A selection file limits the run to some faults, and without shifting
-  // only the deposit patterns run.
+  // only the deposit patterns run. Each fault and each shifted run starts
+  // from the memory state of the first good pattern, because a fault can
+  // write or read a memory and the model would keep that into the next run.
   task automatic run_faults(input int first, input int last, input bit shifting);
     bit detected;
     bit possible;
@@ -206,11 +232,12 @@ module capture_tb;
     if (choosing) $readmemb(path, chosen);
     for (int p = 0; p < PATTERNS; p++) begin
       deposit(p);
-      capture_cycle();
+      capture_cycle(p);
       good[p] = captured;
       $fdisplay(results, "captured %0d %b", p, captured);
     end
     if (shifting) begin
+      start_memories();
       run_shifted(1'b0);
       good_strobes = strobes;
     end
@@ -218,17 +245,19 @@ module capture_tb;
     for (int fault = first; fault <= last; fault++) begin
       if (choosing && chosen[fault] !== 1'b1) continue;
       deposit_unknown();
+      start_memories();
       fault_select[fault] = 1'b1;
       detected = 1'b0;
       possible = 1'b0;
       when = -1;
       for (int p = 0; p < PATTERNS && !detected; p++) begin
         deposit(p);
-        capture_cycle();
+        capture_cycle(p);
         compare(good[p], captured, detected, possible);
         if (detected) when = p;
       end
       if (!detected && shifting) begin
+        start_memories();
         run_shifted(1'b0);
         compare_strobes(detected, possible);
         if (detected) when = PATTERNS;
@@ -243,6 +272,11 @@ module capture_tb;
     int first;
     int last;
     if (!$value$plusargs("mode=%s", mode)) mode = "capture";
+    if (!$value$plusargs("memories=%s", memories)) memories = "unknown";
+    if (memories != "unknown" && memories != "bist") begin
+      $error("unknown memory protocol %s (+memories=unknown or bist)", memories);
+      $finish;
+    end
     if (!$value$plusargs("patterns=%s", path)) begin
       $error("no pattern file (+patterns=)");
       $finish;
@@ -279,7 +313,7 @@ module capture_tb;
     end
     $fdisplay(results, "end");
     $fclose(results);
-    $display("CAPTURE RUN PASS: %s, %0d patterns, %0d shifted", mode, PATTERNS, SHIFTED);
+    $display("CAPTURE RUN PASS: %s, memories %s, %0d patterns, %0d shifted", mode, memories, PATTERNS, SHIFTED);
     $finish;
   end
 

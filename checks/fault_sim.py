@@ -372,9 +372,12 @@ HOLDS = {
 }
 
 
-def held_pins(scan_en):
+# With reset patterns rst_n is not held in capture.
+def held_pins(scan_en, resets):
     held = dict(capture.HELD)
     held["scan_en"] = scan_en
+    if resets and not scan_en:
+        del held["rst_n"]
     return held
 
 
@@ -437,7 +440,7 @@ def endpoints(design, graph, chain_cells, site, fixed):
 UNSTROBED = ("alarm", "spi_miso")
 
 
-def classify(fault, design, graph, chain_cells, constants, exposed, clocked, patterns):
+def classify(fault, design, graph, chain_cells, constants, exposed, clocked, patterns, memories, resets):
     site = fault.site
     other = 1 - fault.value
     capture_values, shift_values = constants["capture"], constants["shift"]
@@ -446,7 +449,9 @@ def classify(fault, design, graph, chain_cells, constants, exposed, clocked, pat
         node = design.pin_nodes(site.cell, site.pin)[site.bit]
 
     if site.group == "memory macros":
-        return "memory macro pin: the memories are not initialized and their read data is held at X"
+        if memories == "unknown":
+            return "memory macro pin: the memories are not initialized and their read data is held at X"
+        return "memory macro pin, not detected in test mode (the self-test's own fault injection covers these pins)"
     reach = endpoints(design, graph, chain_cells, site, set(capture_values["base"]))
     reach_shift = endpoints(design, graph, chain_cells, site, set(shift_values["base"]))
 
@@ -466,6 +471,8 @@ def classify(fault, design, graph, chain_cells, constants, exposed, clocked, pat
             if not holders:
                 return "tied: the site is constant by design (tie cells, constants)"
             if "rst_n" in holders:
+                if resets:
+                    return "reset path: at %d in every capture, the reset patterns included" % fault.value
                 return "reset path: held at %d by rst_n in test mode" % fault.value
             return "not excited: held at %d by %s in test mode" % (fault.value, " and ".join(holders))
         if not known and node is not None and graph.unknown_sources(node):
@@ -506,11 +513,13 @@ def classify(fault, design, graph, chain_cells, constants, exposed, clocked, pat
 # What a class would need to be covered, without changing the RTL or layout
 # (apart from the test points that the first lines name).
 REMEDIES = [
+    ("memory macro pin, not detected", "the memory self-test, whose fault-injection tests cover the macro pins"),
     ("memory macro pin", "memory BIST through the macros' BIST ports, or a memory bypass in test mode"),
     ("masked by unknown memory", "memories written with known data before the patterns, or a bypass in test mode"),
     ("possible detection: the flops on this clock", "a chain test pattern, counted by implication as ATPG tools do"),
     ("feeds memory inputs only", "memory BIST, or observe flops on the memory inputs"),
     ("tied", "none: redundant by design (untestable)"),
+    ("reset path: at", "a control test point, or ATPG to show the fault redundant"),
     ("reset path", "a reset pattern that pulses rst_n between load and unload, or a control test point"),
     ("not excited: held at", "patterns with the held pin toggled (functional-mode clocks or test_mode low), "
                              "or a control test point on the held net"),
@@ -607,10 +616,14 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE_GATES", ""),
                         help="simulator command line up to the top name, with its thread count pinned")
     parser.add_argument("--faults", type=int, default=5000, help="faults drawn from the universe")
-    parser.add_argument("--patterns", type=int, default=256, help="random patterns, loaded by deposit")
+    parser.add_argument("--patterns", type=int, default=1024, help="random patterns, loaded by deposit")
     parser.add_argument("--shifted", type=int, default=1,
                         help="patterns also run by shifting for each fault that the deposit patterns miss")
     parser.add_argument("--seed", type=int, default=1, help="seed of the draw and of the patterns")
+    parser.add_argument("--memories", choices=("unknown", "bist"), default="bist",
+                        help="memory state at the start: unknown (read data held at X) or after a self-test")
+    parser.add_argument("--reset-every", type=int, default=capture.RESET_EVERY,
+                        help="one reset pattern in this many, 0 for none")
     parser.add_argument("--jobs", type=int, default=8, help="simulations at a time, at most 8")
     parser.add_argument("--batch", type=int, default=25, help="faults in one simulation")
     parser.add_argument("--further", type=int, default=1024,
@@ -642,6 +655,8 @@ def main():
     faults = [Fault(i, sites[pick // 2], pick % 2) for i, pick in enumerate(sorted(draw.sample(range(total_faults),
                                                                                               args.faults)))]
     controls = control_faults(design, flops, len(faults))
+    graph = capture.Graph(design)
+    outputs = capture.memory_outputs(design, graph)
     if args.swap_expectations:
         for fault in controls:
             fault.expected = "undetected" if fault.expected == "detected" else "detected"
@@ -660,13 +675,14 @@ def main():
     (derived / "deposit_models.v").write_text(capture.deposit_models(models[1], {c.cell for c, _, _ in flops}))
     models = models + [derived / "deposit_models.v"]
     positions = capture.chain_positions(flops, chains)
-    patterns = capture.make_patterns(args.patterns, flops, args.seed)
+    patterns = capture.make_patterns(args.patterns, flops, args.seed, args.reset_every)
+    resets = sum(1 for _, _, kind in patterns if kind)
     capture.write_patterns(out / "patterns.hex", patterns, flops, positions)
     capture.write_shifts(out / "shifts.txt", patterns[:args.shifted], positions, max(len(c.flops) for c in chains))
-    plusargs = ["+define+CAPTURE_DEPOSIT", "+patterns=%s" % (out / "patterns.hex").resolve(),
-                "+shifts=%s" % (out / "shifts.txt").resolve()]
+    plusargs = ["+define+CAPTURE_DEPOSIT", "+memories=" + args.memories,
+                "+patterns=%s" % (out / "patterns.hex").resolve(), "+shifts=%s" % (out / "shifts.txt").resolve()]
     (derived / "capture_access.sv").write_text(capture.access_file(
-        design, flops, chains, args.patterns, args.shifted, fault_tasks(everything), len(everything)))
+        design, flops, chains, args.patterns, args.shifted, fault_tasks(everything), len(everything), outputs))
     files = [derived / "capture_access.sv", HERE / "capture_tb.sv"] + netlists + models
     common = (flops, files, plusargs + ["+define+CAPTURE_FAULTS"])
 
@@ -678,11 +694,11 @@ def main():
     # to the shifted loads and captures.
     reference_folder = out / "reference"
     (reference_folder / "capture_access.sv").write_text(
-        capture.access_file(design, flops, chains, args.patterns, args.shifted))
+        capture.access_file(design, flops, chains, args.patterns, args.shifted, outputs=outputs))
     shift_folder = out / "shifted"
     shift_folder.mkdir(exist_ok=True)
     (shift_folder / "capture_access.sv").write_text(
-        capture.access_file(design, flops, chains, args.patterns, args.shifted))
+        capture.access_file(design, flops, chains, args.patterns, args.shifted, outputs=outputs))
     with ThreadPoolExecutor(max_workers=min(3, args.jobs)) as pool:
         reference_job = pool.submit(
             bench.run, "fault_sim", args.simulator, "capture_tb",
@@ -702,6 +718,12 @@ def main():
         reference_results = capture.read_results(reference_folder / "results.txt", flops)
         reference = reference_results["captured"]
         shifted = capture.read_results(shift_folder / "results.txt", flops)
+        sources = [" + ".join(sorted(graph.capture_sources(cell))) for cell, _, _ in flops]
+        memory_bits = defaultdict(list)
+        for index, (cell, _, _) in enumerate(outputs):
+            memory_bits[cell.full].append(index)
+        read_in_shift = 0
+        moved = sum(1 for record in reference_results["memories"].values() if record.strip("0"))
         for p in range(args.shifted):
             want = capture.load_bits(patterns[p][0], len(flops))
             got = shifted["shift_loaded"].get(p, "")
@@ -709,8 +731,14 @@ def main():
             if wrong:
                 fail("pattern %d loaded by shifting: %d flops differ from the chain list, %s first"
                      % (p, len(wrong), flops[wrong[0]][0].full))
-            if shifted["shift_captured"].get(p) != reference.get(p):
-                fail("pattern %d: the deposit capture differs from the shifted one" % p)
+            differ, tolerated = capture.shift_differences(reference.get(p), shifted["shift_captured"].get(p, ""),
+                                                          reference_results["memories"].get(p),
+                                                          shifted["shift_memories"].get(p), sources, memory_bits,
+                                                          args.memories == "unknown")
+            read_in_shift += tolerated
+            if differ:
+                fail("pattern %d: the deposit capture differs from the shifted one in %d flops, %s first"
+                     % (p, len(differ), flops[differ[0]][0].full))
         apply_results(controls, control_job.result(), reference, "control")
     wrong = []
     for fault in controls:
@@ -736,16 +764,15 @@ def main():
     simulated = time.time() - started
 
     # CLASSIFICATION
-    graph = capture.Graph(design)
     chain_cells = {cell.full for cell, _, _ in flops}
     constants = {}
     propagation = Constants(design, graph)
     for phase, scan_en in (("capture", 0), ("shift", 1)):
-        constants[phase] = {"base": propagation.propagate(held_pins(scan_en))}
+        constants[phase] = {"base": propagation.propagate(held_pins(scan_en, resets))}
         for name, pins in HOLDS.items():
-            held = held_pins(scan_en)
+            held = held_pins(scan_en, resets)
             for pin in pins:
-                del held[pin]
+                held.pop(pin, None)
             constants[phase][name] = propagation.propagate(held)
     exposed = {cell.full for cell, _, _ in flops if graph.capture_sources(cell)}
     counts = capture.clock_counts(reference_results, len(flops), args.patterns)
@@ -753,7 +780,8 @@ def main():
     stopped = {name for name, number in clocked.items() if number == 0}
     for fault in faults:
         if fault.outcome != "detected":
-            fault.cause = classify(fault, design, graph, chain_cells, constants, exposed, clocked, args.patterns)
+            fault.cause = classify(fault, design, graph, chain_cells, constants, exposed, clocked, args.patterns,
+                                   args.memories, resets)
 
     # FURTHER PATTERNS
     # The faults left unclassified run again with more random patterns of
@@ -763,12 +791,12 @@ def main():
     if args.further and left:
         more = out / "further"
         more.mkdir(exist_ok=True)
-        capture.write_patterns(more / "patterns.hex", capture.make_patterns(args.further, flops, args.seed + 1),
-                               flops, positions)
+        capture.write_patterns(more / "patterns.hex", capture.make_patterns(args.further, flops, args.seed + 1,
+                                                                            args.reset_every), flops, positions)
         (more / "capture_access.sv").write_text(capture.access_file(
-            design, flops, chains, args.further, args.shifted, fault_tasks(everything), len(everything)))
+            design, flops, chains, args.further, args.shifted, fault_tasks(everything), len(everything), outputs))
         more_common = (flops, [more / "capture_access.sv"] + files[1:],
-                       ["+define+CAPTURE_DEPOSIT", "+define+CAPTURE_FAULTS",
+                       ["+define+CAPTURE_DEPOSIT", "+define+CAPTURE_FAULTS", "+memories=" + args.memories,
                         "+patterns=%s" % (more / "patterns.hex").resolve(),
                         "+shifts=%s" % (out / "shifts.txt").resolve()])
         groups = [left[i:i + max(1, args.batch // 2)] for i in range(0, len(left), max(1, args.batch // 2))]
@@ -785,10 +813,11 @@ def main():
                         fault.cause = "random-pattern resistant: detected only by the %d further patterns" % args.further
                     else:
                         fault.cause += " (not detected by %d further patterns either)" % args.further
-    write_report(args, out, faults, controls, tally, sites, injection, stopped, simulated, time.time() - started)
+    write_report(args, out, faults, controls, tally, sites, injection, stopped, simulated, time.time() - started,
+                 resets, (read_in_shift, moved))
 
 
-def write_report(args, out, faults, controls, tally, sites, injection, stopped, simulated, elapsed):
+def write_report(args, out, faults, controls, tally, sites, injection, stopped, simulated, elapsed, resets, access):
     count = len(faults)
     detected = [f for f in faults if f.outcome == "detected"]
     possible = [f for f in faults if f.outcome == "possible"]
@@ -803,6 +832,14 @@ def write_report(args, out, faults, controls, tally, sites, injection, stopped, 
                                       for p in list(args.netlists) + list(args.chains) + list(args.spares)),
              "patterns: %d random, loaded by deposit, one capture edge each; %d also run by shifting for the "
              "faults they miss; seed %d" % (args.patterns, args.shifted, args.seed),
+             "reset patterns: %d of the %d (%.1f%%, one in %d from pattern 1), alternately a pulse of rst_n before "
+             "the capture edge and rst_n low across it" % (resets, args.patterns, 100 * resets / args.patterns,
+                                                            args.reset_every) if resets else
+             "reset patterns: none, rst_n is held high",
+             "memories: %s" % capture.PROTOCOLS[args.memories],
+             "memory access in test mode: %d captured bits of the shifted pattern differ from the deposit run behind "
+             "memories that the shift read or wrote; the read data left its start value in %d of %d fault-free "
+             "captures" % (access[0], access[1], args.patterns),
              "faults: %d drawn at random, without replacement, from %d (stuck-at-0 and stuck-at-1 on %d pin bits)"
              % (count, 2 * len(sites), len(sites)),
              "fault dropping: a fault leaves the simulation at its first detection", "",
@@ -814,18 +851,28 @@ def write_report(args, out, faults, controls, tally, sites, injection, stopped, 
              "detected, which the coverage above does not count" % (
                  sum(1 for f in faults if f.further), args.further, args.seed + 1,
                  sum(1 for f in faults if f.further == "detected")),
-             "This is a lower bound for what an ATPG tool would reach with these random patterns.", "",
-             "Universe", "", "%-36s %9s %9s %9s %s" % ("class", "cells", "pins", "faults", "in the draw")]
+             "This is a lower bound for what an ATPG tool would reach with these random patterns.", ""]
+    if args.memories == "bist" and any(access):
+        lines += ["The memories are read or written in test mode. A deposit load skips the accesses of the shifts, "
+                  "so detections through memory contents that a capture wrote are optimistic.", ""]
+    lines += ["Universe", "", "%-36s %9s %9s %9s %s" % ("class", "cells", "pins", "faults", "in the draw")]
     for group in INCLUDED + EXCLUDED:
         counts = tally.get(group, Counter())
         lines.append("%-36s %9d %9d %9d %s" % (group, counts["cells"], counts["pins"], 2 * counts["pins"],
                                                 "yes" if group in INCLUDED else "no"))
-    lines += ["", "Drawn faults by class", "", "%-36s %7s %9s %9s %11s" % ("class", "drawn", "detected", "possible",
-                                                                            "undetected")]
-    for group in INCLUDED:
-        counts = by_group[group]
-        lines.append("%-36s %7d %9d %9d %11d" % (group, counts["drawn"], counts["detected"], counts["possible"],
-                                                  counts["undetected"]))
+    lines += ["", "Drawn faults by class", "", "%-36s %7s %9s %9s %11s %9s %17s"
+              % ("class", "drawn", "detected", "possible", "undetected", "coverage", "95% Wilson")]
+    rows = [(group, by_group[group]) for group in INCLUDED]
+    rows.append(("all but memory macro pins", sum((by_group[g] for g in INCLUDED if g != "memory macros"), Counter())))
+    rows.append(("all", sum((by_group[g] for g in INCLUDED), Counter())))
+    for group, counts in rows:
+        share, interval = "-", "-"
+        if counts["drawn"]:
+            low, high = wilson(counts["detected"], counts["drawn"])
+            share = "%.2f%%" % (100 * counts["detected"] / counts["drawn"])
+            interval = "%.2f%% to %.2f%%" % (100 * low, 100 * high)
+        lines.append("%-36s %7d %9d %9d %11d %9s %17s" % (group, counts["drawn"], counts["detected"],
+                                                           counts["possible"], counts["undetected"], share, interval))
     lines += ["", "Faults not detected, by cause", ""]
     for cause, number in causes.most_common():
         lines.append("%5d  %s" % (number, cause))
@@ -842,7 +889,8 @@ def write_report(args, out, faults, controls, tally, sites, injection, stopped, 
         for fault in faults:
             handle.write('%d,%s,%d,%s,%s,%d,"%s"\n' % (fault.index, fault.site.name, fault.value, fault.site.group,
                                                       fault.outcome, fault.pattern, fault.cause or ""))
-    summary = {"faults": count, "detected": len(detected), "possible": len(possible),
+    summary = {"faults": count, "detected": len(detected), "possible": len(possible), "memories": args.memories,
+               "patterns": args.patterns, "reset_patterns": resets,
                "coverage": len(detected) / count, "wilson_95": [low, high], "causes": dict(causes),
                "seconds": round(elapsed)}
     (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")

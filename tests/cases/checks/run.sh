@@ -172,12 +172,12 @@ small="$work/capture"
 capture() {
   expect "$1" "$2" "capture_$3" "$python" checks/capture.py --netlists "$small/$4.v" "$small/engine.v" \
     --chains "$small/$5_chains.txt" "$small/$6_chains.txt" --patterns 16 --shifted 2 --x-limit 0.5 \
-    --out "$work/capture_$3" --simulator "$SIMULATE_GATES"
+    --out "$work/capture_$3" --simulator "$SIMULATE_GATES" $7
 }
 capture pass "" good chip chip engine
 capture fail "loaded by shifting: 2 flops differ from the chain list" order chip chip_swapped engine
 capture fail "flops of u_engine0 do not follow any chain of the engine's list" engine_list chip chip engine_swapped
-capture fail "16 captured bits are unknown with no memory behind them" floating chip_floating chip engine
+capture fail "15 captured bits are unknown with no memory behind them" floating chip_floating chip engine
 capture fail "missing input" missing chip_absent chip engine
 expect fail "4.167% of the scan flops take memory read data, over the regression bound 2.000%" capture_limit \
   "$python" checks/capture.py --netlists "$small/chip.v" "$small/engine.v" \
@@ -189,6 +189,7 @@ faults() {
     --patterns 16 --jobs 2 --batch 10 --out "$work/fault_sim_$3" --simulator "$SIMULATE_GATES" $5
 }
 faults pass "" sample chip "--faults 60"
+faults pass "" sample_unknown chip "--faults 60 --memories unknown --reset-every 0"
 faults pass "" control chip "--control-only"
 faults fail "the control run went wrong for u_top.t00\$_DFF_PN0_/Q stuck-at-0 (detected, expected undetected)" \
   control_swapped chip "--control-only --swap-expectations"
@@ -197,6 +198,11 @@ expect fail "loaded by shifting: 2 flops differ from the chain list" fault_sim_o
   "$python" checks/fault_sim.py --netlists "$small/chip.v" "$small/engine.v" \
   --chains "$small/chip_swapped_chains.txt" "$small/engine_chains.txt" --spares "$small/chip_spares.csv" \
   "$small/engine_spares.csv" --patterns 16 --jobs 2 --control-only --out "$work/fault_sim_order" --simulator "$SIMULATE_GATES"
+capture pass "" held chip_held chip engine --memories-held
+capture fail "bist: the read data of u_state.u_macro left its deposited word in" not_held chip chip engine --memories-held
+capture fail "bist: reset pattern 9: 1 scan flops are not cleared with rst_n low across the capture edge" unreset \
+  chip_unreset chip engine
+capture fail "hold no reset pattern of each kind" few_resets chip chip engine "--reset-every 20"
 
 echo "$((count - failures)) of $count cases as expected"
 [ $failures -eq 0 ]

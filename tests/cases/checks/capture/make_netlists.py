@@ -8,6 +8,8 @@ from pathlib import Path
 CASES = {
     "chip": {},
     "chip_floating": {"floating": True},
+    "chip_held": {"held": True},
+    "chip_unreset": {"unreset": True},
 }
 CHAIN_CASES = {
     "chip_chains.txt": ("chip", {}),
@@ -21,16 +23,18 @@ def top_flop(k, j):
     return "u_top.t%d%d$_DFF_PN0_" % (k, j)
 
 
-def flop(name, clock, data, scan, q):
-    return (" sg13g2_sdfrbpq_1 %s (.Q(%s),\n    .CLK(%s),\n    .RESET_B(rst_n),\n    .SCD(%s),\n    .D(%s),\n"
-            "    .SCE(scan_en));" % (name, q, clock, scan, data))
+def flop(name, clock, data, scan, q, reset="rst_n"):
+    return (" sg13g2_sdfrbpq_1 %s (.Q(%s),\n    .CLK(%s),\n    .RESET_B(%s),\n    .SCD(%s),\n    .D(%s),\n"
+            "    .SCE(scan_en));" % (name, q, clock, reset, scan, data))
 
 
 def escaped(name):
     return "\\" + name + " "
 
 
-def chip(floating=False):
+# The held chip gates its memory's enables with test_mode, as release 1.4
+# does. In the unreset chip one flop's reset pin is tied off.
+def chip(floating=False, held=False, unreset=False):
     lines = ["// Written by make_netlists.py: a small chip with the ports of sqm_chip.",
              "module sqm_chip (alarm, clk_core, epoch, l1_clk, l2_clk, rst_n, scan_en, spi_cs_n, spi_miso, spi_mosi,",
              "    spi_sclk, test_mode, l1_data, l2_data, scan_in, scan_out);",
@@ -39,7 +43,9 @@ def chip(floating=False):
              " input test_mode;", " input [3:0] l1_data;", " input [3:0] l2_data;", " input [3:0] scan_in;",
              " output [3:0] scan_out;", "",
              " wire clk;", " wire band_clk;", " wire gated_clk;", " wire alarm_core;", " wire so0_core;",
-             " wire engine_data;", " wire spare_00_tie;", " wire floating;", " wire [63:0] dout;", " wire [3:0] link;"]
+             " wire engine_data;", " wire spare_00_tie;", " wire floating;", " wire [63:0] dout;", " wire [3:0] link;",
+             " wire test_mode_n;", " wire memory_enable;", " wire write_enable;", " wire read_enable;",
+             " wire no_reset;"]
     for k in range(4):
         lines += [" wire q_t%d0;" % k, " wire q_t%d1;" % k, " wire d_t%d0;" % k, " wire d_t%d1;" % k]
     lines.append("")
@@ -57,7 +63,8 @@ def chip(floating=False):
     for k in range(4):
         clock0 = "band_clk" if k == 3 else "clk"
         clock1 = "gated_clk" if k == 3 else "clk"
-        lines.append(flop(escaped(top_flop(k, 0)), clock0, "d_t%d0" % k, "scan_in[%d]" % k, "q_t%d0" % k))
+        lines.append(flop(escaped(top_flop(k, 0)), clock0, "d_t%d0" % k, "scan_in[%d]" % k, "q_t%d0" % k,
+                          "no_reset" if (k == 0 and unreset) else "rst_n"))
         lines.append(flop(escaped(top_flop(k, 1)), clock1, "d_t%d1" % k, "q_t%d0" % k, "q_t%d1" % k))
         lines.append(flop(escaped("u_scan_link.link_q[%d]$_DFF_PN0_" % k), "clk", "scan_in[%d]" % k,
                           "q_t%d1" % k, "link[%d]" % k))
@@ -71,13 +78,22 @@ def chip(floating=False):
               " sg13g2_buf_1 _201_ (.X(spi_miso),\n    .A(engine_data));"]
 
     # MEMORY
-    lines.append(" RM_IHPSG13_1P_64x64_c2_bm_bist \\u_state.u_macro  (.A_CLK(clk),\n    .A_MEN(q_t10),\n"
-                 "    .A_WEN(q_t20),\n    .A_REN(q_t30),\n    .A_ADDR({q_t00, q_t01, q_t11, q_t21, q_t31, spi_cs_n}),\n"
+    enables = ("q_t10", "q_t20", "q_t30")
+    if held:
+        enables = ("memory_enable", "write_enable", "read_enable")
+        lines.append(" sg13g2_inv_1 \\u_state.u_hold_n  (.Y(test_mode_n),\n    .A(test_mode));")
+        for net, source in zip(enables, ("q_t10", "q_t20", "q_t30")):
+            lines.append(" sg13g2_and2_1 \\u_state.u_hold_%s  (.X(%s),\n    .A(%s),\n    .B(test_mode_n));"
+                         % (net, net, source))
+    if unreset:
+        lines.append(" sg13g2_tiehi \\u_top.u_no_reset  (.L_HI(no_reset));")
+    lines.append(" RM_IHPSG13_1P_64x64_c2_bm_bist \\u_state.u_macro  (.A_CLK(clk),\n    .A_MEN(%s),\n"
+                 "    .A_WEN(%s),\n    .A_REN(%s),\n    .A_ADDR({q_t00, q_t01, q_t11, q_t21, q_t31, spi_cs_n}),\n"
                  "    .A_DIN(64'h0123456789abcdef),\n    .A_DLY(1'b1),\n    .A_DOUT(dout),\n"
                  "    .A_BM(64'hffffffffffffffff),\n    .A_BIST_CLK(1'b0),\n    .A_BIST_EN(1'b0),\n"
                  "    .A_BIST_MEN(1'b0),\n    .A_BIST_WEN(1'b0),\n    .A_BIST_REN(1'b0),\n"
                  "    .A_BIST_ADDR(6'h00),\n    .A_BIST_DIN(64'h0000000000000000),\n"
-                 "    .A_BIST_BM(64'h0000000000000000));")
+                 "    .A_BIST_BM(64'h0000000000000000));" % enables)
 
     # ENGINES
     for e in range(2):
