@@ -101,14 +101,18 @@ clock-stages: $(foreach corner,slow fast,$(CHECKS)/clock_stages_$(corner).rpt)
 # the engines' own trees, their depth and cells and the worst recovery
 # (slow) or removal (fast) slack. The constraints cut the hold side of
 # every path from rst_n, so the pad's own tree (the synchronizers' stages
-# and the SPI registers) has no removal check, and that is waived.
+# and the SPI registers) has no removal check, and that is waived. The
+# memories' observe registers run on a clock that only test mode opens, so
+# under the operating constraints they have no clock and no check: the
+# trees that hold them are waived for those loads (release 1.4).
 sqm_engine_RESET_NETLISTS = $(HANDOFF)/sqm_engine/sqm_engine.v
 sqm_chip_RESET_NETLISTS = $(HANDOFF)/sqm_chip/sqm_chip.v $(HANDOFF)/sqm_engine/sqm_engine.v
 sqm_engine_RESET_SPEF = $(HANDOFF)/sqm_engine/sqm_engine_$(1).spef
 sqm_chip_RESET_SPEF = $(HANDOFF)/sqm_chip/sqm_chip_$(1).spef \
   $(foreach instance,u_engine0 u_engine1,$(instance)=$(HANDOFF)/sqm_engine/sqm_engine_$(1).spef)
-sqm_engine_RESET_WAIVERS :=
-sqm_chip_RESET_WAIVERS := u_pad_rst_n.u_cell/p2c:removal
+sqm_engine_RESET_WAIVERS := u_reset_sync.u_bypass/X:recovery u_reset_sync.u_bypass/X:removal
+sqm_chip_RESET_WAIVERS := u_pad_rst_n.u_cell/p2c:removal \
+  $(foreach instance,u_engine0 u_engine1,$(foreach check,recovery removal,$(instance)/u_reset_sync.u_bypass/X:$(check)))
 define reset_trees_rule
 $(CHECKS)/reset_trees_$(1)_$(2).rpt: $(sort $(HANDOFF)/sqm_engine/sqm_engine.gds $(HANDOFF)/$(1)/$(1).gds) $($(1)_SDC) flow/reset_trees.tcl
 	@mkdir -p $(CHECKS)
