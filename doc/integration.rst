@@ -1,7 +1,7 @@
 Albiorix-SQM integration notes
 ==============================
 
-Albiorix-SQM is one IHP SG13G2 die, 2,342.72 um on a side (run r13), in a
+Albiorix-SQM is one IHP SG13G2 die, 2,433.44 um on a side (run r19), in a
 56-lead QFN with 52 pads. The chip correlates the L1 and L2 samples of two
 front ends on the core clock and answers a tracking receiver over SPI. Its
 pins, registers and their behaviour are specified in the interface
@@ -35,8 +35,8 @@ IOVSS     0 V     14, 18, 29, 49                        4
 
 The core supply pads feed a core ring on TopMetal1 and TopMetal2 around the
 core, and the I/O supply pads feed the rails of the abutted pad cells. The
-static IR drop of the core supply at sign-off in run r14 was 0.45%
-(5.4 mV) on VDD and 0.26% (3.2 mV) on VSS, against the 2.0% allowed for the
+static IR drop of the core supply at sign-off in run r19 was 0.44%
+(5.2 mV) on VDD and 0.27% (3.3 mV) on VSS, against the 2.0% allowed for the
 chip.
 
 Power-up
@@ -62,16 +62,17 @@ The SRAMs power up with unknown contents. The engines clear their state
 memories after every reset, and no lag sum is read before it has been
 written. The four-state check of the RTL finds no unknown on ``alarm``,
 ``spi_miso`` or ``scan_out`` from reset through three epoch strobes
-(run r13).
+(run r19).
 
 Reset
 ~~~~~
 
 ``rst_n`` resets every register at once. Each clock domain is released by
-a two-flop synchronizer on its own clock, and only the SPI command
-registers take ``rst_n`` directly. The constraints hold the pad-to-register
-delay of ``rst_n`` within 20 ns, a tenth of its minimum pulse. The rules at
-the pins are:
+a two-flop synchronizer on its own clock, and each engine releases its
+registers through a synchronizer of its own behind its ``rst_n`` pin. Only
+the SPI command registers take ``rst_n`` directly. The constraints hold the
+pad-to-register delay of ``rst_n`` within 20 ns, a tenth of its minimum
+pulse. The rules at the pins are:
 
 ========================================= ============== ==========================================
 Rule                                      Figure         Reason
@@ -137,7 +138,7 @@ SPI
 SPI runs in mode 0 at up to 10 MHz, most significant bit first. Frames,
 commands and registers are specified in the interface specification,
 sections SPI and Registers. The timing at the pins, as constrained and met
-in the sign-off timing of run r13:
+in the sign-off timing of run r19:
 
 ========================== ======================================================
 Pin                        Timing
@@ -186,21 +187,21 @@ Test mode and scan
 ~~~~~~~~~~~~~~~~~~
 
 With ``test_mode`` high every register runs on ``clk_core``, and its reset
-comes from ``rst_n`` alone. The ``CONTROL`` reset bits and ``spi_cs_n`` are
-gated off, so a shifted pattern resets nothing. Four chains run from
-``scan_in[k]`` to ``scan_out[k]``, each through a quarter of the top's flops,
-whose last is the chain's link register, and then through one chain of an
-engine (chains 0 and 2 through engine chain 0, chains 1 and 3 through engine
-chain 1). The chains do not invert. Lengths are from the hand-off chain
-lists of runs r17 and r18, which are equal:
+comes from ``rst_n`` alone, past the engines' own reset synchronizers. The
+``CONTROL`` reset bits and ``spi_cs_n`` are gated off, so a shifted pattern
+resets nothing. Four chains run from ``scan_in[k]`` to ``scan_out[k]``, each
+through about a quarter of the top's flops, whose last is the chain's link
+register, and then through one chain of an engine (chains 0 and 2 through
+engine chain 0, chains 1 and 3 through engine chain 1). The chains do not
+invert. Lengths are from the hand-off chain lists of run r19:
 
 ===== ================== =================== ========= ==================== =====
 Chain Input, lead        Output, lead        Top flops Engine flops         Flops
 ===== ================== =================== ========= ==================== =====
-0     ``scan_in[0]``, 30 ``scan_out[0]``, 31 469       ``u_engine0``, 1,382 1,851
-1     ``scan_in[1]``, 32 ``scan_out[1]``, 33 469       ``u_engine0``, 1,381 1,850
-2     ``scan_in[2]``, 38 ``scan_out[2]``, 39 469       ``u_engine1``, 1,382 1,851
-3     ``scan_in[3]``, 40 ``scan_out[3]``, 41 469       ``u_engine1``, 1,381 1,850
+0     ``scan_in[0]``, 30 ``scan_out[0]``, 31 594       ``u_engine0``, 1,502 2,096
+1     ``scan_in[1]``, 32 ``scan_out[1]``, 33 594       ``u_engine0``, 1,501 2,095
+2     ``scan_in[2]``, 38 ``scan_out[2]``, 39 594       ``u_engine1``, 1,502 2,096
+3     ``scan_in[3]``, 40 ``scan_out[3]``, 41 592       ``u_engine1``, 1,501 2,093
 ===== ================== =================== ========= ==================== =====
 
 ``test_mode`` is on lead 36 and ``scan_en`` on lead 37. The tester holds
@@ -210,7 +211,8 @@ these pins through every load, capture and unload:
 Pin                           Value Reason
 ============================= ===== =============================================
 ``test_mode``                 1     selects ``clk_core`` and ``rst_n`` for every
-                                    register
+                                    register and holds every memory's
+                                    enables off
 ``rst_n``                     1     in test mode it clears every register
                                     directly
 ``l1_clk``, ``l2_clk``,       0     the functional clocks are deselected, and a
@@ -229,7 +231,7 @@ runs as follows:
 2. ``rst_n`` is released and stays high through shift and capture, since in
    test mode it clears every register directly.
 3. Load: ``scan_en`` is high and ``clk_core`` runs at up to 25 MHz (40 ns).
-   A load of the longest chain takes 1,851 shifts, 74.0 us. The tester
+   A load of the longest chain takes 2,096 shifts, 83.8 us. The tester
    changes ``scan_in`` within 2 ns of each falling edge of ``clk_core``. It
    sets the data inputs to the pattern's values with the first shift of the
    load and holds them until the capture edge.
@@ -245,32 +247,40 @@ runs as follows:
 The shift constraints time this sequence: every tester input, ``scan_en``
 included, changes 18 to 22 ns after the rising edge and every output is
 strobed 10 ns before the next one, so shift cycles, capture cycles and the
-switch of ``scan_en`` are all timed at 40 ns. The memories are not
-initialized and the patterns do not follow their contents, so the 448 flops
-whose capture takes memory read data (6.1% of the 7,402 chain flops) are
-unknown in a pattern that selects that data and must be masked in the
-tester's expected data. ``alarm`` and ``spi_miso`` are not strobed.
+switch of ``scan_en`` are all timed at 40 ns. ``alarm`` and ``spi_miso`` are
+not strobed.
+
+In run r19, 448 of the 8,380 chain flops (5.3%) take memory read data in
+their capture. After the self-test above they capture the word that it
+read last, which the held-off enables keep. Without the self-test the
+memories' read data is unknown, and these flops must be masked in the
+tester's expected data in every pattern that selects that data.
 
 The scan shift check passes alternating, walking and all-ones patterns
-through every chain at 25 MHz with no bit lost (20,395 shifts), and the
-capture check runs 64 random patterns in this sequence, two of them
-shifted in and out (Albiorix-SQM verification, section Scan capture and
-fault coverage).
+through every chain at 25 MHz with no bit lost (23,090 shifts in run r19).
+The capture check runs 64 random patterns in this sequence, two of them
+shifted in and out, from unknown memory contents. In run r19 2.2% of its
+captured bits were unknown, all of them from the 448 flops above
+(Albiorix-SQM verification, section Scan capture and fault coverage).
 
 Keep-out and spare leads
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The north-east 300 x 300 um of the core is held for the process monitor of
-the next revision. In the floorplan of run r13 it spans x = 1,672.80 to
-1,972.80 um and y = 1,673.16 to 1,973.16 um of the die. It holds no cells
+the next revision. In the floorplan of run r19 it spans x = 1,763.52 to
+2,063.52 um and y = 1,763.88 to 2,063.88 um of the die. It holds no cells
 and no wiring below TopMetal2, and only the chip's TopMetal2 straps cross
 it. It does hold floating fill: widely spaced squares on Metal1 to Metal5,
 fill on both TopMetal layers, and Activ and GatPoly fill. The kit's density
 windows and its global figures cover the keep-out like any other area, and
 an empty corner beside routed core would be a local density step for
-planarization. Since release 1.3 its metal fill is sparse, 33.7 to 45.0% of each
-layer, like the core around it (the full fill tiers had reached 79% there in
-release 1.2). The next revision removes the fill where the monitor goes. The four lead positions at the east end of the north side (leads 43 to
+planarization. Since release 1.3 its metal fill is sparse, 33.7 to 45.0% of
+each layer in run r18, like the core around it (the full fill tiers had
+reached 79% there in release 1.2). That share has not been measured again
+on the outline of release 1.4. The next revision removes the fill where the
+monitor goes.
+
+The four lead positions at the east end of the north side (leads 43 to
 46) hold I/O filler and no pads or bond pads, so their leads are not
 bonded in this revision. They are held for the process monitor's pads.
 
@@ -279,10 +289,10 @@ Engine as a hard macro
 
 ``sqm_engine`` is hardened once and placed twice, ``u_engine0`` in R0 and
 ``u_engine1`` mirrored (MX). Its outline is the slot that the chip's core
-size leaves, 1,085.28 x 781.20 um in run r13. The pin and supply figures
-below are from the views of run r13, and the clock figures from those of
-run r16. Release 1.1 leaves the pins' places and the supply straps as they
-were, while the pins' antenna values follow the engine's new wiring.
+size leaves, 1,166.40 x 815.22 um in run r19. Release 1.4 adds the
+self-test and test-mode ports on the east edge and a reset synchronizer
+inside the engine. The pin, supply and clock figures below are from the
+views of run r19 where no other run is named.
 
 Views
 ~~~~~
@@ -336,11 +346,16 @@ The boundary check (``checks/boundary_timing.py``) times the chip once with
 these views and once flat, on the same netlists, SPEF and Liberty, in both
 modes at all three corners. For the ten worst pins in each direction and
 check, the views agree with flat timing within 20 ps or err to the
-pessimistic side. The exception is the recovery of ``rst_n`` in shift mode:
-the shift constraints bound the reset with a maximum delay that ignores
-clock latency, while the view's recovery arc already takes the engine's
-clock insertion delay off, so the views read it up to 1.07 ns more kindly
-(run r15). Flat timing holds that bound.
+pessimistic side (run r19). The exception is the recovery of ``rst_n`` in
+shift mode. In test mode ``rst_n`` bypasses the engine's synchronizer and
+reaches every register's reset, and the shift constraints bound it with a
+maximum delay that ignores clock latency, while the view's recovery arc
+already takes the engine's clock insertion delay off. The views therefore
+read it up to 2.955 ns more kindly at the slow corner (run r19, 1.07 ns in
+run r15). The check waives the engines' ``rst_n`` pins up to 3.1 ns at the
+slow and typical corners and 1.5 ns at the fast one, and flat timing holds
+the bound. In operation the release is timed at the engine's own
+synchronizer, and the views agree with flat timing there.
 
 Pins
 ~~~~
@@ -355,7 +370,7 @@ In ``u_engine1`` the port edge faces south, onto the spine.
      - Count
      - Edge
      - Layer
-     - Position, run r17
+     - Position, run r19
    * - ``rst_n``, ``slot_start``, ``slot_index[2:0]``, ``block_*``,
        ``sched_ready``, ``snapshot_done``, ``read_turn``,
        ``l1_read_enable``, ``l1_read_address[7:0]``, ``l2_read_*``
@@ -367,17 +382,25 @@ In ``u_engine1`` the port edge faces south, onto the spine.
      - 1
      - north, middle
      - Metal4
-     - x = 542.9 um
+     - x = 583.2 um
    * - ``l1_read_data[31:0]``, ``l2_read_data[31:0]``
      - 64
      - west
      - Metal3
-     - 23.5 to 155.8 um below the port edge
-   * - ``host_*``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
-     - 145
+     - 23.9 to 156.2 um below the port edge
+   * - ``host_*``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``,
+       ``test_mode``
+     - 146
      - east
      - Metal3
-     - 15.1 to 325.9 um below the port edge
+     - 15.5 to 450.2 um below the port edge
+   * - ``bist_run``, ``bist_done``, ``bist_fail[2:0]``,
+       ``bist_address[23:0]``, ``bist_bit[17:0]``, ``bist_pass[11:0]``
+     - 59
+     - east
+     - Metal3
+     - 309.5 to 452.3 um below the port edge, among the ``host_read_data``
+       pins
    * - ``VDD``, ``VSS``
      - 2
      - over the outline
@@ -385,10 +408,23 @@ In ``u_engine1`` the port edge faces south, onto the spine.
      - straps, see Supply pins
 
 Pins on the port edge lie on the vertical Metal4 tracks and pins on the side
-edges on the horizontal Metal3 tracks, at least 2 um apart. Side pins stay
-within 350 um of the port edge. Every port, ``clk_core`` included, has a
-buffer of its own beside its pin inside the engine, so the chip sees one cell
-at each pin.
+edges on the horizontal Metal3 tracks, at least 2 um apart. The read data
+pins stay within 160 um of the port edge. With the test and self-test ports
+the east edge holds 205 pins, so its pins are allowed 460 um from the port
+edge, against 350 um before release 1.4. Every port, ``clk_core`` and ``test_mode`` included, has a buffer
+of its own beside its pin inside the engine, so the chip sees one cell at
+each pin.
+
+``test_mode`` is held at 0 in operation and at 1 in shift and capture. The
+self-test ports are level signals between the top's ``u_bist_control`` and
+the engine's controller ``u_mbist``. ``bist_run`` starts the engine's run and
+holds its host port, which answers every request with zero while it is
+high. ``bist_done`` marks the end of the run. For memory ``m`` (0 the
+accumulator, 1 the snapshot, 2 the state memory) ``bist_fail[m]``,
+``bist_address[8m+7:8m]``, ``bist_bit[6m+5:6m]`` and ``bist_pass[4m+3:4m]``
+give its result with the first failing read's address, bit and March pass,
+which the top keeps in ``BIST_RESULT`` (interface specification, section
+Memory self-test).
 
 Supply pins
 ~~~~~~~~~~~
@@ -396,14 +432,14 @@ Supply pins
 ``VDD`` and ``VSS`` are TopMetal1 straps 2.2 um wide, running north to south
 over the engine's height but for 3 to 6 um at each end. They
 alternate every 25 um, with ``VSS`` centred at x = 10 um and ``VDD`` at
-x = 35 um, so each net has a strap every 50 um (21 ``VDD`` and 22 ``VSS``
-straps in run r17). The chip joins them through TopVia2 where its own
+x = 35 um, so each net has a strap every 50 um (23 ``VDD`` and 24 ``VSS``
+straps in run r19). The chip joins them through TopVia2 where its own
 TopMetal2 straps cross, which run east to west, 4 um wide, every 50 um with
 the nets alternating. The abstract also lists the ends of the Metal1 rails
 and of the SRAM grid's Metal5 stripes at the outline as supply pin shapes.
 The chip makes no connection to them. The engine's share of the static IR
-drop is 1.0% (12 mV). At sign-off in run r17 the engine's own drop was
-0.044% (0.53 mV) on ``VDD`` and 0.037% (0.44 mV) on ``VSS``.
+drop is 1.0% (12 mV). At sign-off in run r19 the engine's own drop was
+0.049% (0.59 mV) on ``VDD`` and 0.043% (0.52 mV) on ``VSS``.
 
 Layers over the engine
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -431,16 +467,15 @@ Clock
 ~~~~~
 
 The timing views give the engine's clock insertion delay as the clock-tree
-path arcs of ``clk_core``. At an input transition of 0.097 ns (runs r17 and
-r18, which give equal arcs and an equal abstract):
+path arcs of ``clk_core``. At an input transition of 0.097 ns (run r19):
 
 ====================== ======================= ======================= ==============
 Corner                 Shortest path, rise /   Longest path, rise /    ``clk_core``
                        fall (ns)               fall (ns)               pin (pF)
 ====================== ======================= ======================= ==============
-slow, 1.08 V, 125 C    0.937 / 0.936           1.808 / 1.760           0.0191
-typical, 1.20 V, 25 C  0.602 / 0.607           1.148 / 1.121           0.0202
-fast, 1.32 V, -40 C    0.408 / 0.414           0.765 / 0.755           0.0215
+slow, 1.08 V, 125 C    0.787 / 0.790           1.363 / 1.289           0.0187
+typical, 1.20 V, 25 C  0.530 / 0.539           0.878 / 0.847           0.0198
+fast, 1.32 V, -40 C    0.378 / 0.385           0.610 / 0.592           0.0212
 ====================== ======================= ======================= ==============
 
 The shortest paths end at the SRAM clock pins, which the engine's tree
@@ -448,7 +483,7 @@ reaches early on purpose, and the longest at its last register.
 
 The ``clk_core`` pin drives one ``sg13g2_buf_16`` that stands 8 um inside
 the port, and that buffer takes the wire to the engine's tree. The pin's
-capacitance in run r13 is therefore 0.0191 pF at the slow corner, against
+capacitance is therefore 0.0187 pF at the slow corner in run r19, against
 0.064 pF in run r09. In the first build of run r13, before the buffer, the
 pin drove two buffers of the tree directly over the wire and carried
 0.128 pF, and the engine clock pins saw a slew of up to 0.28 ns at the slow
@@ -463,32 +498,34 @@ pins off the net while the tree is built. A ``sg13g2_buf_16`` at the clock
 pad then takes the 1.5 mm wire to the tree's root, and both engine pins
 share one ``sg13g2_buf_16`` in the spine, fed from that pad buffer's net.
 Delay buffers (``sg13g2_buf_2``) in front of it place the engines'
-registers at the mean of the top's. The engine's register latency is read
-from the routed engine's own report (``reports/final_clock.rpt``, 1.434 ns
-at the slow corner in run r18), so a rebuilt engine moves the chip's tree
-with it, and 0.40 ns is allowed for what the routed top gains on the
-engines over the tree stage's estimate.
+registers at the mean of the top's, ten of them in run r19. The engine's
+register latency is read from the routed engine's own report
+(``reports/final_clock.rpt``, 1.272 ns at the slow corner in run r19), so a
+rebuilt engine moves the chip's tree with it, and 0.40 ns is allowed for
+what the routed top gains on the engines over the tree stage's estimate.
 
 ``make clock-stages`` gives the late arrival of ``clk_core`` by stage, flat
-(run r18):
+(run r19):
 
 ================================================ ========== ==========
 Stage                                            Slow (ns)  Fast (ns)
 ================================================ ========== ==========
 clock port to the pad's input (board driver)     2.337      0.758
-pad output                                       2.534      0.831
-pad buffer's output, the engines' tap            2.772      0.925
-engines' clock pins, after three delay buffers   3.492      1.273
-engine's own tree, pin to registers, mean        1.429      0.600
-top's tree, tap to registers, mean               2.168      0.955
-top's registers, mean                            4.940      1.880
-engines' registers, mean                         4.921      1.873
+pad output                                       2.473      0.813
+pad buffer's output, the engines' tap            2.657      0.879
+engines' clock pins, after ten delay buffers     4.120      1.553
+engine's own tree, pin to registers, mean        1.237      0.520
+top's tree, tap to registers, mean               2.790      1.137
+top's registers, mean                            5.447      2.016
+engines' registers, mean                         5.357      2.074
 ================================================ ========== ==========
 
 The first stage is the constraints' board driver (``sg13g2_buf_4``) on the
-bond pad's capacitance and is outside the chip. Flat timing (``make
+bond pad's capacitance and is outside the chip. In run r19 the engines'
+registers are clocked 0.090 ns before the top's on average at the slow
+corner and 0.057 ns after them at the fast one. Flat timing (``make
 clock-edge``) gives the mean late arrival at the registers that ``clk_core``
-alone clocks, by group (run r18):
+alone clocks, by group (run r18, not measured again for release 1.4):
 
 ============== ========= ============ ============ ============ ============
 Group          Registers Slow, mean   Slow, spread Fast, mean   Fast, spread
@@ -501,9 +538,9 @@ top, all       1,441     4.940 ns     0.366 ns     1.880 ns     0.192 ns
 engines        5,526     4.921 ns     0.588 ns     1.873 ns     0.254 ns
 ============== ========= ============ ============ ============ ============
 
-The arrivals count from the clock port and include the pad. The engines'
-registers are clocked 0.019 ns before the top's on average at the slow
-corner and 0.007 ns before them at the fast one.
+The arrivals count from the clock port and include the pad. In run r18 the
+engines' registers were clocked 0.019 ns before the top's on average at the
+slow corner and 0.007 ns before them at the fast one.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -518,7 +555,8 @@ delays of 0 (``constraints/sqm_engine_func.sdc`` and
 Group          Ports                                            Budget,  Budget,
                                                                 func     shift
 ============== ================================================ ======== ========
-reset          ``rst_n`` in                                     3.491 ns 20 ns
+reset          ``rst_n`` in, released by the engine's own       3.491 ns 20 ns
+               synchronizer
 schedule       ``slot_start``, ``slot_index``, ``block_*`` in,  3.491 ns 20 ns
                ``sched_ready``, ``snapshot_done`` out
 buffer reads   ``read_turn``, ``l1_read_data``,                 3.491 ns 20 ns
@@ -527,17 +565,28 @@ buffer reads   ``read_turn``, ``l1_read_data``,                 3.491 ns 20 ns
 host           ``host_request``, ``host_write``,                3.491 ns 20 ns
                ``host_address``, ``host_write_data`` in,
                ``host_ack``, ``host_read_data`` out
+self-test      ``bist_run`` in, ``bist_done``, ``bist_fail``,   3.491 ns 20 ns
+               ``bist_address``, ``bist_bit``, ``bist_pass``
+               out
 scan           ``scan_in`` in, ``scan_out`` out                 3.491 ns 20 ns
 scan enable    ``scan_en`` in, low in operation                 --       20 ns
+test mode      ``test_mode`` in, constant in each mode          --       --
 ============== ================================================ ======== ========
 
 In its own runs the engine sees ``sg13g2_buf_4`` on every input and 50 fF on
 every output. The top must meet the other half from its own registers. Hold
 on the engine's inputs is repaired inside the engine, and the top owns the
 SRAM address hold on its side. The estimate of each path's share is given in
-the floorplan and clocking plan, section Engine port budgets. Across both
-levels, flat timing passed in both modes at both corners in run r18, with
-+0.143 ns of setup (func, slow) and +0.058 ns of hold (fast).
+the floorplan and clocking plan, section Engine port budgets.
+
+The engine's reset synchronizer asserts at once and releases on
+``clk_core``. The chip's wire into ``rst_n`` therefore carries the assertion
+alone in operation, and the release's recovery is timed inside the engine,
+where its views and flat timing read the same path. The two engines may
+leave reset one cycle apart, which the scheduler allows, because a slot
+starts only when both ``sched_ready`` are high. Across both levels, flat
+timing passed in both modes at both corners in run r19, with +0.085 ns of
+setup (func, slow) and +0.052 ns of hold (func, fast).
 
 The specification's clock uncertainty of 210 ps for setup and 50 ps for
 hold is applied as given. No tool on this machine computes crosstalk delay
@@ -551,10 +600,15 @@ Halo and blockages
 The chip's floorplan (``flow/sqm_chip/floorplan.tcl``) gives each engine:
 
 * a halo of 10 um without rows round its outline;
-* the spine between the two port edges, 40.32 um in run r13, held to 20%
-  cell density for the clock trunk and the wires to the top logic column;
-* the east channel of 20.64 um (run r13) between its east edge and the top
-  logic column, for the host and scan wires;
+* the spine between the two port edges, 40.32 um in run r19, held to 20%
+  cell density for the wires to the top logic column but for 60 um in its
+  middle, under the engines' clock pins, where the clock trunk and the
+  engines' clock buffers stand;
+* the east channel of 20.16 um (run r19) between its east edge and the top
+  logic column, for the host, scan, test and self-test wires;
+* below ``u_engine0``, a strip of 22.68 um (six rows) along the core's south
+  edge, so that the rows in front of the clock pad take its buffer past the
+  engine's halo;
 * no wiring over it below TopMetal2, which the abstract's obstructions give.
 
 The engine's abstract carries the antenna gate and diffusion areas of its
@@ -563,11 +617,13 @@ the nets across the engine's edge more kindly than the sign-off's, which
 found one engine input at 206.7 against 200 in a working build of release
 1.3 where the router read 141.8 (run r18). Since release 1.3 each engine
 input therefore has an ``sg13g2_antennanp`` beside its pin, outside the
-halo, placed before global routing (``flow/sqm_chip/route.tcl``, 328
-diodes). A stricter copy of the kit's antenna deck, in which a diode counts
-only once a layer joins it (run r11), found no fault on the merged GDS of
-releases 1.1, 1.2 and 1.3 (runs r16, r17 and r18). A change of the
-engine's pins or of the chip's routing needs that check again.
+halo, placed before global routing (``flow/sqm_chip/route.tcl``, 332
+diodes in run r19). A stricter copy of the kit's antenna deck, in which a
+diode counts only once a layer joins it (run r11), found no fault on the
+merged GDS of releases 1.1, 1.2 and 1.3 (runs r16, r17 and r18). A change of
+the engine's pins or of the chip's routing needs that check again. Release
+1.4 changed both, and that check has not yet been run on its merged GDS.
+The sign-off's own antenna check found no fault in run r19.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -597,19 +653,20 @@ the logic that fixes are most likely to touch:
 ========== ========= ============================================ ====== ===== =======
 Level      Grid      Beside                                       Groups Cells Share
 ========== ========= ============================================ ====== ===== =======
-engine     150 um    control (2), drain (2), both bands' wipe-off 33     495   2.6%
+engine     150 um    control (2), drain (2), both bands' wipe-off 37     555   2.6%
                      (1 each), state words (2), host port (2)
-chip       250 um    scheduler (2), SPI slave, register file,     14     210   2.2%
+chip       250 um    scheduler (2), SPI slave, register file,     24     360   2.9%
                      peak monitor (2), host bridge, both read
                      register banks
 ========== ========= ============================================ ====== ===== =======
 
-The share counts the level's logic cells (run r18), fill, decap and antenna
-cells left out. The engine's grid of 150 um keeps every cell within about
-110 um of a group. In the chip the grid meets rows only in the top logic
-column, so most of its groups stand beside its control logic. A grid point
-over a macro, a halo or a blockage gets no group, and none stands in the
-keep-out.
+The share counts the level's logic cells (run r19, 21,162 in the engine
+and 12,321 in the chip), fill, decap and antenna cells left out. The
+engine's grid of 150 um keeps every cell within about 110 um of a group. In
+the chip 15 groups stand on the grid, 12 of them in the top logic column and
+3 in the rows of the west column south of, between and north of the
+buffers, and 9 stand beside the logic in the table. A grid point over a
+macro, a halo or a blockage gets no group, and none stands in the keep-out.
 
 Every spare input, the flip-flops' clocks and resets included, is tied to
 its group's ``tielo``, and every output is open, so the spare flip-flops
@@ -647,5 +704,7 @@ with ``signoff/sqm_chip_eco_trial.toml``. In runs r16 and r18 it took
 nets again: the answer bit, the inverter's output and the group's tie net.
 No other net, cell or supply wire of the final DEF changed. On the
 database of release 1.3 (run r18) the trial passed the frozen, equivalence,
-RTL, timing, antenna, DRC (the kit's whole deck) and LVS checks.
+RTL, timing, antenna, DRC (the kit's whole deck) and LVS checks. It has not
+been run on the database of release 1.4, whose spare groups are numbered
+anew.
 

@@ -149,6 +149,34 @@ chip, with the SRAM rules in the sign-off bench 29 of 30       19 of 20
 chip, as committed                              28 of 30       17 of 20
 =============================================== ============== ==============
 
+Release 1.4 adds the self-test, and the draws of run r19 (RTL of commit
+21d288a) fall short of the bar over all modules at both levels, which
+``signoff/pending`` lists:
+
+=============================================== ============== ==============
+Level, run r19                                  All modules    Control logic
+=============================================== ============== ==============
+engine                                          21 of 30       16 of 20
+chip                                            25 of 30       14 of 20
+=============================================== ============== ==============
+
+Of the engine's nine survivors over all modules, five change only what a
+failing memory reports: a bit of ``bist_bit``, the result registers'
+clear, two bits of the March's byte search and the down order of pass 4.
+A good memory reads the same under them, and the sign-off bench may not
+reach into the macros to make one fail. The fault bench checks those fields
+for its injected faults but was not run against these mutants. The other
+four are the state memory's enable held on in test mode (the restart
+clears the state memory afterwards), an extra capture of the snapshot read
+register, and survivors in the drain and the sequencer of the kind of
+releases 1.0 to 1.3. Of the chip's five, the buffers' March that does not
+stop on a mismatch shows only with a failing memory: recreated in a copy of
+the RTL, in every March sequencer, it made the fault bench report 31
+results wrong, the buffers' among them. The others are an
+extra idle read of the snapshot at the end of its March, the L1 clock
+multiplexer's test input (seen only by scan on the netlists), and two
+registers without reset that clear themselves in one cycle.
+
 With the SRAM rules bound in the sign-off bench, its mutant check caught
 three earlier survivors of the chip, and its design check failed on the two
 ``bind`` statements. As committed, the rules run outside the sign-off bench,
@@ -238,14 +266,13 @@ The capture check (``checks/capture.py``, part of ``make signoff``) runs 64
 random patterns through the routed netlists of the chip and the engine in
 four states, in test mode as the tester holds it (Albiorix-SQM integration
 notes, section Test mode and scan). Each pattern loads random bits into the
-7,402 chain flops, gives the data inputs random values, takes one capture
-edge and unloads. The first two patterns are loaded and unloaded by
-shifting at 40 ns on the netlists as routed, with the kit's cell models,
-and every bit strobed at ``scan_out`` is held to the flop it came from, X
-for X.
+chain flops, gives the data inputs random values, takes one capture edge and
+unloads. The first two patterns are loaded and unloaded by shifting at 40 ns
+on the netlists as routed, with the kit's cell models, and every bit strobed
+at ``scan_out`` is held to the flop it came from, X for X.
 
-All patterns are also loaded by deposit, one edge instead of 1,851. The
-kit's flops are primitive tables that no bench can write, and forces on
+All patterns are also loaded by deposit, one edge instead of a whole load.
+The kit's flops are primitive tables that no bench can write, and forces on
 thousands of busy nets slowed the simulator by over an order of magnitude,
 so the deposit runs on copies of the netlists in which each chain flop has
 a second kit multiplexer behind its scan multiplexer, fed from a load bus
@@ -253,102 +280,178 @@ on new ports. The check holds the deposited loads to the chain lists and
 the deposit captures of the two shifted patterns to the shifted ones, bit
 for bit.
 
-The memories' read registers are held at X, because the memories are not
-initialized and no pattern follows their contents. Every unknown captured
-bit must lie in the capture cone of a memory read port, traced through the
-netlist, and the unknown share of the captured bits must stay under the share
-of chain flops that lie in such cones. That share is traced from the netlist
-on every run. A second bound of 6.1% on the share itself is a regression
+Reset patterns
+~~~~~~~~~~~~~~
+
+In test mode ``rst_n`` clears every register directly, so one pattern in
+eight (12.5%, patterns 1, 9, 17 and so on) pulses it in the capture cycle.
+The two kinds alternate:
+
+============== ======================================================== =========================
+Kind           ``rst_n`` in the capture cycle                           Patterns
+============== ======================================================== =========================
+pulse          low from 4 ns to 12 ns, before the capture edge at 20 ns 1, 17, 33, ...
+across         low from 2 ns to 42 ns, across the capture edge          9, 25, 41, ...
+============== ======================================================== =========================
+
+A pulse makes the capture edge start from the reset state, and a low level
+across the edge unloads the reset state itself. In every pattern of the
+second kind every chain flop must unload 0, which holds the reset of each
+flop to ``rst_n``. Pattern 1 is also shifted, so a reset pulse is checked
+on the netlists as routed.
+
+Memory protocols
+~~~~~~~~~~~~~~~~
+
+The check runs every pattern twice, with two states of the memories:
+
+========= ============================================================= ==========================================
+Protocol  Memory state at the start                                     Rule on unknown captured bits
+========= ============================================================= ==========================================
+unknown   not initialized, read registers held at X                     each in a memory read cone, share under
+                                                                        the traced bound and the regression bound
+bist      read register of each read port at the last read of a         each in the cone of a memory whose read
+          passing self-test (ones in the odd bits for the engines'      data was unknown in that capture
+          memories, zero for the buffers), data arrays unknown, the
+          models run on
+========= ============================================================= ==========================================
+
+The self-test runs over SPI in operation, before the tester sets
+``test_mode`` (Albiorix-SQM interface, section Memory self-test). The last
+read of a passing March reads ones in the odd bits, and the buffers' last
+fill read-back is ``~{4{8'hFF}}``, zero. The bench deposits these words into
+the read registers of the kit's memory models at reset. The buffers' port A
+is never read, so its register keeps its power-up X, and the arrays start
+unknown because the bands write the buffers again after the test. From
+release 1.4 every memory's enables are held off in test mode, so the check
+also requires each memory's read data to keep its deposited word in
+every capture of both runs (``--memories-held``), and the deposit captures
+to equal the shifted ones exactly.
+
+Under the unknown protocol every unknown captured bit must lie in the
+capture cone of a memory read port, traced through the netlist, and the
+unknown share of the captured bits must stay under the share of chain
+flops that lie in such cones. That share is traced from the netlist on
+every run. A second bound of 6.1% on the share itself is a regression
 bound, set just above the 6.05% of release 1.2, so that a change which
 exposes more flops to memory data fails the check until it is looked at.
-In runs r17 and r18, 448 flops (6.05%) lie in memory read cones, and 2.30% of the
-captured bits were unknown:
 
-==================================== ============ ======= ======
-Memory                               Flops in its X bits  Share
-                                     cone
-==================================== ============ ======= ======
-``u_engine0/u_state.u_macro``        64           2,176   0.46%
-``u_engine1/u_state.u_macro``        64           2,048   0.43%
-``u_l1_buffer.u_macro``              32           2,048   0.43%
-``u_l2_buffer.u_macro``              32           2,048   0.43%
-``u_engine0/u_snapshot.u_macro``     64           1,216   0.26%
-``u_engine1/u_snapshot.u_macro``     64           960     0.20%
-``u_engine1/u_accum.u_macro``        64           320     0.07%
-``u_engine0/u_accum.u_macro``        64           64      0.01%
-all                                  448          10,880  2.30%
-==================================== ============ ======= ======
+On the netlists of release 1.4 (run r19), 448 of the 8,380 chain flops
+(5.35%) lie in memory read cones, and every memory's read data kept its
+deposited word in all 66 captures of the bist runs:
 
-A capture edge reaches 38.7% of the chain flops on average, because most
-clock gates are closed in a random pattern, and changes 7.5% to 21.0% of
-them. The simulation is zero-delay, so it checks the logic of capture, and
-the shift mode's constraints check its timing.
+========================== ===================== =====================
+Protocol                   Unknown captured bits Share of 536,320 bits
+========================== ===================== =====================
+unknown, no reset patterns 11,648                2.17%
+unknown                    10,752                2.00%
+bist                       0                     0.00%
+========================== ===================== =====================
+
+The reset patterns lower the unknown share, because a capture with
+``rst_n`` low takes no memory data. A capture edge reaches 45.1% of the
+chain flops on average, because most clock gates are closed in a random
+pattern, and changes 11.5% to 50.7% of them (9.8% to 22.4% without reset
+patterns). On the netlists of release 1.3 (run r18), whose memories are
+still enabled in test mode, the shares are 2.30% without reset patterns,
+2.08% with them, and 1.77% under the bist protocol, where the shifts read
+and write the memories.
+
+The simulation is zero-delay, so it checks the logic of capture, and the
+shift mode's constraints check its timing.
+
+Sampled fault simulation
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sampled fault simulation (``checks/fault_sim.py``, ``make
 fault-coverage``, not in CI, seed 1) draws 5,000 stuck-at-0 and stuck-at-1
 faults at random from every pin of every cell of the flattened chip, each
-engine counted on its own, and simulates them with 256 deposit patterns of
-the same generator (the check's 64 are the first). A fault that those miss
-also runs the first pattern by shifting, which covers the scan path. A
-fault is detected where a bit that is known in the fault-free unload is
-known and different in the faulty one; a known bit that turns X is a
-possible detection and is not counted. Faults leave the simulation at their
-first detection. A force on a cell's input port acts on the whole net in the
-simulator, so the faults are multiplexers built into further netlist
-copies: an output fault drives the pin's net, and an input fault drives a
-branch wire that only its pin reads, which a small bench in each run shows.
-Each run also simulates a control: stuck-at faults on the Q pin of a chain
-flop must be detected, and on the output of an unused spare cell must not.
+engine counted on its own, and simulates them with deposit patterns of the
+same generator (the check's 64 are the first), with the bist protocol and
+one reset pattern in eight. A fault that those miss also runs the first
+pattern by shifting, which covers the scan path. A fault is detected where
+a bit that is known in the fault-free unload is known and different in the
+faulty one. A known bit that turns X is a possible detection and is not
+counted. Faults leave the simulation at their first detection. Each fault
+and each shifted run starts from the memory state of the first pattern,
+and every chain flop is loaded with X before a fault goes in. A force on a
+cell's input port acts on the whole net in the simulator, so the faults are
+multiplexers built into further netlist copies: an output fault drives the
+pin's net, and an input fault drives a branch wire that only its pin reads,
+which a small bench in each run shows. Each run also simulates a control:
+stuck-at faults on the Q pin of a chain flop must be detected, and on the
+output of an unused spare cell must not.
 
 Spare cells (1,200), fill cells, antenna diodes, bond pads and the pad
 ring's supply pins are left out of the draw and counted. Standard cells,
 the memories' pins and the pad cells' logic pins are drawn, each a class of
-its own. In run r17 (on the netlists of release 1.2, 43 minutes on eight
-one-thread simulations):
+its own. A memory pin counts as detected only where the simulation shows
+it through the memory model, which in test mode is mostly a read data
+output stuck away from its held zero. The self-test's own fault-injection
+tests cover the macro pins, so that class is reported apart and the figure
+without it is given too.
 
-=============================== ====== ======== ======== ==========
-Class                           Drawn  Detected Possible Undetected
-=============================== ====== ======== ======== ==========
-standard cells                  4,907  3,946    273      688
-memory macro pins               93     0        0        93
-pad cells                       0      0        0        0
-all                             5,000  3,946    273      781
-=============================== ====== ======== ======== ==========
+The run takes 1,024 patterns, 128 of them reset patterns. On the netlists
+of release 1.4 it took 34 minutes on eight one-thread simulations. Run
+r19, before (unknown protocol, no reset pattern, 256 patterns, 28 minutes)
+and after. The after run deposited zeros into every memory's read
+register, before the deposit followed the specification's word for the
+engines' memories (ones in the odd bits); it was not repeated with that
+word, and the capture check, which was, passes with it.
 
-The coverage is 78.9% (3,946 of 5,000), with a 95% Wilson interval of
-77.8% to 80.0%. On the netlists of release 1.3 (run r18, same seed) it is
-78.1% (3,903 of 5,000, 76.9% to 79.2%), with 296 possible detections not
-counted. It is a lower bound for what an ATPG tool would reach, and
-the faults not detected fall into these classes, each with what it would
-need:
+========================= ===== ======== ======== ======== ===================
+Class                     Drawn Detected Possible Coverage 95% Wilson interval
+========================= ===== ======== ======== ======== ===================
+**before**
+standard cells            4,916 3,851    320      78.34%   77.16% to 79.47%
+memory macro pins         81    0        0        0.00%    0.00% to 4.53%
+pad cells                 3     3        0        100.0%   43.9% to 100.0%
+all                       5,000 3,854    320      77.08%   75.89% to 78.22%
+**after**
+standard cells            4,916 4,516    0        91.86%   91.07% to 92.60%
+memory macro pins         81    7        0        8.64%    4.25% to 16.78%
+pad cells                 3     3        0        100.0%   43.9% to 100.0%
+all but memory macro pins 4,919 4,519    0        91.87%   91.07% to 92.60%
+all                       5,000 4,526    0        90.52%   89.68% to 91.30%
+========================= ===== ======== ======== ======== ===================
+
+The reset patterns account for most of the gain. They detect 130 faults on
+reset paths, and they detect 297 faults that stop a clock, whose flops
+before held X and counted only as possible detections, because a reset
+clears those flops without a clock edge. The 1,024 patterns detect 177 of
+the faults that 256 patterns had missed. The faults still not detected
+fall into these classes, each with what it would need:
 
 ===== ======================================================= ==========================================
 Count Cause                                                   To cover
 ===== ======================================================= ==========================================
-172   detected only by 1,024 further random patterns          more patterns, or ATPG
-162   on a reset path, which ``rst_n`` holds in test mode     a reset pattern, or a control test point
-154   never set to 1 by the patterns                          ATPG to tell redundant from resistant
+202   excited and observed, but not detected                  ATPG to tell redundant from resistant
                                                               faults, then test points
-154   masked by unknown memory read data                      memories written before the patterns, or
-                                                              a memory bypass in test mode
-117   excited and observed, but not detected                  ATPG, then test points
-96    feed memory inputs only                                 memory BIST, or observe flops
-93    memory macro pins                                       memory BIST through the BIST ports
-67    behind clock gates closed or rarely open in capture     a test point on the gate's enable, or ATPG
-23    tied by design                                          none, untestable
-4     never set to 0 by the patterns                          ATPG, then test points
-4     blocked by a pin that test mode holds                   a test point on the held input
-7     reach only flops that also capture memory data          ATPG, then test points
-1     on a reset path, held at 0                              a reset pattern
+74    memory macro pins                                       the memory self-test's fault injection
+70    detected only by 1,024 further random patterns          more patterns, or ATPG
+65    feed memory inputs only, through the hold and repair    the memory self-test, which drives the
+      buffers placed behind the observe taps, or through      same pins, or observe taps at the pins
+      the tie cells of the macros' BIST pins
+24    behind clock gates closed or rarely open in capture     a test point on the gate's enable, or ATPG
+21    never set to 0 or to 1 by the patterns                  ATPG, then test points
+17    tied by design                                          none, untestable
+1     blocked by a pin that test mode holds                   a test point on the held input
 ===== ======================================================= ==========================================
 
+On the netlists of release 1.3 the same method gives 78.06% before and
+92.00% after (91.22% to 92.72%). That figure is optimistic, because the
+memories there are read and written in test mode and a deposit load skips
+the accesses of the shifts, and the run's report says so. With the memories
+unknown and the reset patterns it is 88.82%.
+
 The figure counts neither the possible detections nor the faults that only
-the further patterns found. The design and the layout are unchanged for
-coverage in this release. Weaknesses: each fault gets one shifted pattern
-only, the simulation has no delays, the memories' read data is held at X
+the further patterns found, and it is a lower bound for what an ATPG tool
+would reach. Weaknesses: each fault gets one shifted pattern only, the
+simulation has no delays, the memories' read data is held or deposited
 through internal names of the kit's memory models and the deposit through
 the flop model's scan multiplexer (a renamed model makes the checks fail,
-not pass), and ``alarm`` and ``spi_miso`` are not strobed.
+not pass), the memory models enable on a known 1 only, so an unknown enable
+does nothing, and ``alarm`` and ``spi_miso`` are not strobed.
 
 Other checks
 ------------
