@@ -585,8 +585,10 @@ alone in operation, and the release's recovery is timed inside the engine,
 where its views and flat timing read the same path. The two engines may
 leave reset one cycle apart, which the scheduler allows, because a slot
 starts only when both ``sched_ready`` are high. Across both levels, flat
-timing passed in both modes at both corners in run r19, with +0.085 ns of
-setup (func, slow) and +0.052 ns of hold (func, fast).
+timing passed in both modes at both corners in run r19, with +0.212 ns of
+setup (func, slow) and +0.065 ns of hold (func, fast) on the release
+layout. The first layout of the run read +0.085 ns of setup, in the
+buffers' self-test, before the chip's ECO took a setup margin of 0.20 ns.
 
 The specification's clock uncertainty of 210 ps for setup and 50 ps for
 hold is applied as given. No tool on this machine computes crosstalk delay

@@ -444,61 +444,64 @@ Floorplan
 
 Coordinates are in um from the south-west corner of the core, which stands
 at (370.08, 370.44) in the die. They follow from the settings in
-``flow/sqm_chip/setup.tcl`` for the 1,602.72 um core, and the floorplan of
-run r13 places the macros at them.
+``flow/sqm_chip/setup.tcl`` for the 1,693.44 um core of release 1.4, and
+the floorplan of run r19 places the macros at them.
 
 .. code-block:: text
 
-    1602.72 +--------+----+--------------------------------+---+------------+
+    1693.44 +--------+----+--------------------------------+---+------------+
             |        |    |                                |   |  keep-out  |
-    1524.35 +--------+    |  u_engine1 (MX)                |   |            |
-            |        |    |                                |   +------------+ 1302.72
+    1581.05 +--------+    |  u_engine1 (MX)                |   |            |
+            |        |    |                                |   +------------+ 1393.44
             |   L1   | RR |  lanes along the port edge     |   |            |
             | buffer |    |                      host, scan|   |    top     |
-     821.52 +--------+    +================================+   |   logic    |
-            |        |    |      spine: clock trunk        |   |   column   |
-     781.20 +--------+    +================================+   |            |
-            |        |    |                      host, scan|   |            |
+     878.22 +--------+    +================================+   |   logic    |
+            |        |    |  spine: trunk in a 60 um gap   |   |   column   |
+     837.90 +--------+    +================================+   |            |
+            |        |    |                host, scan, BIST|   |            |
             |   L2   | RR |  lanes along the port edge     |   |            |
             | buffer |    |                                |   |            |
             |        |    |  u_engine0 (R0)                |   |            |
-      78.54 +--------+    |                                |   |            |
-            |        |    |                                |   |            |
-          0 +--------+----+--------------------------------+---+------------+
-            0   136.97  196.80                       1282.08  1302.72   1602.72
+     135.24 +--------+    |                                |   |            |
+            |        |    +--------------------------------+   |            |
+          0 +--------+----+ clock strip, pad buffer -------+---+------------+
+            0   136.97  206.88                       1373.28  1393.44   1693.44
 
 * The west column holds the two buffers against the west edge of the core,
   turned so that their pin edges face east at x = 136.97. The L1 buffer is in
-  the north half (y = 821.52 to 1,524.35) and the L2 buffer in the south half
-  (y = 78.54 to 781.37), and the gap between them is level with the spine.
-* A strip of 60 um between the buffers' pin edges and the engines
-  (x = 136.97 to 196.80) holds the read multiplexer and the read registers
-  (RR) and the vertical buses. Rows keep 10 um from every macro, so the strip
-  has about 40 um of rows.
-* The engines are stacked, ``u_engine0`` south (y = 0 to 781.20) and
-  ``u_engine1`` mirrored north (y = 821.52 to 1,602.72), both from
-  x = 196.80 to 1,282.08. Their port edges face the spine, 40.32 um wide,
-  where cells may fill 20% of the area. Each input corner is at the west end
-  of the port edge, next to the buffers.
+  the north half (y = 878.22 to 1,581.05) and the L2 buffer in the south half
+  (y = 135.24 to 838.07), and the gap between them is level with the spine.
+* A strip of 70 um (60 um up to release 1.3) between the buffers' pin edges
+  and the engines (x = 136.97 to 206.88) holds the read multiplexer, the read
+  registers (RR), the buffers' self-test and the vertical buses. Rows keep
+  10 um from every macro, so the strip has about 50 um of rows.
+* The engines are stacked, ``u_engine0`` south (y = 22.68 to 837.90) and
+  ``u_engine1`` mirrored north (y = 878.22 to 1,693.44), both from
+  x = 206.88 to 1,373.28. Their port edges face the spine, 40.32 um wide,
+  where cells may fill 20% of the area except in 60 um at its middle,
+  above the clock pad, where the clock trunk and the engines' clock buffers
+  stand. The clock strip of 22.68 um under ``u_engine0`` leaves three rows
+  past the engine's halo for the clock pad's buffer. Each input corner is at
+  the west end of the port edge, next to the buffers.
 * Inside an engine the SRAM stack stands in the corner away from the port
   edge, with the accumulator and snapshot SRAMs facing each other across the
-  130 um drain channel and the state SRAM back to back with the snapshot. A
-  strip of 80 um along the east side of the stack is held to half density.
-  In this slot global routing overflowed at the east end of the drain channel
-  and above the stack until the channel was widened from 120 um and the strip
-  from 40 um (run r06). The lane row runs along the port edge with lane 0 at
-  the input corner.
+  150 um drain channel and the state SRAM back to back with the snapshot. A
+  strip of 80 um along the east side of the stack is held to 20% density.
+  Global routing overflowed at the east end of the drain channel and above
+  the stack until the channel was widened from 120 um and the strip from
+  40 um (run r06), and again with the self-test's read path until the
+  channel was 150 um and the strip held to 20% (run r19). The lane row runs
+  along the port edge with lane 0 at the input corner.
 * The engine's read and schedule pins sit at the input corner and its clock
   pin mid-way along the port edge. The read data pins sit on the west edge,
-  and the host and scan pins on the east edge, all within 350 um of the
-  spine. The host and scan pins face the top logic column across the
-  20.64 um east channel.
-* The top logic column (x = 1,302.72 to 1,602.72, y = 0 to 1,302.72) holds
-  the SPI slave, register file, monitor, reset and test control and the clock
-  root, close to the south and east pads. In run r13 the placement put the
-  scheduler and most of the front ends' cells there as well.
-* The keep-out is the north-east 300 x 300 um of the core (x and y = 1,302.72
-  to 1,602.72). It holds no cells and no routing below TopMetal2.
+  and the host, scan, test-mode and self-test pins on the east edge, all
+  within 460 um of the spine. They face the top logic column across the
+  20.16 um east channel.
+* The top logic column (x = 1,393.44 to 1,693.44, y = 0 to 1,393.44) holds
+  the SPI slave, register file, self-test control, monitor, reset and test
+  control and the clock root, close to the south and east pads.
+* The keep-out is the north-east 300 x 300 um of the core (x and y = 1,393.44
+  to 1,693.44). It holds no cells and no routing below TopMetal2.
 
 The host pins stay off the spine because of its tracks. Both host ports
 together are 280 wires (140 per engine), and a 40 um spine has about 190
@@ -507,12 +510,12 @@ overflow the spine where it meets the top column. On the east edges the same
 wires cross only the 20 um channel.
 
 The strip under the keep-out takes only top logic, so the levels are not
-equally dense. The engine slot of 1,085.28 x 781.20 um (0.848 mm2) leaves
-0.560 mm2 after its SRAMs and their halos. In run r13 the engine's cells
-filled 58.8% of that area (63.8% of its rows) and the engine routed with no
+equally dense. The engine slot of 1,166.40 x 815.22 um (0.951 mm2) leaves
+0.663 mm2 after its SRAMs and their halos. In run r19 the engine's cells,
+spares included, filled 56.5% of that area and the engine routed with no
 global-route overflow, while the chip as a whole filled 50.9% of its free
-core. With their spare cells the engine fills 60.8% and the chip 52.7% (run
-r16).
+core (run r13 and r16 on the 1.0 to 1.3 outline: 58.8% and 60.8% at the
+engine, 50.9% and 52.7% at the chip).
 
 Power plan
 ----------
