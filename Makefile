@@ -351,14 +351,16 @@ checks: $(PROJECT_CHECKS)
 # compares its figures with runs/signoff.csv, which a run of its own with
 # --record writes first. A release run of over 10,000 cells leaves the kit's
 # extra DRC rules out whatever the configuration says (run r18), so a
-# release also runs the engine's DRC alone, which keeps them.
+# release also runs each level's DRC alone, which keeps them. The chip has
+# passed 10,000 cells of its own since release 1.4 (run r19).
 SIGNOFF_FLAGS ?=
 signoff: handoff
 	status=0; \
 	signoff run signoff/sqm_engine.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/sqm_chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	case "$(SIGNOFF_FLAGS)" in *--release*) \
-	  signoff run signoff/sqm_engine.toml --only drc --out $(BUILD)/signoff_deck/sqm_engine || status=1;; esac; \
+	  signoff run signoff/sqm_engine.toml --only drc --out $(BUILD)/signoff_deck/sqm_engine || status=1; \
+	  signoff run signoff/sqm_chip.toml --only drc --out $(BUILD)/signoff_deck/sqm_chip || status=1;; esac; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
