@@ -38,4 +38,8 @@ r17  engine     sign-off    +0.296     0         +0.102    0        0          6
 r17  chip       sign-off    +0.192     0         +0.087    0        0          2343 um   51.9% u., capture timed, release 1.2
 r18  engine     sign-off    +0.295     0         +0.102    0        0          60.2% d.  whole DRC deck, ECO margin, release 1.3
 r18  chip       sign-off    +0.231     0         +0.075    0        0          2343 um   51.8% u., clock off the engines, fill, release 1.3
+r19  engine     global rt.  --         --        --        8        --         --        self-test RTL, stack's east end short
+r19  chip       global rt.  --         --        --        1        --         2433 um   west strip one Metal4 track short
+r19  engine     sign-off    +0.346     0         +0.069    0        0          56.5% d.  self-test, own reset release, OPEN (mutants)
+r19  chip       sign-off    +0.403     0         +0.074    0        0          2433 um   50.9% u., die goal missed, release 1.4
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
