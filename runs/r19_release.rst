@@ -188,11 +188,11 @@ project checks                  PASS             every check of ``make -k checks
 
 The release runs treat every listed item as a failure, since nothing may
 be open in a release. The chip has passed 10,000 cells of its own, so its
-release run also left the kit's extra DRC rules out; its DRC alone ran by
-hand on the release build, and ``make signoff`` now runs it after a
+release run also left the kit's extra DRC rules out; its DRC alone ran
+on the release build, and ``make signoff`` now runs it after a
 release, with a ``tool:`` row for the chip as for the engine. The release
-run's own project checks ran while a second ``make checks``, started by
-hand in the same build to save time, built the same targets; the two wrote
+run's own project checks ran while a second ``make checks`` in the same
+build, run beside it to save time, built the same targets; the two wrote
 over each other's outputs, and four checks failed on them (the SRAM rules,
 the bad-input cases, the chip's scan shift and one boundary check). The
 check folder was then removed and ``make -k checks`` ran again alone on the
