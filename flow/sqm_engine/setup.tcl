@@ -11,7 +11,10 @@ set pin_layer Metal4
 # east of the stack 80 um wide (run r06). The self-test's selects and read
 # path add wires round the stack's east end, where the 1.4 engine overflowed
 # by 6 to 16 tracks until the channel was 150 um and the strip held cells
-# to 20% (run r19).
+# to 20% (run r19). The release 1.4 layout still overflowed by one track
+# at global route before the clock tree, on Metal3 at the state SRAM's
+# north-east corner, with the tightest area 25 to 50 um north of its pin
+# edge; the strip then reached 100 um past the corner (run r20).
 set core_margin 4.0          ;# port edge to rows, room for the pins
 set rail_margin 0.42         ;# south edge to rows, one Metal3 track
 set halo_pin_edge 15.0       ;# SRAM pin edge to rows
@@ -19,10 +22,10 @@ set halo_back_edge 5.0       ;# other SRAM edges to rows
 set drain_channel 150.0      ;# accumulator to snapshot, pin edges facing
 set back_gap 10.0            ;# snapshot to state, back to back
 set pin_spacing 2.0
-# The self-test's 61 ports join the host and scan ports on the east edge,
+# The self-test's 60 ports join the host and scan ports on the east edge,
 # which then needs 439 um at the pin spacing.
 set east_reach 460.0         ;# side pins within this of the port edge
-set corner_relief 80.0       ;# sparse cells along the stack's east side
+set corner_relief 100.0      ;# sparse cells along the stack's east side
 set corner_density 20
 
 # RESET TREES
