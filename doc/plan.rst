@@ -486,14 +486,15 @@ the floorplan of run r19 places the macros at them.
 * Inside an engine the SRAM stack stands in the corner away from the port
   edge, with the accumulator and snapshot SRAMs facing each other across the
   150 um drain channel and the state SRAM back to back with the snapshot. A
-  strip of 100 um along the east side of the stack, reaching 100 um past its
-  north-east corner, is held to 20% density. Global routing overflowed at
-  the east end of the drain channel and above the stack until the channel
-  was widened from 120 um and the strip from 40 um (run r06), and again
-  with the self-test's read path until the channel was 150 um and the strip
-  held to 20% (run r19). Before the clock tree it still overflowed by one
-  track at the state SRAM's north-east corner until the strip was widened
-  from 80 um (run r20). The lane row runs
+  strip of 80 um along the east side of the stack is held to 20% density.
+  Global routing overflowed at the east end of the drain channel and above
+  the stack until the channel was widened from 120 um and the strip from
+  40 um (run r06), and again with the self-test's read path until the
+  channel was 150 um and the strip held to 20% (run r19). Before the clock
+  tree it still overflowed by one track on Metal3 at the state SRAM's
+  north-east corner, and a wider strip only moved the overflow past the
+  tree; global routing now keeps 35% of Metal3 back in the engine, not 40%
+  (run r20). The lane row runs
   along the port edge with lane 0 at the input corner.
 * The engine's read and schedule pins sit at the input corner and its clock
   pin mid-way along the port edge. The read data pins sit on the west edge,

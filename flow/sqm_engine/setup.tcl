@@ -11,10 +11,7 @@ set pin_layer Metal4
 # east of the stack 80 um wide (run r06). The self-test's selects and read
 # path add wires round the stack's east end, where the 1.4 engine overflowed
 # by 6 to 16 tracks until the channel was 150 um and the strip held cells
-# to 20% (run r19). The release 1.4 layout still overflowed by one track
-# at global route before the clock tree, on Metal3 at the state SRAM's
-# north-east corner, with the tightest area 25 to 50 um north of its pin
-# edge; the strip then reached 100 um past the corner (run r20).
+# to 20% (run r19).
 set core_margin 4.0          ;# port edge to rows, room for the pins
 set rail_margin 0.42         ;# south edge to rows, one Metal3 track
 set halo_pin_edge 15.0       ;# SRAM pin edge to rows
@@ -25,7 +22,7 @@ set pin_spacing 2.0
 # The self-test's 60 ports join the host and scan ports on the east edge,
 # which then needs 439 um at the pin spacing.
 set east_reach 460.0         ;# side pins within this of the port edge
-set corner_relief 100.0      ;# sparse cells along the stack's east side
+set corner_relief 80.0       ;# sparse cells along the stack's east side
 set corner_density 20
 
 # RESET TREES
@@ -77,8 +74,15 @@ set hold_margin 0.05
 set hold_margin_sram 0.10
 
 # ROUTING
-# Lower layers keep room for pin access and the detailed router.
-set layer_adjustments {Metal2 0.6 Metal3 0.4 Metal4-Metal5 0.15}
+# Lower layers keep room for pin access and the detailed router. With 0.4
+# on Metal3 the release 1.4 placement overflowed global routing before the
+# clock tree by one track on Metal3 at the state SRAM's north-east corner,
+# and a strip widened to 100 um moved the overflow after the tree (5 tracks
+# round the stack's east end). The detailed router had cleared that layout
+# in 5 of its 64 iterations, so Metal3 keeps less back: with 0.35 the same
+# placement routes with no overflow before and after the tree, and the
+# detailed router ends clean (run r20).
+set layer_adjustments {Metal2 0.6 Metal3 0.35 Metal4-Metal5 0.15}
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
