@@ -442,8 +442,8 @@ design. Testbench runs pass bit-exactly against the reference model.
      - the fault-injection bench (``make bist``): a stuck functional input
        net at the macro pin of each memory kind fails with the right
        memory, address and bit
-     - passed, 36 results right, and all 31 faulted memories
-       wrong without the injections
+     - passed, 42 results right, and all 33 faulted memories
+       wrong without the injections (run r20; 36 and 31 in run r19)
    * - T5
      - Utilization at the released outline: about 2,000 test cells at
        20.3 um2 with 1.12 repair growth add 2 to 4 points to the 51.8% that

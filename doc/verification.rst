@@ -68,7 +68,9 @@ wrong. Each fault kind is injected in each memory kind:
 =============================== ====================== ====================== ==========================
 Fault                           1P 256x64              1P 64x64 (state)       2P 256x32 (buffers)
 =============================== ====================== ====================== ==========================
-stuck cell                      snapshot               state                  L2
+stuck cell                      snapshot, both         state                  L2
+                                accumulators (bits 42
+                                and 37)
 transition (cannot rise, fall)  accumulator            state                  L2
 two addresses, one word         snapshot               state                  L1
 coupling between words          accumulator            state                  L1
@@ -78,7 +80,9 @@ data pin at the macro           ``A_DIN[17]``, more    data pin               po
 address pin at the macro        accumulator            ``A_ADDR[3]``          port A and port B
 =============================== ====================== ====================== ==========================
 
-The enables (``MEN``, ``WEN``, ``REN``) are not forced. A port-A mask pin
+The stuck bits 42 and 37 in the accumulators, added in run r20, make every
+bit of an accumulator's failing bit number read 1 in some result. The
+enables (``MEN``, ``WEN``, ``REN``) are not forced. A port-A mask pin
 held on cannot be seen, because the wrapper ties port A's mask high, and it
 does nothing for the same reason.
 
@@ -164,15 +168,21 @@ Of the engine's nine survivors over all modules, five change only what a
 failing memory reports: a bit of ``bist_bit``, the result registers'
 clear, two bits of the March's byte search and the down order of pass 4.
 A good memory reads the same under them, and the sign-off bench may not
-reach into the macros to make one fail. The fault bench checks those fields
-for its injected faults but was not run against these mutants. The other
+reach into the macros to make one fail. In run r20 the five were planted as
+RTL patches (``tests/faults``, listed as faults in the engine's sign-off
+configuration) and the fault bench ran against each. It caught four as it
+stood; bit 5 of the failing bit number shows only for a failing bit of 32 or
+more in an accumulator, which no fault gave, so two stuck bits in the
+accumulators' upper halves were added, and it then caught all five
+(42 results, of which 2 to 20 wrong). The other
 four are the state memory's enable held on in test mode (the restart
 clears the state memory afterwards), an extra capture of the snapshot read
 register, and survivors in the drain and the sequencer of the kind of
 releases 1.0 to 1.3. Of the chip's five, the buffers' March that does not
-stop on a mismatch shows only with a failing memory: recreated in a copy of
-the RTL, in every March sequencer, it made the fault bench report 31
-results wrong, the buffers' among them. The others are an
+stop on a mismatch shows only with a failing memory: planted in every March
+sequencer (a fault in the chip's sign-off configuration since run r20), it
+makes the fault bench report 30 of its 42 results wrong, the buffers' among
+them. The others are an
 extra idle read of the snapshot at the end of its March, the L1 clock
 multiplexer's test input (seen only by scan on the netlists), and two
 registers without reset that clear themselves in one cycle.

@@ -30,3 +30,13 @@ name = "snapshot_always_enabled"
 patch = "tests/faults/snapshot_always_enabled.patch"
 command = "make build/checks/sram_rules.log"
 says = "a_snapshot_read_used"
+
+# The fault bench (make build/checks/bist_faults.log), with faults in the
+# kit's SRAM models, which the sign-off bench may not reach, catches this
+# mutant of run r19 that the sign-off bench missed: the buffers' March does
+# not stop on a mismatch (planted in every March sequencer).
+[[fault]]
+name = "march_no_stop_on_fail"
+patch = "tests/faults/march_no_stop_on_fail.patch"
+command = "make build/checks/bist_faults.log"
+says = "42 results, 30 wrong"

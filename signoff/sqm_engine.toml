@@ -57,3 +57,39 @@ load_ff = 50
 # The kit's whole deck, its extra rules (the Activ and GatPoly filler rules
 # among them) included, in release runs too.
 extra_rules = true
+
+# FAULTS
+# The fault bench (make build/checks/bist_faults.log) puts faults into the
+# kit's SRAM models, which the sign-off bench may not reach, and reads each
+# memory's result over SPI. These changes alter only what a failing memory
+# reports; each is a mutant that the sign-off command's mutant check drew in
+# run r19 and its bench missed.
+[[fault]]
+name = "mbist_bit5_low"
+patch = "tests/faults/mbist_bit5_low.patch"
+command = "make build/checks/bist_faults.log"
+says = "fail address 150 bit 10 port 0 pass 2"
+
+[[fault]]
+name = "mbist_bit_cleared"
+patch = "tests/faults/mbist_bit_cleared.patch"
+command = "make build/checks/bist_faults.log"
+says = "42 results, 16 wrong"
+
+[[fault]]
+name = "march_low_bit0_high"
+patch = "tests/faults/march_low_bit0_high.patch"
+command = "make build/checks/bist_faults.log"
+says = "fail address 77 bit 41 port 0 pass 2"
+
+[[fault]]
+name = "march_low_bit1_low"
+patch = "tests/faults/march_low_bit1_low.patch"
+command = "make build/checks/bist_faults.log"
+says = "fail address 99 bit 28 port 0 pass 2"
+
+[[fault]]
+name = "march_pass4_up"
+patch = "tests/faults/march_pass4_up.patch"
+command = "make build/checks/bist_faults.log"
+says = "fail address 19 bit 44 port 0 pass 9"

@@ -1939,6 +1939,10 @@ FAULT_RUNS = [
          5: fault("mask_pin", bit=14, value=1)}),
     (1, {6: fault("mask_pin", port="B", bit=6, value=1),
          7: fault("data_pin", port="B", bit=17, value=1)}),
+    # Both accumulators fail in the upper half of a word, so that every bit of the failing bit number's
+    # register is seen at 1 in an accumulator's result too.
+    (0, {0: fault("stuck", address=150, bit=42, value=0),
+         3: fault("stuck", address=9, bit=37, value=1)}),
 ]
 
 
