@@ -498,32 +498,34 @@ pins off the net while the tree is built. A ``sg13g2_buf_16`` at the clock
 pad then takes the 1.5 mm wire to the tree's root, and both engine pins
 share one ``sg13g2_buf_16`` in the spine, fed from that pad buffer's net.
 Delay buffers (``sg13g2_buf_2``) in front of it place the engines'
-registers at the mean of the top's, ten of them in run r19. The engine's
-register latency is read from the routed engine's own report
-(``reports/final_clock.rpt``, 1.272 ns at the slow corner in run r19), so a
+registers at the mean of the top's, seven of them in run r20 (ten in run
+r19). The engine's register latency is read from the routed engine's own
+report (``reports/final_clock.rpt``, 1.267 ns at the slow corner in run
+r20), so a
 rebuilt engine moves the chip's tree with it, and 0.40 ns is allowed for
 what the routed top gains on the engines over the tree stage's estimate.
 
 ``make clock-stages`` gives the late arrival of ``clk_core`` by stage, flat
-(run r19):
+(run r20):
 
 ================================================ ========== ==========
 Stage                                            Slow (ns)  Fast (ns)
 ================================================ ========== ==========
 clock port to the pad's input (board driver)     2.337      0.758
 pad output                                       2.473      0.813
-pad buffer's output, the engines' tap            2.657      0.879
-engines' clock pins, after ten delay buffers     4.120      1.553
-engine's own tree, pin to registers, mean        1.237      0.520
-top's tree, tap to registers, mean               2.790      1.137
-top's registers, mean                            5.447      2.016
-engines' registers, mean                         5.357      2.074
+pad buffer's output, the engines' tap            2.663      0.881
+engines' clock pins, after seven delay buffers   3.829      1.429
+engine's own tree, pin to registers, mean        1.233      0.520
+top's tree, tap to registers, mean               2.433      1.019
+top's registers, mean                            5.096      1.900
+engines' registers, mean                         5.062      1.948
 ================================================ ========== ==========
 
 The first stage is the constraints' board driver (``sg13g2_buf_4``) on the
-bond pad's capacitance and is outside the chip. In run r19 the engines'
-registers are clocked 0.090 ns before the top's on average at the slow
-corner and 0.057 ns after them at the fast one. Flat timing (``make
+bond pad's capacitance and is outside the chip. In run r20 the engines'
+registers are clocked 0.034 ns before the top's on average at the slow
+corner and 0.048 ns after them at the fast one (0.090 ns before and
+0.057 ns after in run r19). Flat timing (``make
 clock-edge``) gives the mean late arrival at the registers that ``clk_core``
 alone clocks, by group (run r18, not measured again for release 1.4):
 
@@ -585,10 +587,11 @@ alone in operation, and the release's recovery is timed inside the engine,
 where its views and flat timing read the same path. The two engines may
 leave reset one cycle apart, which the scheduler allows, because a slot
 starts only when both ``sched_ready`` are high. Across both levels, flat
-timing passed in both modes at both corners in run r19, with +0.212 ns of
-setup (func, slow) and +0.065 ns of hold (func, fast) on the release
-layout. The first layout of the run read +0.085 ns of setup, in the
-buffers' self-test, before the chip's ECO took a setup margin of 0.20 ns.
+timing passed in both modes at both corners in run r20, with +0.146 ns of
+setup (func, slow) and +0.096 ns of hold (func, fast) on the release
+layout (+0.212 and +0.065 ns in run r19). The first layout of run r19 read
++0.085 ns of setup, in the buffers' self-test, before the chip's ECO took a
+setup margin of 0.20 ns.
 
 The specification's clock uncertainty of 210 ps for setup and 50 ps for
 hold is applied as given. No tool on this machine computes crosstalk delay

@@ -515,11 +515,12 @@ wires cross only the 20 um channel.
 
 The strip under the keep-out takes only top logic, so the levels are not
 equally dense. The engine slot of 1,166.40 x 815.22 um (0.951 mm2) leaves
-0.663 mm2 after its SRAMs and their halos. In run r19 the engine's cells,
-spares included, filled 56.5% of that area and the engine routed with no
-global-route overflow, while the chip as a whole filled 50.9% of its free
-core (run r13 and r16 on the 1.0 to 1.3 outline: 58.8% and 60.8% at the
-engine, 50.9% and 52.7% at the chip).
+0.663 mm2 after its SRAMs and their halos. In run r20 the engine's cells,
+spares included, filled 56.6% of that area and the engine routed with no
+global-route overflow before or after the clock tree, while the chip as a
+whole filled 51.4% of its free core (run r19: 56.5% and 50.9%; runs r13
+and r16 on the 1.0 to 1.3 outline: 58.8% and 60.8% at the engine, 50.9%
+and 52.7% at the chip).
 
 Power plan
 ----------

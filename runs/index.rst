@@ -42,4 +42,8 @@ r19  engine     global rt.  --         --        --        8        --         -
 r19  chip       global rt.  --         --        --        1        --         2433 um   west strip one Metal4 track short
 r19  engine     sign-off    +0.346     0         +0.069    0        0          56.5% d.  self-test, own reset release, OPEN (mutants)
 r19  chip       sign-off    +0.403     0         +0.074    0        0          2433 um   50.9% u., die goal missed, release 1.4
+r20  engine     global rt.  --         --        --        1        --         --        early route of 1.4 one Metal3 track short
+r20  engine     route       -0.199     -0.327    +0.067    0        0          56.6% d.  Metal3 adjustment 0.35, before ECO
+r20  engine     sign-off    +0.312     0         +0.073    0        0          56.6% d.  faults planted, OPEN (mutants)
+r20  chip       sign-off    +0.305     0         +0.103    0        0          2433 um   51.4% u., release 1.4 again
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
