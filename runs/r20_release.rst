@@ -122,3 +122,37 @@ delay buffers (10), and the top's registers are clocked 5.10 ns after the
 port at slow (5.45 ns). The capture check reads 2.005% unknown bits before
 the self-test and 0.000% after it, as in run r19. The sampled fault
 simulation was not repeated on these netlists; its 90.52% is run r19's.
+
+Release
+-------
+
+A clean clone of 4808ba2 beside the lock, with an empty build folder and
+home, built both levels to GDS; its final DEFs and netlists equal those of
+the working build byte for byte. ``make signoff SIGNOFF_FLAGS=--release``
+took 84 minutes and gave:
+
+=============================== ================ ===============================================
+Run                             Verdict          Items
+=============================== ================ ===============================================
+engine, release                 SIGNOFF FAIL     29 passed, faults 5 of 5, record 17 of 17;
+                                                 mutants (listed)
+chip, release                   SIGNOFF FAIL     29 passed, faults 4 of 4, record 19 of 19;
+                                                 mutants and the die-area goal (listed), levels
+                                                 (the engine's verdict)
+engine, DRC alone               PASS             drc 3 of 3 items, the kit's extra rules in
+chip, DRC alone                 PASS             drc 3 of 3 items, the kit's extra rules in
+project checks                  PASS             every check of ``make -k checks``
+=============================== ================ ===============================================
+
+The release runs treat every listed item as a failure, since nothing may
+be open in a release. Both release runs again noted that the kit's extra
+DRC rules were not run, for a release of over 10,000 cells, so the two
+``tool:`` rows stay; each level's DRC alone, with the extra rules, passed.
+
+The stricter antenna deck (run r11's construction, a copy made at run time
+outside the repository) ran on the working build's merged, filled chip GDS
+on one core for 36 minutes and reported no item in any of its 31 rules.
+Run r11's small bad layout, which showed that the copy flags a plain fault,
+was not repeated. A clean clone of 8823ee4 ran ``make ci`` in 38 minutes
+and passed. Not run: the metal-only ECO trial, and the sampled fault
+simulation on these netlists.
