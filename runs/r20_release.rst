@@ -48,14 +48,14 @@ Equivalence
 -----------
 
 With the grt stage passing, CI reached the engine's equivalence check for
-the first time on the 1.4 RTL, and eqcheck 0.14.0 ended INCONCLUSIVE
-(control-hazard) on ``u_accum.observe[0]``, an SRAM observe register that
-only test mode clocks and only the scan chains read. The check holds for
-functional mode, so ``test_mode`` is now held at 0 beside ``scan_en``
-(commit 2059456), and eqcheck proved the placed engine equal. The observe
-registers and the test-mode hold-off are left out of the proof; the scan
-shift and capture checks and the bench's ``late_l2`` test-mode patterns
-exercise them.
+the first time on the 1.4 RTL, and the equivalence checker ended undecided,
+on its control rule, at ``u_accum.observe[0]``, an SRAM observe register
+that only test mode clocks and only the scan chains read (the checker's own
+words are in ``tools/``). The check holds for functional mode, so
+``test_mode`` is now held at 0 beside ``scan_en`` (commit 2059456), and the
+checker proved the placed engine equal. The observe registers and the
+test-mode hold-off are left out of the proof; the scan shift and capture
+checks and the bench's ``late_l2`` test-mode patterns exercise them.
 
 The self-test's fault reporting
 -------------------------------
