@@ -723,7 +723,12 @@ def main():
         for index, (cell, _, _) in enumerate(outputs):
             memory_bits[cell.full].append(index)
         read_in_shift = 0
-        moved = sum(1 for record in reference_results["memories"].values() if record.strip("0"))
+        # A capture counts where the read data left the word deposited at the start: after a self-test the
+        # word that a passing test leaves (ones in the engines' odd bits), with the memories unknown zeros.
+        start = [capture.word_bit_after_test(cell.cell, bit) if args.memories == "bist" else "0"
+                 for cell, _, bit in outputs]
+        moved = sum(1 for record in reference_results["memories"].values()
+                    if any(value != start[i] for i, value in enumerate(record[:len(start)])))
         for p in range(args.shifted):
             want = capture.load_bits(patterns[p][0], len(flops))
             got = shifted["shift_loaded"].get(p, "")
