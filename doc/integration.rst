@@ -709,7 +709,7 @@ with ``signoff/sqm_chip_eco_trial.toml``. In runs r16 and r18 it took
 nets again: the answer bit, the inverter's output and the group's tie net.
 No other net, cell or supply wire of the final DEF changed. On the
 database of release 1.3 (run r18) the trial passed the frozen, equivalence,
-RTL, timing, antenna, DRC (the kit's whole deck) and LVS checks. It has not
-been run on the database of release 1.4, whose spare groups are numbered
-anew.
+RTL, timing, antenna, DRC (the kit's whole deck) and LVS checks. On the
+release build of 1.4 (run r20) it took ``spare_05_inv_1``, routed the same
+three nets again, and passed all 17 of the same checks in 33 minutes.
 

@@ -402,12 +402,17 @@ tests cover the macro pins, so that class is reported apart and the figure
 without it is given too.
 
 The run takes 1,024 patterns, 128 of them reset patterns. On the netlists
-of release 1.4 it took 34 minutes on eight one-thread simulations. Run
-r19, before (unknown protocol, no reset pattern, 256 patterns, 28 minutes)
-and after. The after run deposited zeros into every memory's read
-register, before the deposit followed the specification's word for the
-engines' memories (ones in the odd bits); it was not repeated with that
-word, and the capture check, which was, passes with it.
+of release 1.4 it took 34 minutes on eight one-thread simulations (28 in
+run r20). Run r19, before (unknown protocol, no reset pattern, 256
+patterns, 28 minutes) and after, on the first 1.4 layout; the after run
+deposited zeros into every memory's read register. Run r20 ran it on the
+release layout with the specification's word deposited for the engines'
+memories (ones in the odd bits). All 1,024 fault-free captures of run r20
+kept the deposited read data; the report first counted every capture whose
+read data held a 1 as moved, which was right only for a deposit of zeros,
+and so added a warning that detections through memory contents were
+optimistic. The count now compares with the deposited word (commit
+27c5710), and the same run gave the same detections without the warning.
 
 ========================= ===== ======== ======== ======== ===================
 Class                     Drawn Detected Possible Coverage 95% Wilson interval
@@ -423,28 +428,33 @@ memory macro pins         81    7        0        8.64%    4.25% to 16.78%
 pad cells                 3     3        0        100.0%   43.9% to 100.0%
 all but memory macro pins 4,919 4,519    0        91.87%   91.07% to 92.60%
 all                       5,000 4,526    0        90.52%   89.68% to 91.30%
+**run r20, release**
+standard cells            4,927 4,576    0        92.88%   92.12% to 93.56%
+memory macro pins         73    7        0        9.59%    4.72% to 18.50%
+all but memory macro pins 4,927 4,576    0        92.88%   92.12% to 93.56%
+all                       5,000 4,583    0        91.66%   90.86% to 92.39%
 ========================= ===== ======== ======== ======== ===================
 
 The reset patterns account for most of the gain. They detect 130 faults on
 reset paths, and they detect 297 faults that stop a clock, whose flops
 before held X and counted only as possible detections, because a reset
 clears those flops without a clock edge. The 1,024 patterns detect 177 of
-the faults that 256 patterns had missed. The faults still not detected
-fall into these classes, each with what it would need:
+the faults that 256 patterns had missed. The faults still not detected in
+run r20 fall into these classes, each with what it would need:
 
 ===== ======================================================= ==========================================
 Count Cause                                                   To cover
 ===== ======================================================= ==========================================
-202   excited and observed, but not detected                  ATPG to tell redundant from resistant
+168   excited and observed, but not detected                  ATPG to tell redundant from resistant
                                                               faults, then test points
-74    memory macro pins                                       the memory self-test's fault injection
-70    detected only by 1,024 further random patterns          more patterns, or ATPG
-65    feed memory inputs only, through the hold and repair    the memory self-test, which drives the
+66    memory macro pins                                       the memory self-test's fault injection
+62    detected only by 1,024 further random patterns          more patterns, or ATPG
+62    feed memory inputs only, through the hold and repair    the memory self-test, which drives the
       buffers placed behind the observe taps, or through      same pins, or observe taps at the pins
       the tie cells of the macros' BIST pins
-24    behind clock gates closed or rarely open in capture     a test point on the gate's enable, or ATPG
-21    never set to 0 or to 1 by the patterns                  ATPG, then test points
-17    tied by design                                          none, untestable
+16    behind clock gates closed or rarely open in capture     a test point on the gate's enable, or ATPG
+27    never set to 0 or to 1 by the patterns                  ATPG, then test points
+15    tied by design                                          none, untestable
 1     blocked by a pin that test mode holds                   a test point on the held input
 ===== ======================================================= ==========================================
 

@@ -121,7 +121,11 @@ is +3.456 ns flat at the top (+2.995) and +4.192 ns in each engine
 delay buffers (10), and the top's registers are clocked 5.10 ns after the
 port at slow (5.45 ns). The capture check reads 2.005% unknown bits before
 the self-test and 0.000% after it, as in run r19. The sampled fault
-simulation was not repeated on these netlists; its 90.52% is run r19's.
+simulation on these netlists, with the specification's word in the
+engines' memories, detects 4,583 of 5,000 faults, 91.66% (90.86% to
+92.39%), in 28 minutes on eight one-thread simulations; its memory-access
+count was mended first (commit 27c5710, Albiorix-SQM verification, section
+Sampled fault simulation).
 
 Release
 -------
@@ -153,6 +157,10 @@ The stricter antenna deck (run r11's construction, a copy made at run time
 outside the repository) ran on the working build's merged, filled chip GDS
 on one core for 36 minutes and reported no item in any of its 31 rules.
 Run r11's small bad layout, which showed that the copy flags a plain fault,
-was not repeated. A clean clone of 8823ee4 ran ``make ci`` in 38 minutes
-and passed. Not run: the metal-only ECO trial, and the sampled fault
-simulation on these netlists.
+was not repeated. Clean clones of 8823ee4 and 037218c ran ``make ci`` in
+38 minutes and passed.
+
+The metal-only ECO trial (``make eco-trial-signoff``) ran on the release
+build of the clean clone: the trial's inverter is ``spare_05_inv_1``, three
+nets were routed again, and the trial passed all 17 of its checks, frozen,
+equivalence, RTL, timing, antenna, DRC and LVS among them, in 33 minutes.
