@@ -84,6 +84,18 @@ module sqm_bist_control (
   // START CHECKS
   // Every reason is taken from the registers as they stand in the cycle of the
   // write. A write with neither start bit set is no start.
+  // CONTROL CLOCK
+  // The run, refusal and cycle registers change only on a BIST write or
+  // while a run, its restart or its abort is under way.
+  logic control_clk;
+
+  sqm_clock_gate u_clock_gate_control (
+    .clk       (clk),
+    .enable    (bist_write | engines_run_q | buffers_run_q | restart_request | buffer_abort_q | cycles_carry_q | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
   assign start_requested = bist_write & (bist_write_data != 2'b00);
   assign not_held = ~hold;
   assign in_reset = core_reset | l1_reset | l2_reset | (restart_count_q != 4'd0) | (~engines_ready & ~block_busy);
@@ -93,7 +105,7 @@ module sqm_bist_control (
   assign take_engines = take & bist_write_data[0];
   assign take_buffers = take & bist_write_data[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_q <= 1'b0;
       reasons_q <= '0;
@@ -113,7 +125,7 @@ module sqm_bist_control (
   assign engines_end = engines_run_q & (&(engine_seen_q | engine_finish));
   assign engines_abort = engines_run_q & (core_reset | ~hold);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       engines_run_q <= 1'b0;
       engine_seen_q <= '0;
@@ -130,7 +142,7 @@ module sqm_bist_control (
   // RESTART
   // After the engines' run the core restarts as after CONTROL.core_reset. The
   // request is held for 15 cycles, which covers the reset's 8-cycle minimum.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_count_q <= '0;
     end else if (engines_end || engines_abort) begin
@@ -147,7 +159,7 @@ module sqm_bist_control (
   assign buffers_end = buffers_run_q & (&(buffer_seen_q | buffer_finish));
   assign buffers_abort = buffers_run_q & (core_reset | l1_reset | l2_reset | ~hold);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffers_run_q <= 1'b0;
       buffer_seen_q <= '0;
@@ -163,7 +175,7 @@ module sqm_bist_control (
 
   // The buffers' sequence sees the abort a cycle later. A result it gives in
   // that cycle is no longer taken, and no start is taken until it is idle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_abort_q <= 1'b0;
     end else begin
@@ -177,7 +189,7 @@ module sqm_bist_control (
   // RUN LENGTH
   // The upper half takes the lower half's carry a cycle late, which keeps the
   // count's adders short. The count is read long after that cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycles_low_q <= '0;
       cycles_high_q <= '0;

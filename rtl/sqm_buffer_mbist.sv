@@ -2,6 +2,7 @@
 module sqm_buffer_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // CONTROL
   input  logic        start,
@@ -108,6 +109,19 @@ module sqm_buffer_mbist (
 
   assign fill_done_seen = fill_done_sync[buffer_q];
 
+  // RUN CLOCK
+  // Everything but the fill synchronizer stops between runs and runs during
+  // reset. Nothing below needs an edge once active_q has fallen, as every
+  // exit clears it together with the state that matters.
+  logic run_clk;
+
+  sqm_clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (start | abort | active_q | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
   // MARCH ON PORT B
   // Port B reads arrive in the arbiter's read registers two cycles after the
   // operation leaves its register, which is the sequencer's read latency.
@@ -118,7 +132,7 @@ module sqm_buffer_mbist (
     .DATA_BITS    (32),
     .READ_LATENCY (2)
   ) u_march (
-    .clk          (clk),
+    .clk          (run_clk),
     .rst_n        (rst_n),
     .start        (march_start_q),
     .abort        (march_abort),
@@ -157,7 +171,7 @@ module sqm_buffer_mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid_q <= '0;
       check_address_q[0] <= '0;
@@ -185,7 +199,7 @@ module sqm_buffer_mbist (
   assign report_not_run = (state_q == DRAIN) & ~fill_done_seen & timed_out_q;
   assign report = report_fail | report_not_run | ((state_q == READBACK) & check_last & ~check_fail_q & fill_pass_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       active_q <= 1'b0;

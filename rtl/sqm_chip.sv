@@ -945,6 +945,7 @@ module sqm_chip (
 
   sqm_buffer_mbist u_buffer_mbist (
     .clk             (core_clk),
+    .scan_en         (core_scan_en),
     .rst_n           (rst_core_n),
     .start           (buffer_start),
     .abort           (buffer_abort),

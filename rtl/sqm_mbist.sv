@@ -54,10 +54,24 @@ module sqm_mbist (
   logic [MEMORIES-1:0] mask_even_q;
   logic [MEMORIES-1:0] mask_odd_q;
 
+  // RUN CLOCK
+  // Only the result registers keep the free clock. The gate stays open for
+  // one edge after the run ends, which lets the abort clear the sequencer,
+  // and during reset, so that a reset held from power-up reaches the
+  // registers in simulation too.
+  logic run_clk;
+
+  sqm_clock_gate u_run_gate (
+    .clk       (clk_core),
+    .enable    (bist_run | active | launched_q | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
   // RUN CONTROL
   // The run input is registered once, and its fall aborts the March at the
   // next edge.
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       launched_q <= 1'b0;
@@ -94,7 +108,7 @@ module sqm_mbist (
     .DATA_BITS    (64),
     .READ_LATENCY (3)
   ) u_march (
-    .clk          (clk_core),
+    .clk          (run_clk),
     .rst_n        (rst_n),
     .start        (start_q),
     .abort        (~active),
@@ -141,7 +155,7 @@ module sqm_mbist (
   // WRITE MASKS
   // These sit beside the memory input registers and read all ones outside
   // the write-mask passes of the memory under test.
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       mask_even_q <= '1;
       mask_odd_q <= '1;
