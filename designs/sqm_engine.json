@@ -51,10 +51,10 @@
       "+test=spi",
       "+test=peaks",
       "+test=epoch_phase",
-      "+test=late_l2",
+      "+test=late_l2 +sram_fault=data_pin:6:B:26:1",
       "+test=overrun",
-      "+test=reseed",
-      "+test=reset_core",
+      "+test=reseed +sram_fault=stuck:2:40:54:1,stuck:3:150:22:1,stuck:4:170:62:1",
+      "+test=reset_core +sram_fault=stuck:0:200:42:1,coupling:1:201:12:1:180:21",
       "+test=reset_bands",
       "+test=reset_pin",
       "+test=saturation",

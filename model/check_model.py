@@ -197,5 +197,32 @@ check("start in a core reset during a block is refused for both",
       m.start_refusal(1, m.CONTROL_HOLD | 1, True, False) == m.BIST_REFUSED | m.BIST_IN_RESET | m.BIST_RUNNING)
 check("held, idle start is taken", m.start_refusal(2, m.CONTROL_HOLD, False, False) == 0)
 
+# FAULT TEXT
+faults = m.parse_faults("stuck:0:200:42:1,coupling:1:201:12:1:180:21,data_pin:6:B:26:1")
+check("fault text gives each memory its faults", faults == {
+    0: [{"kind": "stuck", "address": 200, "bit": 42, "value": 1}],
+    1: [{"kind": "coupling", "address": 201, "bit": 12, "value": 1, "other": 180, "other_bit": 21}],
+    6: [{"kind": "data_pin", "port": "B", "bit": 26, "value": 1}]}, str(faults))
+
+
+def refused(text):
+    try:
+        m.parse_faults(text)
+    except ValueError:
+        return True
+    return False
+
+
+check("fault text outside a memory or short of fields is refused",
+      all(refused(text) for text in ("stuck:2:64:0:1", "data_pin:0:B:1:1", "stuck:0:1:2", "stuck:0:1:64:1")))
+coupled = m.memory_test(1, faults[1])
+check("coupling to a lower word after a rise is found by pass 4", coupled == m.result_word("fail", 180, 21, 0, 4),
+      hex(coupled))
+upward = m.memory_test(1, faults[1], upward=(4, 10))
+check("the same coupling with pass 4 run up is found by pass 9", upward == m.result_word("fail", 180, 21, 0, 9),
+      hex(upward))
+check("a failing March stops at its failing read", m.march_length(0, faults[0]) < m.march_operations(256)
+      and m.march_length(0) == m.march_operations(256))
+
 print(f"{results['passed']} passed, {results['failed']} failed")
 sys.exit(1 if results["failed"] else 0)

@@ -516,8 +516,10 @@ def bit_masks(width):
     return even, even << 1
 
 
-def march(words, width):
-    """The March C- passes 0 to 15 as (pass, address, operation, data, mask); operation is "w" or "r"."""
+def march(words, width, upward=()):
+    """The March C- passes 0 to 15 as (pass, address, operation, data, mask); operation is "w" or "r".
+
+    Passes listed in upward run up even where the algorithm runs them down, to show what a fault needs."""
     ones = (1 << width) - 1
     even, odd = bit_masks(width)
     up = range(words)
@@ -526,6 +528,8 @@ def march(words, width):
         steps = ((up, ((False, "w"),)), (up, ((False, "r"), (True, "w"))), (up, ((True, "r"), (False, "w"))),
                  (down, ((False, "r"), (True, "w"))), (down, ((True, "r"), (False, "w"))), (up, ((False, "r"),)))
         for number, (order, operations) in enumerate(steps):
+            if base + number in upward:
+                order = up
             for a in order:
                 for inverted, operation in operations:
                     data = background(a) ^ (ones if inverted else 0)
@@ -611,33 +615,74 @@ def first_mismatch(seen, expected):
     return (difference & -difference).bit_length() - 1 if difference else None
 
 
-def memory_test(memory_index, faults=(), fill=0, fill_runs=(True, True)):
+def memory_test(memory_index, faults=(), fill=0, fill_runs=(True, True), upward=()):
     """Expected BIST_RESULT of one memory with the given faults.
 
     fill_runs says for each fill pass of a buffer whether its band clock completes it."""
+    return _memory_run(memory_index, faults, fill, fill_runs, upward)[0]
+
+
+def march_length(memory_index, faults=(), fill=0):
+    """March operations that the sequencer issues up to the read that fails, or all of them."""
+    return _memory_run(memory_index, faults, fill)[1]
+
+
+def _memory_run(memory_index, faults=(), fill=0, fill_runs=(True, True), upward=()):
     _, words, width = MEMORIES[memory_index]
     memory = FaultyMemory(words, width, faults, fill)
     memory.stick()
     buffer = memory_index in BUFFER_MEMORIES
     port = "B" if buffer else "A"
-    for number, a, operation, data, mask in march(words, width):
+    for count, (number, a, operation, data, mask) in enumerate(march(words, width, upward)):
         if operation == "w":
             memory.write(port, a, data, mask)
         else:
             bit = first_mismatch(memory.read(port, a), data)
             if bit is not None:
-                return result_word("fail", a, bit, 0, number)
+                return result_word("fail", a, bit, 0, number), count + 1
+    operations = march_operations(words)
     if not buffer:
+        return result_word("pass"), operations
         return result_word("pass")
     ones = (1 << width) - 1
     for number in (0, 1):
         if not fill_runs[number]:
-            return result_word("not_run")
+            return result_word("not_run"), operations
         for a in range(words):
             memory.write("A", a, (a * 0x01010101) ^ (ones if number else 0), ones)
         for a in range(words):
             expected = (a * 0x01010101) ^ (ones if number else 0)
             bit = first_mismatch(memory.read("B", a), expected)
             if bit is not None:
-                return result_word("fail", a, bit, 1, number)
-    return result_word("pass")
+                return result_word("fail", a, bit, 1, number), operations
+    return result_word("pass"), operations
+
+
+# FAULT TEXT
+# The form of +sram_fault, which the SRAM models under tb/sram read: faults separated by commas, each
+#   stuck:MEMORY:ADDRESS:BIT:VALUE
+#   coupling:MEMORY:ADDRESS:BIT:VALUE:OTHER:OTHER_BIT   a rise of ADDRESS.BIT sets OTHER.OTHER_BIT to VALUE
+#   data_pin:MEMORY:PORT:BIT:VALUE                       PORT A or B
+# with MEMORY the number of the memory's BIST_RESULT.
+FAULT_FIELDS = {"stuck": ("address", "bit", "value"), "coupling": ("address", "bit", "value", "other", "other_bit"),
+                "data_pin": ("port", "bit", "value")}
+
+
+def parse_faults(text):
+    """Faults of a +sram_fault text, as {memory: [fault, ...]}."""
+    faults = {}
+    for item in filter(None, text.split(",")):
+        kind, *fields = item.split(":")
+        if kind not in FAULT_FIELDS or len(fields) != 1 + len(FAULT_FIELDS[kind]):
+            raise ValueError(f"bad memory fault {item!r}")
+        memory = int(fields[0])
+        _, words, width = MEMORIES[memory]
+        fault = {"kind": kind}
+        for name, value in zip(FAULT_FIELDS[kind], fields[1:]):
+            fault[name] = value if name == "port" else int(value)
+        if (fault.get("port", "A") not in ("A", "B") or fault.get("port") == "B" and memory not in BUFFER_MEMORIES
+                or max(fault.get("address", 0), fault.get("other", 0)) >= words
+                or max(fault["bit"], fault.get("other_bit", 0)) >= width or fault["value"] not in (0, 1)):
+            raise ValueError(f"memory fault {item!r} lies outside memory {memory}")
+        faults.setdefault(memory, []).append(fault)
+    return faults

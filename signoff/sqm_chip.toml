@@ -32,9 +32,9 @@ command = "make build/checks/sram_rules.log"
 says = "a_snapshot_read_used"
 
 # The fault bench (make build/checks/bist_faults.log), with faults in the
-# kit's SRAM models, which the sign-off bench may not reach, catches this
-# mutant of run r19 that the sign-off bench missed: the buffers' March does
-# not stop on a mismatch (planted in every March sequencer).
+# SRAM models' cores, catches this mutant of run r19, which the sign-off
+# bench misses without the buffer fault of its late_l2 run: the buffers'
+# March does not stop on a mismatch (planted in every March sequencer).
 [[fault]]
 name = "march_no_stop_on_fail"
 patch = "tests/faults/march_no_stop_on_fail.patch"

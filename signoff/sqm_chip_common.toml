@@ -31,14 +31,31 @@ sdc = ["constraints/sqm_chip_func.sdc"]
 name = "shift"
 sdc = ["constraints/sqm_chip_shift.sdc"]
 
+# The SRAM models are the kit's behavioural cores behind the project's tops,
+# which put in the memory faults that a run's +sram_fault names.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+  "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
+  "tb/sram/sqm_sram_fault.sv",
+]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+  "tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv",
+  "tb/sram/sqm_sram_fault.sv",
+]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+  "tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
+  "tb/sram/sqm_sram_fault.sv",
+]
 
 [[macro]]
 name = "sqm_engine"

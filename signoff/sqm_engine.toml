@@ -30,14 +30,31 @@ sdc = ["constraints/sqm_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/sqm_engine_shift.sdc"]
 
+# The SRAM models are the kit's behavioural cores behind the project's tops,
+# which put in the memory faults that a run's +sram_fault names.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+  "tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
+  "tb/sram/sqm_sram_fault.sv",
+]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+  "tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv",
+  "tb/sram/sqm_sram_fault.sv",
+]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+  "tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv",
+  "tb/sram/sqm_sram_fault.sv",
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -60,10 +77,10 @@ extra_rules = true
 
 # FAULTS
 # The fault bench (make build/checks/bist_faults.log) puts faults into the
-# kit's SRAM models, which the sign-off bench may not reach, and reads each
-# memory's result over SPI. These changes alter only what a failing memory
-# reports; each is a mutant that the sign-off command's mutant check drew in
-# run r19 and its bench missed.
+# SRAM models' cores and reads each memory's result over SPI. These changes
+# alter only what a failing memory reports; each is a mutant that the
+# sign-off command's mutant check drew in run r19, and that its bench misses
+# without the memory faults of its reset_core and reseed runs.
 [[fault]]
 name = "mbist_bit5_low"
 patch = "tests/faults/mbist_bit5_low.patch"

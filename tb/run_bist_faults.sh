@@ -28,12 +28,15 @@ for _ in range(runs):
     index += 1 + count + (6 if kind == 0 else 2)
 print(total)')
 
+# The SRAM tops are the project's, as in the sign-off bench, around the kit's
+# cores. With no +sram_fault they only pass the pins through, and the faults
+# here are put into the cores' arrays and pins.
 simulate() {
   $SIMULATE_RTL sqm_bist_faults_tb +define+FUNCTIONAL --timescale 1ns/1ps \
     -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" -v "$io/sg13g2_io.v" \
     -v "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" -v "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-    -v "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" -v "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-    -v "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" -f "$work/files.f" "$@"
+    tb/sram/sqm_sram_fault.sv tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv \
+    tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv -f "$work/files.f" "$@"
 }
 
 # FAULTS INJECTED

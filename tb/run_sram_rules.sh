@@ -18,20 +18,28 @@ design = json.load(open("designs/sqm_chip.json"))
 files = design["files"] + design["bench"]["files"] + ["tb/sqm_sram_rules.sv"]
 open(sys.argv[1], "w").write("\n".join(files) + "\n")
 EOF
-tests=$(python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("designs/sqm_chip.json"))["bench"]["plusargs"]))')
+# Each run with its plusargs, its name first.
+python3 - "$work/runs.txt" <<'EOF'
+import json, sys
+runs = json.load(open("designs/sqm_chip.json"))["bench"]["plusargs"]
+open(sys.argv[1], "w").write("".join(f"{plusargs.split()[0].split('=')[1]} {plusargs}\n" for plusargs in runs))
+EOF
+tests=$(cut -d " " -f 1 "$work/runs.txt")
 
 # RUNS
-# Arguments are passed to every run as plusargs.
-for test in $tests; do echo "$test"; done | xargs -P 4 -I{} sh -c '
+# The SRAM tops are the project's, which take the memory faults that a run's
+# plusargs name. Arguments are passed to every run as plusargs.
+xargs -P 4 -L 1 sh -c '
+  kit=$1 work=$2 extra=$3 name=$4
+  shift 4
   $SIMULATE_RTL sqm_tb +define+FUNCTIONAL --timescale 1ns/1ps \
-    -v "$0/sg13g2_stdcell/verilog/sg13g2_udp.v" -v "$0/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-    -v "$0/sg13g2_io/verilog/sg13g2_io.v" \
-    -v "$0/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    -v "$0/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-    -v "$0/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    -v "$0/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-    -v "$0/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    -f "$1/files.f" +test={} $2 > "$1/{}.log" 2>&1 || true' "$kit" "$work" "$*"
+    -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    -v "$kit/sg13g2_io/verilog/sg13g2_io.v" \
+    -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    -v "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    tb/sram/sqm_sram_fault.sv tb/sram/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/sram/RM_IHPSG13_1P_64x64_c2_bm_bist.sv \
+    tb/sram/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+    -f "$work/files.f" "$@" $extra > "$work/$name.log" 2>&1 || true' sh "$kit" "$work" "$*" < "$work/runs.txt"
 
 # VERDICT
 passed=0

@@ -6,6 +6,7 @@ module sqm_tb;
   // CASE FILES
   localparam int CANDIDATES = 8;
   localparam int HEADER_WORDS = 16;
+  localparam int FAULT_WORD = 9;           // the run's +sram_fault text, eight characters a word
   localparam int CASE_WORDS = 16384;
   localparam int ENTRY_WORDS = 2 + CANDIDATES;
   localparam int STREAM_WORDS = 1024;
@@ -130,6 +131,7 @@ module sqm_tb;
   int          entry_count;
   bit          sclk_high_at_reset;        // bad input: spi_sclk high across the first rst_n release
   bit          in_test_mode = 1'b0;
+  string       sram_fault;                // memory faults that the SRAM models take
 
   // CHECK REPORTING
   function automatic void pass(string what);
@@ -170,6 +172,17 @@ module sqm_tb;
     if (address >= 16'h2000 && address < 16'h2200)
       return $sformatf("SNAPSHOT e%0d a%0d", address[8], address[7:0]);
     return $sformatf("0x%04h", address);
+  endfunction
+
+  function automatic string header_text(int first);
+    string text = "";
+    for (int word = first; word < HEADER_WORDS; word++)
+      for (int index = 7; index >= 0; index--) begin
+        logic [7:0] character = case_words[word][8 * index +: 8];
+        if (character == 8'd0) return text;
+        text = {text, string'(character)};
+      end
+    return text;
   endfunction
 
   // CLOCKS
@@ -497,7 +510,7 @@ module sqm_tb;
     logic [63:0] value;
     string run_name = busy_mask[0] ? "engines" : "buffers";
     read_one(BIST_CYCLES, value);
-    if (!aborted) $display("FIGURE bist_cycles_%s %0d", run_name, value);
+    if (!aborted && sram_fault == "") $display("FIGURE bist_cycles_%s %0d", run_name, value);
     if (value >= least && value <= most)
       pass($sformatf("BIST_CYCLES %0d of the %s' run within %0d to %0d", value, run_name, least, most));
     else
@@ -708,6 +721,15 @@ module sqm_tb;
         $fatal(1, "BENCH FAIL");
       end
     endcase
+    // The SRAM models read the same plusarg, so the run's faults are those that
+    // the case file's results were computed for.
+    if (!$value$plusargs("sram_fault=%s", sram_fault)) sram_fault = "";
+    if (sram_fault != header_text(FAULT_WORD)) begin
+      $display("BENCH FAIL +sram_fault=%s, and tests/cases/%s.hex was generated for \"%s\"", sram_fault, test_name,
+               header_text(FAULT_WORD));
+      $fatal(1, "BENCH FAIL");
+    end
+    if (sram_fault != "") $display("memory faults %s", sram_fault);
     l2_start = int'(case_words[3]);
     l2_phase = case_words[4] * 1ps;
     entry_base = HEADER_WORDS + int'(case_words[1]);

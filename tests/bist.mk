@@ -16,7 +16,8 @@ $(CHECKS)/bist_%.log: $(RTL) tb/sqm_tb.sv tests/cases/%.hex designs/sqm_chip.jso
 	grep -q '^BENCH PASS$$' $@.new && ! grep -q 'BENCH FAIL' $@.new || { grep -m 5 'BENCH FAIL' $@.new; exit 1; }
 	mv $@.new $@
 
-$(CHECKS)/bist_faults.log: $(RTL) tb/sqm_bist_faults_tb.sv tb/run_bist_faults.sh tests/cases/bist_faults.hex designs/sqm_chip.json
+$(CHECKS)/bist_faults.log: $(RTL) tb/sqm_bist_faults_tb.sv tb/run_bist_faults.sh $(wildcard tb/sram/*.sv) tests/cases/bist_faults.hex \
+                            designs/sqm_chip.json
 	@mkdir -p $(CHECKS)
 	SIMULATE_RTL="$(SIMULATE_RTL)" WORK=$(CHECKS)/bist_faults tb/run_bist_faults.sh $(check_log)
 

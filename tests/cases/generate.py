@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -63,6 +64,7 @@ POLL_NS = 20000               # spacing of the testbench's BIST reads while it w
 # FILE LAYOUT, AS tb/sqm_tb.sv READS IT
 CANDIDATES = 8
 HEADER_WORDS = 16
+FAULT_WORD = 9                # the run's +sram_fault text, eight characters a word, to the end of the header
 PERIOD = 8192
 
 OP = {name: code for code, name in enumerate([
@@ -97,19 +99,36 @@ class ScheduleError(Exception):
     pass
 
 
-def bist_bounds(kind, fills=None):
+def bist_bounds(kind, fills=None, faults=None):
     """Core cycles from a taken start to the end of each memory's test, as (least, most) pairs.
 
-    fills gives, for each buffer, the fill passes that its band clock completes (2 when it runs)."""
+    fills gives, for each buffer, the fill passes that its band clock completes (2 when it runs). faults, as
+    model.parse_faults gives them, end a memory's March at its first failing read, and a buffer's test there.
+    Both engines test their memories side by side, so a memory's test ends between the earlier engine's end
+    and the later one's, and the run at the later one's."""
+    faults = faults or {}
+    if kind == 0:
+        totals = []
+        for engine in (0, 1):
+            least = 0
+            ends = []
+            for index in m.ENGINE_MEMORIES[3 * engine:3 * engine + 3]:
+                least += m.march_length(index, faults.get(index, ()))
+                ends.append(least)
+            totals.append(ends)
+        allowances = [BIST_RUN_ALLOWANCE + BIST_MEMORY_ALLOWANCE * (position + 1) for position in range(3)]
+        return [(int(min(first, second)), int(max(first, second) + allowance))
+                for first, second, allowance in zip(*totals, allowances)][:2] + \
+               [(int(max(totals[0][2], totals[1][2])), int(max(totals[0][2], totals[1][2]) + allowances[2]))]
     ends = []
     least = 0
     allowance = BIST_RUN_ALLOWANCE
-    memories = m.ENGINE_MEMORIES[:3] if kind == 0 else m.BUFFER_MEMORIES
-    for position, index in enumerate(memories):
+    for position, index in enumerate(m.BUFFER_MEMORIES):
         words = m.MEMORIES[index][1]
-        least += m.march_operations(words)
+        operations = m.march_length(index, faults.get(index, ()))
+        least += operations
         allowance += BIST_MEMORY_ALLOWANCE
-        if kind == 1:
+        if operations == m.march_operations(words):
             done = 2 if fills is None else fills[position]
             least += done * (words * CYCLES_PER_TICK + words)
             allowance += done * BIST_FILL_ALLOWANCE
@@ -235,6 +254,7 @@ class Run:
         self.domains = 1
         self.control = 0
         self.l1_origin = 0
+        self.faults = ""                    # +sram_fault of the run, in the header too
 
     # time
     @staticmethod
@@ -701,7 +721,9 @@ class Timeline:
         fills = None
         if kind == 1:
             fills = self.fill_runs(t, bist_bounds(1, (0, 2))[-1][1] / CYCLES_PER_TICK)
-        ends = [(t + least / CYCLES_PER_TICK, t + most / CYCLES_PER_TICK) for least, most in bist_bounds(kind, fills)]
+        faults = m.parse_faults(self.run.faults)
+        ends = [(t + least / CYCLES_PER_TICK, t + most / CYCLES_PER_TICK)
+                for least, most in bist_bounds(kind, fills, faults)]
         memories = m.ENGINE_MEMORIES if kind == 0 else m.BUFFER_MEMORIES
         self.bist_run = {"kind": kind, "start": t, "ends": ends, "fills": fills, "memories": memories}
         self.bist_refused = 0
@@ -732,10 +754,10 @@ class Timeline:
             elif aborted and t <= most:
                 raise ScheduleError(f"{self.run.name}: abort at {t:.1f} as memory {index} may be ending its test")
             elif run["kind"] == 0:
-                outcome = m.memory_test(index)
+                outcome = fault_result(index, self.run.faults)
             else:
                 fills = run["fills"][position]
-                outcome = m.memory_test(index, fill_runs=(fills > 0, fills > 1))
+                outcome = fault_result(index, self.run.faults, fill_runs=(fills > 0, fills > 1))
             self.bist_results[index] = (outcome, m.RESULT_ALL if outcome & m.RESULT_FAIL else m.RESULT_FLAGS)
         self.bist_run = None
         self.clear_until = t + BIST_RESTART_TICKS
@@ -1134,17 +1156,28 @@ def evaluate(run):
     return reference
 
 
+def fault_words(text):
+    data = text.encode("ascii")
+    room = 8 * (HEADER_WORDS - FAULT_WORD)
+    if len(data) > room:
+        raise ScheduleError(f"memory fault text {text!r} is longer than the header's {room} characters")
+    data = data.ljust(room, b"\0")
+    return [int.from_bytes(data[index:index + 8], "big") for index in range(0, room, 8)]
+
+
 def write_case(run, path):
     evaluate(run)
     op_words = [word for words, _ in run.ops for word in words] + [OP["END"] << 56]
     entries = [entry for _, group in run.groups for entry in group]
     lines = ["// Generated by tests/cases/generate.py from the reference model; do not edit.",
-             f"// {run.name}: {run.title}",
-             "// header"]
+             f"// {run.name}: {run.title}"]
+    if run.faults:
+        lines.append(f"// memory faults, run with +sram_fault={run.faults}")
+    lines.append("// header")
     simulated_ns = run.now // 1000
     header = [CANDIDATES, len(op_words), len(entries), run.l2_start, run.l2_phase_ps, run.stream.number,
               simulated_ns * 3 // 2 + 200000, run.first_frame_ns, run.core_after_reset]
-    header += [0] * (HEADER_WORDS - len(header))
+    header += [0] * (FAULT_WORD - len(header)) + fault_words(run.faults)
     lines += [f"{word:016x}" for word in header]
     lines.append("// operations")
     for words, comment in run.ops:
@@ -1371,6 +1404,8 @@ def run_late_l2():
     run.stamps(0)
     run.check("counters", [m.DROPPED, m.EPOCHS])
     test_mode_sequence(run, rng, [m.snapshot_address(s, lane) for s in (0, 6) for lane in around(0, 3)])
+    run.faults = BUFFER_FAULTS
+    faulted_self_test(run, 2, "buffers' run with a faulted memory")
     return run
 
 
@@ -1471,6 +1506,8 @@ def run_reseed():
         run.check(f"state of satellite {satellite}", [m.state_address(satellite, w) for w in range(4)])
     run.check("unused state addresses", [m.STATE + 24, m.STATE + 63, m.STATE + 256 + 24])
     run.check("counters", [m.DROPPED, m.EVENTS, m.BLOCK])
+    run.faults = MORE_ENGINE_FAULTS
+    faulted_self_test(run, 1, "engines' run with faulted memories")
     return run
 
 
@@ -1594,6 +1631,8 @@ def run_reset_core():
     run.check("first access after the core reset", [m.state_address(0, w) for w in range(4)])
     results(run, "after the core reset", [(1, around(0, 2)), (7, around(0, 2))], setup=satellites)
     run.check("events", [m.EVENTS])
+    run.faults = ENGINE_FAULTS
+    faulted_self_test(run, 1, "engines' run with faulted memories")
     return run
 
 
@@ -1740,7 +1779,7 @@ def bist_run(run, value, label, checks_during=(), refuse_during=None):
 
 
 def bist_end(run, kind, start, fills=None):
-    least, most = bist_bounds(kind, fills)[-1]
+    least, most = bist_bounds(kind, fills, m.parse_faults(run.faults))[-1]
     run.bist_wait(1 << kind, start, least, most)
 
 
@@ -1775,6 +1814,59 @@ def peaks_after(run, rng, label):
     run.check_results(label, [(0, around(0)), (1, range(0, 5)), (2, range(m.LAGS - 5, m.LAGS)), (8, around(6))])
     run.alarm_pin()
     return ticks
+
+
+def fault_result(memory, text, fill_runs=(True, True)):
+    """Expected BIST_RESULT of a memory in a run with the given +sram_fault text. The result of a faulted
+    memory must not depend on the words that operation left in it."""
+    faults = m.parse_faults(text).get(memory, ())
+    width = m.MEMORIES[memory][2]
+    fills = (0, ALL, 0x5A5A5A5A5A5A5A5A) if faults else (0,)
+    outcomes = {m.memory_test(memory, faults, fill=fill & ((1 << width) - 1), fill_runs=fill_runs) for fill in fills}
+    if len(outcomes) != 1:
+        raise ScheduleError(f"faults {faults} in memory {memory} depend on the start contents")
+    outcome = outcomes.pop()
+    if faults and not outcome & m.RESULT_FAIL:
+        raise ScheduleError(f"faults {faults} in memory {memory} are not found by the self-test")
+    return outcome
+
+
+# Faults that the SRAM models take from +sram_fault, in runs that end with a self-test of the faulted
+# memories. Engine faults lie in words that operation never uses (accumulator and snapshot words from
+# SLOTS * LAGS on), and a buffer's fault holds a pin of port B, which only the self-test writes, so the
+# run's other checks are unchanged.
+# In engine 0's accumulator, bit 42 (binary 101010) of word 200 is stuck at 1: the failing bit number has
+# bit 5 set, and within its byte bit 0 clear and bit 1 set. In engine 0's snapshot, a rise of word 201
+# bit 12 sets word 180 bit 21 to 1; only pass 4, which runs down, finds it, and with pass 4 run up pass 9
+# finds it instead.
+ENGINE_FAULTS = "stuck:0:200:42:1,coupling:1:201:12:1:180:21"
+# The byte search finds the lowest failing bit of each byte through a chain of selects. Bit 54 of engine 0's
+# state memory, and bits 22 and 62 of engine 1's accumulator and snapshot, are each bit 6 (binary 110) of
+# their byte, so a select below them that loses or gains a bit of the search shows, in three more bytes. The
+# state words from 4 * SLOTS on are never used by operation.
+MORE_ENGINE_FAULTS = "stuck:2:40:54:1,stuck:3:150:22:1,stuck:4:170:62:1"
+# Port B's write data bit 26 of the L1 buffer held at 1 fails the March at word 0, where the checkerboard
+# writes it 0. Bit 26 is bit 2 (binary 010) of its byte.
+BUFFER_FAULTS = "data_pin:6:B:26:1"
+DOWN_ONLY = (1, 4)            # memory and pass of the fault that only a descending element finds
+
+
+def check_down_only():
+    faults = m.parse_faults(ENGINE_FAULTS)[DOWN_ONLY[0]]
+    found = m.memory_test(DOWN_ONLY[0], faults)
+    upward = m.memory_test(DOWN_ONLY[0], faults, upward=(4, 10))
+    if found >> 25 != DOWN_ONLY[1] or upward == found:
+        raise ScheduleError(f"coupling fault found in pass {found >> 25}, and with passes 4 and 10 run up as "
+                            f"{upward:08x} against {found:08x}")
+
+
+def faulted_self_test(run, value, label):
+    """A self-test at the end of a run, with the memories that the run's +sram_fault names failing."""
+    run.write(m.CONTROL, [HOLD], f"hold for the {label}")
+    run.wait_tick(int(run.ps_tick(run.now) + BLOCK_BUSY_TICKS) + MARGIN_TICKS)
+    kind, start = bist_run(run, value, label)
+    bist_end(run, kind, start)
+    run.check(f"{label}: results", [m.STATUS] + BIST_REGISTERS + BIST_RESULTS, SELF_TEST_STATUS)
 
 
 def bist_passes(run):
@@ -1984,17 +2076,29 @@ RUNS = {"workload": run_workload, "peaks": run_peaks, "late_l2": run_late_l2, "e
         "reset_bands": run_reset_bands, "reset_pin": run_reset_pin, "saturation": run_saturation, "bist": run_bist}
 
 
+def check_plusargs(run):
+    """Each design's bench runs a case with the memory faults that its header records."""
+    entry = f"+test={run.name}" + (f" +sram_fault={run.faults}" if run.faults else "")
+    for design in sorted((ROOT / "designs").glob("*.json")):
+        runs = [plusargs for plusargs in json.loads(design.read_text())["bench"]["plusargs"]
+                if plusargs.split()[0] == f"+test={run.name}"]
+        if runs != [entry]:
+            raise ScheduleError(f"{design.name} runs {runs}, and the case file wants {entry!r}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's case files from the reference model.")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     parser.add_argument("--out", type=Path, default=HERE)
     arguments = parser.parse_args()
+    check_down_only()
     for stream in STREAMS:
         write_stream(stream, arguments.out / f"stream_{stream.name}.hex")
     write_fault_case(arguments.out / "bist_faults.hex")
     total = 0
     for name in arguments.runs:
         run = RUNS[name]()
+        check_plusargs(run)
         simulated_ns, entries = write_case(run, arguments.out / f"{name}.hex")
         total += simulated_ns
         print(f"{name:12s} {simulated_ns / 1e6:6.3f} ms simulated, {entries:4d} checked words")
