@@ -337,7 +337,7 @@ ci: grt-sqm_engine equivalence-sqm_engine
 	$(MAKE) ENGINE_VIEWS=$(ENGINE)/place_views place-sqm_chip
 	signoff run signoff/sqm_chip.toml --early $(CHIP)/synth.v -D engine_build=$(CI)/no_engine_views --out $(CI)/chip_early -j $(THREADS)
 	$(MAKE) $(CHECKS)/floorplan_sqm_engine_place.log $(CHECKS)/floorplan_sqm_chip_place.log $(CHECKS)/cases.log $(CHECKS)/xstate.log \
-	  $(CHECKS)/sram_rules.log bist
+	  $(CHECKS)/sram_rules.log $(CHECKS)/sram_models.log $(CHECKS)/sram_models_planted.log bist
 
 # SIGN-OFF
 # Every level to GDS, engine first, then each level's sign-off run and the

@@ -197,9 +197,27 @@ $(CHECKS)/spares_%.log: $(BUILD)/%/final.odb checks/spares.py checks/lefdef.py
 # SRAM PIN RULES
 # The testbench's cases with the SRAM pin rules bound into the macros, which
 # the sign-off command's bench, held to the chip's pins, cannot take.
-$(CHECKS)/sram_rules.log: $(RTL) $(wildcard tb/*.sv tests/cases/*.hex) tb/run_sram_rules.sh designs/sqm_chip.json
+$(CHECKS)/sram_rules.log: $(RTL) $(wildcard tb/*.sv tb/sram/*.sv tests/cases/*.hex) tb/run_sram_rules.sh designs/sqm_chip.json
 	@mkdir -p $(CHECKS)
 	SIMULATE_RTL="$(SIMULATE_RTL)" WORK=$(CHECKS)/sram_rules tb/run_sram_rules.sh $(check_log)
+
+# SRAM MODELS
+# The project's SRAM models with no fault plusarg give the kit tops' read
+# data. The planted run sets each fault of SRAM_PLANTED_FAULTS through the
+# models' plusarg and fails unless every kind then differs from the kit.
+SRAM_MODELS ?= $(sort $(wildcard tb/sram/*.v tb/sram/*.sv))
+SRAM_PLANTED_FAULTS ?= +sram_fault=stuck:0:5:3:1,stuck:2:5:3:1,stuck:6:5:3:1
+SRAM_MODELS_INPUTS := checks/sram_models.py checks/sram_models_tb.sv checks/bench.py $(SRAM_MODELS)
+
+$(CHECKS)/sram_models.log: $(SRAM_MODELS_INPUTS)
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/sram_models.py --models $(SRAM_MODELS) --out $(CHECKS)/sram_models \
+	  --simulator "$(SIMULATE_RTL)" $(check_log)
+
+$(CHECKS)/sram_models_planted.log: $(SRAM_MODELS_INPUTS)
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/sram_models.py --models $(SRAM_MODELS) --planted $(SRAM_PLANTED_FAULTS) \
+	  --out $(CHECKS)/sram_models_planted --simulator "$(SIMULATE_RTL)" $(check_log)
 
 # FOUR-STATE START-UP
 $(CHECKS)/xstate.log: $(RTL) checks/xstate.py checks/xstate_tb.sv checks/bench.py
@@ -214,6 +232,7 @@ $(CHECKS)/cases.log: $(wildcard checks/* tests/cases/checks/* tests/cases/checks
 	  tests/cases/checks/run.sh $(check_log)
 
 PROJECT_CHECKS := $(CHECKS)/cases.log $(CHECKS)/xstate.log $(CHECKS)/sram_rules.log \
+  $(CHECKS)/sram_models.log $(CHECKS)/sram_models_planted.log \
   $(foreach level,$(LEVELS),$(CHECKS)/floorplan_$(level)_final.log $(CHECKS)/tm2_spacing_$(level).log \
     $(CHECKS)/current_density_$(level).log $(CHECKS)/scan_shift_$(level).log $(CHECKS)/spares_$(level).log) \
   $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/flat_timing_$(mode)_$(corner).log)) \
