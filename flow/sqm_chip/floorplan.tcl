@@ -122,12 +122,16 @@ if {[microns [[$engine0 getBBox] xMax]] > $core_x1 - $keepout_side - $east_chann
 # Its middle, above the clock pad, stays free of the limit: the tree
 # builder legalized its trunk buffers from there to the spine's west end
 # and back east, 1.5 mm of trunk wire (run r19).
+# The limit starts at the buffers' pin edges, since the junction between
+# them, where the spine's wires turn into the west column, overflowed the
+# routed stage by up to five tracks when left open (run r21).
 set spine_y0 [microns [[$engine0 getBBox] yMax]]
 set spine_y1 [microns [[$engine1 getBBox] yMin]]
+set spine_x0 [microns [[$l1_buffer getBBox] xMax]]
 set spine_x1 [microns [[$engine0 getBBox] xMax]]
 set spine_middle [expr {($engine_x + $spine_x1) / 2}]
 create_blockage -max_density $spine_density \
-  -region [list $engine_x $spine_y0 [expr {$spine_middle - $spine_gap / 2}] $spine_y1]
+  -region [list $spine_x0 $spine_y0 [expr {$spine_middle - $spine_gap / 2}] $spine_y1]
 create_blockage -max_density $spine_density \
   -region [list [expr {$spine_middle + $spine_gap / 2}] $spine_y0 $spine_x1 $spine_y1]
 

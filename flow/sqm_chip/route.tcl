@@ -22,7 +22,12 @@ foreach inst [$block getInsts] {
     set diode [odb::dbInst_create $block $diode_master "engine_diode_$diodes"]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # A reset tree's nets are kept from repair, and the diode joins one
+    # where an engine's reset input hangs on a tree leaf.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     incr diodes
   }
 }

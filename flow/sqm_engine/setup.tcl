@@ -81,8 +81,14 @@ set hold_margin_sram 0.10
 # round the stack's east end). The detailed router had cleared that layout
 # in 5 of its 64 iterations, so Metal3 keeps less back: with 0.35 the same
 # placement routes with no overflow before and after the tree, and the
-# detailed router ends clean (run r20).
-set layer_adjustments {Metal2 0.6 Metal3 0.35 Metal4-Metal5 0.15}
+# detailed router ends clean (run r20). The release 1.5 placement, with
+# the self-test's clock gates, overflowed the routed stage by one track at
+# the drain channel's east exit, and a sparse patch there pushed cells west
+# and gave 23. Every one of those edges had free tracks under the reserve,
+# so Metal3 keeps 30% back. The overflow then moved to one Metal4 track
+# beside the snapshot's south-east corner, again with free tracks, on a
+# layer a quarter used, so Metal4 and Metal5 keep 10% back (run r21).
+set layer_adjustments {Metal2 0.6 Metal3 0.30 Metal4-Metal5 0.10}
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
