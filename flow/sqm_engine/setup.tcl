@@ -11,12 +11,18 @@ set pin_layer Metal4
 # east of the stack 80 um wide (run r06). The self-test's selects and read
 # path add wires round the stack's east end, where the 1.4 engine overflowed
 # by 6 to 16 tracks until the channel was 150 um and the strip held cells
-# to 20% (run r19).
+# to 20% (run r19). The 1.5 placements overflowed at the channel's east
+# exit, under the snapshot's south-east corner (up to 104% of what detailed
+# routing can fill). Keeping the channel's last 40 um sparse piled its cells
+# up just west of that (23 tracks), and a placement density of 0.64 gave 9
+# tracks before the tree. A channel of 165 um routes with no overflow
+# before and after the tree, its exit the tightest area at 96 to 97%; at
+# 180 um the overflow moved north of the state SRAM (run r21).
 set core_margin 4.0          ;# port edge to rows, room for the pins
 set rail_margin 0.42         ;# south edge to rows, one Metal3 track
 set halo_pin_edge 15.0       ;# SRAM pin edge to rows
 set halo_back_edge 5.0       ;# other SRAM edges to rows
-set drain_channel 150.0      ;# accumulator to snapshot, pin edges facing
+set drain_channel 165.0      ;# accumulator to snapshot, pin edges facing
 set back_gap 10.0            ;# snapshot to state, back to back
 set pin_spacing 2.0
 # The self-test's 60 ports join the host and scan ports on the east edge,
