@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 # RELEASE
-VERSION := 1.4
+VERSION := 1.5
 
 # ENVIRONMENT
 PDK_ROOT ?= /opt/pdk

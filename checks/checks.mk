@@ -49,9 +49,13 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_timing_r
 # which no view holds, and the shift bound on rst_n ignores clock latency,
 # which the views' recovery arcs already take off. The views then read
 # rst_n 2.96 ns kinder than flat timing at the slow corner and 1.95 ns at
-# the typical one (run r19), so the shift comparison allows 3.1 ns there,
-# and the flat check in shift holds the bound itself.
-BOUNDARY_WAIVERS := --waive 'u_engine*/rst_n:shift:setup:3.1'
+# the typical one (run r19). Since release 1.5 the reset also opens the
+# self-test's run clock gate, and the path from rst_n to that gate's enable
+# through the engine's reset tree reads 4.32 ns kinder at the slow corner
+# and 2.56 ns at the typical one, with +7.68 ns of flat slack (run r21).
+# The shift comparison allows 4.5 ns there, and the flat check in shift
+# holds the bound itself.
+BOUNDARY_WAIVERS := --waive 'u_engine*/rst_n:shift:setup:4.5'
 define boundary_timing_rule
 $(CHECKS)/boundary_timing_$(1)_$(2).log: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds constraints/sqm_chip_$(1).sdc \
                                         checks/boundary_timing.py checks/boundary_timing.tcl

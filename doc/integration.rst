@@ -39,6 +39,51 @@ static IR drop of the core supply at sign-off in run r19 was 0.44%
 (5.2 mV) on VDD and 0.27% (3.3 mV) on VSS, against the 2.0% allowed for the
 chip.
 
+Power
+~~~~~
+
+The sign-off command's power check gives the power of each level on the
+testbench's workload run at 143.22 MHz, typical corner, with extracted
+parasitics (the engine's figure counts once for each copy at the chip).
+``flow/power_breakdown.py`` splits its instance table by kind of cell and
+by module. Release 1.4 drew 37.27 mW against 31.44 mW in 1.3, and nearly
+all of the rise was the clock pins of the self-test's registers, which ran
+on the free clock though they are idle in ``func``, and the tree that drove
+them. Release 1.5 stops those clocks between runs at their cause: each
+engine's ``u_mbist``, the top's ``u_buffer_mbist`` and the run registers of
+``u_bist_control`` take ``clk_core`` through a clock gate that opens only
+for a run, for one edge after it and during reset. The chip then draws
+32.38 mW (engines 12.86 mW each, top 6.66 mW):
+
+=================== ============ ============ ============ ============ ============ ============
+Kind (mW)           Engine 1.3   Engine 1.4   Engine 1.5   Top 1.3      Top 1.4      Top 1.5
+=================== ============ ============ ============ ============ ============ ============
+clock network       2.807        3.330        3.032        2.123        3.060        2.346
+registers           6.588        7.595        6.623        3.644        5.147        3.734
+logic               2.512        2.660        2.557        0.181        0.218        0.206
+memories            0.649        0.649        0.649        0.308        0.309        0.310
+pads                --           --           --           0.071        0.063        0.064
+total               12.557       14.235       12.862       6.327        8.798        6.659
+=================== ============ ============ ============ ============ ============ ============
+
+=============================== ========== ========== ==========
+Module (mW)                     1.3        1.4        1.5
+=============================== ========== ========== ==========
+engine ``u_mbist``              --         0.967      0.010
+engine top-level cells (tree)   5.234      5.892      5.491
+top ``u_buffer_mbist``          --         1.148      0.032
+top ``u_bist_control``          --         0.318      0.020
+top top-level cells (tree)      2.250      3.201      2.471
+=============================== ========== ========== ==========
+
+The figures come from the release builds of run r18 (1.3), run r20 (1.4)
+and run r21 (1.5). The clock network holds the tree's buffers, the clock
+gates and the clock multiplexers, and the top-level cells are mostly the
+tree's buffers. What 1.5 still draws over 1.3, 0.3 mW in each engine and
+0.3 mW in the top, is the larger tree that reaches the test registers'
+gates and the observe registers, and the repair buffers of the larger
+outline.
+
 Power-up
 ~~~~~~~~
 
@@ -63,6 +108,41 @@ memories after every reset, and no lag sum is read before it has been
 written. The four-state check of the RTL finds no unknown on ``alarm``,
 ``spi_miso`` or ``scan_out`` from reset through three epoch strobes
 (run r19).
+
+Output pads and the board load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The board's 10 pF, with the pad and bond pad, puts 11.8 pF on each output
+pad, far past the load that the kit's I/O Liberty characterises the pads
+for: its ``max_capacitance`` on the pad pin is 2.10 pF for the 16 mA pad
+and 0.66 pF for the 4 mA pad at the slow corner (4.21 and 1.11 pF at
+typical, 6.50 and 1.69 pF at fast). The delay tables run to 15 pF for the
+16 mA pad and to 10 pF for the 4 mA pad, and the sign-off command holds a
+board-facing pad's load to its table's range. The output timing at these
+pins is therefore extrapolated past the pads' characterised load, not
+characterised, and should be confirmed on the board. With that caveat the
+sign-off run of run r21 gives, at the pins:
+
+============ =============================== ============ ============
+Output       Check                           Slow (ns)    Fast (ns)
+============ =============================== ============ ============
+``alarm``    setup, two core periods, func   +4.550       +9.976
+``alarm``    hold, func                      +7.422       +2.854
+``spi_miso`` setup against ``spi_sclk``       +6.148       +11.206
+``spi_miso`` hold, func                       +57.120      +52.735
+``scan_out`` setup, shift                    +15.077      +23.598
+``scan_out`` hold, shift                     +12.125      +5.014
+============ =============================== ============ ============
+
+The chip's own final layout report (``reports/final_limits.rpt``) lists 73
+limit violations, and every one of them is on a pad pin or a chip port
+facing the board: the maximum slew and capacitance of the six output pads'
+pad pins under the 11.8 pF, the maximum slew of the 22 input pads' pad
+pins and of the input ports, and the maximum capacitance of the input
+ports, where the constraints' board driver and the kit's pad limits meet.
+None is on a net inside the core, and the sign-off command's electrical
+check, which judges the core's nets and leaves the board-facing pad pins
+to their tables, passes.
 
 Reset
 ~~~~~

@@ -485,7 +485,7 @@ the floorplan of run r19 places the macros at them.
   the west end of the port edge, next to the buffers.
 * Inside an engine the SRAM stack stands in the corner away from the port
   edge, with the accumulator and snapshot SRAMs facing each other across the
-  150 um drain channel and the state SRAM back to back with the snapshot. A
+  165 um drain channel and the state SRAM back to back with the snapshot. A
   strip of 80 um along the east side of the stack is held to 20% density.
   Global routing overflowed at the east end of the drain channel and above
   the stack until the channel was widened from 120 um and the strip from
@@ -494,7 +494,12 @@ the floorplan of run r19 places the macros at them.
   tree it still overflowed by one track on Metal3 at the state SRAM's
   north-east corner, and a wider strip only moved the overflow past the
   tree; global routing now keeps 35% of Metal3 back in the engine, not 40%
-  (run r20). The lane row runs
+  (run r20). With the self-test's clock gates of release 1.5 the channel's
+  east exit overflowed again, before and after the tree, and the channel
+  is now 165 um, with 30% of Metal3 and 10% of Metal4 and Metal5 kept
+  back; the exit is then the tightest area at 96 to 97% (run r21). The
+  chip's spine limit starts at the buffers' pin edges, since the junction
+  between the buffers overflowed when left open (run r21). The lane row runs
   along the port edge with lane 0 at the input corner.
 * The engine's read and schedule pins sit at the input corner and its clock
   pin mid-way along the port edge. The read data pins sit on the west edge,

@@ -57,10 +57,11 @@ specification (section Memory self-test).
   and 256 reads for each fill pass, the 16,384-cycle time-out where a band
   clock stops, and a margin for the handshakes.
 
-Faults are injected by a bench of their own, ``tb/sqm_bist_faults_tb.sv``
-(``make bist``), because the sign-off bench may not reach inside the design.
-It forces pins of the kit's macro models or deposits into their arrays,
-never into the design, runs the self-test over SPI and holds memory,
+Every fault kind is injected by a bench of its own, ``tb/sqm_bist_faults_tb.sv``
+(``make bist``), and a few faults also run in the sign-off bench, through
+the SRAM models described below. The fault bench forces pins of the SRAM
+models or deposits into the arrays of the kit's cores inside them, never
+into the design, runs the self-test over SPI and holds memory,
 address, bit, port and pass of every result to the reference model. A
 second run without the injections must report exactly the faulted memories
 wrong. Each fault kind is injected in each memory kind:
@@ -96,11 +97,95 @@ holding one. It does not detect coupling between bits of one word beyond
 what the checkerboard and solid backgrounds exercise, pattern-sensitive or
 retention faults, or faults on the read enables.
 
+SRAM models and faults in the sign-off bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off bench may not reach inside the design, so the faults that it
+needs are put in by the SRAM models. Each macro kind has a model of the
+macro's name in ``tb/sram/``, which both levels' sign-off configurations
+name as the macro's model beside the kit's behavioural core. The model
+instantiates the kit's core as the kit's top does with ``FUNCTIONAL``
+defined, with the same instance name and parameters, and passes every pin
+through. The fault bench runs on the same models. Only when the plusarg
+``+sram_fault`` names a fault does a model change anything, and it then
+acts at the core's pins, never on the core's array:
+
+============== ========================================== ==================================================
+Kind           Form of the fault                          Action at the core's pins
+============== ========================================== ==================================================
+stuck cell     ``stuck:M:ADDRESS:BIT:VALUE``              a read of ``ADDRESS`` returns ``VALUE`` in ``BIT``
+coupling       ``coupling:M:ADDRESS:BIT:VALUE:OTHER:OB``  after a write that raises ``ADDRESS.BIT``, reads of
+                                                          ``OTHER`` return ``VALUE`` in ``OB`` until a write
+                                                          of ``OTHER`` that enables ``OB``
+data pin       ``data_pin:M:PORT:BIT:VALUE``              ``BIT`` of the port's write data is held at
+                                                          ``VALUE``
+============== ========================================== ==================================================
+
+Several faults are separated by commas. ``M`` is the number of the
+memory's ``BIST_RESULT`` word. The model keeps the coupling's aggressor bit
+as last written, starting from 0 as the reference model's array does, so
+it never reads the core's contents. The actions are those of
+``FaultyMemory`` in the reference model, from which
+``tests/cases/generate.py`` computes the expected results for the same
+text. A model takes a fault when its macro kind is that of memory ``M``
+and its instance path contains the memory's instance names (``u_engine0``
+or ``u_engine1`` with ``u_accum``, ``u_snapshot`` or ``u_state``, and
+``u_l1_buffer`` or ``u_l2_buffer``). These names stand in the RTL and, as
+escaped names such as ``\u_accum.u_macro``, in the flattened netlists, so
+the same plusarg selects the same macro at gate level.
+
+Three runs end with a self-test of faulted memories:
+
+============== ========================================================= ==============================================
+Run            ``+sram_fault``                                           Results held by the bench
+============== ========================================================= ==============================================
+``reset_core`` ``stuck:0:200:42:1,coupling:1:201:12:1:180:21``           engine 0 accumulator fails at address 200,
+                                                                         bit 42, pass 1, and engine 0 snapshot at
+                                                                         address 180, bit 21, pass 4; the other four
+                                                                         pass
+``reseed``     ``stuck:2:40:54:1,stuck:3:150:22:1,stuck:4:170:62:1``     engine 0 state fails at address 40, bit 54,
+                                                                         engine 1 accumulator at address 150, bit 22,
+                                                                         and engine 1 snapshot at address 170, bit 62,
+                                                                         each in pass 1; the other three pass
+``late_l2``    ``data_pin:6:B:26:1``                                     L1 buffer fails at address 0, bit 26, port 0,
+                                                                         pass 1; L2 buffer passes
+============== ========================================================= ==============================================
+
+The faulted engine words lie above the 144 words (``SLOTS * LAGS``) of the
+accumulator and the snapshot and the 24 state words that operation uses,
+and no check of these runs reads them. Port B's write data of a buffer is
+driven only by the self-test, so every other check of these runs is
+unchanged. The ``workload`` run, which gives the power figures, and
+the ``bist`` run, which shows all eight memories passing, carry no fault.
+The bench fails a run whose ``+sram_fault`` differs from the fault text in
+its case file's header, and the case generator stops when a design's
+plusargs and the case disagree. In a run with faults, ``BIST_CYCLES`` is
+held to bounds in which a failing memory's March ends at its first failing
+read, and it is not printed as a figure.
+
+Each fault is chosen for what a wrong result register or March shows:
+
+* Bit 42 is binary 101010. A failing bit number with bit 5 lost, a cleared
+  bit field, or a byte search that holds bit 0 of the bit within the byte
+  at 1 or bit 1 at 0 reports another bit.
+* In pass 4, which runs down, the rise of word 201 bit 12 sets bit 21 of
+  word 180, still to be read in the same pass, to the value that the pass
+  does not expect. With pass 4 run up, word 180 has been read before the
+  rise, and pass 9 finds the fault instead. The case generator runs the
+  reference March with passes 4 and 10 up and stops unless the result
+  changes.
+* The byte search finds the lowest failing bit of each byte through a chain
+  of selects, from the byte's top bit down. Bits 54, 22 and 62 are bit 6
+  (binary 110) of their bytes, so a select below one of them that gains
+  bit 0 or loses bit 1 or 2 reports another bit, in three more bytes.
+* The L1 buffer's March fails at its first read, so a March that does not
+  stop on a mismatch ends with a pass, and bit 26 is bit 2 of its byte.
+
 SRAM rules
 ----------
 
 ``tb/sqm_sram_rules.sv`` adds assertions on the pins of the engines'
-single-port SRAMs. They are bound to the kit's macro models, so that they
+single-port SRAMs. They are bound to the SRAM models by name, so that they
 hold on the RTL and on a flattened netlist alike, and each finds its engine
 and memory from its instance path.
 
@@ -186,6 +271,68 @@ them. The others are an
 extra idle read of the snapshot at the end of its March, the L1 clock
 multiplexer's test input (seen only by scan on the netlists), and two
 registers without reset that clear themselves in one cycle.
+
+Release 1.5 puts memory faults into the sign-off bench itself, through the
+SRAM models (see SRAM models and faults in the sign-off bench), so the
+survivors that change only what a failing memory reports are now caught
+by the bench. The 1.5 RTL, with the self-test's clock gates, drew nearly
+the same mutants as run r19 (the numbers shift by one where the gates
+added a line). Run r21's record runs on commit 0c5a93f gave:
+
+=============================================== ============== ==============
+Level, run r21                                  All modules    Control logic
+=============================================== ============== ==============
+engine                                          26 of 30       17 of 20
+chip                                            27 of 30       14 of 20
+=============================================== ============== ==============
+
+=================================================== ============================== =====================================
+Mutant (run r21 number)                             Run that catches it            Report that changes
+=================================================== ============================== =====================================
+eng. 3, bit 5 of ``bist_bit`` held at 0             ``reset_core``                 accumulator's bit 42 reads 10
+eng. 18, the result registers always cleared        ``reseed``                     every failing bit reads 0
+eng. 25, bit 0 of the byte search held at 1         ``reseed``                     bit 54 of the state memory reads 55
+eng. 26, bit 1 of the byte search held at 0         ``reset_core``                 bit 42 reads 40
+eng. 32, the fifth March element run up             ``reset_core``                 the snapshot fails in pass 9, not 4
+chip 8, the buffers' March not stopping on a fail   ``late_l2``                    the L1 buffer reads pass, and
+                                                                                   ``BIST_CYCLES`` runs long
+=================================================== ============================== =====================================
+
+The survivors left are the ones that no test through the pins reaches.
+The engine's are numbers 13, 17, 24 and 30 and the chip's 0, 20 and 26 of
+run r21; ``buffer_abort_q`` without reset (below) was not drawn again:
+
+* The state memory's enable held on outside test mode. The idle cycles
+  that it enables are reads, since the port's write is low whenever
+  neither the engine nor the host writes, and the state read register
+  takes the output only after a read that the port asked for. An extra
+  read changes no word, and no fault model here disturbs a cell on a read.
+* The drain's read address stepping on odd counts, as ``eng. 14`` above.
+  Only the accumulator's address in the drain's idle cycles differs, with
+  ``A_MEN`` low.
+* The snapshot read register loading every cycle. The snapshot SRAM holds
+  its output between reads, and the host's answer and the self-test's
+  compare each take the register in the cycle after their own read, which
+  then loads the same word as before, as for ``eng. 91``.
+* ``align_waited`` cleared in ``ALIGN``. ``read_turn`` alternates every
+  cycle, so the second ``ALIGN`` cycle always has a read turn, as for
+  ``eng. 21``.
+* The engine's March enabling the snapshot in its idle cycles. Those are
+  reads of the last operation's word while the snapshot is the selected
+  memory, and the snapshot read register takes the output only at a
+  March strobe or after a host read's own read, so only scan can see the
+  output they leave.
+* The L1 clock multiplexer's test input inverted. It acts only in test
+  mode, where the RTL's scan outputs are tied low because the chains are
+  stitched in the layout, and the bench leaves test mode through a reset.
+* ``buffer_abort_q`` without reset. A reset clears ``buffers_run_q``, so
+  the abort that the register follows is low through the reset and the
+  register clears at the first core edge. Where ``clk_core`` is held
+  through a reset, a 1 that it keeps aborts the buffers' sequence in the
+  first cycle after the release, when that sequence is idle after its own
+  reset, and nothing changes.
+* The ready synchronizer of the L2 status without reset, as ``chip 20``
+  above.
 
 With the SRAM rules bound in the sign-off bench, its mutant check caught
 three earlier survivors of the chip, and its design check failed on the two

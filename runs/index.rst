@@ -46,4 +46,9 @@ r20  engine     global rt.  --         --        --        1        --         -
 r20  engine     route       -0.199     -0.327    +0.067    0        0          56.6% d.  Metal3 adjustment 0.35, before ECO
 r20  engine     sign-off    +0.312     0         +0.073    0        0          56.6% d.  faults planted, OPEN (mutants)
 r20  chip       sign-off    +0.305     0         +0.103    0        0          2433 um   51.4% u., release 1.4 again
+r21  engine     global rt.  --         --        --        1        --         --        1.5 RTL, drain channel's east exit
+r21  chip       global rt.  --         --        --        3        --         2433 um   junction between the buffers
+r21  engine     global rt.  --         --        --        0        --         --        drain channel 165 um, before the tree
+r21  engine     sign-off    +0.311     0         +0.105    0        0          56.4% d.  SRAM fault models, run gates
+r21  chip       sign-off    +0.578     0         +0.096    0        0          2433 um   51.2% u., 32.38 mW, release 1.5
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
