@@ -792,4 +792,10 @@ database of release 1.3 (run r18) the trial passed the frozen, equivalence,
 RTL, timing, antenna, DRC (the kit's whole deck) and LVS checks. On the
 release build of 1.4 (run r20) it took ``spare_05_inv_1``, routed the same
 three nets again, and passed all 17 of the same checks in 33 minutes.
+On the release build of 1.5 (run r21) it took ``spare_10_inv_1`` and
+routed the same three nets again, and its sign-off passed all 17 checks in
+26 minutes. The trial's database was built in a byte-for-byte copy of the
+release build and its sign-off run in the release build itself, since the
+copy's engine sign-off report names the release build's files, which the
+trial's LVS check reads.
 

@@ -134,6 +134,21 @@ or ``u_engine1`` with ``u_accum``, ``u_snapshot`` or ``u_state``, and
 escaped names such as ``\u_accum.u_macro``, in the flattened netlists, so
 the same plusarg selects the same macro at gate level.
 
+With no ``+sram_fault`` the models must behave as the kit's macros, and
+``make build/checks/sram_models.log`` checks that for each kind. It builds
+the kit's macro tops and the project's models in two simulations, since
+they share their names, drives both from one seeded stimulus (a fill of
+every word, then 20,000 random cycles a port with random masks,
+write-through reads, disabled cycles and the BIST pins toggling, and both
+ports of the two-port memory on clocks whose edges never meet) and compares
+the read data twice a cycle. It fails on any difference, on a short or
+unreadable trace and on read data that the kit leaves unknown. Its planted
+run, ``make build/checks/sram_models_planted.log``, sets a stuck cell in
+each kind through the plusarg and fails unless every kind then differs,
+which it does (run r21). Both run in CI. The comparison samples the read
+data only at its two points a cycle, and two ports writing one word on
+the same edge, where the kit's model races, is left out.
+
 Three runs end with a self-test of faulted memories:
 
 ============== ========================================================= ==============================================

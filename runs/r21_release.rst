@@ -136,3 +136,49 @@ CI (``make ci``) on a clean clone of commit c6c4622 failed the engine's
 global route before the tree by one track; on commit b8c5b76 (the 165 um
 channel) it failed the chip's mutant check only on the pending rows that
 commit 0c5a93f removes, and on 0c5a93f it passed in 31 minutes.
+
+Release run
+-----------
+
+A clean clone of the release commit 4f51ffc, with the lock in reach, an
+empty build folder and an empty home, ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 114 minutes, beside CI and the fault
+simulation. Both levels were built again from the RTL; their final DEFs
+and netlists equal the working build's byte for byte. From its log::
+
+   PASS  mutants      2 of 2 items passed, 923 s
+   PASS  faults       5 of 5 items passed, 44 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS sqm_engine: 30 passed; not applicable: frozen, rebuilt, levels, goals
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 107 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sqm_chip: 32 passed; not applicable: frozen, rebuilt
+
+Both release runs note that the kit's extra rules were not run, for a
+release of over 10,000 cells, as in 1.4; the DRC runs alone that follow
+keep them and pass (engine 718 s, chip 1,436 s, the chip's 722 markers
+where a bond pad meets its I/O cell not counted inside the black boxes,
+as before). Every project check of ``make checks`` passes on the release
+build. CI (``make ci``) on a clean clone of 4f51ffc passed in 38 minutes,
+beside the release run.
+
+Also run on 1.5
+---------------
+
+The metal-only ECO trial (``make eco-trial-signoff``) took
+``spare_10_inv_1``, routed three nets again and passed its 17 checks. Its
+database was built in a byte-for-byte copy of the release build, whose
+sign-off then stopped on the LVS check of the engine inside the chip
+(``error inside/sqm_engine: nothing shows that this macro is clean``),
+because the copy's engine report names the release build's files; the
+trial's database was then copied into the release build and signed off
+there in 26 minutes.
+
+The sampled stuck-at coverage (``make fault-coverage``, 5,000 faults,
+1,024 patterns, seed 1) was started on the working build, whose final
+netlists equal the release's, beside the release run and CI. Shared with
+them, its batches took three to seven times their time in run r20, and
+it had not finished when the release was recorded, so 1.5 has no
+coverage figure of its own yet.
