@@ -180,5 +180,9 @@ The sampled stuck-at coverage (``make fault-coverage``, 5,000 faults,
 1,024 patterns, seed 1) was started on the working build, whose final
 netlists equal the release's, beside the release run and CI. Shared with
 them, its batches took three to seven times their time in run r20, and
-it had not finished when the release was recorded, so 1.5 has no
-coverage figure of its own yet.
+it had not finished when the release was recorded. It finished later in
+159 minutes (r20: 28) with 4,572 of 5,000 faults detected, 91.44%, 95%
+Wilson interval 90.63% to 92.18% (91.66%, 90.86% to 92.39% in run r20);
+a second pass of 1,024 more patterns detected 74 of the 270 left, which
+the figure does not count. 24 chain flops took no capture edge in any
+pattern (112 in run r20).
