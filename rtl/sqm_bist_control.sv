@@ -18,13 +18,13 @@ module sqm_bist_control (
   output logic        bist_busy,
 
   // SCHEDULE
-  input  logic        block_busy,
+  input  logic        running,           // a block is in progress, up to the end of its last slot
   input  logic        engines_ready,     // both engines idle with their state memories cleared
 
   // ENGINES
   output logic        engines_busy,
   output logic        bist_run,
-  input  logic [1:0]  bist_done,
+  input  logic [2:0]  bist_done [2],     // memory m of engine e has ended, held while bist_run is high
   input  logic [2:0]  bist_fail [2],
   input  logic [23:0] bist_address [2],
   input  logic [17:0] bist_bit [2],
@@ -59,8 +59,9 @@ module sqm_bist_control (
   logic                   refused_q;
   logic [3:0]             reasons_q;
   logic                   engines_run_q;
-  logic [1:0]             engine_seen_q;
-  logic [1:0]             engine_finish;
+  logic [5:0]             engine_seen_q;     // memory 3e+m
+  logic [5:0]             engine_finish;
+  logic [5:0]             engine_ended;
   logic                   engines_end;
   logic                   engines_abort;
   logic                   buffers_run_q;
@@ -98,9 +99,9 @@ module sqm_bist_control (
 
   assign start_requested = bist_write & (bist_write_data != 2'b00);
   assign not_held = ~hold;
-  assign in_reset = core_reset | l1_reset | l2_reset | (restart_count_q != 4'd0) | (~engines_ready & ~block_busy);
+  assign in_reset = core_reset | l1_reset | l2_reset | (restart_count_q != 4'd0) | (~engines_ready & ~running);
   assign run_busy = engines_run_q | buffers_run_q | buffer_busy | (bist_write_data == 2'b11);
-  assign refuse = start_requested & (not_held | block_busy | in_reset | run_busy);
+  assign refuse = start_requested & (not_held | running | in_reset | run_busy);
   assign take = start_requested & ~refuse;
   assign take_engines = take & bist_write_data[0];
   assign take_buffers = take & bist_write_data[1];
@@ -111,7 +112,7 @@ module sqm_bist_control (
       reasons_q <= '0;
     end else if (refuse) begin
       refused_q <= 1'b1;
-      reasons_q <= {run_busy, in_reset, block_busy, not_held};
+      reasons_q <= {run_busy, in_reset, running, not_held};
     end else if (take) begin
       refused_q <= 1'b0;
       reasons_q <= '0;
@@ -119,9 +120,11 @@ module sqm_bist_control (
   end
 
   // ENGINES' RUN
-  // Each engine's results are taken when its bist_done rises, and the run ends
-  // once both have. A reset bit or hold cleared aborts it at once.
-  assign engine_finish = bist_done & ~engine_seen_q & {2{engines_run_q}};
+  // Each memory's result is taken when its bist_done bit rises, and the run
+  // ends once all six have. A reset bit or hold cleared aborts it at once, and
+  // only the memories whose test had not ended read aborted.
+  assign engine_ended = {bist_done[1], bist_done[0]};
+  assign engine_finish = engine_ended & ~engine_seen_q & {6{engines_run_q}};
   assign engines_end = engines_run_q & (&(engine_seen_q | engine_finish));
   assign engines_abort = engines_run_q & (core_reset | ~hold);
 
@@ -223,8 +226,9 @@ module sqm_bist_control (
           result_next[3 * engine + memory][18:0] = '0;
         end
         result_clear[3 * engine + memory] = take_engines;
-        result_load[3 * engine + memory] = engine_finish[engine];
-        result_abort[3 * engine + memory] = engines_abort & ~engine_seen_q[engine] & ~engine_finish[engine];
+        result_load[3 * engine + memory] = engine_finish[3 * engine + memory];
+        result_abort[3 * engine + memory] = engines_abort & ~engine_seen_q[3 * engine + memory]
+                                            & ~engine_finish[3 * engine + memory];
       end
     end
     for (int buffer = 0; buffer < 2; buffer++) begin
@@ -270,9 +274,11 @@ module sqm_bist_control (
   assign result_read = result_value[result_index];
   assign result_word = {result_read[17:14], result_read[18], 2'b00, result_read[13:0], 3'b000,
                         result_read[22:19], result_read[22] | result_read[20] | result_read[19]};
-  assign bist_status = {reasons_q[3:0], refused_q, 6'd0, buffers_run_q, engines_run_q};
+  // The buffers' sequence lets the bands go a cycle after its run has ended or
+  // was aborted, and a start is refused until then, so it reads busy too.
+  assign bist_status = {reasons_q[3:0], refused_q, 6'd0, buffers_run_q | buffer_busy, engines_run_q};
   assign bist_cycles = {cycles_high_q, cycles_low_q};
-  assign bist_busy = engines_run_q | buffers_run_q;
+  assign bist_busy = engines_run_q | buffers_run_q | buffer_busy;
   assign engines_busy = engines_run_q;
   assign bist_run = engines_run_q;
 

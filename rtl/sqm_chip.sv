@@ -169,10 +169,9 @@ module sqm_chip (
   logic [31:0] bist_cycles;
   logic [28:0] bist_result;
   logic        bist_busy;
-  logic        block_busy;
   logic        engines_bist_busy;
   logic        bist_run;
-  logic [1:0]  bist_done;
+  logic [2:0]  bist_done [2];
   logic [2:0]  bist_fail [2];
   logic [23:0] bist_address [2];
   logic [17:0] bist_bit [2];
@@ -623,7 +622,6 @@ module sqm_chip (
     .swap_start        (swap_start),
     .snapshot_valid    (snapshot_valid),
     .running           (running),
-    .block_busy        (block_busy),
     .dropped_event     (dropped_event),
     .dropped_count     (dropped_count),
     .block_number      (block_number),
@@ -920,7 +918,7 @@ module sqm_chip (
     .bist_cycles         (bist_cycles),
     .result_word         (bist_result),
     .bist_busy           (bist_busy),
-    .block_busy          (block_busy),
+    .running             (running),
     .engines_ready       (&sched_ready),
     .engines_busy        (engines_bist_busy),
     .bist_run            (bist_run),

@@ -8,7 +8,7 @@ module sqm_engine
 
   // SELF-TEST
   input  logic        bist_run,
-  output logic        bist_done,
+  output logic [2:0]  bist_done,             // memory m's test has ended, held until bist_run falls
   output logic [2:0]  bist_fail,             // memory 0 accumulator, 1 snapshot, 2 state
   output logic [23:0] bist_address,
   output logic [17:0] bist_bit,

@@ -6,7 +6,7 @@ module sqm_mbist (
 
   // RUN
   input  logic        bist_run,
-  output logic        bist_done,
+  output logic [2:0]  bist_done,         // memory m's test has ended; its result fields are loaded
   output logic [2:0]  bist_fail,
   output logic [23:0] bist_address,
   output logic [17:0] bist_bit,
@@ -77,21 +77,20 @@ module sqm_mbist (
       launched_q <= 1'b0;
       memory_q <= 2'd0;
       start_q <= 1'b0;
-      bist_done <= 1'b0;
+      bist_done <= '0;
     end else begin
       active <= bist_run;
       start_q <= 1'b0;
       if (!active) begin
         launched_q <= 1'b0;
         memory_q <= 2'd0;
-        bist_done <= 1'b0;
+        bist_done <= '0;
       end else if (!launched_q) begin
         launched_q <= 1'b1;
         start_q <= 1'b1;
       end else if (march_done) begin
-        if (memory_q == 2'(MEMORIES - 1)) begin
-          bist_done <= 1'b1;
-        end else begin
+        bist_done[memory_q] <= 1'b1;
+        if (memory_q != 2'(MEMORIES - 1)) begin
           memory_q <= memory_q + 2'd1;
           start_q <= 1'b1;
         end

@@ -116,10 +116,46 @@ module sqm_peak_monitor
 
   assign trigger = (state_q == IDLE) & expect_q & (&done_q);
 
+  // SETTINGS OF THE PASS
+  // A pass uses MONITOR as it stood when the pass started. The settings are
+  // read over many cycles of a pass, and a write during it applies from the
+  // next pass.
+  logic            settings_clock;
+  logic [7:0]      threshold_q;
+  logic [7:0]      minimum_q;
+  logic [7:0]      maximum_q;
+  logic [3:0]      spacing_q;
+  logic [SATS-1:0] enable_q;
+
+  // The gate is open during reset. A reset that powers up low acts in
+  // simulation only at a clock edge, and a closed gate would give none.
+  sqm_clock_gate u_clock_gate_settings (
+    .clk       (clk),
+    .enable    (trigger | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_q <= '0;
+      minimum_q <= '0;
+      maximum_q <= '0;
+      spacing_q <= '0;
+      enable_q <= '0;
+    end else begin
+      threshold_q <= symmetry_threshold;
+      minimum_q <= width_minimum;
+      maximum_q <= width_maximum;
+      spacing_q <= peak_spacing;
+      enable_q <= alarm_enable;
+    end
+  end
+
   // READ ADDRESS
   assign engine = (satellite_q >= 4'(SLOTS));
-  assign early_lane = 7'(peak_lane_q) - 7'(peak_spacing);
-  assign late_lane = 7'(peak_lane_q) + 7'(peak_spacing);
+  assign early_lane = 7'(peak_lane_q) - 7'(spacing_q);
+  assign late_lane = 7'(peak_lane_q) + 7'(spacing_q);
   assign early_inside = ~early_lane[6];
   assign late_inside = (late_lane < 7'(LAGS));
 
@@ -260,9 +296,9 @@ module sqm_peak_monitor
   // holds |E - L| and value_q holds E + L.
   always_comb begin
     case (test_q)
-      2'd0: factor = symmetry_threshold;
-      2'd1: factor = width_minimum;
-      default: factor = width_maximum;
+      2'd0: factor = threshold_q;
+      2'd1: factor = minimum_q;
+      default: factor = maximum_q;
     endcase
   end
 
@@ -322,7 +358,7 @@ module sqm_peak_monitor
   // ALARM
   // The alarm pin is driven straight from alarm_q, which only rises together
   // with results_valid_q.
-  assign alarm_now = |((symmetry_now | width_now) & alarm_enable);
+  assign alarm_now = |((symmetry_now | width_now) & enable_q);
 
   sqm_clock_gate u_clock_gate_alarm (
     .clk       (clk),

@@ -38,8 +38,7 @@ module sqm_scheduler
   output logic        snapshot_valid,    // with swap_start
 
   // STATUS
-  output logic        running,
-  output logic        block_busy,        // running, or the engines still on a slot
+  output logic        running,           // a block is in progress, up to the end of its last slot
   output logic        dropped_event,
   output logic [31:0] dropped_count,
   output logic [22:0] block_number,
@@ -370,8 +369,9 @@ module sqm_scheduler
   end
 
   // STATUS
-  assign running = (state_q != IDLE);
-  assign block_busy = running | busy_q;
+  // The scheduler leaves RUN when the last slot starts, and that slot is
+  // still busy until both engines are ready again.
+  assign running = (state_q != IDLE) | busy_q;
   assign dropped_count = dropped_count_q;
   assign block_number = block_number_q;
   assign swap_block_number = swap_block_number_q;
