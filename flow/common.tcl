@@ -299,24 +299,95 @@ proc cut_scan_crossings {} {
   }
 }
 
+# SRAM HOLD MARGIN
 # The SRAM inputs get the hold margin that the kit's macros were seen to
-# need, and the registers a smaller one, which saves hold buffers. The
-# difference goes on the SRAM clock pins as hold uncertainty.
-proc add_sram_hold_margin {} {
+# need, and the registers a smaller one, which saves hold buffers. An
+# uncertainty set on a pin replaces the clock's own, so the SRAM clock pins
+# carry the clock's hold uncertainty plus the difference of the margins.
+# The SRAM inputs' worst hold slack must then move by exactly that
+# difference, or clock_hold_uncertainty no longer matches the constraints.
+proc sram_pins {kind} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-      foreach iterm [$inst getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {[string match *_CLK $name] && ![string match *BIST* $name]} {
-          lappend pins [iterm_name $iterm]
-        }
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set name [$mterm getName]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {$kind eq "clock" ? [string match *_CLK $name] && ![string match *BIST* $name] : ![string match *_CLK $name]} {
+        lappend pins [iterm_name $iterm]
       }
     }
   }
-  if {[llength $pins] > 0} {
-    set_clock_uncertainty -hold [expr {$::hold_margin_sram - $::hold_margin}] [get_pins $pins]
+  return $pins
+}
+
+proc sram_hold_slack {{corner ""}} {
+  set options {}
+  if {$corner ne ""} {
+    lappend options -corner $corner
   }
+  set worst ""
+  foreach end [find_timing_paths -path_delay min -to [get_pins [sram_pins input]] -group_path_count 1 {*}$options] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc add_sram_hold_margin {} {
+  set pins [sram_pins clock]
+  if {[llength $pins] == 0} {
+    return
+  }
+  set extra [expr {$::hold_margin_sram - $::hold_margin}]
+  set before [sram_hold_slack]
+  set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $extra}] [get_pins $pins]
+  set after [sram_hold_slack]
+  if {$before eq "" || $after eq ""} {
+    fail "no timed path ends at an SRAM input"
+  }
+  if {abs($before - $after - $extra) > 0.0005} {
+    fail [format "the SRAM clock pins' hold uncertainty moves the SRAM inputs' hold slack by %.3f ns, not %.3f ns: clock_hold_uncertainty (%.3f ns) does not match the constraints" [expr {$before - $after}] $extra $::clock_hold_uncertainty]
+  }
+  puts [format "SRAM hold margin: %.3f ns on %d clock pins, worst SRAM input hold slack %.3f ns before, %.3f ns after" \
+          [expr {$::clock_hold_uncertainty + $extra}] [llength $pins] $before $after]
+}
+
+# The SRAM inputs' worst hold slack under the constraints alone, at each
+# corner, against the SRAM margin.
+proc report_sram_hold {report} {
+  set pins [sram_pins clock]
+  if {[llength $pins] == 0} {
+    return
+  }
+  unset_clock_uncertainty -hold [get_pins $pins]
+  set channel [open $report w]
+  puts $channel [format "%-8s %14s %12s %s" corner "hold slack" margin result]
+  set short 0
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set slack [sram_hold_slack $name]
+    if {$slack eq ""} {
+      close $channel
+      fail "no timed path ends at an SRAM input at the $name corner"
+    }
+    set met [expr {$slack >= $::hold_margin_sram - 0.0005}]
+    if {!$met} {
+      incr short
+    }
+    puts $channel [format "%-8s %11.3f ns %9.3f ns %s" $name $slack $::hold_margin_sram [expr {$met ? "met" : "short"}]]
+  }
+  close $channel
+  puts [exec cat $report]
+  add_sram_hold_margin
+  return $short
 }
 
 proc check_endpoints {} {

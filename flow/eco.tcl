@@ -341,10 +341,14 @@ close $channel
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/${eco_output}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/${eco_output}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_output}_limits.rpt
+set sram_hold_short [report_sram_hold $report_dir/${eco_output}_sram_hold.rpt]
 
 if {$violations > 0} {
   fail "the router leaves $violations violations, see $report_dir/${eco_output}_drc.rpt"
 }
 if {$antennas > 0} {
   fail "$antennas nets break the antenna rules, see $report_dir/${eco_output}_antenna.rpt"
+}
+if {$sram_hold_short > 0} {
+  fail "the SRAM inputs' hold slack is under the SRAM margin at $sram_hold_short corners, see $report_dir/${eco_output}_sram_hold.rpt"
 }

@@ -101,6 +101,7 @@ set remove_placement_buffers 1
 set route_setup_margin 0.5
 set hold_margin 0.05
 set hold_margin_sram 0.10
+set clock_hold_uncertainty 0.05   ;# the constraints' hold uncertainty on every clock
 # Flat timing of the 1.4 top read the buffers' self-test result capture and
 # the host bridge's wider register select at +0.085 and +0.11 ns with 0.05
 # here (run r19), under the +0.10 ns kept since release 1.3.

@@ -78,6 +78,7 @@ set setup_margin 0.05
 set route_setup_margin 0.5
 set hold_margin 0.05
 set hold_margin_sram 0.10
+set clock_hold_uncertainty 0.05   ;# the constraints' hold uncertainty on every clock
 
 # ROUTING
 # Lower layers keep room for pin access and the detailed router. With 0.4
