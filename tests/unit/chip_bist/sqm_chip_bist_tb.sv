@@ -76,9 +76,21 @@ module sqm_chip_bist_tb;
     end
   end
 
-  always #(BAND_HALF) l1_clk = ~l1_clk;
+  // The band clocks start after a phase of their own against clk_core.
+  real l1_phase_ns = 0.0;
+  real l2_phase_ns = 0.0;
 
-  always #(BAND_HALF) l2_clk = l2_running ? ~l2_clk : 1'b0;
+  initial begin
+    void'($value$plusargs("l1_phase_ns=%f", l1_phase_ns));
+    #(l1_phase_ns * 1ns);
+    forever #(BAND_HALF) l1_clk = ~l1_clk;
+  end
+
+  initial begin
+    void'($value$plusargs("l2_phase_ns=%f", l2_phase_ns));
+    #(l2_phase_ns * 1ns);
+    forever #(BAND_HALF) l2_clk = l2_running ? ~l2_clk : 1'b0;
+  end
 
   always @(posedge l1_clk) l1_data <= 4'($urandom);
 
