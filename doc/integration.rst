@@ -191,11 +191,14 @@ The core clock is seven times the sample rate, 7 x 20.46 MHz, but the four
 clocks need no phase relation. Every crossing passes a two-flop synchronizer,
 or a held value that a synchronized toggle or Gray-coded pointer qualifies
 (the floorplan and clocking plan, section Crossings). The rate matters. The
-engines keep up with the blocks only while ``clk_core`` runs no more than
-558 ppm slow against the band clocks, and a slower core drops blocks, which
-``DROPPED`` counts. ``clk_core`` must not run above 143.22 MHz, the
+engines keep up with the blocks while ``clk_core`` runs no more than 558 ppm
+slow against the band clocks. ``clk_core`` must run at 130 MHz or more.
+Between 558 ppm slow and that limit the engines fall behind and blocks are
+dropped, which ``DROPPED`` counts. Below it a block that starts late can read
+L2 samples that the ring has already overwritten (the floorplan and clocking
+plan, section Ring margin). ``clk_core`` must not run above 143.22 MHz, the
 frequency at which it is timed. A core clock derived from the receiver's
-sample clock reference meets both.
+sample clock reference meets both limits.
 
 Epoch strobe and alarm
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -247,9 +250,11 @@ the scan patterns:
 3. ``BIST`` is written with 1, and ``STATUS.bist_busy`` is polled until it
    reads 0. The engines' run takes 16,155 core cycles, 112.8 us at
    143.22 MHz. ``BIST_RESULT[0]`` to ``[5]`` then read 0x3 (done and pass).
-4. ``BIST`` is written with 2 for the buffers' run, which takes 22,739 core
-   cycles with both band clocks at 20.46 MHz (158.8 us), and up to 16,384
-   cycles more for a band clock that does not run. ``BIST_RESULT[6]`` and
+4. ``BIST`` is written with 2 for the buffers' run, which takes 22,731 to
+   22,744 core cycles with both band clocks at 20.46 MHz (158.7 to 158.8 us),
+   and up to 16,384 cycles more for a band clock that does not run. The fill
+   passes run on the band clocks, so the count follows their phase against
+   ``clk_core``, by up to six cycles for each band. ``BIST_RESULT[6]`` and
    ``[7]`` then read 0x3. A result of 0x11 (done and not run) means that the
    band's clock did not run, which is a test setup fault, not a memory fault.
 5. ``BIST`` is read: a start that was refused reads bit 8 with its reasons.

@@ -80,7 +80,9 @@ block of the epoch after the measuring one. A value written to ``OFFSET`` while
 not valid, a written value takes effect at once.
 
 A band clock that stops for a while, or a band reset, changes the true offset.
-After a band clock stop the host must request a new measurement.
+After a band clock stop the host must request a new measurement. With a
+written ``A`` far from the true offset, which blocks run or are dropped is
+free, and a measurement restores operation.
 
 Block schedule
 --------------
@@ -96,7 +98,8 @@ Lane ``j`` therefore tests an L2-minus-L1 delay of ``d + LAGS/2 - j`` samples,
 and lane ``LAGS/2`` sits at the steered delay. An L2 signal that lags L1 by
 ``tau`` samples peaks at lane ``LAGS/2 + d - tau``.
 
-Block ``k`` starts when all of these hold:
+Block ``k`` starts when all of these hold and block ``k - 1`` has started its
+last slot. Its slots then start as the engines are ready.
 
 * ``A`` is valid,
 * L1 has completed sample ``512k + 511``,
@@ -107,16 +110,20 @@ the number of L1 words completed when ``A`` becomes valid. That block is the
 fresh block. The first block that starts after the core sees an epoch edge is
 the swap block. A block that would be both is a fresh block.
 
-A block is dropped when its data may already be overwritten. If L1 completes
-word ``64k + 156`` before block ``k`` has started, the scheduler
-moves ``k`` to ``floor(W1 / 64)``, adds the number of blocks passed over to
-``DROPPED`` and sets ``EVENTS.dropped``. In normal operation the engines keep
-up with a core clock up to 558 ppm slow against the band clocks, and no block
-is dropped.
+A block is dropped when its data may already be overwritten, which the rule
+below ensures while ``clk_core`` runs at 130 MHz or more. The scheduler checks
+from the start of the last slot of block ``k - 1``. If L1 has completed word
+``64k + 156`` before block ``k`` has started, it moves ``k`` to
+``floor(W / 64)``, where ``W`` is the number of L1 words completed at that
+check, adds the number of blocks passed over to ``DROPPED`` and sets
+``EVENTS.dropped``. In normal operation the engines keep up with a core clock
+up to 558 ppm slow against the band clocks, and no block is dropped.
 
 The coherent interval is ``COHERENT`` blocks (1 to 32). A block counter
 restarts at every fresh or swap block. A block ends a coherent interval (folds)
-when it is the ``COHERENT``-th block since the last restart or the last fold.
+when the count since the last restart or fold reaches ``COHERENT``, or at the
+next block if ``COHERENT`` was written below the count. Blocks passed over by
+the drop rule are not counted.
 
 Correlation
 -----------
@@ -196,7 +203,7 @@ Unlisted bits read as zero. The steered delay is ``d = D >>> 16``, limited to
 -256 to 256.
 
 An engine reads a slot's four words during its preceding slot (for slot 0,
-during slot 5 of the block before). If the request count differs from the echo,
+during slot 5 of the block before, or at its start in a fresh block). If the request count differs from the echo,
 the engine loads the seeds in place of ``P1``, ``P2`` and ``D`` (low bits zero)
 and copies the count to the echo. After the slot it writes back:
 
@@ -227,6 +234,11 @@ satellite. With the ``MONITOR`` fields ``T``, ``Wmin``, ``Wmax`` and ``W``:
 ``MONITOR.alarm_enable`` fails a test. It is updated once all twelve satellites
 are done, and held low until the first valid pass.
 
+A pass uses ``MONITOR`` as it stands when the pass starts, and a write during
+a pass applies from the next pass. ``PEAK[s]`` takes its new fields when its
+satellite is done, and ``ALARM`` and the valid bits change when the pass ends.
+A hold or a start ends a pass at once.
+
 SPI
 ---
 
@@ -243,7 +255,8 @@ Command   Name     Frame
 ========= ======== =============================================================
 
 A write takes effect once its 64th data bit is in, so a word cut short is
-dropped. A read's data must be ready by the last dummy clock. If it is not,
+dropped. A read's data must be ready by the last dummy clock. In a burst, word
+``n + 1`` is fetched at the start of word ``n``. If it is not,
 the frame returns all ones for that word and ``EVENTS.read_late`` is set. Read
 answers take at most 20 core cycles in operation, and may be late only in the
 64 cycles after a core reset while the state memories are cleared. Any other
@@ -267,12 +280,12 @@ Address    Name            Type Fields
 ``0x0005`` ``MONITOR``     RW   ``[7:0]`` T, ``[15:8]`` Wmin, ``[23:16]`` Wmax, ``[27:24]`` W, ``[43:32]`` alarm_enable
 ``0x0006`` ``ALARM``       RO   ``[11:0]`` symmetry fails, ``[27:16]`` width fails, ``[32]`` alarm
 ``0x0007`` ``EVENTS``      W1C  ``[0]`` dropped, ``[1]`` read_late, ``[2]`` alarm_raised
-``0x0008`` ``DROPPED``     RO   ``[31:0]`` blocks dropped since reset
+``0x0008`` ``DROPPED``     RO   ``[31:0]`` blocks dropped
 ``0x0009`` ``SLOT_CYCLES`` RO   ``[15:0]`` most cycles any engine was busy on one slot, ``[31:16]`` last
 ``0x000A`` ``BLOCK``       RO   ``[31:0]`` last block started, ``[63:32]`` last swap block
 ``0x000B`` ``L1_STAMP``    RO   ``[31:0]`` last L1 epoch stamp
 ``0x000C`` ``L2_STAMP``    RO   ``[31:0]`` last L2 epoch stamp
-``0x000D`` ``EPOCHS``      RO   ``[31:0]`` swap blocks since reset
+``0x000D`` ``EPOCHS``      RO   ``[31:0]`` swap blocks
 ``0x000E`` ``BIST``        RW   write: ``[0]`` start the engines' run, ``[1]`` start the buffers' run; read: see Memory self-test
 ``0x000F`` ``BIST_CYCLES`` RO   ``[31:0]`` core cycles of the last run, from its start to its end
 ``0x0010`` ``PEAK[s]``     RO   ``0x0010 + s``: ``[7:0]`` p, ``[31:8]`` P, ``[32]`` symmetry fail, ``[33]`` width fail, ``[34]`` valid
@@ -281,13 +294,27 @@ Address    Name            Type Fields
 ``0x2000`` ``SNAPSHOT``    RO   ``0x2000 + 256*e + a``: engine ``e`` snapshot word ``a`` (0 to 255)
 ========== =============== ==== ===================================================
 
-``CONTROL.measure`` reads 1 until the requested measurement is taken.
+``CONTROL.measure`` reads 1 until the requested measurement is taken. A write
+of 0 withdraws a request that no epoch edge has taken yet.
 ``CONTROL.hold`` is the scheduler's run control. While it is 1 the scheduler
 starts no block, a block in progress runs to its end, and ``STATUS.running``
-reads 0 once that block has ended. When ``hold`` returns to 0 the schedule
-restarts as after a start with ``A`` valid: the next block is fresh, and
-results are invalid until the second swap block after it. No block is counted
-as dropped for the time held. Reset
+reads 0 once that block has ended. Results are invalid while it is 1, and
+``PEAK`` and ``ALARM`` keep their fields. When ``hold`` returns to 0 the
+schedule restarts as after a start with ``A`` valid: the next block is fresh,
+and results are invalid until the second swap block after it. No block is
+counted as dropped for the time held.
+
+``STATUS.running`` is 1 while a block is in progress, up to the end of its
+last slot. Between blocks its value is free, except that it reads 0 while
+``hold`` is 1.
+
+``OFFSET`` reads the applied ``A``. A pending value is not shown. While ``A``
+is invalid the last applied value stays, which is zero after ``rst_n``, a core
+reset or the engines' self-test.
+
+``DROPPED``, ``EPOCHS``, ``BLOCK`` and ``SLOT_CYCLES`` are cleared by
+``rst_n``, a core reset and the end of the engines' self-test.
+``EVENTS.alarm_raised`` is set when ``alarm`` rises. Reset
 values are zero except ``COHERENT`` (1) and ``MONITOR`` (T = 64, Wmin = 32,
 Wmax = 224, W = 2, alarm_enable all ones).
 
@@ -357,7 +384,9 @@ Bits       Field            Meaning
 ``[12]``   busy             with it, a run was busy or both start bits were set
 ========== ================ ========================================================
 
-``STATUS.bist_busy`` is 1 while either run is busy.
+``STATUS.bist_busy`` is 1 while either run is busy. The buffers' run is busy
+until its sequence has let both bands go, a core cycle after its last result
+or its abort.
 
 **Algorithm.** Each memory is tested alone, one after another in the order of
 ``m``, by a word-oriented March C- with two data backgrounds, then a write-mask
@@ -441,7 +470,8 @@ engines clear their state memories, ``A`` is invalid and measured at the next
 epoch, the next block is fresh (its base is zero, so no word of the test is
 read as a sum), and results are invalid until the second swap block. When the
 buffers' run ends, both bands restart as after ``l1_reset`` and ``l2_reset``,
-and ``A`` is measured again at the next epoch. ``CONTROL.hold`` stays as the
+and ``A`` is measured again at the next epoch. A band in its fill pass at an
+abort is not restarted, and its count runs on from the fill pass's release. ``CONTROL.hold`` stays as the
 host wrote it.
 
 Resets
@@ -460,7 +490,10 @@ Reset                       Minimum length           Effect
 A domain reset is held while its bit is 1, and a bit set over SPI is held far
 longer than its minimum. Every reset that makes ``A`` invalid is a start: blocks
 stop, ``A`` is measured at the next epoch, the next block is fresh and results
-are invalid until the second swap block. While a band is in reset, and for
+are invalid until the second swap block. After a band reset the block in
+progress runs to its end, and a core reset abandons it. A band reset or hold
+keeps the ``PEAK`` and ``ALARM`` fields with valid and alarm at 0, and
+``rst_n``, a core reset and the engines' self-test clear them. While a band is in reset, and for
 three of its clock cycles after, the core ignores that band's word pointer and
 then restarts its count from zero.
 
@@ -508,12 +541,13 @@ Port                     Dir   Meaning
                                two-flop synchronizer on ``clk_core``, bypassed in test mode
 ``test_mode``            in    chip ``test_mode``: bypasses the reset synchronizer, holds the SRAMs' enables off
 ``bist_run``             in    high to run the engine's self-test of its three memories; a fall before
-                               ``bist_done`` aborts it
-``bist_done``            out   the run has ended; held until ``bist_run`` falls
-``bist_fail[2:0]``       out   with ``bist_done``: memory failed (0 accumulator, 1 snapshot, 2 state)
-``bist_address[23:0]``   out   with ``bist_done``: first failing address, 8 bits a memory, memory 0 lowest
-``bist_bit[17:0]``       out   with ``bist_done``: lowest failing bit of that read, 6 bits a memory
-``bist_pass[11:0]``      out   with ``bist_done``: March pass of that read, 4 bits a memory
+                               ``bist_done[2]`` aborts it
+``bist_done[2:0]``       out   memory ``m`` has ended its test (0 accumulator, 1 snapshot, 2 state), in
+                               that order; held until ``bist_run`` falls
+``bist_fail[2:0]``       out   with ``bist_done[m]``: memory ``m`` failed
+``bist_address[23:0]``   out   with ``bist_done[m]``: first failing address, 8 bits a memory, memory 0 lowest
+``bist_bit[17:0]``       out   with ``bist_done[m]``: lowest failing bit of that read, 6 bits a memory
+``bist_pass[11:0]``      out   with ``bist_done[m]``: March pass of that read, 4 bits a memory
 ``sched_ready``          out   the engine can start a slot
 ``slot_start``           in    one-cycle pulse; the fields below are valid with it
 ``slot_index[2:0]``      in    slot 0 to 5

@@ -175,8 +175,10 @@ The scheduler starts block ``k`` once L2 has completed sample
 ``512k + 511 + A + 256 + LAGS/2``, which is the newest sample that any steered
 delay up to +256 needs. The oldest L2 sample of the block belongs to a
 satellite at ``d = -256``, and it is ``512k + A - 256 - LAGS/2 + 1``. At the
-start the writer is therefore ``1,022 + LAGS`` samples ahead of it, and by the
-end of the block it has moved 512 samples more:
+start the writer is therefore ``1,022 + LAGS`` samples ahead of it. A block
+spans at most 512 samples at full rate (its six slots take 3,348 core cycles,
+478 samples at 143.22 MHz), so by the end of the block the writer has moved at
+most 512 samples more:
 
 ========================================= ============
 L2 distance, writer to oldest needed      LAGS = 24
@@ -201,6 +203,15 @@ while L1 has completed no word beyond ``64k + 156`` when it starts (LAGS up to
 threshold is that word, so a block that could reach overwritten L2 words is
 dropped. This can arise only when the core clock runs more than 558 ppm slow,
 or after a band clock stops.
+
+The threshold bounds only the start. A block that starts at the threshold
+finds the writer up to 1,046 + 474 = 1,520 samples ahead of its oldest L2
+sample, which leaves 527 samples of the ring for its six slots. They take
+3,348 core cycles, and 527 samples at 20.46 Msps last as long as 3,348 cycles
+at 130.0 MHz. So ``clk_core`` must run at 130 MHz or more. Below that a late
+block can read overwritten L2 samples in its last slots, and no block is
+dropped for it. At 143.22 MHz the six slots take 478 samples, and 49 samples
+are left at the threshold.
 
 Word widths
 -----------

@@ -19,8 +19,9 @@ ECO             +0.049   0        +0.102   0        0       18,841 57.4%
 Detailed routing lost about 0.5 ns of setup against the global route's
 estimate on a few lane paths, and the ECO stage's repair on the routed
 database recovered them with 87 more cells. Hold was repaired with a margin
-of 0.05 ns at the registers and 0.10 ns at the SRAM inputs, whose hold is
-large.
+of 0.05 ns. The 0.10 ns meant for the SRAM inputs, whose hold is large, did
+not take effect, because the flow's pin uncertainty replaced the clock's
+instead of adding to it (found and mended in run r22).
 
 The clock tree puts the SRAM clock pins early, as planned:
 
