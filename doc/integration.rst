@@ -478,13 +478,13 @@ In ``u_engine1`` the port edge faces south, onto the spine.
      - 146
      - east
      - Metal3
-     - 15.5 to 450.2 um below the port edge
-   * - ``bist_run``, ``bist_done``, ``bist_fail[2:0]``,
+     - 15.5 to 422.9 um below the port edge
+   * - ``bist_run``, ``bist_done[2:0]``, ``bist_fail[2:0]``,
        ``bist_address[23:0]``, ``bist_bit[17:0]``, ``bist_pass[11:0]``
-     - 59
+     - 61
      - east
      - Metal3
-     - 309.5 to 452.3 um below the port edge, among the ``host_read_data``
+     - 317.9 to 456.5 um below the port edge, among the ``host_read_data``
        pins
    * - ``VDD``, ``VSS``
      - 2
@@ -495,7 +495,7 @@ In ``u_engine1`` the port edge faces south, onto the spine.
 Pins on the port edge lie on the vertical Metal4 tracks and pins on the side
 edges on the horizontal Metal3 tracks, at least 2 um apart. The read data
 pins stay within 160 um of the port edge. With the test and self-test ports
-the east edge holds 205 pins, so its pins are allowed 460 um from the port
+the east edge holds 207 pins, so its pins are allowed 460 um from the port
 edge, against 350 um before release 1.4. Every port, ``clk_core`` and ``test_mode`` included, has a buffer
 of its own beside its pin inside the engine, so the chip sees one cell at
 each pin.
@@ -504,8 +504,10 @@ each pin.
 self-test ports are level signals between the top's ``u_bist_control`` and
 the engine's controller ``u_mbist``. ``bist_run`` starts the engine's run and
 holds its host port, which answers every request with zero while it is
-high. ``bist_done`` marks the end of the run. For memory ``m`` (0 the
-accumulator, 1 the snapshot, 2 the state memory) ``bist_fail[m]``,
+high. ``bist_done[m]`` rises when memory ``m`` (0 the accumulator, 1 the
+snapshot, 2 the state memory) has ended its test, so ``bist_done[2]`` marks
+the end of the run, and an abort keeps the results of the memories whose bit
+had risen. With it ``bist_fail[m]``,
 ``bist_address[8m+7:8m]``, ``bist_bit[6m+5:6m]`` and ``bist_pass[4m+3:4m]``
 give its result with the first failing read's address, bit and March pass,
 which the top keeps in ``BIST_RESULT`` (interface specification, section

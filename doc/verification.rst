@@ -41,16 +41,20 @@ specification (section Memory self-test).
   was seen to fail on six mutated copies (encoder order, down passes,
   mask-pass data, a late strobe, a fail that does not stop the run).
 * ``tests/unit/engine_bist`` runs ``sqm_engine`` alone on the kit's SRAM
-  models: all three memories pass in 16,154 core cycles, a fall of
-  ``bist_run`` stops the run, host requests during it are answered with zero
-  after the usual three cycles and touch no memory, and test mode holds the
-  macros idle while the observe registers capture.
+  models: all three memories pass in 16,154 core cycles, each memory's
+  ``bist_done`` bit rises after the one before it with that memory's result
+  fields already loaded, a fall of ``bist_run`` stops the run, host requests
+  during it are answered with zero after the usual three cycles and touch no
+  memory, and test mode holds the macros idle while the observe registers
+  capture.
 * The chip testbench's ``bist`` run plays, over the pins, the refusals
   (hold 0, a reset bit, both start bits, a block in progress, a run busy),
+  ``STATUS.running`` and a refused start in the last slot of a held block,
   reads while busy, all eight memories passing with both band clocks
   running, the restart after each run (``A`` invalid and measured again, the
   state cleared, the snapshot as the March left it), aborts by a core reset
-  and by hold released, a stopped ``l1_clk`` (L1 not run, L2 passes), and
+  and by hold released after some memories have ended (those keep their
+  results), a stopped ``l1_clk`` (L1 not run, L2 passes), and
   after each a full synthetic-delay run that peaks at the programmed lag in
   every slot. BIST_CYCLES is held to bounds that the case generator derives
   from the algorithm: one cycle for each March operation, 256 band cycles
@@ -157,7 +161,8 @@ Run            ``+sram_fault``                                           Results
 ``reset_core`` ``stuck:0:200:42:1,coupling:1:201:12:1:180:21``           engine 0 accumulator fails at address 200,
                                                                          bit 42, pass 1, and engine 0 snapshot at
                                                                          address 180, bit 21, pass 4; the other four
-                                                                         pass
+                                                                         pass. A run aborted after the accumulator's
+                                                                         test keeps its fail result
 ``reseed``     ``stuck:2:40:54:1,stuck:3:150:22:1,stuck:4:170:62:1``     engine 0 state fails at address 40, bit 54,
                                                                          engine 1 accumulator at address 150, bit 22,
                                                                          and engine 1 snapshot at address 170, bit 62,

@@ -36,6 +36,7 @@ DROP_WORDS = 156              # a block is dropped once L1 has completed word 64
 # moves the aim of such a read but none of its expected values.
 REQUEST_EDGE_PS = SPI_HALF_PS + 23 * 2 * SPI_HALF_PS   # rising spi_sclk of the last address bit
 REQUEST_CYCLES = 5            # first clk_core edge after it to the engine's host request
+REGISTER_CYCLES = 4           # first clk_core edge after it to the edge that takes a register's value
 COPY_FIRST_CYCLES = 543       # block start to the first snapshot copy of slot 0 in a swap block
 COPY_CYCLES = 47              # span of one slot's copies, which fall on every other cycle
 SWAP_SLOT_CYCLES = 551        # slot to slot in a swap block, on average
@@ -60,6 +61,7 @@ BIST_RESTART_TICKS = 40       # restart pulse and the state clear after a run
 SNAPSHOT_AFTER_TEST = int("10" * 32, 2)
 ABORT_CYCLES = 16             # BIST_CYCLES of an aborted run against the spacing of its start and abort writes
 POLL_NS = 20000               # spacing of the testbench's BIST reads while it waits for a run to end
+SEQUENCE_CYCLES = 1           # the buffers' sequence reads busy this long after its run has ended
 
 # FILE LAYOUT, AS tb/sqm_tb.sv READS IT
 CANDIDATES = 8
@@ -99,27 +101,31 @@ class ScheduleError(Exception):
     pass
 
 
+def engine_memory_bounds(faults=None):
+    """Core cycles from a taken start of the engines' run to the end of each of memories 0 to 5, as (least, most)
+    pairs. Each engine tests its own three memories one after another."""
+    faults = faults or {}
+    bounds = []
+    for engine in (0, 1):
+        least = 0
+        for position, index in enumerate(m.ENGINE_MEMORIES[3 * engine:3 * engine + 3]):
+            least += m.march_length(index, faults.get(index, ()))
+            bounds.append((int(least), int(least + BIST_RUN_ALLOWANCE + BIST_MEMORY_ALLOWANCE * (position + 1))))
+    return bounds
+
+
 def bist_bounds(kind, fills=None, faults=None):
     """Core cycles from a taken start to the end of each memory's test, as (least, most) pairs.
 
     fills gives, for each buffer, the fill passes that its band clock completes (2 when it runs). faults, as
     model.parse_faults gives them, end a memory's March at its first failing read, and a buffer's test there.
-    Both engines test their memories side by side, so a memory's test ends between the earlier engine's end
-    and the later one's, and the run at the later one's."""
+    Both engines test their memories side by side, so the engines' pairs span both engines' memories of the
+    same place in the order, and the run ends with the later engine."""
     faults = faults or {}
     if kind == 0:
-        totals = []
-        for engine in (0, 1):
-            least = 0
-            ends = []
-            for index in m.ENGINE_MEMORIES[3 * engine:3 * engine + 3]:
-                least += m.march_length(index, faults.get(index, ()))
-                ends.append(least)
-            totals.append(ends)
-        allowances = [BIST_RUN_ALLOWANCE + BIST_MEMORY_ALLOWANCE * (position + 1) for position in range(3)]
-        return [(int(min(first, second)), int(max(first, second) + allowance))
-                for first, second, allowance in zip(*totals, allowances)][:2] + \
-               [(int(max(totals[0][2], totals[1][2])), int(max(totals[0][2], totals[1][2]) + allowances[2]))]
+        memories = engine_memory_bounds(faults)
+        pairs = [(min(first[0], second[0]), max(first[1], second[1])) for first, second in zip(memories[:3], memories[3:])]
+        return pairs[:2] + [(max(memories[2][0], memories[5][0]), pairs[2][1])]
     ends = []
     least = 0
     allowance = BIST_RUN_ALLOWANCE
@@ -346,7 +352,8 @@ class Run:
         self.now += (start - self.now) // 1000 * 1000
         self.write(address, [value], comment)
 
-    def check(self, label, addresses, masks=None):
+    def check(self, label, addresses, masks=None, taken=None):
+        """Reads held to the model over their frames, or at the tick given as taken."""
         group = len(self.groups)
         masks = masks or {}
         entries = [Entry(group, address, mask=masks.get(address, ALL)) for address in addresses]
@@ -355,8 +362,17 @@ class Run:
         start = self.now
         for burst in bursts(addresses):
             self.now += self.frame_ps(32 + 64 * len(burst))
-        self.event(self.ps_tick(start), "check", group, "begin")
-        self.event(self.ps_tick(self.now), "check", group, "end")
+        self.event(self.ps_tick(start) if taken is None else taken, "check", group, "begin")
+        self.event(self.ps_tick(self.now) if taken is None else taken, "check", group, "end")
+
+    def check_taken_at(self, label, address, cycle, masks=None):
+        """A one-word register read that takes its value in the given core cycle."""
+        edge = self.core_edge_ps(cycle - REGISTER_CYCLES) - CORE_PS // 2
+        start = edge - REQUEST_EDGE_PS
+        if start < self.now:
+            raise ScheduleError(f"{self.name}: read for cycle {cycle} would start in the past")
+        self.wait_ps(start - self.now)
+        self.check(label, [address], masks, taken=self.ps_tick(self.core_edge_ps(cycle)))
 
     def check_requested_at(self, label, address, cycle):
         """A one-word read whose request reaches the engines in the given core cycle."""
@@ -560,6 +576,7 @@ class Timeline:
         self.bist_refused = 0
         self.bist_results = [(0, ALL)] * len(m.MEMORIES)
         self.bist_ran = False
+        self.sequence_end = -1e9
         self.bands_unknown = False
         self.clear_until = -1e9
 
@@ -693,7 +710,20 @@ class Timeline:
         upcoming = self.next_start(t + MARGIN_TICKS)
         if upcoming is not None and upcoming - t < MARGIN_TICKS:
             raise ScheduleError(f"{self.run.name}: STATUS.running read or used at {t:.1f} as a block starts")
+        if self.scheduling():
+            raise ScheduleError(f"{self.run.name}: STATUS.running read or used at {t:.1f} between blocks without hold")
         return False
+
+    def scheduling(self):
+        """Blocks follow one another, and between them STATUS.running is the implementation's choice."""
+        return (self.offset is not None and self.next_k is not None and not self.in_reset()
+                and not self.control & m.CONTROL_HOLD)
+
+    def sequence_check(self, t):
+        """The buffers' sequence releases the bands a cycle after its run ends or is aborted, and reads busy and
+        refuses a start until then. The model places that cycle only to a few ticks."""
+        if self.sequence_end - 2 <= t <= self.sequence_end + SEQUENCE_CYCLES / CYCLES_PER_TICK + 2:
+            raise ScheduleError(f"{self.run.name}: BIST read or written at {t:.1f} as the buffers' sequence ends")
 
     def fill_runs(self, t, most):
         """Fill passes each band clock can complete in a buffers' run from t: 2 when it runs, 0 when stopped."""
@@ -713,6 +743,7 @@ class Timeline:
             raise ScheduleError(f"{self.run.name}: a BIST write without a start bit")
         if t < self.clear_until:
             raise ScheduleError(f"{self.run.name}: BIST start at {t:.1f} while the state memories may be clearing")
+        self.sequence_check(t)
         reasons = m.start_refusal(value, self.control, self.running_at(t), self.bist_run is not None)
         if reasons:
             self.bist_refused = reasons
@@ -724,8 +755,14 @@ class Timeline:
         faults = m.parse_faults(self.run.faults)
         ends = [(t + least / CYCLES_PER_TICK, t + most / CYCLES_PER_TICK)
                 for least, most in bist_bounds(kind, fills, faults)]
+        if kind == 0:
+            ends_of = [(t + least / CYCLES_PER_TICK, t + most / CYCLES_PER_TICK)
+                       for least, most in engine_memory_bounds(faults)]
+        else:
+            ends_of = [None] * len(m.ENGINE_MEMORIES) + ends
         memories = m.ENGINE_MEMORIES if kind == 0 else m.BUFFER_MEMORIES
-        self.bist_run = {"kind": kind, "start": t, "ends": ends, "fills": fills, "memories": memories}
+        self.bist_run = {"kind": kind, "start": t, "ends": ends, "ends_of": ends_of, "fills": fills,
+                         "memories": memories}
         self.bist_refused = 0
         self.bist_ran = True
         for index in memories:
@@ -740,15 +777,15 @@ class Timeline:
         run = self.bist_run
         if run is None or t < run["ends"][-1][0]:
             return
-        if t <= run["ends"][-1][1]:
+        if t <= run["ends"][-1][1] + (SEQUENCE_CYCLES / CYCLES_PER_TICK if run["kind"] == 1 else 0):
             raise ScheduleError(f"{self.run.name}: event at tick {t:.1f} while the self-test run may be ending")
         self.end_bist(run["ends"][-1][1])
 
     def end_bist(self, t, aborted=False):
         run = self.bist_run
         for index in run["memories"]:
-            position = index % 3 if run["kind"] == 0 else index - m.BUFFER_MEMORIES[0]
-            least, most = run["ends"][position]
+            position = index - m.BUFFER_MEMORIES[0]
+            least, most = run["ends_of"][index]
             if aborted and t < least:
                 outcome = m.result_word("aborted")
             elif aborted and t <= most:
@@ -771,6 +808,7 @@ class Timeline:
             self.clear_records()
             self.start_scheduler()
         else:
+            self.sequence_end = t
             self.bands_unknown = True
             self.stamps_cleared = [True, True]
             self.start_scheduler()
@@ -846,6 +884,7 @@ class Timeline:
         elif address == m.MONITOR:
             self.monitor = m.MonitorSettings(value & 0xFF, value >> 8 & 0xFF, value >> 16 & 0xFF,
                                              value >> 24 & 0xF, value >> 32 & 0xFFF)
+            self.monitor_write(t)
         elif address == m.EVENTS:
             self.events &= ~value & 0x7
         elif address == m.OFFSET:
@@ -859,6 +898,18 @@ class Timeline:
             self.control_write(t, value)
         elif address == m.BIST:
             self.bist_write(t, value)
+
+    def monitor_write(self, t):
+        """A pass takes MONITOR as it stands when the pass starts, once both engines have written the swap
+        block's snapshot. A write before then applies to that block's pass, and a later one to the next."""
+        for record in self.blocks:
+            if not record.swap or record.done:
+                continue
+            if t < record.start + 6 * SLOT_MIN / CYCLES_PER_TICK - 2:
+                record.monitor = self.monitor
+            elif t <= record.start + BLOCK_BUSY_TICKS + 2:
+                raise ScheduleError(f"{self.run.name}: MONITOR written at {t:.1f} as the pass of block {record.k} "
+                                    "may start")
 
     def control_write(self, t, value):
         before = self.control
@@ -1037,6 +1088,8 @@ class Timeline:
             if mask & m.STATUS_RUNNING:
                 value |= self.running_at(t) << 3
             value |= (self.bist_run is not None) << 4
+            if mask & m.STATUS_BIST_BUSY:
+                self.sequence_check(t)
         elif address == m.OFFSET:
             value = self.offset & m.COUNT_MASK if self.offset is not None else 0
             mask = mask if self.offset is not None and not self.offset_unknown else 0
@@ -1058,6 +1111,7 @@ class Timeline:
         elif address == m.EPOCHS:
             value = self.epochs
         elif address == m.BIST:
+            self.sequence_check(t)
             run = self.bist_run
             value = self.bist_refused | (run is not None and run["kind"] == 0) | (run is not None and run["kind"] == 1) << 1
         elif address == m.BIST_CYCLES:
@@ -1376,6 +1430,31 @@ def run_workload():
     return run
 
 
+# Two MONITOR settings for one pass: a width band that every peak fails, and tests ten lanes out. The second
+# is written during the pass and applies only from the next one. Its write is aimed into the shape tests of
+# satellite 1, about 2 us after the pass starts near cycle 3,350 of the swap block, where a pass that read
+# MONITOR as it went would mix the two. The aim moves none of the expected values.
+PASS_SETTINGS = m.MonitorSettings(threshold=255, width_min=0, width_max=0, width=1)
+LATER_SETTINGS = m.MonitorSettings(threshold=47, width_min=26, width_max=144, width=10)
+PASS_WRITE_CYCLES = 3656
+
+
+def monitor_in_pass(run):
+    run.write(m.MONITOR, [PASS_SETTINGS.word()], "MONITOR for the next pass")
+    ticks = epochs(run, [])
+    swap = int(np.ceil((ticks[0] - nominal_start(run, 0)) / m.BLOCK_SAMPLES))
+    run.write_arriving_at(nominal_start(run, swap) + PASS_WRITE_CYCLES / CYCLES_PER_TICK, m.MONITOR,
+                          LATER_SETTINGS.word(), "MONITOR written during the pass")
+    run.wait_tick(results_tick(ticks[0]))
+    run.check("MONITOR as written during the pass", [m.MONITOR])
+    run.check_results("pass with MONITOR written during it", [])
+    run.alarm_pin()
+    ticks += epochs(run, [], first=ticks[0] + 9 * m.BLOCK_SAMPLES)
+    run.wait_tick(results_tick(ticks[1]))
+    run.check_results("next pass, with MONITOR as written", [])
+    run.alarm_pin()
+
+
 def run_peaks():
     rng = np.random.default_rng(21)
     offsets = [0, -m.HALF_LAGS, m.HALF_LAGS - 1, 1, 2, 3, 4, 5, 6, -3, -9, 9]
@@ -1384,9 +1463,10 @@ def run_peaks():
     satellites = aid_all(rng, STRONG, offsets)
     satellites[5] = aided(rng, STRONG.tau + 3, STRONG.f1, STRONG.f2, rate=0x3000, fraction=0xC0)
     run = Run("peaks", "programmed delay at every residue of the steered delay, the span's centre and ends, "
-              "and a carrier held over a nine-block coherent interval", STRONG)
+              "a carrier held over a nine-block coherent interval, and MONITOR written during a pass", STRONG)
     results(run, "second epoch", [(0, around(0)), (1, range(0, 5)), (2, range(m.LAGS - 5, m.LAGS)), (5, around(3)),
                                   (8, around(6))], setup=satellites, coherent=9)
+    monitor_in_pass(run)
     run.wait_tick(next_epoch_tick(run))
     run.bands_off()
     run.wait_ns(30000)
@@ -1633,6 +1713,11 @@ def run_reset_core():
     run.check("events", [m.EVENTS])
     run.faults = ENGINE_FAULTS
     faulted_self_test(run, 1, "engines' run with faulted memories")
+    kind, start = bist_run(run, 1, "engines' run with faulted memories")
+    bist_abort(run, kind, start, HOLD | 1, 1800, "core reset after the failed accumulator's test")
+    run.write(m.CONTROL, [HOLD], "release the core reset")
+    run.check("aborted run: the failed accumulator keeps its result", [m.STATUS] + BIST_REGISTERS + BIST_RESULTS,
+              SELF_TEST_STATUS)
     return run
 
 
@@ -1910,6 +1995,12 @@ def bist_passes(run):
     run.check("counters", [m.DROPPED, m.EVENTS, m.EPOCHS] + BIST_RESULTS)
 
 
+# Aims into the last slot of a held block, in core cycles from its start. The blocks of these runs take
+# about 551 cycles a slot, so the last slot starts near cycle 2,755, and no block ends before cycle 3,072.
+LAST_SLOT_READ = 2947
+LAST_SLOT_START = 3024
+
+
 def bist_modes(run):
     rng = np.random.default_rng(121)
     alarm_watch(run, 1)
@@ -1918,6 +2009,8 @@ def bist_modes(run):
     k = first_block(run, first) + 2
     run.write_arriving_at(nominal_start(run, k) + 20, m.CONTROL, HOLD, f"hold just after block {k} starts")
     run.bist_start(1, "start the engines' run while the block runs")
+    start = run.core_cycle(run.tick_ps(nominal_start(run, k)))
+    run.check_taken_at("running in the held block's last slot", m.STATUS, start + LAST_SLOT_READ, SELF_TEST_STATUS)
     run.check("refused as running", [m.BIST])
     run.wait_tick(int(nominal_start(run, k + 2)) + MARGIN_TICKS)
     run.check("held: the block ended and no other started", [m.STATUS, m.BLOCK, m.DROPPED], SELF_TEST_STATUS)
@@ -1927,10 +2020,15 @@ def bist_modes(run):
     run.check("first swap block after the hold, results invalid", [m.STATUS, m.PEAK, m.DROPPED],
               {m.STATUS: 0x1F, m.PEAK: 1 << 34})
 
-    run.write(m.CONTROL, [HOLD], "hold")
-    run.wait_tick(int(run.ps_tick(run.now) + BLOCK_BUSY_TICKS) + MARGIN_TICKS)
+    k = int(np.ceil((run.write_arrival() - 20 - nominal_start(run, 0)) / m.BLOCK_SAMPLES))
+    run.write_arriving_at(nominal_start(run, k) + 20, m.CONTROL, HOLD, f"hold just after block {k} starts")
+    run.write_arriving_at(nominal_start(run, k) + LAST_SLOT_START / CYCLES_PER_TICK, m.BIST, 1,
+                          "start the engines' run in the held block's last slot")
+    run.check("refused as running in the last slot", [m.BIST])
+    run.wait_tick(max(int(nominal_start(run, k) + BLOCK_BUSY_TICKS) + MARGIN_TICKS, int(run.ps_tick(run.now)) + 1))
+    run.check("held: the block ended", [m.STATUS], SELF_TEST_STATUS)
     kind, start = bist_run(run, 1, "engines' run")
-    bist_abort(run, kind, start, HOLD | 1, 1400, "core reset in the accumulators' test")
+    bist_abort(run, kind, start, HOLD | 1, 15136, "core reset in the state memories' test")
     run.write(m.CONTROL, [HOLD], "release the core reset")
     run.check("engines' run aborted by a core reset", [m.STATUS] + BIST_REGISTERS + BIST_RESULTS, SELF_TEST_STATUS)
 
@@ -1944,7 +2042,7 @@ def bist_modes(run):
     run.check("A measured after the aborted buffers' run", [m.STATUS, m.OFFSET], SELF_TEST_STATUS)
 
     kind, start = bist_run(run, 1, "engines' run")
-    bist_abort(run, kind, start, 0, 3000, "release hold in the accumulators' test")
+    bist_abort(run, kind, start, 0, 8668, "release hold in the snapshots' test")
     run.check("engines' run aborted by hold released", [m.CONTROL, m.STATUS] + BIST_REGISTERS + BIST_RESULTS,
               SELF_TEST_STATUS)
 

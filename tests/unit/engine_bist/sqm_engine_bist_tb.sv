@@ -21,7 +21,7 @@ module sqm_engine_bist_tb;
 
   // DUT
   logic        bist_run = 1'b0;
-  logic        bist_done;
+  logic [2:0]  bist_done;                       // memory m's test has ended
   logic [2:0]  bist_fail;
   logic [23:0] bist_address;
   logic [17:0] bist_bit;
@@ -97,6 +97,56 @@ module sqm_engine_bist_tb;
   assign macro_active = dut.u_accum.u_macro.A_MEN | dut.u_snapshot.u_macro.A_MEN | dut.u_state.u_macro.A_MEN;
   assign host_memory_request = dut.host_state_request | dut.host_snapshot_request;
 
+  // DONE BITS
+  // Each memory's bit must rise after the one before it and stay high until
+  // bist_run falls, and the memory's result fields must hold their final
+  // values from the cycle in which its bit rises.
+  longint      done_cycle [3];
+  logic [2:0]  done_fail;
+  logic [23:0] done_address;
+  logic [17:0] done_bit;
+  logic [11:0] done_pass;
+  logic [2:0]  done_seen = '0;
+  logic        run_seen = 1'b0;
+  int          done_falls = 0;
+
+  always @(posedge clk_core) begin
+    #0.1;
+    if (bist_run && !run_seen) begin
+      done_cycle = '{-1, -1, -1};
+    end
+    for (int memory = 0; memory < 3; memory++) begin
+      if (bist_done[memory] && !done_seen[memory]) begin
+        done_cycle[memory] = cycle;
+        done_fail[memory] = bist_fail[memory];
+        done_address[8 * memory +: 8] = bist_address[8 * memory +: 8];
+        done_bit[6 * memory +: 6] = bist_bit[6 * memory +: 6];
+        done_pass[4 * memory +: 4] = bist_pass[4 * memory +: 4];
+      end
+      if (!bist_done[memory] && done_seen[memory] && bist_run) begin
+        done_falls++;
+      end
+    end
+    done_seen = bist_done;
+    run_seen = bist_run;
+  end
+
+  // The wait lets the recorder above take the last bit's edge first.
+  task automatic check_done_bits(input string run_name);
+    @(negedge clk_core);
+    check(done_cycle[0] > 0 && done_cycle[0] < done_cycle[1] && done_cycle[1] < done_cycle[2],
+          $sformatf("%s: bist_done bits rose in cycles %0d, %0d, %0d", run_name, done_cycle[0], done_cycle[1], done_cycle[2]));
+    for (int memory = 0; memory < 3; memory++) begin
+      check(done_fail[memory] === bist_fail[memory] && done_address[8 * memory +: 8] === bist_address[8 * memory +: 8]
+            && done_bit[6 * memory +: 6] === bist_bit[6 * memory +: 6] && done_pass[4 * memory +: 4] === bist_pass[4 * memory +: 4],
+            $sformatf("%s: memory %0d fields at its bist_done rise fail %b address %h bit %h pass %h, at the end %b %h %h %h",
+                      run_name, memory, done_fail[memory], done_address[8 * memory +: 8], done_bit[6 * memory +: 6],
+                      done_pass[4 * memory +: 4], bist_fail[memory], bist_address[8 * memory +: 8],
+                      bist_bit[6 * memory +: 6], bist_pass[4 * memory +: 4]));
+    end
+    check(done_falls == 0, $sformatf("%s: a bist_done bit fell %0d times while bist_run was high", run_name, done_falls));
+  endtask
+
   // HOST PORT
   task automatic host_access(input bit write, input logic [8:0] address, input logic [63:0] data,
                              output logic [63:0] read_word, output int latency);
@@ -124,7 +174,7 @@ module sqm_engine_bist_tb;
     for (int i = 0; i < 2 * RUN_CYCLES_MAX; i++) begin
       @(posedge clk_core);
       #0.1;
-      if (bist_done) begin
+      if (bist_done[2]) begin
         length = cycle - started;
         break;
       end
@@ -135,7 +185,7 @@ module sqm_engine_bist_tb;
     @(negedge clk_core);
     bist_run = 1'b0;
     repeat (3) @(negedge clk_core);
-    check(!bist_done, "bist_done still high after bist_run fell");
+    check(bist_done == 3'b000, $sformatf("bist_done %b after bist_run fell", bist_done));
   endtask
 
   // Faults are written into the kit model's array a few cycles after the
@@ -211,7 +261,7 @@ module sqm_engine_bist_tb;
       end
       begin
         wait (bist_run);
-        while (!bist_done) begin
+        while (!bist_done[2]) begin
           @(posedge clk_core);
           if (host_memory_request) begin
             check(1'b0, "host port requested a memory during the run");
@@ -225,8 +275,9 @@ module sqm_engine_bist_tb;
     check(bist_fail == 3'b000, $sformatf("good run: bist_fail %b", bist_fail));
     check(bist_address == '0 && bist_bit == '0 && bist_pass == '0, "good run: result fields not zero");
     check(refused_accesses == 12, "not all refused host accesses ran");
+    check_done_bits("good run");
     repeat (20) @(negedge clk_core);
-    check(bist_done, "bist_done not held while bist_run is high");
+    check(bist_done == 3'b111, $sformatf("bist_done %b while bist_run is high after the run", bist_done));
     host_access(1'b0, 9'h004, 64'd0, word, latency);
     check(word == 64'd0, "host read after done but before bist_run fell was not refused");
     stop_run();
@@ -244,13 +295,14 @@ module sqm_engine_bist_tb;
     bist_run = 1'b1;
     wait (dut.u_mbist.memory_q == 2'd1);
     repeat (500) @(negedge clk_core);
+    check(bist_done == 3'b001, $sformatf("bist_done %b in the snapshot's test", bist_done));
     bist_run = 1'b0;
     repeat (3) @(negedge clk_core);
     active_after_abort = 0;
     repeat (20000) begin
       @(posedge clk_core);
       #0.1;
-      if (macro_active || bist_done) begin
+      if (macro_active || bist_done != 3'b000) begin
         active_after_abort++;
       end
     end
@@ -265,6 +317,7 @@ module sqm_engine_bist_tb;
       inject(2, 12, 63, 1);
     join
     $display("faulty run: fail %b address %h bit %h pass %h in %0d cycles", bist_fail, bist_address, bist_bit, bist_pass, length);
+    check_done_bits("faulty run");
     check(bist_fail == 3'b111, $sformatf("faulty run: bist_fail %b", bist_fail));
     check(bist_address == {8'd63, 8'd200, 8'd5}, $sformatf("faulty run: bist_address %h", bist_address));
     check(bist_bit == {6'd1, 6'd17, 6'd63}, $sformatf("faulty run: bist_bit %h", bist_bit));
@@ -281,6 +334,7 @@ module sqm_engine_bist_tb;
     check(bist_address[23:16] == 8'd10 && bist_bit[17:12] == 6'd40 && bist_pass[11:8] == 4'd3,
           $sformatf("state fault: address %0d bit %0d pass %0d", bist_address[23:16], bist_bit[17:12], bist_pass[11:8]));
     check(bist_address[15:0] == '0 && bist_bit[11:0] == '0 && bist_pass[7:0] == '0, "state fault: other memories' fields not zero");
+    check_done_bits("state fault");
     stop_run();
     run_to_done(length);
     check(bist_fail == 3'b000, $sformatf("run after a fault: bist_fail %b", bist_fail));
