@@ -306,6 +306,8 @@ proc cut_scan_crossings {} {
 # carry the clock's hold uncertainty plus the difference of the margins.
 # The SRAM inputs' worst hold slack must then move by exactly that
 # difference, or clock_hold_uncertainty no longer matches the constraints.
+# In test mode the SRAM enables are held off, so the shift constraints time
+# no SRAM input, and a pass under them may find none.
 proc sram_pins {kind} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -341,13 +343,17 @@ proc sram_hold_slack {{corner ""}} {
   return $worst
 }
 
-proc add_sram_hold_margin {} {
+proc add_sram_hold_margin {{required 1}} {
   set pins [sram_pins clock]
   if {[llength $pins] == 0} {
     return
   }
   set extra [expr {$::hold_margin_sram - $::hold_margin}]
   set before [sram_hold_slack]
+  if {$before eq "" && !$required} {
+    puts "SRAM hold margin: no timed path ends at an SRAM input under these constraints"
+    return
+  }
   set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $extra}] [get_pins $pins]
   set after [sram_hold_slack]
   if {$before eq "" || $after eq ""} {
@@ -362,13 +368,18 @@ proc add_sram_hold_margin {} {
 
 # The SRAM inputs' worst hold slack under the constraints alone, at each
 # corner, against the SRAM margin.
-proc report_sram_hold {report} {
+proc report_sram_hold {report {required 1}} {
   set pins [sram_pins clock]
   if {[llength $pins] == 0} {
-    return
+    return 0
   }
   unset_clock_uncertainty -hold [get_pins $pins]
   set channel [open $report w]
+  if {!$required && [sram_hold_slack] eq ""} {
+    puts $channel "no timed path ends at an SRAM input under these constraints"
+    close $channel
+    return 0
+  }
   puts $channel [format "%-8s %14s %12s %s" corner "hold slack" margin result]
   set short 0
   foreach corner [sta::corners] {
@@ -386,7 +397,7 @@ proc report_sram_hold {report} {
   }
   close $channel
   puts [exec cat $report]
-  add_sram_hold_margin
+  add_sram_hold_margin $required
   return $short
 }
 

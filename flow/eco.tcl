@@ -15,7 +15,7 @@ read_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 cut_scan_crossings
-add_sram_hold_margin
+add_sram_hold_margin [expr {!$hold_only}]
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -341,7 +341,7 @@ close $channel
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report_dir/${eco_output}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/${eco_output}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${eco_output}_limits.rpt
-set sram_hold_short [report_sram_hold $report_dir/${eco_output}_sram_hold.rpt]
+set sram_hold_short [report_sram_hold $report_dir/${eco_output}_sram_hold.rpt [expr {!$hold_only}]]
 
 if {$violations > 0} {
   fail "the router leaves $violations violations, see $report_dir/${eco_output}_drc.rpt"

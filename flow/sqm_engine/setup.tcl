@@ -73,7 +73,7 @@ set clock_max_skew 0.15
 set clock_max_slew 0.18      ;# slow corner, for 150 ps at the typical one
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_leaf_reach 50.0     ;# um from a register to a leaf that takes it from across an SRAM
-set sram_clock_lead 0.45     ;# SRAM clock pins ahead of the register leaves
+set sram_clock_lead 0.70     ;# SRAM clock pins ahead of the register leaves
 set setup_margin 0.05
 set route_setup_margin 0.5
 set hold_margin 0.05
