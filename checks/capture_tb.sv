@@ -89,17 +89,18 @@ module capture_tb;
   // A reset pattern pulses rst_n in the capture cycle, which in test mode
   // clears every register at once: either a pulse that ends before the
   // capture edge, so the edge captures from the reset state, or a low level
-  // held across the edge and released with scan_en.
+  // held across the edge and released with scan_en. rst_n changes 2 ns after
+  // a falling edge, as every tester input does, so a pulse leaves out one
+  // rising edge and stretches the capture cycle to 80 ns.
   localparam logic [RESET_BITS-1:0] RESET_PULSE = 1, RESET_ACROSS = 2;
 
   task automatic capture_cycle(input int pattern);
     logic [RESET_BITS-1:0] kind;
     kind = patterns[pattern][RESET_BITS+CHAINS+INPUTS+FLOPS-1:CHAINS+INPUTS+FLOPS];
     #2 scan_en = 1'b0;
-    if (kind == RESET_ACROSS) rst_n = 1'b0;
-    #2 if (kind == RESET_PULSE) rst_n = 1'b0;
-    #8 if (kind == RESET_PULSE) rst_n = 1'b1;
-    #8 access.sample(0);
+    if (kind == RESET_PULSE || kind == RESET_ACROSS) rst_n = 1'b0;
+    if (kind == RESET_PULSE) #40 rst_n = 1'b1;
+    #18 access.sample(0);
     access.observe_memories(read_data);
     clk_core = 1'b1;
     #10 access.observe(captured);

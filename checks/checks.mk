@@ -42,20 +42,17 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call flat_timing_r
 
 # BOUNDARY PATHS THROUGH THE VIEWS
 # The chip with the engine's timing views against flat timing, on the same
-# netlists and SPEF files. Since release 1.4 the engine releases rst_n
-# through its own synchronizer, so in operation rst_n reaches only the
-# synchronizer's two flops, and that is what the views hold. In shift the
-# synchronizer is bypassed and rst_n drives the engine's whole reset tree,
-# which no view holds, and the shift bound on rst_n ignores clock latency,
-# which the views' recovery arcs already take off. The views then read
-# rst_n 2.96 ns kinder than flat timing at the slow corner and 1.95 ns at
-# the typical one (run r19). Since release 1.5 the reset also opens the
-# self-test's run clock gate, and the path from rst_n to that gate's enable
-# through the engine's reset tree reads 4.32 ns kinder at the slow corner
-# and 2.56 ns at the typical one, with +7.68 ns of flat slack (run r21).
-# The shift comparison allows 4.5 ns there, and the flat check in shift
-# holds the bound itself.
-BOUNDARY_WAIVERS := --waive 'u_engine*/rst_n:shift:setup:4.5'
+# netlists and SPEF files. The views are written under the operating
+# constraints, where the engine releases rst_n through its own synchronizer,
+# so they hold rst_n's arcs into the synchronizer's two flops alone. In
+# shift the synchronizer is bypassed and rst_n drives the engine's whole
+# reset tree and the self-test's run clock gate, which no view holds. With
+# rst_n timed against clk_core there, the views read it 3.79 ns more kindly
+# than flat timing at the slow corner, 2.22 ns at the typical one and
+# 1.47 ns at the fast one, with +9.49 ns of flat slack on the run gate. The
+# shift comparison allows 4.0 ns there, and the flat check in shift times
+# the real paths.
+BOUNDARY_WAIVERS := --waive 'u_engine*/rst_n:shift:setup:4.0'
 define boundary_timing_rule
 $(CHECKS)/boundary_timing_$(1)_$(2).log: $(HANDOFF)/sqm_chip/sqm_chip.gds $(HANDOFF)/sqm_engine/sqm_engine.gds constraints/sqm_chip_$(1).sdc \
                                         checks/boundary_timing.py checks/boundary_timing.tcl

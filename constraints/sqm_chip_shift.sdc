@@ -31,17 +31,16 @@ set_load 10.0 [all_outputs]
 # slow corner behind spi_cs_n, where operation leaves about 4.2 ns from the pad to its synchronizer.
 # scan_en is one of these inputs and is left free, so this mode times shift cycles, capture cycles and the switch
 # between them.
-set tester_inputs [get_ports {l1_data* l2_data* spi_cs_n spi_mosi scan_in* scan_en}]
+# rst_n is another. In test mode it drives every register's reset through the bypass muxes, so its release is
+# checked for recovery against the next rising edge and for removal against the one before. A reset pulse that
+# must end before a capture edge therefore needs the tester to leave out one rising edge of clk_core.
+set tester_inputs [get_ports {l1_data* l2_data* spi_cs_n spi_mosi scan_in* scan_en rst_n}]
 set_input_delay -clock clk_core -max 22.0 $tester_inputs
 set_input_delay -clock clk_core -min 18.0 $tester_inputs
 set_output_delay -clock clk_core -max 10.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
 
 # ASYNCHRONOUS INPUTS
-# In test mode rst_n drives every register's reset through the bypass muxes. The bound keeps the whole reset tree
-# inside half a shift period.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 # epoch still enters through its synchronizers, now clocked by clk_core, and keeps the bound it has in operation.
 # The strobe has no clock of its own. A zero input delay on clk_core gives its synchronizers' first stages an
 # arrival, so they are timed, and the maximum delay below is the bound that counts.

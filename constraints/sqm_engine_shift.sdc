@@ -30,8 +30,12 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set half_period 20.0
 
-# Core reset, asserted by the top and released by the engine's own synchronizer
-set_input_delay {*}$core_clock -max $half_period [get_ports rst_n]
+# Core reset
+# Test mode bypasses the top's synchronizer and the engine's, so rst_n is the tester's input, changing 22 ns after
+# the rising edge at the latest. With the top's pad and wiring it arrives up to 25.55 ns after the mean clock
+# arrival here at the slow corner (integration notes, section Port budgets), so it gets more than half the period.
+set reset_arrival 26.0
+set_input_delay {*}$core_clock -max $reset_arrival [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
 
 # Schedule

@@ -150,9 +150,9 @@ Reset
 ``rst_n`` resets every register at once. Each clock domain is released by
 a two-flop synchronizer on its own clock, and each engine releases its
 registers through a synchronizer of its own behind its ``rst_n`` pin. Only
-the SPI command registers take ``rst_n`` directly. The constraints hold the
-pad-to-register delay of ``rst_n`` within 20 ns, a tenth of its minimum
-pulse. The rules at the pins are:
+the SPI command registers take ``rst_n`` directly. The operating constraints
+hold the pad-to-register delay of ``rst_n`` within 20 ns, a tenth of its
+minimum pulse. The rules at the pins are:
 
 ========================================= ============== ==========================================
 Rule                                      Figure         Reason
@@ -298,8 +298,6 @@ Pin                           Value Reason
 ``test_mode``                 1     selects ``clk_core`` and ``rst_n`` for every
                                     register and holds every memory's
                                     enables off
-``rst_n``                     1     in test mode it clears every register
-                                    directly
 ``l1_clk``, ``l2_clk``,       0     the functional clocks are deselected, and a
 ``spi_sclk``                        low input keeps the clock multiplexers quiet
 ============================= ===== =============================================
@@ -313,8 +311,9 @@ runs as follows:
    and ``spi_sclk`` are held low. ``test_mode`` must change only while
    ``rst_n`` is low, because each domain's clock select is a plain
    multiplexer cell and may glitch as it switches.
-2. ``rst_n`` is released and stays high through shift and capture, since in
-   test mode it clears every register directly.
+2. ``rst_n`` is released. It stays high through every shift, since in test
+   mode it clears every register directly, and only a reset pattern's
+   capture cycle takes it low (step 4).
 3. Load: ``scan_en`` is high and ``clk_core`` runs at up to 25 MHz (40 ns).
    A load of the longest chain takes 2,096 shifts, 83.8 us. The tester
    changes ``scan_in`` within 2 ns of each falling edge of ``clk_core``. It
@@ -323,17 +322,26 @@ runs as follows:
 4. Capture: ``scan_en`` falls within 2 ns of the falling edge that ends the
    last shift, and one rising edge of ``clk_core`` follows. ``scan_in``
    keeps the last shifted bit through the capture cycle, because the link
-   registers capture it.
+   registers capture it. A reset pattern takes ``rst_n`` low within 2 ns of
+   the same falling edge. Held low across the capture edge, it rises with
+   ``scan_en``, and ``scan_out`` must not be strobed before that capture
+   edge, because the cleared flops reach it up to 24 ns after ``rst_n``
+   falls at the slow corner. A pulse that ends before the capture edge needs
+   a longer cycle: the tester leaves out the next rising edge, raises
+   ``rst_n`` within 2 ns of the falling-edge time after it, at least 18 ns
+   before the capture edge, and the capture edge then starts from the reset
+   state.
 5. Unload: ``scan_en`` rises within 2 ns of the next falling edge, and the
    next pattern's load shifts the capture out. The tester strobes
    ``scan_out`` 10 ns before each rising edge. The first strobe of an unload,
    before its first shift, gives the last flop of each chain.
 
 The shift constraints time this sequence: every tester input, ``scan_en``
-included, changes 18 to 22 ns after the rising edge and every output is
-strobed 10 ns before the next one, so shift cycles, capture cycles and the
-switch of ``scan_en`` are all timed at 40 ns. ``alarm`` and ``spi_miso`` are
-not strobed.
+and ``rst_n`` included, changes 18 to 22 ns after the rising edge and every
+output is strobed 10 ns before the next one, so shift cycles, capture cycles
+and the switch of ``scan_en`` are all timed at 40 ns. The release of
+``rst_n`` is checked for recovery at the slow corner and for removal at the
+fast one. ``alarm`` and ``spi_miso`` are not strobed.
 
 In run r19, 448 of the 8,380 chain flops (5.3%) take memory read data in
 their capture. After the self-test above they capture the word that it
@@ -431,16 +439,17 @@ The boundary check (``checks/boundary_timing.py``) times the chip once with
 these views and once flat, on the same netlists, SPEF and Liberty, in both
 modes at all three corners. For the ten worst pins in each direction and
 check, the views agree with flat timing within 20 ps or err to the
-pessimistic side (run r19). The exception is the recovery of ``rst_n`` in
-shift mode. In test mode ``rst_n`` bypasses the engine's synchronizer and
-reaches every register's reset, and the shift constraints bound it with a
-maximum delay that ignores clock latency, while the view's recovery arc
-already takes the engine's clock insertion delay off. The views therefore
-read it up to 2.955 ns more kindly at the slow corner (run r19, 1.07 ns in
-run r15). The check waives the engines' ``rst_n`` pins up to 3.1 ns at the
-slow and typical corners and 1.5 ns at the fast one, and flat timing holds
-the bound. In operation the release is timed at the engine's own
-synchronizer, and the views agree with flat timing there.
+pessimistic side (run r19). The exception is ``rst_n`` in shift mode. The
+views are written under the operating constraints, where ``rst_n`` reaches
+only the engine's synchronizer, while in test mode it bypasses the
+synchronizer and drives every register's reset and the self-test's run
+clock gate. The views therefore read it up to 3.79 ns more kindly than flat
+timing at the slow corner, 2.22 ns at the typical one and 1.47 ns at the
+fast one. The check waives the engines' ``rst_n`` pins in shift up to
+4.0 ns, and flat timing, which times the release against ``clk_core``,
+holds the real paths (+9.49 ns at the run gate, slow). In operation the
+release is timed at the engine's own synchronizer, and the views agree with
+flat timing there.
 
 Pins
 ~~~~
@@ -644,7 +653,7 @@ delays of 0 (``constraints/sqm_engine_func.sdc`` and
 Group          Ports                                            Budget,  Budget,
                                                                 func     shift
 ============== ================================================ ======== ========
-reset          ``rst_n`` in, released by the engine's own       3.491 ns 20 ns
+reset          ``rst_n`` in, released by the engine's own       3.491 ns 26 ns
                synchronizer
 schedule       ``slot_start``, ``slot_index``, ``block_*`` in,  3.491 ns 20 ns
                ``sched_ready``, ``snapshot_done`` out
@@ -661,6 +670,15 @@ scan           ``scan_in`` in, ``scan_out`` out                 3.491 ns 20 ns
 scan enable    ``scan_en`` in, low in operation                 --       20 ns
 test mode      ``test_mode`` in, constant in each mode          --       --
 ============== ================================================ ======== ========
+
+In shift ``rst_n`` is the exception. Test mode bypasses the top's core
+reset synchronizer and the engine's own, so ``rst_n`` comes from the
+tester's pin, which changes up to 22 ns after the rising edge. At the slow
+corner it reaches the engines' port 8.45 ns later at most, flat, and the
+engines' registers are clocked 4.90 ns after the clock pin on average, so it
+arrives 25.55 ns after the mean clock arrival, and the budget is 26 ns. Its
+minimum stays at 0, below the 18.4 ns that the tester's timing gives at the
+fast corner.
 
 In its own runs the engine sees ``sg13g2_buf_4`` on every input and 50 fF on
 every output. The top must meet the other half from its own registers. Hold

@@ -526,7 +526,15 @@ last read. Every memory input (address, data, write mask and enables) feeds
 compacting observe registers on the chains: each observe register takes the
 exclusive OR of a group of the memory's inputs at every capture. The engines'
 reset synchronizers are bypassed, so ``rst_n`` resets every register of the
-engines directly, as it does the top's. A capture cycle may pulse ``rst_n``.
+engines directly, as it does the top's.
+
+A capture cycle may pulse ``rst_n``. Like the other inputs, it falls and
+rises within 2 ns of a falling edge of ``clk_core``, so a release comes at
+least 18 ns before the next rising edge. A low level across the capture edge
+is released with ``scan_en``. For a pulse that ends before the capture edge,
+the tester leaves out the rising edge between the pulse's fall and its rise,
+so the release comes at least 18 ns before the capture edge, which then
+starts from the reset state.
 
 Engine ports
 ------------

@@ -686,7 +686,8 @@ Every engine port is timed on ``clk_core`` from the mean clock arrival at the
 engine's registers. Each boundary path runs from a register on one side to a
 register on the other, so each side gets half the period: 3.491 ns in
 ``func`` and 20 ns in ``shift``, as input and as output delay, with minimum
-delays of 0. Inputs are driven by sg13g2_buf_4, and each output carries
+delays of 0. In ``shift`` ``rst_n`` comes straight from the tester's pin and
+gets 26 ns (integration notes, section Port budgets). Inputs are driven by sg13g2_buf_4, and each output carries
 50 fF, which is the top's first buffer and about 250 um of wire at
 0.17 fF/um. The estimates below are for the slow corner, with 6.77 ns usable
 after the 0.21 ns setup uncertainty.

@@ -467,12 +467,15 @@ The two kinds alternate:
 ============== ======================================================== =========================
 Kind           ``rst_n`` in the capture cycle                           Patterns
 ============== ======================================================== =========================
-pulse          low from 4 ns to 12 ns, before the capture edge at 20 ns 1, 17, 33, ...
-across         low from 2 ns to 42 ns, across the capture edge          9, 25, 41, ...
+pulse          low from 2 ns to 42 ns, the rising edge at 20 ns left    1, 17, 33, ...
+               out, before the capture edge at 60 ns
+across         low from 2 ns to 42 ns, across the capture edge at 20 ns 9, 25, 41, ...
 ============== ======================================================== =========================
 
-A pulse makes the capture edge start from the reset state, and a low level
-across the edge unloads the reset state itself. In every pattern of the
+Times count from the falling edge that starts the capture cycle, and
+``rst_n`` changes 2 ns after a falling edge, as the tester's other inputs
+do. A pulse makes the capture edge start from the reset state, and a low
+level across the edge unloads the reset state itself. In every pattern of the
 second kind every chain flop must unload 0, which holds the reset of each
 flop to ``rst_n``. Pattern 1 is also shifted, so a reset pulse is checked
 on the netlists as routed.

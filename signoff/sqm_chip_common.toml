@@ -80,7 +80,7 @@ modes = ["func"]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
-name = ["l1_data*", "l2_data*", "spi_cs_n", "spi_mosi", "scan_in*", "scan_en"]
+name = ["l1_data*", "l2_data*", "spi_cs_n", "spi_mosi", "scan_in*", "scan_en", "rst_n"]
 modes = ["shift"]
 input_ns = [18.0, 22.0]
 
@@ -106,7 +106,7 @@ reason = "pin and band soft resets, and the buffers' self-test holding a band in
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test mode takes every reset from rst_n through the bypass muxes, and the tester holds clk_core still while rst_n changes"
+reason = "test mode takes every reset from rst_n through the bypass muxes, and rst_n changes within 2 ns of a falling edge of clk_core like every other tester input, so the shift constraints time its release against clk_core, as recovery at the next rising edge and removal at the one before"
 
 [[crossing]]
 scheme = "synchroniser"
