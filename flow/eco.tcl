@@ -247,7 +247,13 @@ proc size_up {sized} {
 
 # ROUNDS
 # Each round applies the edits (the first round only) or repairs timing on
-# the extracted wires, routes the touched nets again and extracts anew.
+# the extracted wires, routes the touched nets again and extracts anew. A
+# level can ask for more rounds while the routed setup slack stays under a
+# floor, since the nets that a round routes again can lose what its repair
+# gained.
+if {![info exists eco_setup_floor]} {
+  set eco_setup_floor 0.0
+}
 set rerouted 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [layout_state]
@@ -311,7 +317,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_routed_parasitics
   report_stage ${eco_output}_round_$round
   if {$hold_only ? [sta::worst_slack -min] >= 0 :
-      [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [fixable_violations] == 0
+      [sta::worst_slack -max] >= $eco_setup_floor && [sta::worst_slack -min] >= 0 && [fixable_violations] == 0
       && [dict size [slow_clock_pins $clock_pin_slew]] == 0} {
     break
   }

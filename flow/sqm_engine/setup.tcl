@@ -106,4 +106,7 @@ set extraction_options {}
 set eco_setup_margin 0.20
 set eco_hold_margin 0.05
 set eco_rounds 3
+# The first round of run r22 repaired the self-test select into the state
+# write data to +0.22 ns, and routing its nets again left +0.036 ns.
+set eco_setup_floor 0.10
 set clock_pin_slew 0.19      ;# slow corner: a wire-bound 0.208 ns here was 163 ps at typical (r06)
