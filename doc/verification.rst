@@ -318,9 +318,19 @@ chip 8, the buffers' March not stopping on a fail   ``late_l2``                 
                                                                                    ``BIST_CYCLES`` runs long
 =================================================== ============================== =====================================
 
+The RTL of release 1.6 (commit 2da77e2) draws the same mutants over all
+modules, and the function runs of run r22 give the same counts:
+
+=============================================== ============== ==============
+Level, run r22                                  All modules    Control logic
+=============================================== ============== ==============
+engine                                          26 of 30       17 of 20
+chip                                            27 of 30       14 of 20
+=============================================== ============== ==============
+
 The survivors left are the ones that no test through the pins reaches.
 The engine's are numbers 13, 17, 24 and 30 and the chip's 0, 20 and 26 of
-run r21; ``buffer_abort_q`` without reset (below) was not drawn again:
+runs r21 and r22; ``buffer_abort_q`` without reset (below) was not drawn again:
 
 * The state memory's enable held on outside test mode. The idle cycles
   that it enables are reads, since the port's write is low whenever
@@ -353,6 +363,32 @@ run r21; ``buffer_abort_q`` without reset (below) was not drawn again:
   reset, and nothing changes.
 * The ready synchronizer of the L2 status without reset, as ``chip 20``
   above.
+
+The control-logic survivors of run r22 are these:
+
+========= ===================================================== ===============================================================
+Mutant    Change                                                Why no pin or bench check shows it
+========= ===================================================== ===============================================================
+eng. 94   the March's abort branch never taken for              the failure fields reach only the result registers, which load
+          ``fail_address``                                      at a memory's end, and an abort ends no memory
+eng. 97   ``read_pending`` of the state port held at 1          the state read register then loads every cycle, as for
+                                                                ``eng. 91`` below
+eng. 110  the March issuing operations after its stop           a memory's content after a failing read is undefined, and the
+                                                                result registers hold the first failure
+chip 90   the restart after the engines' run held for 7         every register takes the restart's reset at once, so the state
+          cycles instead of 15                                  clear only starts 8 cycles earlier, inside the bench's
+                                                                allowance after a run
+chip 96   the buffers' settle timer not cleared between the     the L2 buffer's test starts up to seven cycles earlier or later,
+          two buffers                                           inside the bench's allowance on ``BIST_CYCLES``
+chip 97   the monitor requesting engine 0 while it reads        the planted fault ``monitor_both_engines`` of the chip's
+          engine 1                                              sign-off configuration, which ``make build/checks/sram_rules.log``
+                                                                catches with ``a_snapshot_read_used``
+chip 101  ``accumulate`` without reset in engine 0              as ``eng. 110`` and ``chip 99`` below
+chip 104  the fill pass's time-out counting from 1              a stopped band clock reads not run one cycle earlier, inside the
+                                                                bench's allowance
+chip 109  engine 1's snapshot enabled whenever the drain        the planted fault ``snapshot_always_enabled``, caught by
+          could copy                                            ``a_snapshot_read_used`` as ``chip 104`` below
+========= ===================================================== ===============================================================
 
 With the SRAM rules bound in the sign-off bench, its mutant check caught
 three earlier survivors of the chip, and its design check failed on the two
