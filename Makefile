@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 # RELEASE
-VERSION := 1.5
+VERSION := 1.6
 
 # ENVIRONMENT
 PDK_ROOT ?= /opt/pdk

@@ -51,4 +51,9 @@ r21  chip       global rt.  --         --        --        3        --         2
 r21  engine     global rt.  --         --        --        0        --         --        drain channel 165 um, before the tree
 r21  engine     sign-off    +0.311     0         +0.105    0        0          56.4% d.  SRAM fault models, run gates
 r21  chip       sign-off    +0.578     0         +0.096    0        0          2433 um   51.2% u., 32.38 mW, release 1.5
+r22  engine     global rt.  --         --        --        1        --         --        SRAM hold margin in effect, drain exit
+r22  engine     global rt.  --         --        --        0        --         --        SRAM clock lead 0.70 ns
+r22  engine     ECO         +0.036     0         +0.100    0        0          --        one round, flat +0.035, not kept
+r22  engine     sign-off    +0.235     0         +0.077    0        0          56.3% d.  1.6 RTL, ECO floor 0.10 ns
+r22  chip       sign-off    +0.700     0         +0.126    0        0          2433 um   51.4% u., rst_n timed in shift, 1.6
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
