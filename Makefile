@@ -146,7 +146,8 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
 	KIT_LEFS="$(KIT_LEFS) $$($(1)_EXTRA_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" KIT_SLOW_LIBS="$(KIT_SLOW_LIBS) $$(filter %.lib,$$($(1)_VIEWS))" \
 	$$(call layout,$(BUILD)/$(1)/floorplan,flow/floorplan.tcl) || { grep -h FLOW-STOP -A20 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
-$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/$(1)/setup.tcl FORCE
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/floorplan.odb $$($(1)_SDC) $$($(1)_VIEWS) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+                         flow/reset_tree.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
@@ -200,7 +201,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
 	$(call stage_env,$(1)) ENGINE_CLOCK_REPORT=$$($(1)_CLOCK_REFERENCE) \
 	$$(call layout,$(BUILD)/$(1)/cts,flow/cts.tcl) || $(call stage_fail,$(BUILD)/$(1)/cts)
 
-$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb $$($(1)_SDC) $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) FORCE
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/cts.odb $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_LATE_VIEWS) $(FLOW_COMMON) flow/route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) FORCE
 	$$(call stamp,$(LAYOUT_VERSION) $(EXTRACTION_RULES))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
@@ -208,13 +209,13 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 
 # ECO on the routed database, into the final one. A level with a shift
 # pass repairs hold under the shift constraints first.
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$$($(1)_ECO_INPUT).odb $$($(1)_SDC) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/$$($(1)_ECO_INPUT).odb $$($(1)_SDC) $$($(1)_VIEWS) $$($(1)_LATE_VIEWS) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
 	$(call stage_env,$(1)) ECO_INPUT=$$($(1)_ECO_INPUT) $$(call layout,$(BUILD)/$(1)/eco,flow/eco.tcl) || $(call stage_fail,$(BUILD)/$(1)/eco)
 
-$(BUILD)/$(1)/route_shift.sha: $(BUILD)/$(1)/route.odb $$($(1)_SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
+$(BUILD)/$(1)/route_shift.sha: $(BUILD)/$(1)/route.odb $$($(1)_SHIFT_SDC) $$($(1)_VIEWS) $$($(1)_LATE_VIEWS) $(FLOW_COMMON) flow/eco.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl FORCE
 	$$(call stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/$(1)/route_shift.odb: $(BUILD)/$(1)/route_shift.sha

@@ -134,6 +134,15 @@ create_blockage -max_density $spine_density \
   -region [list $spine_x0 $spine_y0 [expr {$spine_middle - $spine_gap / 2}] $spine_y1]
 create_blockage -max_density $spine_density \
   -region [list [expr {$spine_middle + $spine_gap / 2}] $spine_y0 $spine_x1 $spine_y1]
+# The corners of the west strip beside the junction, where the spine's wires
+# turn north and south along the buffers' pin edges, take the same limit:
+# with the SRAM inputs' hold margin in effect the north corner overflowed
+# the routed stage by three vertical tracks, 4 to 11 um above the spine
+# (run r22).
+create_blockage -max_density $spine_density \
+  -region [list $spine_x0 [expr {$spine_y0 - $junction_reach}] $engine_x $spine_y0]
+create_blockage -max_density $spine_density \
+  -region [list $spine_x0 $spine_y1 $engine_x [expr {$spine_y1 + $junction_reach}]]
 
 # HALOS AND KEEP-OUT
 # The keep-out in the north-east corner of the core holds no cells and no

@@ -35,6 +35,7 @@ set spine 40.0               ;# between the engines' port edges
 set clock_strip 22.68
 set spine_density 20         ;# cell density allowed in the spine, percent
 set spine_gap 60.0           ;# um free of that limit in the spine's middle, for the clock trunk
+set junction_reach 25.0      ;# um of the west strip north and south of the spine under that limit
 set east_channel 20.0        ;# engines to the top logic column
 set place_density 0.60
 set port_buffers 0           ;# the pads stand at the ports
