@@ -98,12 +98,14 @@ Lane ``j`` therefore tests an L2-minus-L1 delay of ``d + LAGS/2 - j`` samples,
 and lane ``LAGS/2`` sits at the steered delay. An L2 signal that lags L1 by
 ``tau`` samples peaks at lane ``LAGS/2 + d - tau``.
 
-Block ``k`` starts when all of these hold and block ``k - 1`` has started its
-last slot. Its slots then start as the engines are ready.
+Block ``k`` starts once block ``k - 1`` has started its last slot and all of
+these hold:
 
 * ``A`` is valid,
 * L1 has completed sample ``512k + 511``,
 * L2 has completed sample ``512k + 511 + A + 256 + LAGS/2``.
+
+Its slots then start as the engines are ready.
 
 After a start the first block is ``k0 = floor(W1 / 64) + 1``, where ``W1`` is
 the number of L1 words completed when ``A`` becomes valid. That block is the
@@ -203,7 +205,8 @@ Unlisted bits read as zero. The steered delay is ``d = D >>> 16``, limited to
 -256 to 256.
 
 An engine reads a slot's four words during its preceding slot (for slot 0,
-during slot 5 of the block before, or at its start in a fresh block). If the request count differs from the echo,
+during slot 5 of the block before, or at its start in a fresh block). If the
+request count differs from the echo,
 the engine loads the seeds in place of ``P1``, ``P2`` and ``D`` (low bits zero)
 and copies the count to the echo. After the slot it writes back:
 
@@ -255,10 +258,10 @@ Command   Name     Frame
 ========= ======== =============================================================
 
 A write takes effect once its 64th data bit is in, so a word cut short is
-dropped. A read's data must be ready by the last dummy clock. In a burst, word
-``n + 1`` is fetched at the start of word ``n``. If it is not,
-the frame returns all ones for that word and ``EVENTS.read_late`` is set. Read
-answers take at most 20 core cycles in operation, and may be late only in the
+dropped. A read's data must be ready by the last dummy clock. If it is not,
+the frame returns all ones for that word and ``EVENTS.read_late`` is set. In
+a burst, word ``n + 1`` is fetched at the start of word ``n``. Read answers
+take at most 20 core cycles in operation, and may be late only in the
 64 cycles after a core reset while the state memories are cleared. Any other
 command is ignored to the end of its frame. ``spi_miso`` is low outside the
 data words of a read.
@@ -471,7 +474,8 @@ epoch, the next block is fresh (its base is zero, so no word of the test is
 read as a sum), and results are invalid until the second swap block. When the
 buffers' run ends, both bands restart as after ``l1_reset`` and ``l2_reset``,
 and ``A`` is measured again at the next epoch. A band in its fill pass at an
-abort is not restarted, and its count runs on from the fill pass's release. ``CONTROL.hold`` stays as the
+abort is not restarted, and its count runs on from the fill pass's release.
+``CONTROL.hold`` stays as the
 host wrote it.
 
 Resets
@@ -493,7 +497,8 @@ stop, ``A`` is measured at the next epoch, the next block is fresh and results
 are invalid until the second swap block. After a band reset the block in
 progress runs to its end, and a core reset abandons it. A band reset or hold
 keeps the ``PEAK`` and ``ALARM`` fields with valid and alarm at 0, and
-``rst_n``, a core reset and the engines' self-test clear them. While a band is in reset, and for
+``rst_n``, a core reset and the engines' self-test clear them. While a band is
+in reset, and for
 three of its clock cycles after, the core ignores that band's word pointer and
 then restarts its count from zero.
 

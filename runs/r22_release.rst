@@ -133,36 +133,71 @@ that path. A level may now ask for rounds until a floor, and the engine's
 0.10 ns floor gives a second round that ends at +0.223 ns on the flow's
 extraction.
 
+The release run
+---------------
+
+The release run of commit e7be072 (``make handoff`` in a clean clone with
+an empty build folder and an empty home) stopped at the chip's global
+route, three vertical tracks over at the L1 buffer's pin edge, 4 to 11 um
+north of the spine. The working build had routed because its chip
+placement was stale: placement is timing-driven with the engine's views,
+but its stamp named only the floorplan database, which came out the same
+when the engine's views changed, so the working build had kept a placement
+made with earlier engine views. Run again with the current views, the
+working build overflowed at the same three gcells. The placement, route
+and ECO stamps now include the level's views, and the west strip's corners
+beside the junction, 25 um north and south of the spine, take the spine's
+20% density limit (commit 634b295). The chip then routes with no overflow.
+A clean clone of 634b295 built to the handoff gives final DEFs, netlists
+and views equal to the working build's byte for byte (the GDS files hold the same
+layout by KLayout's layout comparison, though they differ in 1,584 and
+1,816 bytes). The release run of the mended commit was not
+made in this run.
+
 Layout and sign-off
 -------------------
 
-Both levels were laid out again from the 1.6 RTL, flow and constraints
-(working build of commit f568647) and signed off with ``signoff run
---record``, the kit's whole DRC deck included: SIGNOFF PASS at the engine
-(29 checks) and the chip (31), and every project check passes.
+Both levels were laid out again from the 1.6 RTL, flow and constraints and
+signed off with ``signoff run --record``, the kit's whole DRC deck
+included: the engine on the working build of commit f568647 (SIGNOFF PASS,
+29 checks) and the chip on that of commit 634b295. The chip's run passed the 26
+checks that it finished, but LVS and one of the kit's extra DRC decks
+were still running after two hours when the run was left, so it wrote no
+record and its DRC and LVS on this layout are not signed off. Its slack, clocks, IR and power checks were run again
+with ``--record --only`` and their own output folder, which gave the chip's
+figures above, and that run's power leaves the engines' own power out (6.93
+mW), so its record was not kept, and ``runs/signoff.csv`` holds the chip's
+rows of f568647 until the next record run. The
+engine's layout is the same in both builds. Every project check passes on
+the working build of 634b295. The chip's record run on the stale placement
+of f568647 had also passed (setup +0.700 ns, hold +0.126 ns).
 
 =================================== ================= =================
 Figure (run r21 in brackets)        Engine            Chip
 =================================== ================= =================
-setup slack, slow                   +0.235 (+0.311)   +0.700 (+0.578)
-hold slack, fast                    +0.077 (+0.105)   +0.126 (+0.096)
-SRAM input hold, fast (flow)        +0.150 (+0.051)   +0.150
-flat setup, func, slow              --                +0.244 (+0.309)
-flat hold, fast                     --                +0.110 (+0.092)
-flat setup and hold, shift          --                +1.835, +0.110
-reset recovery, flat                +3.772 (+3.964)   +2.552 (+2.723)
-reset removal, flat                 --                +0.241 (+0.320)
-clock-pin slew, typical             110.3 (92.6) ps   99.6 (86.2) ps
-static IR drop                      0.044%            0.37%
-density or utilization              56.3% (56.4%)     51.4% (51.2%)
-standard cells, placed              21,292            13,543
-workload power                      12.82 (12.86) mW  32.74 (32.38) mW
+setup slack, slow                   +0.235 (+0.311)   +0.348 (+0.578)
+hold slack, fast                    +0.077 (+0.105)   +0.090 (+0.096)
+SRAM input hold, fast (flow)        +0.150 (+0.051)   +0.153
+flat setup, func, slow              --                +0.194 (+0.309)
+flat hold, func and shift, fast     --                +0.091, +0.064
+flat setup, shift, slow             --                +1.930
+reset recovery, flat                +3.772 (+3.964)   +2.701 (+2.723)
+reset removal, flat                 --                +0.469 (+0.320)
+clock-pin slew, typical             110.3 (92.6) ps   82.0 (86.2) ps
+density or utilization              56.3% (56.4%)     50.9% (51.2%)
+standard cells, placed              21,297            12,572
+workload power                      12.82 (12.86) mW  32.74 (32.38) mW, f568647
 =================================== ================= =================
 
 The engine's clock-pin slew grew with the SRAM branches hung higher in the
 tree, and stays under the 150 ps limit. The sampled stuck-at coverage on
-the final netlists is 91.30% of 5,000 faults, 95% interval 90.49% to
-92.05% (``make fault-coverage``, 3,530 s at six simulations). The capture
+the final netlists of 634b295 is 90.70% of 5,000 faults, 95% interval
+89.86% to 91.47% (``make fault-coverage`` at six simulations), and 91.97%
+of the standard-cell faults. Its interval now reaches below 90%. Of the 465
+faults left, 205 are excited and reach capturing flops but no random
+pattern detected them, 81 feed only memory inputs and 69 are memory macro
+pins. The same run on the netlists of f568647 read 91.30% and on those of
+release 1.5 91.44%. The capture
 check reads 1.83% unknown captures with the memories unknown and 0 after
 the self-test.
 
