@@ -55,5 +55,7 @@ r22  engine     global rt.  --         --        --        1        --         -
 r22  engine     global rt.  --         --        --        0        --         --        SRAM clock lead 0.70 ns
 r22  engine     ECO         +0.036     0         +0.100    0        0          --        one round, flat +0.035, not kept
 r22  engine     sign-off    +0.235     0         +0.077    0        0          56.3% d.  1.6 RTL, ECO floor 0.10 ns
-r22  chip       sign-off    +0.700     0         +0.126    0        0          2433 um   51.4% u., rst_n timed in shift, 1.6
+r22  chip       sign-off    +0.700     0         +0.126    0        0          2433 um   51.4% u., stale placement, f568647
+r22  chip       global rt.  --         --        --        3        --         2433 um   release run of e7be072, junction corner
+r22  chip       sign-off    +0.348     0         +0.090    0        not done   2433 um   50.9% u., 634b295, DRC and LVS unfinished
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
