@@ -53,36 +53,40 @@ them. Release 1.5 stops those clocks between runs at their cause: each
 engine's ``u_mbist``, the top's ``u_buffer_mbist`` and the run registers of
 ``u_bist_control`` take ``clk_core`` through a clock gate that opens only
 for a run, for one edge after it and during reset. The chip then draws
-32.38 mW (engines 12.86 mW each, top 6.66 mW):
+32.38 mW (engines 12.86 mW each, top 6.66 mW). Release 1.6 draws 32.57 mW
+(engines 12.82 mW each, top 6.93 mW):
 
-=================== ============ ============ ============ ============ ============ ============
-Kind (mW)           Engine 1.3   Engine 1.4   Engine 1.5   Top 1.3      Top 1.4      Top 1.5
-=================== ============ ============ ============ ============ ============ ============
-clock network       2.807        3.330        3.032        2.123        3.060        2.346
-registers           6.588        7.595        6.623        3.644        5.147        3.734
-logic               2.512        2.660        2.557        0.181        0.218        0.206
-memories            0.649        0.649        0.649        0.308        0.309        0.310
-pads                --           --           --           0.071        0.063        0.064
-total               12.557       14.235       12.862       6.327        8.798        6.659
-=================== ============ ============ ============ ============ ============ ============
+=================== ============ ============ ============ ============ ============ ============ ============ ============
+Kind (mW)           Engine 1.3   Engine 1.4   Engine 1.5   Engine 1.6   Top 1.3      Top 1.4      Top 1.5      Top 1.6
+=================== ============ ============ ============ ============ ============ ============ ============ ============
+clock network       2.807        3.330        3.032        3.017        2.123        3.060        2.346        2.627
+registers           6.588        7.595        6.623        6.613        3.644        5.147        3.734        3.741
+logic               2.512        2.660        2.557        2.543        0.181        0.218        0.206        0.187
+memories            0.649        0.649        0.649        0.649        0.308        0.309        0.310        0.309
+pads                --           --           --           --           0.071        0.063        0.064        0.063
+total               12.557       14.235       12.862       12.823       6.327        8.798        6.659        6.928
+=================== ============ ============ ============ ============ ============ ============ ============ ============
 
-=============================== ========== ========== ==========
-Module (mW)                     1.3        1.4        1.5
-=============================== ========== ========== ==========
-engine ``u_mbist``              --         0.967      0.010
-engine top-level cells (tree)   5.234      5.892      5.491
-top ``u_buffer_mbist``          --         1.148      0.032
-top ``u_bist_control``          --         0.318      0.020
-top top-level cells (tree)      2.250      3.201      2.471
-=============================== ========== ========== ==========
+=============================== ========== ========== ========== ==========
+Module (mW)                     1.3        1.4        1.5        1.6
+=============================== ========== ========== ========== ==========
+engine ``u_mbist``              --         0.967      0.010      0.016
+engine top-level cells (tree)   5.234      5.892      5.491      5.463
+top ``u_buffer_mbist``          --         1.148      0.032      0.032
+top ``u_bist_control``          --         0.318      0.020      0.020
+top top-level cells (tree)      2.250      3.201      2.471      2.730
+=============================== ========== ========== ========== ==========
 
 The figures come from the release builds of run r18 (1.3), run r20 (1.4)
-and run r21 (1.5). The clock network holds the tree's buffers, the clock
+and run r21 (1.5), and from the record runs of run r23 (1.6) on the build
+of commit 634b295. The clock network holds the tree's buffers, the clock
 gates and the clock multiplexers, and the top-level cells are mostly the
 tree's buffers. What 1.5 still draws over 1.3, 0.3 mW in each engine and
 0.3 mW in the top, is the larger tree that reaches the test registers'
 gates and the observe registers, and the repair buffers of the larger
-outline.
+outline. The top's 0.27 mW more in 1.6 is in its clock network (0.28 mW), while
+its registers and logic are within 0.02 mW of 1.5; which of the clock
+tree's changes since 1.5 causes it was not analysed.
 
 Power-up
 ~~~~~~~~
