@@ -57,5 +57,11 @@ r22  engine     ECO         +0.036     0         +0.100    0        0          -
 r22  engine     sign-off    +0.235     0         +0.077    0        0          56.3% d.  1.6 RTL, ECO floor 0.10 ns
 r22  chip       sign-off    +0.700     0         +0.126    0        0          2433 um   51.4% u., stale placement, f568647
 r22  chip       global rt.  --         --        --        3        --         2433 um   release run of e7be072, junction corner
-r22  chip       sign-off    +0.348     0         +0.090    0        not done   2433 um   50.9% u., 634b295, DRC and LVS unfinished
+r22  chip       sign-off    +0.348     0         +0.090    0        not done   2433 um   50.9% u., 634b295, LVS failed (r23), DRC left
+r23  chip       sign-off    --         --        --        --       not done   2433 um   634b295, engine folder emptied, LVS fails
+r23  engine     sign-off    +0.235     0         +0.077    0        0          56.3% d.  record again on 634b295, same rows
+r23  chip       sign-off    +0.348     0         +0.090    0        0          2433 um   50.9% u., record on 634b295, 32.57 mW
+r23  chip       ECO trial   +0.348     0         +0.090    0        0          2433 um   metal-only trial on the 1.6 layout
+r23  engine     sign-off    +0.235     0         +0.077    0        0          56.3% d.  clean make signoff, release 1.6
+r23  chip       sign-off    +0.348     0         +0.090    0        0          2433 um   clean make signoff, release 1.6
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
