@@ -101,8 +101,11 @@ on the flow's extraction with the flow's hold margin already counted.
 Not run or not checked
 ----------------------
 
-* CI (``make ci``) was not run by hand in this run; the commits after
-  0f9b6d8 change only ``runs/signoff.csv`` and documents.
+* CI (``make ci``) on a clean clone of commit 7e588f0, with nothing else
+  running, passed in 41 minutes, twice the requirements' aim of 20
+  minutes. The two mutant checks at four cores take 35 of them (chip 838
+  s, engine 1,237 s, one after the other). This was noted and not
+  changed in this run.
 * The sampled stuck-at coverage was not run again; its figure stays that
   of run r22 on the same netlists (90.70%, 89.86% to 91.47%).
 * No crosstalk analysis.
