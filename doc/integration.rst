@@ -197,12 +197,13 @@ or a held value that a synchronized toggle or Gray-coded pointer qualifies
 (the floorplan and clocking plan, section Crossings). The rate matters. The
 engines keep up with the blocks while ``clk_core`` runs no more than 558 ppm
 slow against the band clocks. ``clk_core`` must run at 130 MHz or more.
-Between 558 ppm slow and that limit the engines fall behind and blocks are
-dropped, which ``DROPPED`` counts. Below it a block that starts late can read
-L2 samples that the ring has already overwritten (the floorplan and clocking
-plan, section Ring margin). ``clk_core`` must not run above 143.22 MHz, the
-frequency at which it is timed. A core clock derived from the receiver's
-sample clock reference meets both limits.
+Between 558 ppm slow and that limit the engines can fall behind, and blocks
+that they reach too late are dropped, which ``DROPPED`` counts. Below it a
+block that starts late can read L2 samples that the ring has already
+overwritten (the floorplan and clocking plan, section Ring margin).
+``clk_core`` must not run above 143.22 MHz, the frequency at which it is
+timed. A core clock derived from the receiver's sample clock reference meets
+both limits.
 
 Epoch strobe and alarm
 ~~~~~~~~~~~~~~~~~~~~~~
