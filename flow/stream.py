@@ -48,6 +48,11 @@ ACTIV_FILL_SPACE = 1.0
 POLY_FILL_SPACE = 0.8
 ROW_HEIGHTS = {"CoreSite": 3.78}  # um, by site
 TOP_FILL_SPACE = 3.0
+# TopMetal fill keeps the kit's 3 um filler space (TM1Fil.c, TM2Fil.c) inside
+# the level's outline, and 0.05 um more for the 5 nm grid, since a level that
+# is placed as a block does not know the wires that its parent draws up to
+# its outline.
+TOP_EDGE_SPACE = TOP_FILL_SPACE + 0.05
 DEVICE_BLOCK_SPACE = 1.5
 # The pad ring's corner cells, which get no fill over them.
 PAD_RING_CELLS = r"sg13g2_Corner"
@@ -161,14 +166,19 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
     # an edge of a block, or next to this level where it is a block itself,
     # keeps the space that the fill rules ask for. The device layers' fill
     # keeps the 1.1 um that their rules ask from a block's own devices, and
-    # TopMetal fill its 3 um. The pad ring's corners get no fill, where the
-    # ring wires that join the pads turn with slanted edges that the fill's
-    # spacing does not follow.
-    inside = boundary.sized(-int(EDGE_SPACE / dbu)) - pad_area.sized(int(EDGE_SPACE / dbu))
-    # With a seal ring, fill stays inside it.
+    # TopMetal fill its 3 um, from the blocks and inside this level's own
+    # outline. The pad ring's corners get no fill, where the ring wires that
+    # join the pads turn with slanted edges that the fill's spacing does not
+    # follow.
+    def within(edge):
+        area = boundary.sized(-int(round(edge / dbu))) - pad_area.sized(int(EDGE_SPACE / dbu))
+        # With a seal ring, fill stays inside it.
+        if not seal.is_empty():
+            area &= seal.holes().sized(-int(SEAL_SPACE / dbu))
+        return area
+
     seal = region_of(layout, top, EDGE_SEAL)
-    if not seal.is_empty():
-        inside &= seal.holes().sized(-int(SEAL_SPACE / dbu))
+    inside = within(EDGE_SPACE)
     free = inside - block_area.sized(int(EDGE_SPACE / dbu))
     free_devices = inside - block_area.sized(int(DEVICE_BLOCK_SPACE / dbu))
     # TopMetal fill goes over a block that has no shapes of its own on that
@@ -181,7 +191,7 @@ def add_fill(layout, top, outlines, blocks, fill_layers, rows, sparse, report):
         for instance in top.each_inst():
             if instance.cell.name in blocks and index is not None and not instance.cell.begin_shapes_rec(index).at_end():
                 owners.insert(instance.bbox())
-        free_top[name] = inside - owners.sized(int(TOP_FILL_SPACE / dbu))
+        free_top[name] = within(TOP_EDGE_SPACE) - owners.sized(int(TOP_FILL_SPACE / dbu))
     trans = region_of(layout, top, TRANS, skip)
 
     def layer(number, datatype=0):
