@@ -23,6 +23,17 @@ $(CHECKS)/tm2_spacing_sqm_chip.log: $(CHIP)/final.gds checks/tm2_spacing.py
 	@mkdir -p $(CHECKS)
 	$(PYTHON_EXE) checks/tm2_spacing.py $< --top sqm_chip --require-wide $(check_log)
 
+# THE KIT'S DECKS AT THE ENGINES' OUTLINES
+# The engine's fill is drawn without the chip's wires at its outline, so the
+# kit's main and maximal decks run on a band of +-20 um around both engines,
+# cut out of the chip's GDS. The sign-off run's DRC of the chip's GDS of
+# release 1.6 did not report the TM1Fil.c marker that these decks find
+# there. The kit's SRAM cells carry off-grid Metal1 pin boxes as delivered.
+$(CHECKS)/edge_drc_sqm_chip.log: $(CHIP)/final.gds checks/edge_drc.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/edge_drc.py $< --top sqm_chip --block sqm_engine --threads $(THREADS) --out $(CHECKS)/edge_drc_sqm_chip \
+	  --allow metal1_pin_Offgrid 'RM_IHPSG13_.*' "off-grid Metal1 pin boxes of the kit's SRAM cells as delivered" $(check_log)
+
 # CURRENT DENSITY
 # Reads the sign-off run's drop analysis, so it follows that run.
 $(CHECKS)/current_density_%.log: $(BUILD)/signoff/%/report.json checks/current_density.py checks/lefdef.py
@@ -232,7 +243,7 @@ $(CHECKS)/cases.log: $(wildcard checks/* tests/cases/checks/* tests/cases/checks
 	SIMULATE_GATES="$(SIMULATE_GATES)" SIMULATE_RTL="$(SIMULATE_RTL)" PYTHON_EXE=$(PYTHON_EXE) WORK=$(CHECKS)/cases \
 	  tests/cases/checks/run.sh $(check_log)
 
-PROJECT_CHECKS := $(CHECKS)/cases.log $(CHECKS)/xstate.log $(CHECKS)/sram_rules.log \
+PROJECT_CHECKS := $(CHECKS)/cases.log $(CHECKS)/xstate.log $(CHECKS)/sram_rules.log $(CHECKS)/edge_drc_sqm_chip.log \
   $(CHECKS)/sram_models.log $(CHECKS)/sram_models_planted.log \
   $(foreach level,$(LEVELS),$(CHECKS)/floorplan_$(level)_final.log $(CHECKS)/tm2_spacing_$(level).log \
     $(CHECKS)/current_density_$(level).log $(CHECKS)/scan_shift_$(level).log $(CHECKS)/spares_$(level).log) \

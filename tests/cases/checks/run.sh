@@ -74,6 +74,18 @@ expect fail "no TopMetal2 line wider than 5 um" tm2_narrow "$python" checks/tm2_
 expect fail "4.00 um apart" tm2_close "$python" checks/tm2_spacing.py "$work/tm2/tm2_close.gds"
 expect fail "4.00 um apart" tm2_notch "$python" checks/tm2_spacing.py "$work/tm2/tm2_notch.gds"
 
+# THE KIT'S DECKS AT A BLOCK'S OUTLINE
+# The main deck alone, which holds the TopMetal1 filler rule that the bad
+# case breaks.
+"$python" "$cases/edge_drc/make_gds.py" "$work/edge_drc" || exit 1
+edge() {
+  expect "$1" "$2" "edge_drc_$3" "$python" checks/edge_drc.py "$work/edge_drc/edge_$3.gds" --top edge_case --block blk \
+    --decks main --threads 2 --out "$work/edge_drc/run_$3"
+}
+edge pass "" good
+edge fail "main deck: TM1Fil.c at (218.000, 198.300; 223.000, 200.500) um" bad
+edge fail "no instance of blk in edge_case" none
+
 # CURRENT DENSITY
 density() {
   expect "$1" "$2" "current_density_$3" "$python" checks/current_density.py "$cases/current_density/ir_$3" \
