@@ -551,6 +551,14 @@ outline. The chip routes no signal across it. TopMetal2 over the engine
 belongs to the chip, which draws its power straps there and fills the rest
 when it merges its GDS, 3 um off its own shapes.
 
+The engine's fill is drawn without the chip's wires, which may run up to
+its outline. Its fill on Metal1 to Metal5 keeps 0.5 um inside the outline,
+over the kit's 0.42 um filler space to metal (MFil.c), and its TopMetal1
+fill 3.05 um, over the kit's 3 um (TM1Fil.c), so the fill keeps those
+spaces from any wire of the chip outside the outline. The project's edge
+DRC check runs the kit's main and maximal decks on a band of +-20 um around
+both engines in the chip's GDS.
+
 In runs r07 to r09 the engine's GDS carried TopMetal2 fill of its own, kept
 3 um off the chip's straps and vias, which the fill step read from the
 chip's floorplan. That tied the engine's GDS to one chip outline and strap

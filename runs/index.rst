@@ -64,4 +64,7 @@ r23  chip       sign-off    +0.348     0         +0.090    0        0          2
 r23  chip       ECO trial   +0.348     0         +0.090    0        0          2433 um   metal-only trial on the 1.6 layout
 r23  engine     sign-off    +0.235     0         +0.077    0        0          56.3% d.  clean make signoff, release 1.6
 r23  chip       sign-off    +0.348     0         +0.090    0        0          2433 um   clean make signoff, release 1.6
+r24  chip       GDS probe   --         --        --        --       1 TM1Fil.c 2433 um   kit's decks at the engines' outlines, 1.6 GDS
+r24  engine     sign-off    +0.235     0         +0.077    0        0          56.3% d.  TopMetal1 fill 3.05 um inside, ba5ed2b
+r24  chip       sign-off    +0.348     0         +0.090    0        0          2433 um   ba5ed2b; edge DRC band clean
 ==== ========== =========== ========== ========= ========= ======== ========== ========= ================================
