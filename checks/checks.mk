@@ -26,9 +26,10 @@ $(CHECKS)/tm2_spacing_sqm_chip.log: $(CHIP)/final.gds checks/tm2_spacing.py
 # THE KIT'S DECKS AT THE ENGINES' OUTLINES
 # The engine's fill is drawn without the chip's wires at its outline, so the
 # kit's main and maximal decks run on a band of +-20 um around both engines,
-# cut out of the chip's GDS. The sign-off run's DRC of the chip's GDS of
-# release 1.6 did not report the TM1Fil.c marker that these decks find
-# there. The kit's SRAM cells carry off-grid Metal1 pin boxes as delivered.
+# cut out of the chip's GDS. The chip's sign-off DRC takes the signed-off
+# engine as a black box, and on the GDS of release 1.6 it did not report
+# the TM1Fil.c marker that these decks find at engine 0's outline. The
+# kit's SRAM cells carry off-grid Metal1 pin boxes as delivered.
 $(CHECKS)/edge_drc_sqm_chip.log: $(CHIP)/final.gds checks/edge_drc.py
 	@mkdir -p $(CHECKS)
 	$(PYTHON_EXE) checks/edge_drc.py $< --top sqm_chip --block sqm_engine --threads $(THREADS) --out $(CHECKS)/edge_drc_sqm_chip \
