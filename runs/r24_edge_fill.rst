@@ -51,7 +51,7 @@ in both decks; the
 band with no marker more than 5 um inside it but the 120 SRAM pin boxes,
 in both decks.
 
-Commit 532ac67 makes the band a project check, ``checks/edge_drc.py``,
+Commit 3b6f879 makes the band a project check, ``checks/edge_drc.py``,
 which ``make checks`` runs on the chip. It fails on the GDS of 341ccf1
 and passes on the new one. Its small cases fail a block whose TopMetal1
 fill lies 0.5 um inside its outline, 2.2 um from the parent's wire, and
